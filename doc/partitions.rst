@@ -1,0 +1,124 @@
+Partition links
+===============
+
+The top talks to each bank over four links and to the overflow store over
+two. Every partition port is registered inside the partition, and no ready
+signal crosses the strip: each sender counts credits that the receiver grants
+at reset (the counts are in ``l2p_pkg``) and returns one pulse at a time as it
+frees a buffer entry. All links run on ``core_clk``. A credit pulse and a
+``valid`` are single-cycle strobes.
+
+Bank ports
+----------
+
+=================  ====  =====  =====================================================
+port               dir   bits   meaning
+=================  ====  =====  =====================================================
+core_clk           in    1      core clock
+core_rst_n         in    1      synchronous reset, active low, already synchronized
+bank_id            in    2      bank number, tied at the top (slot bits 1:0)
+rq_valid           in    1      request beat
+rq_opcode          in    2      0 lookup, 1 update, 2 evict
+rq_line            in    10     line in the bank (slot bits 11:2)
+rq_entry           in    3      entry of the line
+rq_addr            in    32     new PA of an update
+rq_tag             in    8      tag, returned with the response
+rq_credit          out   1      one request buffer entry freed (RQ_CREDITS at reset)
+rs_valid           out   1      response beat
+rs_class           out   1      0 answered from the pipeline, 1 answered after a wait
+rs_status          out   3      status code
+rs_tag             out   8      tag of the request
+rs_data            out   32     PA of a lookup, else zero
+rs_credit          in    2      bit 0 frees a pipeline-class entry, bit 1 a waited one
+in_valid           in    1      inbound beat (fill beat or overflow answer)
+in_kind            in    3      IN_* kind
+in_line            in    10     line of a fill beat, echo of the request's line
+in_block           in    9      block number of an answer
+in_last            in    1      last beat of the message
+in_data            in    128    line, half block or PA (bits 31:0)
+in_credit          out   1      one fill beat buffer entry freed (FILL_CREDITS at reset)
+out_valid          out   1      outbound beat
+out_dest           out   1      0 hub (evict beats), 1 overflow store
+out_kind           out   3      MSG_* kind
+out_line           out   10     line of the slot
+out_block          out   9      block number
+out_entry          out   3      entry of READ_ENTRY
+out_last           out   1      last beat of the message
+out_data           out   128    line or half block
+out_credit         in    2      bit 0 frees an evict beat entry in the hub (EVICT_CREDITS),
+                                bit 1 frees an entry of this bank's spill queue (SPILL_CREDITS)
+scan_en            in    1      scan shift enable
+scan_in            in    8      scan chain inputs
+scan_out           out   8      scan chain outputs
+=================  ====  =====  =====================================================
+
+A plain 256-bit block travels as two beats: beat 0 carries PAs 0 to 3 (PA 0
+in bits 31:0) and beat 1 carries PAs 4 to 7, with ``*_last`` on beat 1. A
+two-beat message takes one credit a beat.
+
+Overflow ports
+--------------
+
+=================  ====  =====  =====================================================
+port               dir   bits   meaning
+=================  ====  =====  =====================================================
+core_clk           in    1      core clock
+core_rst_n         in    1      synchronous reset, active low, already synchronized
+in_valid           in    1      message beat from a bank
+in_bank            in    2      sending bank
+in_kind            in    3      MSG_* kind (WRITE to SPARE)
+in_line            in    10     line of the slot
+in_block           in    9      block number (WRITE, READ_ENTRY, READ_BLOCK, FREE)
+in_entry           in    3      entry of READ_ENTRY
+in_last            in    1      last beat
+in_data            in    128    half block
+in_credit          out   4      one entry freed in bank k's spill queue (SPILL_CREDITS each)
+out_valid          out   1      answer beat
+out_bank           out   2      bank that gets the answer
+out_kind           out   3      IN_* kind (BLOCK_NUM to SPARE_NONE)
+out_line           out   10     echo of the message's line
+out_block          out   9      block number
+out_last           out   1      last beat
+out_data           out   128    half block or PA (bits 31:0)
+free_blocks        out   10     blocks free in the allocator, spares held by banks excluded
+scan_en            in    1      scan shift enable
+scan_in            in    8      scan chain inputs
+scan_out           out   8      scan chain outputs
+=================  ====  =====  =====================================================
+
+The overflow store has no ready on its answers. A bank sends a message that
+is answered only while it holds space for the answer, so every answer is
+taken at the bank as it arrives.
+
+Messages to the overflow store
+------------------------------
+
+=============  ======  ======================================  ===================
+kind           beats   effect                                   answer
+=============  ======  ======================================  ===================
+WRITE          2       write the block ``out_block``            none
+ALLOC_WRITE    2       take a free block, write it              BLOCK_NUM or FULL
+READ_ENTRY     1       read PA ``out_entry`` of the block       ENTRY_DATA
+READ_BLOCK     1       read the whole block                     BLOCK_DATA, 2 beats
+FREE           1       return the block to the allocator        none
+SPARE          1       grant a block ahead to the bank          SPARE or SPARE_NONE
+=============  ======  ======================================  ===================
+
+The store serves each bank's messages in the order the bank sent them, and
+answers a bank in that order. Messages of different banks may be served in
+any order, but a block is only ever touched by the bank that owns it: by a
+spare grant, a BLOCK_NUM answer, or the slot's storage state.
+
+Spine
+-----
+
+The top carries the request link north and the other three south. The
+eastbound chain takes fill beats from the hub to each bank and spill messages
+from each bank to the overflow store. The westbound chain takes evict beats
+from the banks to the hub and answers from the overflow store to the banks.
+Both chains advance every cycle and have a pipeline register at the boundary
+of bank 1 and bank 2. A beat enters a chain only into an empty stage, and
+every beat in a chain has a reserved buffer entry at its destination, so the
+chains never stall. The beats of one message keep their order but may be
+separated by other senders' beats, so each receiver assembles messages per
+sender (the overflow store by ``in_bank``).
