@@ -3,10 +3,13 @@ Partition links
 
 The top talks to each bank over four links and to the overflow store over
 two. Every partition port is registered inside the partition, and no ready
-signal crosses the strip: each sender counts credits that the receiver grants
-at reset (the counts are in ``l2p_pkg``) and returns one pulse at a time as it
-frees a buffer entry. All links run on ``core_clk``. A credit pulse and a
-``valid`` are single-cycle strobes.
+signal crosses the strip: each sender counts credits, one per free buffer
+entry at the receiver. A sender's count is zero after reset. The receiver
+grants its whole buffer (the counts are in ``l2p_pkg``) by one pulse a cycle
+once its reset and initialization have ended, and later returns one pulse for
+every entry that it frees. A sender that has been granted every credit of a
+link knows the receiver is initialized. All links run on ``core_clk``. A
+credit pulse and a ``valid`` are single-cycle strobes.
 
 Bank ports
 ----------
@@ -23,7 +26,7 @@ rq_line            in    10     line in the bank (slot bits 11:2)
 rq_entry           in    3      entry of the line
 rq_addr            in    32     new PA of an update
 rq_tag             in    8      tag, returned with the response
-rq_credit          out   1      one request buffer entry freed (RQ_CREDITS at reset)
+rq_credit          out   1      one request buffer entry granted or freed (RQ_CREDITS)
 rs_valid           out   1      response beat
 rs_class           out   1      0 answered from the pipeline, 1 answered after a wait
 rs_status          out   3      status code
@@ -36,7 +39,7 @@ in_line            in    10     line of a fill beat, echo of the request's line
 in_block           in    9      block number of an answer
 in_last            in    1      last beat of the message
 in_data            in    128    line, half block or PA (bits 31:0)
-in_credit          out   1      one fill beat buffer entry freed (FILL_CREDITS at reset)
+in_credit          out   1      one fill beat buffer entry granted or freed (FILL_CREDITS)
 out_valid          out   1      outbound beat
 out_dest           out   1      0 hub (evict beats), 1 overflow store
 out_kind           out   3      MSG_* kind

@@ -38,7 +38,7 @@ package l2p_pkg;
   localparam logic RS_PIPELINE = 1'b0;
   localparam logic RS_WAITED   = 1'b1;
 
-  // Credits that each receiver grants at reset
+  // Buffer entries that each receiver grants after reset
   localparam int RQ_CREDITS        = 8;
   localparam int RS_PIPE_CREDITS   = 8;
   localparam int RS_WAITED_CREDITS = 4;
