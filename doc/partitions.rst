@@ -112,6 +112,17 @@ answers a bank in that order. Messages of different banks may be served in
 any order, but a block is only ever touched by the bank that owns it: by a
 spare grant, a BLOCK_NUM answer, or the slot's storage state.
 
+Counted fills
+-------------
+
+A fill that a bank stores unmapped because its beat was a pointer or
+malformed, or because a plain fill found no block, is reported on the
+response link as a waited-class beat (``rs_class`` 1) with ``rs_status``
+RESET, a code that no bank answer carries, ``rs_tag`` zero and the line in
+``rs_data[9:0]``. It takes a waited-class credit like any response. The merge
+counts it in FILL_STATUS, latches the slot (line and bank), returns the
+credit and never forwards the beat to the response port.
+
 Spine
 -----
 
