@@ -22,6 +22,12 @@ package l2p_pkg;
   localparam int BLOCK_BITS   = 256;
   localparam int ENTRIES      = 8;
 
+  // Line classes
+  localparam logic [1:0] LINE_COMPRESSED = 2'd0;
+  localparam logic [1:0] LINE_POINTER    = 2'd1;
+  localparam logic [1:0] LINE_UNMAPPED   = 2'd2;
+  localparam logic [1:0] LINE_MALFORMED  = 2'd3;
+
   // Geometry
   localparam int BANKS       = 4;
   localparam int BANK_LINES  = 1024;
