@@ -1,0 +1,311 @@
+Design review
+=============
+
+These tables list the faults found in the plan, each with the case that
+shows it, its severity, the fix now in the design plan or the reason for
+none, and the run or check that covers it. The first group comes from the review of the
+plan, the second from its second review, and the third from working cases
+through while the interface specification and the plan were written.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - An update of slot 0 that will spill takes a spare, and a second update
+       two cycles later reads the stale compressed line, fits and writes it
+       without freeing the spare. With the slot on a block, a later update
+       that reads the stale pointer after the block was freed rewrites a block
+       that another bank now owns.
+     - serious
+     - Each buffer entry carries the slot's storage state with its PAs, and
+       only the forwarded state decides ALLOC_WRITE, WRITE or FREE.
+     - pipeline model, block ownership run
+   * - An update waits for READ_BLOCK while plain fills to its bank use up the
+       inbound credits behind the stalled stage 0, so the block answer can
+       never be delivered.
+     - serious
+     - Overflow answers have their own space, reserved when the message is
+       sent, and fill beats have their own credits.
+     - message model (deadlock), fills against overflow reads run
+   * - A lookup one cycle after an update of an overflowed slot reads the
+       entry's PAs before the block has arrived and answers a stale address
+       with OK.
+     - serious
+     - Entries are addresses-pending until classified or until the block
+       arrives. A match on an unclassified entry waits at stage 0 for at most
+       two cycles, and a match on an entry that waits for a block parks.
+     - pipeline model, lookup after update run
+   * - With two spares per bank, the third of four updates in flight is
+       answered FULL while 510 blocks are free, and a plain fill that finds
+       no block has no defined outcome.
+     - serious
+     - Up to ``PUB_DEPTH`` spares per bank, refilled in the background. An
+       unpromised update asks the allocator, and FULL means the allocator
+       had none. A fill without a block stores the slot unmapped and is
+       counted in FILL_STATUS.
+     - store exhaustion run
+   * - A core reset answers RESET for a response that was already written to
+       the response FIFO, which is delivered as well, and requests left in
+       the request FIFO run on the fresh map.
+     - serious
+     - The FIFOs are reset as a pair through a two-way handshake, and RESET
+       answers are sent only after the flush, once per tag.
+     - core reset alone run (fails on a second response for a tag and on any
+       map effect of a request answered RESET)
+   * - A fabric reset moves the Gray write pointer from 6 to 0 while the core
+       side samples it, which can show one phantom entry or 27 entries in a
+       16-entry FIFO.
+     - serious
+     - Each reset reaches both domains and holds both sides of both FIFOs
+       idle with cleared pointers until a two-way handshake releases them.
+       The minimum reset length covers the round trip.
+     - minimum-length resets run
+   * - A compressed fill over an overflowed slot never frees its block, a
+       pointer fill beat gives a block a second owner, and an update of a
+       malformed line turns it into a canonical line answered OK.
+     - serious
+     - Every fill reads the old line and frees its block. Pointer and
+       malformed fill beats are stored unmapped and counted. A lookup or
+       update of a malformed line is answered ERROR and writes nothing.
+     - fill classes run, malformed line run
+   * - A plain fill that needs a block when all are owned either keeps the
+       old region's line or holds ``fill_ready`` low for as long as no block
+       frees.
+     - serious
+     - The slot is stored unmapped, and FILL_STATUS counts the fill and
+       latches the slot.
+     - store exhaustion run
+   * - A buffer entry's clock gate is closed during reset, so its valid bit
+       survives a core reset and a later lookup answers the old address.
+     - serious
+     - Valid and state bits are on ungated clocks, and the clock gate
+       wrapper is held open while its domain is in reset.
+     - core reset alone run with updates in flight, four-state reset
+       simulation
+   * - Two fabric resets while an evict waits on ``evict_ready`` bring a
+       one-bit epoch back to its old value, and the evict's response answers
+       a new lookup with the same tag.
+     - serious
+     - No epoch. The core counts requests in flight and discards their
+       responses after a fabric reset, and ``req_ready`` stays low until the
+       count is zero.
+     - evict across fabric resets run
+   * - Entries freed only when their matched readers finish live 11 cycles,
+       so depth 4 carries 0.36 updates a cycle, and an even write delay
+       collides with the read of the update four behind.
+     - serious
+     - Write at stage 7 (odd delay), free the entry at its write, and keep
+       two holding registers for readers in flight. Entries live 8 cycles.
+     - single-bank update stream at depths 4 and 8, sustained workload,
+       pipeline model
+   * - Promises last 7 cycles, so half the updates at the rated rate are
+       unpromised, and a lookup waiting 6 cycles at stage 0 for such an
+       outcome reaches 24.7 cycles.
+     - serious
+     - ``PUB_DEPTH`` spares per bank, and no stage-0 wait on an unresolved
+       outcome: such accesses park.
+     - sustained workload figure with one update to each lookup, pipeline
+       model
+   * - 4 x 16.72 + 2 x 8 + 60 um exceeds the 141 um bank, and the overflow
+       store at 111 um is at 54.5% with its own estimate.
+     - moderate
+     - Datapath column of 56 um, overflow store 114 um, strip about 730 x
+       121 um. The outline is fixed at RTL freeze from measured area.
+     - utilization script on each placed and final layout
+   * - With the 288 fill and evict pins spread over the west third, about
+       565 wires cross the hub boundary in a spine of 437 horizontal tracks.
+     - serious
+     - The pins are packed under the hub on M5 and M7, spreading east only
+       where a global route shows the tracks.
+     - CI floorplan check of pin sides and spans, global-route overflow at
+       the top
+   * - Five BUFx2 on each of 552 SRAM inputs take 201 of the 216 um2 allowed
+       at 8% in the overflow store, before the second stepping's extra hold
+       margin.
+     - moderate
+     - SRAM clock pins on the register tree, the kit's delay cells allowed,
+       and the base kept under 6% hold cells.
+     - hold-cell check per level on the base and ECO databases
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - An update that spills into a promised spare is followed two cycles
+       later by an update of the same slot that fits. Reading the storage
+       state at its stage 3, the second update sees "compressed" because the
+       first one's fit check is not registered yet, and never frees the
+       spare. The mirror case frees a block that the first update has
+       already given up.
+     - serious
+     - A later update takes the deciding storage state only once the older
+       update's fit check is registered. It reads it at its own stage 4, from
+       the entry or a holding register, and keeps it for its decision at
+       stage 6.
+     - block ownership run at spacing 2, pipeline model
+   * - An evict of an overflowed slot waits for its block. A lookup of the
+       slot accepted after it reads the pointer and answers the old PA, or an
+       update rewrites the slot, which the evict then overwrites with the
+       unmapped line.
+     - serious
+     - An evict or fill locks its slot from stage 0 until its SRAM write and,
+       for an overflowed slot, its block traffic. Later accesses of the slot
+       park until the lock is released.
+     - lock order run, pipeline model
+   * - While ``resp_ready`` is low the response FIFO fills, a waited-class
+       response of a slot waits in the merge, and a later lookup of the same
+       slot is answered pipeline-class ahead of it.
+     - serious
+     - The merge writes into the response FIFO only below an occupancy
+       threshold, pipeline-class first, and a bank parks the slot from a
+       waited-class response until its credit returns.
+     - parked slot order run, response backlog run
+   * - An unpromised update of entry 3 waits for the allocator. A lookup of
+       entry 5 goes ahead and answers OK, and the update then spills, so the
+       lookup should have answered OK_OVERFLOW. An evict going ahead would
+       send a line that the update then changes.
+     - serious
+     - While an unpromised update of a slot is unresolved, every later
+       access of the slot parks, whatever its entry.
+     - unresolved update run, pipeline model
+   * - An unpromised update sends ALLOC_WRITE. Meanwhile a promise in its
+       bank is released and the spare returns. The allocator answers FULL,
+       and the update is answered FULL while its bank holds a spare.
+     - moderate
+     - After a FULL answer the bank looks at its spares once more, and
+       answers FULL only if it still has none.
+     - spare recheck run, message model
+   * - A core reset while a response is presented with ``resp_ready`` low
+       drops ``resp_valid`` before the transfer, and the fabric may already
+       have acted on the payload. The same tag is then answered RESET too.
+     - serious
+     - A presented response is held until taken and its tag leaves the
+       table. Only what is behind it is flushed, and RESET answers follow for
+       the other outstanding tags.
+     - core reset with held response run
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - At 800 M/s the response port has no idle cycle, so a response that
+       comes later than its turn leaves a gap that is never made up, and
+       every later response queues behind it. Lookups at stage 4, updates at
+       stage 7 and the spine stage give offsets of up to 5 cycles and merge
+       conflicts, and the far-bank update then reaches 24.7 cycles.
+     - serious
+     - Pipeline-class responses leave the bank a fixed nine cycles after
+       arrival, near banks are padded to the far banks' delay, and the
+       response FIFO threshold (12 of 16) never slows a full stream. The
+       bound is 22.7 cycles. The interface states the traffic for which the
+       bound holds at full rate.
+     - sustained workload
+   * - A lookup three cycles behind an update reads the entry's storage state
+       at its stage 3, while the update's fit check is only computed at
+       stage 6, so a lookup behind an update that spills answers OK instead
+       of OK_OVERFLOW.
+     - moderate
+     - The lookup takes its status from the entry at its stage 4, when the
+       fit check is registered.
+     - lookup after update run, pipeline model
+   * - A later update seven cycles behind an older one of its slot, reading
+       the older one's storage state at its own stage 6, needs the freed
+       entry six cycles after the free. Two other updates freed in between
+       push it out of the two holding registers, and the later update
+       decides on the stale state.
+     - serious
+     - Every matching access reads the storage state at its stage 4, at most
+       four cycles after the free, when at most one other entry has been
+       freed. Updates that waited for the overflow store go through stage 0
+       again, so frees keep their two-cycle spacing.
+     - block ownership run at every spacing, pipeline model
+   * - A bank's outbound beat meets a chain stage taken by a passing beat.
+       There is no ready back to the bank, and a queue big enough for all of
+       a bank's credits would cost about 7,200 flops in the top. A steady
+       stream of beats from further up the chain can also leave a bank no
+       empty stage at all.
+     - serious
+     - An outbox per bank in the top, holding at most two beats per
+       destination because the top passes credits on only while the outbox
+       has room, and a marked empty stage for an outbox that has waited 16
+       cycles.
+     - chain starvation run, first synthesis of the top
+   * - A fill beat waiting in the hub for a credit of a bank whose fill
+       buffer is held by busy slots can stay there for several overflow round
+       trips, longer than the 200 ns fill interval.
+     - moderate
+     - ``fill_ready`` is high only while every bank has a credit left, so an
+       accepted beat reaches its bank within about 8 cycles.
+     - fill interval run
+   * - Accesses to a slot locked by an evict or fill waiting at stage 0 block
+       every other slot of the bank for the length of the lock, up to an
+       overflow round trip.
+     - moderate
+     - Accesses of a locked slot park.
+     - held evict run
+   * - More than 8 accesses to a slot whose evict is held by ``evict_ready``
+       fill the park queue, and the bank stops.
+     - moderate
+     - No fix in hardware. The interface states that the bank then takes no
+       more requests until an entry leaves the park queue.
+     - held evict run
+   * - A fill of a slot whose evict is held by ``evict_ready`` fills that
+       bank's fill buffer, and ``fill_ready`` falls for every bank. A map
+       manager that waits for ``fill_ready`` before raising ``evict_ready``
+       hangs.
+     - moderate
+     - The interface requires that ``evict_ready`` never waits for
+       ``fill_ready``.
+     - fill behind a held evict run
+   * - An evict is answered OK once its beats are in the evict buffer. A core
+       reset then drops the beats not yet taken, although the map manager has
+       the OK.
+     - moderate
+     - The interface states that after a core reset every evict whose last
+       beat was not taken is lost, whatever its response.
+     - core reset alone run
+   * - At ``PUB_DEPTH`` 8 the bank's cells grow to about 4,100 um2, which at
+       48% needs a bank 146 um wide, not 141 um.
+     - moderate
+     - The outline is fixed at RTL freeze from the measured cell area and
+       the final depth.
+     - utilization script
+   * - A lookup accepted a few cycles after a fill of its slot counts as
+       resident by its definition, yet it parks behind the fill's lock and
+       can take well over 24 cycles.
+     - moderate
+     - The interface requires the 24-cycle bound in an otherwise idle engine
+       and for the stated traffic without fills, not for every resident
+       lookup.
+     - sustained workload, fill interval run
+   * - After one waited-class response of a slot, every access of the slot
+       that arrives within the credit round trip parks, is answered on the
+       waited class and parks the next one in turn. Eight lookups of one slot
+       in a row then take about 16 cycles each and fill the park queue.
+     - moderate
+     - None in hardware for now, since order is kept and only that slot,
+       and with a full park queue its bank, slow down. Answering such accesses on the waited class
+       without parking them would keep the order at no cost, and is left
+       open.
+     - parked slot order run
