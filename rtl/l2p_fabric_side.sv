@@ -1,0 +1,212 @@
+// Fabric side of the engine: request and response pin registers, the table
+// of outstanding tags and the RESET answers that follow a core reset.
+// Requests pass from the pin register into the request FIFO, and responses
+// from the response FIFO into the output register. After a core reset the
+// FIFO pair is flushed and we walk the tag table once, answering RESET for
+// every tag still set, while req_ready stays low.
+module l2p_fabric_side
+  import l2p_pkg::*;
+#(
+  parameter int INDEX_BITS = 4
+) (
+  input  logic         fab_clk,
+  input  logic         fab_rst_n,
+  input  logic         scan_en,
+  input  logic         fab_run,
+  input  logic         fab_stopped,
+  input  logic         fab_core_reset,
+  input  logic         core_open,
+
+  // request port
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [2:0]   req_opcode,
+  input  logic [11:0]  req_slot,
+  input  logic [2:0]   req_entry,
+  input  logic [31:0]  req_addr,
+  input  logic [7:0]   req_tag,
+
+  // response port
+  output logic         resp_valid,
+  input  logic         resp_ready,
+  output logic [2:0]   resp_status,
+  output logic [7:0]   resp_tag,
+  output logic [31:0]  resp_data,
+
+  // request FIFO, write side
+  output logic         request_push,
+  output logic [57:0]  request_word,
+  input  logic [INDEX_BITS:0] request_used,
+
+  // response FIFO, read side
+  output logic         response_pop,
+  input  logic [42:0]  response_word,
+  input  logic         response_nonempty
+);
+
+  localparam int DEPTH = 1 << INDEX_BITS;
+
+  logic         open_synced;
+  logic         accept;
+  logic         pin_valid;
+  logic [57:0]  pin_word;
+  logic         pin_clk;
+  logic [255:0] outstanding;
+  logic         take;
+  logic         taken;
+  logic [7:0]   taken_tag;
+  logic         output_free;
+  logic         fifo_load;
+  logic         answers_pending;
+  logic         scan_done;
+  logic [7:0]   scan_index;
+  logic         scanning;
+  logic         scan_load;
+  logic         scan_blocked;
+  logic         scan_advance;
+  logic         output_clk;
+  logic [INDEX_BITS+1:0] reserved;
+
+  l2p_sync u_open_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (core_open),
+    .q     (open_synced)
+  );
+
+  // Request pin register
+  assign accept = req_valid && req_ready;
+
+  l2p_clock_gate u_pin_gate (
+    .clk       (fab_clk),
+    .rst_n     (fab_rst_n),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_word <= {req_opcode, req_slot, req_entry, req_addr, req_tag};
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= accept;
+    end
+  end
+
+  // A request still in the pin register when the FIFO pair stops is dropped.
+  // Its tag is in the table, so a core reset answers it with RESET.
+  assign request_push = pin_valid && fab_run;
+  assign request_word = pin_word;
+
+  // Ready for the next cycle
+  assign reserved = {1'b0, request_used} + (INDEX_BITS+2)'(request_push) + (INDEX_BITS+2)'(accept);
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= fab_run && open_synced && !answers_pending && (reserved < (INDEX_BITS+2)'(DEPTH));
+    end
+  end
+
+  // Outstanding tags
+  // A taken tag is cleared a cycle late to keep resp_ready off the table.
+  // The same tag can be accepted again at the earliest in that cycle, and
+  // is set from the pin register a cycle later still.
+  assign take = resp_valid && resp_ready;
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= take;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    taken_tag <= resp_tag;
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      outstanding <= '0;
+    end else begin
+      if (pin_valid) begin
+        outstanding[pin_word[7:0]] <= 1'b1;
+      end
+      if (taken) begin
+        outstanding[taken_tag] <= 1'b0;
+      end
+    end
+  end
+
+  // RESET answers
+  // The walk starts once this side has cleared its FIFO pointers, and loads
+  // only into an empty output register. A response held there through the
+  // reset keeps its tag set until it is taken, and is then skipped. The walk
+  // also waits on a tag whose clear is still a cycle away.
+  assign scanning     = answers_pending && !scan_done && !fab_core_reset && !fab_stopped;
+  assign scan_blocked = taken && (taken_tag == scan_index);
+  assign scan_load    = scanning && !resp_valid && !scan_blocked && outstanding[scan_index];
+  assign scan_advance = scanning && !scan_blocked && (scan_load || !outstanding[scan_index]);
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      answers_pending <= 1'b0;
+      scan_done       <= 1'b0;
+      scan_index      <= '0;
+    end else if (fab_core_reset) begin
+      answers_pending <= 1'b1;
+      scan_done       <= 1'b0;
+      scan_index      <= '0;
+    end else begin
+      if (scan_advance) begin
+        scan_index <= scan_index + 1'b1;
+        if (scan_index == 8'hFF) begin
+          scan_done <= 1'b1;
+        end
+      end
+      if (scan_done && !resp_valid) begin
+        answers_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Response output register
+  assign output_free  = !resp_valid || resp_ready;
+  assign fifo_load    = output_free && fab_run && !answers_pending && response_nonempty;
+  assign response_pop = fifo_load;
+
+  l2p_clock_gate u_output_gate (
+    .clk       (fab_clk),
+    .rst_n     (fab_rst_n),
+    .enable    (fifo_load || scan_load),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (scan_load) begin
+      resp_status <= ST_RESET;
+      resp_tag    <= scan_index;
+      resp_data   <= '0;
+    end else begin
+      {resp_status, resp_tag, resp_data} <= response_word;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      resp_valid <= 1'b0;
+    end else if (fifo_load || scan_load) begin
+      resp_valid <= 1'b1;
+    end else if (take) begin
+      resp_valid <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,287 @@
+// Response merge from the four bank response links into the response FIFO.
+// Each bank has a pipeline-class and a waited-class queue, and a
+// pipeline-class response passes straight through an empty one. Each cycle
+// we move one response, pipeline class first, while the FIFO holds fewer
+// than THRESHOLD entries as this side sees it. Configuration answers and
+// waited-class responses only fill response slots that the pipeline leaves
+// empty. We also count requests in flight and drop their responses after a
+// fabric reset.
+module l2p_resp_merge
+  import l2p_pkg::*;
+#(
+  parameter int INDEX_BITS     = 4,
+  parameter int THRESHOLD      = 12,
+  parameter int IDLE_THRESHOLD = 2,
+  parameter int PIPE_LATENCY   = 14
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [3:0]   bank_up,
+  input  logic         core_run,
+  input  logic         core_fab_reset,
+  input  logic         initialized,
+  output logic         core_open,
+
+  // bank response links
+  input  logic [3:0]        rs_valid,
+  input  logic [3:0]        rs_class,
+  input  logic [3:0][2:0]   rs_status,
+  input  logic [3:0][7:0]   rs_tag,
+  input  logic [3:0][31:0]  rs_data,
+  output logic [3:0][1:0]   rs_credit,
+
+  // configuration answers
+  input  logic         answer_valid,
+  input  logic [2:0]   answer_status,
+  input  logic [7:0]   answer_tag,
+  input  logic [31:0]  answer_data,
+  output logic         answer_taken,
+
+  // requests sent on by steering
+  input  logic         issued,
+
+  // counted fills
+  output logic         counted_fill,
+  output logic [11:0]  counted_slot,
+
+  // response FIFO, write side
+  output logic         response_push,
+  output logic [42:0]  response_word,
+  input  logic [INDEX_BITS:0] response_used
+);
+
+  logic [3:0]        pipe_valid;
+  logic [3:0][42:0]  pipe_head;
+  logic [3:0]        pipe_pop;
+  logic [3:0]        waited_valid;
+  logic [3:0][42:0]  waited_head;
+  logic [3:0]        waited_pop;
+  logic [3:0]        waited_fill;
+  logic [3:0]        pipe_eligible;
+  logic [3:0]        waited_eligible;
+  logic [1:0]        pipe_pointer;
+  logic [1:0]        waited_pointer;
+  logic [1:0]        pipe_pick;
+  logic [1:0]        waited_pick;
+  logic              pipe_any;
+  logic              waited_any;
+  logic              write_allowed;
+  logic              port_idle;
+  logic [PIPE_LATENCY-1:0] due;
+  logic              slot_free;
+  logic              real_go;
+  logic              other_go;
+  logic              take_answer;
+  logic              take_pipe;
+  logic              take_waited;
+  logic              real_popped;
+  logic [42:0]       chosen;
+  logic              discard;
+  logic [8:0]        in_flight;
+  logic [8:0]        in_flight_next;
+  logic [3:0][3:0]   pipe_owed;
+  logic [3:0][2:0]   waited_owed;
+  logic [3:0]        pipe_popped;
+  logic [3:0]        waited_popped;
+  logic              issued_seen;
+  logic              answered;
+
+  // First set bit at or after the pointer, wrapping
+  function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
+    logic [1:0] index;
+    round_robin = pointer;
+    for (int step = 3; step >= 0; step--) begin
+      index = pointer + 2'(step);
+      if (request[index]) begin
+        round_robin = index;
+      end
+    end
+  endfunction
+
+  // Queues per bank and class
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Occupancy is kept by the credits, not read here
+    logic [3:0] pipe_count;
+    logic [2:0] waited_count;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    l2p_queue #(
+      .WIDTH      (43),
+      .INDEX_BITS (3),
+      .BYPASS     (1'b1)
+    ) u_pipe (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (rs_valid[b] && (rs_class[b] == RS_PIPELINE)),
+      .push_data  ({rs_status[b], rs_tag[b], rs_data[b]}),
+      .head_valid (pipe_valid[b]),
+      .head_data  (pipe_head[b]),
+      .pop        (pipe_pop[b]),
+      .count      (pipe_count)
+    );
+
+    l2p_queue #(
+      .WIDTH      (43),
+      .INDEX_BITS (2),
+      .BYPASS     (1'b0)
+    ) u_waited (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (rs_valid[b] && (rs_class[b] == RS_WAITED)),
+      .push_data  ({rs_status[b], rs_tag[b], rs_data[b]}),
+      .head_valid (waited_valid[b]),
+      .head_data  (waited_head[b]),
+      .pop        (waited_pop[b]),
+      .count      (waited_count)
+    );
+
+    // A waited-class beat with status RESET reports a counted fill
+    assign waited_fill[b] = (waited_head[b][42:40] == ST_RESET);
+
+    // Credits to the bank, the whole queue first, then one a pop
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pipe_owed[b]     <= 4'(RS_PIPE_CREDITS);
+        waited_owed[b]   <= 3'(RS_WAITED_CREDITS);
+        pipe_popped[b]   <= 1'b0;
+        waited_popped[b] <= 1'b0;
+        rs_credit[b]     <= '0;
+      end else begin
+        pipe_popped[b]   <= pipe_pop[b];
+        waited_popped[b] <= waited_pop[b];
+        rs_credit[b][0]  <= bank_up[b] && (pipe_owed[b] != '0);
+        rs_credit[b][1]  <= bank_up[b] && (waited_owed[b] != '0);
+        pipe_owed[b]     <= pipe_owed[b] + 4'(pipe_popped[b]) - 4'(bank_up[b] && (pipe_owed[b] != '0));
+        waited_owed[b]   <= waited_owed[b] + 3'(waited_popped[b]) - 3'(bank_up[b] && (waited_owed[b] != '0));
+      end
+    end
+  end
+
+  // Response slots
+  // Every request that steering sends on owns one cycle of the response
+  // port. A pipeline-class response arrives here exactly PIPE_LATENCY cycles
+  // after its request left, so a request answered otherwise (after a wait,
+  // or by the configuration unit) leaves its slot empty at that time. Other
+  // responses are written only into such a free slot, or while the port is
+  // about to run dry. Written any earlier, each would push every later
+  // pipeline-class response back by one fabric cycle for as long as the
+  // request stream runs at the full rate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due <= '0;
+    end else begin
+      due <= {due[PIPE_LATENCY-2:0], issued};
+    end
+  end
+
+  assign slot_free = due[PIPE_LATENCY-1] && !(|pipe_valid);
+
+  // Selection
+  assign real_go  = discard || (write_allowed && core_run);
+  assign other_go = discard || (write_allowed && core_run && (slot_free || port_idle));
+
+  assign pipe_eligible   = real_go ? pipe_valid : '0;
+  assign waited_eligible = other_go ? waited_valid : '0;
+
+  assign pipe_any    = |pipe_eligible;
+  assign waited_any  = |waited_eligible;
+  assign pipe_pick   = round_robin(pipe_eligible, pipe_pointer);
+  assign waited_pick = round_robin(waited_eligible, waited_pointer);
+
+  assign take_pipe   = pipe_any;
+  assign take_answer = !pipe_any && other_go && answer_valid;
+  assign take_waited = !pipe_any && !take_answer && waited_any;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pipe_pop[b]   = take_pipe && (pipe_pick == 2'(b));
+      waited_pop[b] = take_waited && (waited_pick == 2'(b));
+    end
+  end
+
+  always_comb begin
+    if (take_answer) begin
+      chosen = {answer_status, answer_tag, answer_data};
+    end else if (take_pipe) begin
+      chosen = pipe_head[pipe_pick];
+    end else begin
+      chosen = waited_head[waited_pick];
+    end
+  end
+
+  assign answer_taken = take_answer;
+  assign real_popped  = take_answer || take_pipe || (take_waited && !waited_fill[waited_pick]);
+
+  // Counted fills reach the register a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted_fill <= 1'b0;
+    end else begin
+      counted_fill <= take_waited && waited_fill[waited_pick];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    counted_slot <= {waited_head[waited_pick][9:0], waited_pick};
+  end
+
+  assign response_push = real_popped && !discard;
+  assign response_word = chosen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_pointer   <= '0;
+      waited_pointer <= '0;
+    end else begin
+      if (take_pipe) begin
+        pipe_pointer <= pipe_pick + 1'b1;
+      end
+      if (take_waited) begin
+        waited_pointer <= waited_pick + 1'b1;
+      end
+    end
+  end
+
+  // Pacing against the response FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_allowed <= 1'b0;
+      port_idle     <= 1'b0;
+    end else begin
+      write_allowed <= core_run && ({1'b0, response_used} + (INDEX_BITS+2)'(response_push) <
+                                    (INDEX_BITS+2)'(THRESHOLD));
+      port_idle     <= core_run && ({1'b0, response_used} + (INDEX_BITS+2)'(response_push) <
+                                    (INDEX_BITS+2)'(IDLE_THRESHOLD));
+    end
+  end
+
+  // Requests in flight and the discard after a fabric reset
+  // Both events are counted a cycle late, which is harmless because only a
+  // count of zero matters.
+  assign in_flight_next = in_flight + 9'(issued_seen) - 9'(answered);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_seen <= 1'b0;
+      answered    <= 1'b0;
+      in_flight   <= '0;
+      discard     <= 1'b0;
+      core_open   <= 1'b0;
+    end else begin
+      issued_seen <= issued;
+      answered    <= real_popped;
+      in_flight   <= in_flight_next;
+      if (core_fab_reset) begin
+        discard <= 1'b1;
+      end else if (in_flight_next == '0) begin
+        discard <= 1'b0;
+      end
+      core_open <= core_run && !discard && !core_fab_reset && initialized;
+    end
+  end
+
+endmodule
