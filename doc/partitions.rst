@@ -127,12 +127,20 @@ Spine
 -----
 
 The top carries the request link north and the other three south. The
-eastbound chain takes fill beats from the hub to each bank and spill messages
-from each bank to the overflow store. The westbound chain takes evict beats
-from the banks to the hub and answers from the overflow store to the banks.
-Both chains advance every cycle and have a pipeline register at the boundary
-of bank 1 and bank 2. A beat enters a chain only into an empty stage, and
-every beat in a chain has a reserved buffer entry at its destination, so the
-chains never stall. The beats of one message keep their order but may be
-separated by other senders' beats, so each receiver assembles messages per
-sender (the overflow store by ``in_bank``).
+westbound chain starts at the overflow store and collects each bank's
+outbound beats (evict beats and spill messages) on its way to the hub. The
+eastbound chain starts in the hub and carries fill beats, spill messages
+turned at the hub, and overflow answers turned at the hub, dropping each beat
+at its bank or at the overflow store. Each bank input is therefore fed by one
+chain only. Both chains advance every cycle and have a pipeline register at
+the boundary of bank 1 and bank 2. A beat enters a chain only into an empty
+stage, and every beat in a chain has a reserved buffer entry at its
+destination, so the chains never stall.
+
+A bank sends without a ready, so each bank's outbound beats wait in a small
+outbox at its chain entry. The outbox passes the bank's credits of each
+destination on only while fewer than two beats of that destination are owed
+there, and an outbox that has waited 16 cycles makes the outboxes further
+east hold back, so no bank starves. The beats of one message keep their
+order but may be separated by other senders' beats, so each receiver
+assembles messages per sender (the overflow store by ``in_bank``).
