@@ -1,9 +1,7 @@
 // Configuration registers and the answers to configuration packets
 module l2p_cfg_regs
   import l2p_pkg::*;
-#(
-  parameter int PUB_DEPTH = 6
-) (
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,

@@ -1,8 +1,6 @@
 module l2p_engine
   import l2p_pkg::*;
-#(
-  parameter int PUB_DEPTH = 6
-) (
+(
   input  logic         core_clk,
   input  logic         fab_clk,
   input  logic         core_rst_n,
@@ -211,9 +209,7 @@ module l2p_engine
     .config_busy       (config_busy)
   );
 
-  l2p_cfg_regs #(
-    .PUB_DEPTH (PUB_DEPTH)
-  ) u_cfg_regs (
+  l2p_cfg_regs u_cfg_regs (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
@@ -497,9 +493,7 @@ module l2p_engine
   assign chain[0] = scan_in[7:0];
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    l2p_bank #(
-      .PUB_DEPTH (PUB_DEPTH)
-    ) u_bank (
+    l2p_bank u_bank (
       .core_clk   (core_clk),
       .core_rst_n (bank_rst_n[b]),
       .bank_id    (2'(b)),

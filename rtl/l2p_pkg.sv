@@ -28,6 +28,9 @@ package l2p_pkg;
   localparam logic [1:0] LINE_UNMAPPED   = 2'd2;
   localparam logic [1:0] LINE_MALFORMED  = 2'd3;
 
+  // Pending-update buffer depth of every bank
+  localparam int PUB_DEPTH = 6;
+
   // Geometry
   localparam int BANKS       = 4;
   localparam int BANK_LINES  = 1024;

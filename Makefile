@@ -1,0 +1,231 @@
+# L2P map engine: synthesis, layout stages, checks and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+PUB_DEPTH ?= 6
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS
+
+design_field = $(shell python3 scripts/design_field.py $(1) $(2))
+SYNTH_ID := $(shell $(SYNTH_VERSION))
+
+# Levels
+LEVELS := bank overflow top
+module.bank := l2p_bank
+module.overflow := l2p_overflow
+module.top := l2p_engine
+parameters.bank :=
+parameters.overflow :=
+parameters.top :=
+blackboxes.top := l2p_bank l2p_overflow
+drive.bank := constraints/partition_drive.sdc
+drive.overflow := constraints/partition_drive.sdc
+rtl.top := $(call design_field,design.json,files)
+rtl.bank := $(call design_field,designs/l2p_bank.json,files)
+rtl.overflow := $(call design_field,designs/l2p_overflow.json,files)
+sdc = constraints/$(module.$(1)).func.sdc $(drive.$(1))
+layout_sdc = $(call sdc,$(1)) constraints/layout_scan.sdc
+
+# Libraries
+# Slow corner, three thresholds. The first one named also gives the flops, so
+# the sequential cells of the others are barred.
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST := LVT RVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+ss_libs = $(foreach group,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            OA_$(1)_SS_nldm_211120.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib, \
+            $(LIB_DIR)/asap7sc7p5t_$(group))
+SLOW_LIBS := $(foreach vt,$(VT_LIST),$(call ss_libs,$(vt)))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+other_vts := $(wordlist 2,$(words $(VT_LIST)),$(VT_LIST))
+SEQUENTIAL := DFF* DHL* DLL*
+# The platform bars the smallest cells and the scan flops and gates; DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
+  $(foreach vt,$(other_vts),$(foreach cell,$(SEQUENTIAL),$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
+
+# Content stamps
+# A stamp holds the digests of a step's inputs and settings and is rewritten
+# only when they change, so a step reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+.PHONY: always
+always:
+
+# Synthesis
+define synthesis
+$(BUILD)/$(1)/synth/inputs.stamp: always
+	$$(call stamp,$(rtl.$(1)) $(call sdc,$(1)) tools/synth.tcl tools/tools.mk,\
+	  '$(parameters.$(1))' '$(SLOW_LIBS) $(MACRO_LIBS)' '$(DONT_USE_CELLS)' '$(SYNTH_ID)')
+
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.stamp
+	rm -rf $(BUILD)/$(1)/synth/stages
+	SYNTH_TOP='$(module.$(1))' SYNTH_OUT='$(BUILD)/$(1)/synth' \
+	SYNTH_RTL='$(rtl.$(1))' SYNTH_SDC='$(call sdc,$(1))' \
+	SYNTH_PARAMETERS='$(parameters.$(1))' SYNTH_BLACKBOXES='$(blackboxes.$(1))' \
+	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth/vt.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/netlist.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+
+.PHONY: synth
+synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
+
+# Layout stages
+# Each stage runs flow/LEVEL/STAGE.tcl in the router, reads the database of the
+# stage before it (the netlist for the first) and saves its own database, DEF
+# and netlist under build/LEVEL/STAGE. Further stages are added to the list.
+LAYOUT_STAGES := floorplan place
+previous.floorplan := synth
+previous.place := floorplan
+stage_result = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/$(2)/$(2).odb)
+
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.stamp: always $(call stage_result,$(1),$(previous.$(2)))
+	$$(call stamp,flow/lib.tcl flow/$(1)/$(2).tcl $(call stage_result,$(1),$(previous.$(2))) \
+	  $(call layout_sdc,$(1)) $(wildcard flow/$(1)/$(2).*),'$(parameters.$(1))' '$(SLOW_LIBS) $(MACRO_LIBS)')
+
+$(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.stamp
+	LEVEL='$(1)' DESIGN='$(module.$(1))' STAGE='$(2)' \
+	NETLIST='$(BUILD)/$(1)/synth/netlist.v' STAGE_INPUT='$(call stage_result,$(1),$(previous.$(2)))' \
+	SDC_FILES='$(call layout_sdc,$(1))' LIB_FILES='$(SLOW_LIBS) $(MACRO_LIBS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	RESULT_DIR='$(BUILD)/$(1)/$(2)' RESULT_DB='$$@' RESULT_DEF='$(BUILD)/$(1)/$(2)/$(2).def' \
+	RESULT_NETLIST='$(BUILD)/$(1)/$(2)/$(2).v' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }
+
+$(BUILD)/$(1)/$(2)/$(2).def $(BUILD)/$(1)/$(2)/$(2).v: $(BUILD)/$(1)/$(2)/$(2).odb ;
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(2)/$(2).odb
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+
+# Layout settings, views and checks of the flow
+-include flow/flow.mk
+
+# Equivalence
+# The last netlist of a level against its RTL: the placed one once the level
+# has a placement script, else the synthesized one.
+placed = $(wildcard flow/$(1)/place.tcl)
+last_netlist = $(if $(placed),$(BUILD)/$(1)/place/place.v,$(BUILD)/$(1)/synth/netlist.v)
+clocks.top := core_clk fab_clk
+clocks.bank := core_clk
+clocks.overflow := core_clk
+
+define equivalence
+.PHONY: equiv-$(1)
+equiv-$(1): $(call last_netlist,$(1)) $(BUILD)/$(1)/synth/netlist.v
+	$(EQUIV) --top $(module.$(1)) --netlist $(call last_netlist,$(1)) --stages $(BUILD)/$(1)/synth/stages \
+	  --out $(BUILD)/$(1)/equiv $(foreach clock,$(clocks.$(1)),--clock $(clock)) \
+	  $(foreach box,$(blackboxes.$(1)),--blackbox $(box)) $(foreach parameter,$(parameters.$(1)),--parameter $(parameter)) \
+	  $(foreach library,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(library)) --threads $(THREADS) --rtl $(rtl.$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence,$(level))))
+
+# Bench
+BENCH_TOP := $(call design_field,design.json,bench.top)
+BENCH_TIMESCALE := $(call design_field,design.json,bench.timescale)
+BENCH_FILES := $(BUILD)/bench/files.f
+PERIOD_NS := $(word 1,$(call design_field,design.json,clocks.0.period_ns))
+
+$(BENCH_FILES): always
+	@mkdir -p $(@D)
+	python3 scripts/bench_files.py design.json tb/files.f --pub-depth $(PUB_DEPTH) --copies $(BUILD)/bench/rtl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/bench/inputs.stamp: always $(BENCH_FILES)
+	$(call stamp,$(BENCH_FILES) $$(cat $(BENCH_FILES)),'$(call SIM_BUILD,$(BUILD)/bench/obj)')
+
+$(BUILD)/bench/obj/bench: $(BUILD)/bench/inputs.stamp
+	$(call SIM_BUILD,$(BUILD)/bench/obj) > $(BUILD)/bench/build.log 2>&1 || { tail -30 $(BUILD)/bench/build.log; exit 1; }
+
+.PHONY: bench
+bench: $(BUILD)/bench/obj/bench
+	@failed=0; while read -r plusargs; do \
+	  log=$(BUILD)/bench/$$(echo $$plusargs | tr -d '+' | tr ' ' ',').log; \
+	  $(BUILD)/bench/obj/bench $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  verdict=$$(grep -v '^- ' $$log | tail -1); \
+	  echo "bench $$plusargs: $$verdict"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; fi; \
+	done < <(python3 scripts/design_field.py design.json bench.plusargs); exit $$failed
+
+.PHONY: bench-4state
+bench-4state: $(BENCH_FILES)
+	$(call SIM4_RUN,$(BUILD)/bench/4state) $(word 1,$(call design_field,design.json,bench.plusargs)) \
+	  +period_ns=$(PERIOD_NS) > $(BUILD)/bench/4state.log 2>&1 || { tail -30 $(BUILD)/bench/4state.log; exit 1; }
+	@tail -1 $(BUILD)/bench/4state.log
+
+# Protocol models
+-include model/murphi/model.mk
+
+# Sign-off
+config.bank := signoff/l2p_bank.toml
+config.overflow := signoff/l2p_overflow.toml
+config.top := signoff/l2p_engine.toml
+# Early runs judge the placed DEF of a level with a placement script, or the
+# synthesized netlist where EARLY_FROM=synth.
+EARLY_FROM ?= place
+early_input = $(if $(and $(placed),$(filter place,$(EARLY_FROM))),$(BUILD)/$(1)/place/place.def,$(BUILD)/$(1)/synth/netlist.v)
+
+define signoff_level
+.PHONY: early-$(1) signoff-$(1)
+early-$(1): $(call early_input,$(1))
+	signoff run $(config.$(1)) -j $(THREADS) --early $(call early_input,$(1)) --out $(BUILD)/$(1)/early
+
+signoff-$(1): $(call stage_result,$(1),$(lastword $(LAYOUT_STAGES)))
+	signoff run $(config.$(1)) -j $(THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+.PHONY: signoff
+signoff: signoff-bank signoff-overflow
+	$(MAKE) signoff-top
+
+# Continuous integration
+# make -k ci runs every step and fails if any of them fails. Layout steps run
+# once their scripts exist, and say so while they don't.
+FLOORPLAN_CHECK := scripts/check_floorplan.py
+
+.PHONY: ci ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan
+ci: ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan
+
+ci-bench:
+	signoff run signoff/l2p_engine.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci/signoff
+
+ci-bank: equiv-bank
+	$(if $(call placed,bank),,@echo "ci: flow/bank/place.tcl is not written yet, so the bank was not placed and its synthesized netlist was compared")
+
+ci-early-bank: early-bank
+
+# Only the bank is placed in CI; the other levels are judged on their synthesized netlists.
+ci-early-rest:
+	$(MAKE) early-overflow early-top EARLY_FROM=synth
+
+ci-floorplan: $(if $(wildcard $(FLOORPLAN_CHECK)),$(BUILD)/bank/place/place.def check-floorplan-bank)
+	$(if $(wildcard $(FLOORPLAN_CHECK)),,@echo "ci: $(FLOORPLAN_CHECK) is not written yet, so the floorplan was not checked")
+
+# File lists of the design descriptions, renewed from the RTL's hierarchy
+.PHONY: design-files
+design-files:
+	python3 scripts/rtl_files.py
+
+.PHONY: versions
+versions:
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION); $(SIM_VERSION); $(SIM4_VERSION); signoff --version
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/equiv $(BUILD)/$(level)/early) $(BUILD)/bench

@@ -1,0 +1,3 @@
+# Drivers of a partition's inputs, left out when its timing views are written
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,0 +1,90 @@
+{
+  "top": "l2p_overflow",
+  "files": [
+    "rtl/l2p_pkg.sv",
+    "rtl/l2p_clock_gate.sv",
+    "rtl/l2p_spill_queue.sv",
+    "rtl/l2p_allocator.sv",
+    "rtl/l2p_sram_256x128.sv",
+    "rtl/l2p_block_store.sv",
+    "rtl/l2p_overflow.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "l2p_tb",
+    "instance": "dut.u_overflow",
+    "files": [
+      "rtl/l2p_sync.sv",
+      "rtl/l2p_reset_ctrl.sv",
+      "rtl/l2p_async_fifo.sv",
+      "rtl/l2p_fabric_side.sv",
+      "rtl/l2p_steer.sv",
+      "rtl/l2p_cfg_regs.sv",
+      "rtl/l2p_queue.sv",
+      "rtl/l2p_resp_merge.sv",
+      "rtl/l2p_hub.sv",
+      "rtl/l2p_outbox.sv",
+      "rtl/l2p_spine.sv",
+      "rtl/l2p_bank_fifo.sv",
+      "rtl/l2p_spare_pool.sv",
+      "rtl/l2p_line_unpack.sv",
+      "rtl/l2p_pending_buffer.sv",
+      "rtl/l2p_reencode.sv",
+      "rtl/l2p_bank.sv",
+      "rtl/l2p_engine.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/l2p_tb_pkg.sv",
+      "tb/l2p_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=codec",
+      "+test=spill",
+      "+test=rate",
+      "+test=exhaust",
+      "+test=fill_race",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=reset_sweep",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/partitions.rst",
+  "model": "model/l2p_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/l2p_overflow.func.sdc",
+      "constraints/partition_drive.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
