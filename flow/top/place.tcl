@@ -1,0 +1,46 @@
+source flow/lib.tcl
+source flow/top/setup.tcl
+open_stage
+
+# First placement
+global_placement -timing_driven -density $placement_density
+
+# Scan chains
+# Chains 0 to 7 leave the overflow store and thread the top's own core flops
+# west to scan_out. Chain 8 holds the fabric domain alone.
+set overflow [lindex [find_macros_of l2p_overflow] 0]
+set bands [split_by [scan_flops_of core_clk] $core_chain_count 1]
+set chains {}
+for {set k 0} {$k < $core_chain_count} {incr k} {
+  set flops [order_east_to_west [lindex $bands $k]]
+  stitch_chain [net_of_pin [$overflow getName] scan_out\[$k\]] $flops scan_out\[$k\]
+  lappend chains $k $flops
+}
+set flops [order_east_to_west [scan_flops_of fab_clk]]
+stitch_chain [net_of_port scan_in\[$fabric_chain\]] $flops scan_out\[$fabric_chain\]
+lappend chains $fabric_chain $flops
+report_chains $chains
+
+# Placement with the chains
+global_placement -incremental -timing_driven -density $placement_density
+check_after_global_placement
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+
+# Repair after legalization
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+global_connect
+check_placement -verbose
+check_supply_grid
+
+# Reports
+report_utilization
+report_placed_timing $::env(RESULT_DIR)/paths.txt
+save_stage
