@@ -1,0 +1,2401 @@
+// Self-checking testbench of the map engine
+`timescale 1ns/1ps
+
+module l2p_tb;
+  import l2p_tb_pkg::*;
+
+  // Clocks
+  localparam realtime FAB_PERIOD = 1.25;
+  localparam realtime CORE_NOMINAL = 0.937;
+  localparam realtime FILL_INTERVAL = 200.0;
+  localparam int RESIDENT_LIMIT = 24;
+
+  realtime core_period = CORE_NOMINAL;
+  realtime core_high;
+  realtime fab_offset;
+  string test_name;
+  int seed = 1;
+
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  initial begin
+    real period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    void'($urandom(seed));
+    fab_offset = 0.013 * ((seed * 37) % 89);
+  end
+
+  initial begin
+    #0.2;
+    forever begin
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+      #(core_period - core_high);
+    end
+  end
+
+  initial begin
+    #0.3;
+    #(fab_offset);
+    forever begin
+      fab_clk = 1'b1;
+      #(FAB_PERIOD / 2);
+      fab_clk = 1'b0;
+      #(FAB_PERIOD / 2);
+    end
+  end
+
+  // Ports
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [2:0]   req_opcode = '0;
+  logic [11:0]  req_slot = '0;
+  logic [2:0]   req_entry = '0;
+  logic [31:0]  req_addr = '0;
+  logic [7:0]   req_tag = '0;
+  logic         resp_valid;
+  logic         resp_ready = 1'b1;
+  logic [2:0]   resp_status;
+  logic [7:0]   resp_tag;
+  logic [31:0]  resp_data;
+  logic         fill_valid = 1'b0;
+  logic         fill_ready;
+  logic [11:0]  fill_slot = '0;
+  logic         fill_plain = 1'b0;
+  logic         fill_last = 1'b0;
+  logic [127:0] fill_data = '0;
+  logic         evict_valid;
+  logic         evict_ready = 1'b1;
+  logic [11:0]  evict_slot;
+  logic         evict_plain;
+  logic         evict_last;
+  logic [127:0] evict_data;
+  logic [8:0]   scan_out;
+
+  l2p_engine dut (
+    .core_clk    (core_clk),
+    .fab_clk     (fab_clk),
+    .core_rst_n  (core_rst_n),
+    .fab_rst_n   (fab_rst_n),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_opcode  (req_opcode),
+    .req_slot    (req_slot),
+    .req_entry   (req_entry),
+    .req_addr    (req_addr),
+    .req_tag     (req_tag),
+    .resp_valid  (resp_valid),
+    .resp_ready  (resp_ready),
+    .resp_status (resp_status),
+    .resp_tag    (resp_tag),
+    .resp_data   (resp_data),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_slot   (fill_slot),
+    .fill_plain  (fill_plain),
+    .fill_last   (fill_last),
+    .fill_data   (fill_data),
+    .evict_valid (evict_valid),
+    .evict_ready (evict_ready),
+    .evict_slot  (evict_slot),
+    .evict_plain (evict_plain),
+    .evict_last  (evict_last),
+    .evict_data  (evict_data),
+    .scan_en     (1'b0),
+    .scan_in     (9'd0),
+    .scan_out    (scan_out)
+  );
+
+  // Failure reporting
+  int errors = 0;
+  int checks = 0;
+  bit finished = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endtask
+
+  final begin
+    if (!finished) fail("run ended before its last check");
+    $display("checks %0d, errors %0d", checks, errors);
+    if (errors != 0) begin
+      $error("%0d checks failed in test %s", errors, test_name);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Scoreboard state
+
+  typedef slot_t slot_list_t[$];
+
+  typedef struct packed {
+    logic [1:0]         beats;
+    logic               plain;
+    logic [1:0][127:0]  data;
+  } evict_seq_t;
+
+  typedef struct {
+    evict_seq_t alt[4];
+    int         alts;
+    bit         optional;
+    bit         any;
+  } evict_expect_t;
+
+  typedef evict_expect_t evict_expect_list_t[$];
+  typedef evict_seq_t evict_seq_list_t[$];
+
+  typedef struct {
+    logic [2:0]  opcode;
+    logic [11:0] slot;
+    logic [2:0]  entry;
+    logic [31:0] addr;
+    int          gap;
+    int          expect_status;
+    bit          exact;
+    bit          race;
+    logic [2:0]  race_status;
+    logic [31:0] race_data;
+    int          force_tag;
+  } item_t;
+
+  typedef struct {
+    item_t       item;
+    logic [7:0]  tag;
+    realtime     accepted;
+    longint      serial;
+    int          core_epoch;
+    bit          resident;
+    bit          bounded;
+    int          fill_beats;
+  } request_t;
+
+  typedef int tag_list_t[$];
+
+  typedef struct {
+    logic [2:0]  status;
+    logic [31:0] data;
+    slot_t       next;
+    bit          evicts;
+    evict_seq_t  seq;
+  } outcome_t;
+
+  slot_list_t map_state [SLOTS];
+  slot_list_t old_state [int];
+  request_t   pending [int];
+  tag_list_t  slot_order [int];
+  evict_expect_list_t evict_expected [int];
+  evict_seq_list_t optional_taken [int];
+  evict_seq_list_t evict_observed [int];
+  outcome_t   outcomes [$];
+
+  int owned_min = 0;
+  int owned_max = 0;
+  int pub_depth = 6;
+  bit pub_depth_known = 1'b0;
+  logic [31:0] scratch [$];
+  int fill_count = 0;
+  int fill_count_pending = 0;
+  bit fill_status_unknown = 1'b0;
+  int latch_slots [$];
+  realtime latch_times [$];
+  realtime free_times [$];
+  realtime fill_times [$];
+  longint serial_next = 0;
+  int core_epoch = 0;
+  int fab_edges_after_fab = 0;
+  int fab_edges_after_core = 0;
+  int core_edges_after_core = 0;
+  realtime core_asserted_at = 0.0;
+  realtime fab_asserted_at = 0.0;
+  int held_tag = -1;
+  bit fab_resetting = 1'b0;
+  bit initialized = 1'b0;
+  bit req_ready_seen = 1'b0;
+  bit fill_ready_seen = 1'b0;
+  int resident_count = 0;
+  int resident_max = 0;
+  int unbounded_max = 0;
+  realtime resp_ready_low_at = 0.0;
+  realtime evict_ready_low_at = 0.0;
+  realtime last_reset_at = 0.0;
+  int fill_beat_count = 0;
+  int update_outstanding = 0;
+  int evict_seqs_seen = 0;
+  int trace_slot = -1;
+  initial void'($value$plusargs("trace_slot=%d", trace_slot));
+  int first_cycle_requests = 0;
+  int first_cycle_fills = 0;
+  int held_delivered = 0;
+  int status_seen [8];
+  realtime last_answer_at [int];
+  bit latency_bound = 1'b0;
+
+  function automatic int slot_blocks_min(input slot_list_t list);
+    int result;
+    result = 1;
+    foreach (list[i]) if (list[i].kind != POINTER) result = 0;
+    return list.size() == 0 ? 0 : result;
+  endfunction
+
+  function automatic int slot_blocks_max(input slot_list_t list);
+    foreach (list[i]) if (list[i].kind == POINTER) return 1;
+    return 0;
+  endfunction
+
+  function automatic void dedupe(ref slot_list_t list);
+    slot_list_t result;
+    foreach (list[i]) begin
+      bit seen;
+      seen = 1'b0;
+      foreach (result[j]) if (same_slot(result[j], list[i])) seen = 1'b1;
+      if (!seen) result.push_back(list[i]);
+    end
+    list = result;
+  endfunction
+
+  // Replace a slot's candidates and keep the block and fill counts
+  task automatic set_slot(input int slot, input slot_list_t list);
+    bit all_counted;
+    bit any_counted;
+    dedupe(list);
+    owned_min -= slot_blocks_min(map_state[slot]);
+    owned_max -= slot_blocks_max(map_state[slot]);
+    all_counted = 1'b1;
+    any_counted = 1'b0;
+    foreach (list[i]) begin
+      all_counted &= list[i].pending_count;
+      any_counted |= list[i].pending_count;
+    end
+    if (list.size() > 0 && all_counted) begin
+      foreach (list[i]) list[i].pending_count = 1'b0;
+      fill_count_pending--;
+      fill_count = fill_count < 65535 ? fill_count + 1 : 65535;
+      dedupe(list);
+    end else if (!any_counted && was_pending(slot)) begin
+      fill_count_pending--;
+    end
+    if (list.size() > 16) begin
+      fail($sformatf("slot %0d has %0d possible states", slot, list.size()));
+      list = list[0:15];
+    end
+    map_state[slot] = list;
+    owned_min += slot_blocks_min(list);
+    owned_max += slot_blocks_max(list);
+    if (owned_min > BLOCKS) fail($sformatf("%0d slots hold blocks, more than the store has", owned_min));
+  endtask
+
+  function automatic bit was_pending(input int slot);
+    foreach (map_state[slot][i]) if (map_state[slot][i].pending_count) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void prune_times(ref realtime times[$], input realtime age);
+    while (times.size() > 0 && times[0] < $realtime - age) void'(times.pop_front());
+  endfunction
+
+  // A block may be missing only when the spares and the allocator can be exhausted
+  function automatic bit full_allowed();
+    int slack;
+    prune_times(free_times, 500.0);
+    prune_times(fill_times, 300.0);
+    slack = update_outstanding + fill_times.size() + free_times.size();
+    return BLOCKS - owned_max - slack <= 4 * pub_depth;
+  endfunction
+
+  function automatic bit block_possible();
+    prune_times(free_times, 500.0);
+    return owned_min < BLOCKS || free_times.size() > 0;
+  endfunction
+
+  function automatic evict_seq_t seq_of(input slot_t s);
+    evict_seq_t seq;
+    seq.data = '0;
+    case (s.kind)
+      POINTER: begin
+        seq.beats = 2;
+        seq.plain = 1'b1;
+        seq.data[0] = s.pa[3:0];
+        seq.data[1] = s.pa[7:4];
+      end
+      EMPTY: begin
+        seq.beats = 1;
+        seq.plain = 1'b0;
+        seq.data[0] = UNMAPPED_LINE;
+      end
+      default: begin
+        seq.beats = 1;
+        seq.plain = 1'b0;
+        seq.data[0] = s.line;
+      end
+    endcase
+    return seq;
+  endfunction
+
+  function automatic void add_outcome(input logic [2:0] status, input logic [31:0] data, input slot_t next,
+                                      input bit evicts, input evict_seq_t seq);
+    outcome_t o;
+    o.status = status;
+    o.data = data;
+    o.next = next;
+    o.evicts = evicts;
+    o.seq = seq;
+    outcomes.push_back(o);
+  endfunction
+
+  // Every outcome that the specification allows for one map request on one slot state
+  function automatic void map_outcomes(input slot_t s, input logic [2:0] opcode, input logic [2:0] entry,
+                                       input logic [31:0] addr);
+    evict_seq_t none;
+    block_t pa;
+    logic fits;
+    logic [127:0] line;
+    slot_t next;
+    none = '0;
+    outcomes.delete();
+    case (opcode)
+      LOOKUP: begin
+        case (s.kind)
+          COMPRESSED: add_outcome(OK, s.pa[entry], s, 0, none);
+          POINTER: add_outcome(OK_OVERFLOW, s.pa[entry], s, 0, none);
+          EMPTY: add_outcome(UNMAPPED, 0, s, 0, none);
+          default: add_outcome(ERROR, 0, s, 0, none);
+        endcase
+      end
+      UPDATE: begin
+        if (s.kind == EMPTY) begin
+          add_outcome(UNMAPPED, 0, s, 0, none);
+        end else if (s.kind == MALFORMED) begin
+          add_outcome(ERROR, 0, s, 0, none);
+        end else begin
+          pa = s.pa;
+          pa[entry] = addr;
+          line = encode(pa, fits);
+          next = stored_slot(pa, fits);
+          next.pending_count = s.pending_count;
+          if (fits || s.kind == POINTER) begin
+            add_outcome(fits ? OK : OK_OVERFLOW, 0, next, 0, none);
+          end else begin
+            if (block_possible()) add_outcome(OK_OVERFLOW, 0, next, 0, none);
+            if (full_allowed() || !block_possible()) add_outcome(FULL, 0, s, 0, none);
+          end
+        end
+      end
+      EVICT: begin
+        next = empty_slot();
+        next.pending_count = s.pending_count;
+        case (s.kind)
+          COMPRESSED: add_outcome(OK, 0, next, 1, seq_of(s));
+          POINTER: add_outcome(OK_OVERFLOW, 0, next, 1, seq_of(s));
+          EMPTY: add_outcome(UNMAPPED, 0, next, 1, seq_of(s));
+          default: add_outcome(ERROR, 0, next, 1, seq_of(s));
+        endcase
+      end
+      default: add_outcome(ERROR, 0, s, 0, none);
+    endcase
+  endfunction
+
+  function automatic bit is_map_opcode(input logic [2:0] opcode);
+    return opcode == LOOKUP || opcode == UPDATE || opcode == EVICT;
+  endfunction
+
+  function automatic int order_key(input item_t item);
+    if (is_map_opcode(item.opcode)) return int'(item.slot);
+    if (item.opcode == CFG_READ || item.opcode == CFG_WRITE) return SLOTS;
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Evict beat matching
+
+  task automatic expect_evict(input int slot, input evict_expect_t expectation);
+    if (!evict_expected.exists(slot)) evict_expected[slot] = {};
+    evict_expected[slot].push_back(expectation);
+    match_evicts(slot);
+  endtask
+
+  function automatic string seq_text(input evict_seq_t seq);
+    if (seq.beats == 2) return $sformatf("plain %032h %032h", seq.data[0], seq.data[1]);
+    return $sformatf("line %032h", seq.data[0]);
+  endfunction
+
+  task automatic match_evicts(input int slot);
+    while (evict_expected.exists(slot) && evict_observed.exists(slot)
+           && evict_expected[slot].size() > 0 && evict_observed[slot].size() > 0) begin
+      evict_expect_t expectation;
+      evict_seq_t seen;
+      bit matched;
+      expectation = evict_expected[slot][0];
+      seen = evict_observed[slot][0];
+      matched = expectation.any;
+      for (int i = 0; i < expectation.alts; i++) if (expectation.alt[i] == seen) matched = 1'b1;
+      checks++;
+      if (!matched && expectation.optional) begin
+        void'(evict_expected[slot].pop_front());
+        continue;
+      end
+      if (expectation.optional) begin
+        if (!optional_taken.exists(slot)) optional_taken[slot] = {};
+        optional_taken[slot].push_back(seen);
+      end
+      if (!matched) begin
+        fail($sformatf("evict of slot %0d sent %s, expected %s", slot, seq_text(seen),
+                       expectation.alts > 0 ? seq_text(expectation.alt[0]) : "nothing"));
+      end
+      void'(evict_expected[slot].pop_front());
+      void'(evict_observed[slot].pop_front());
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Responses
+
+  task automatic check_cfg(input request_t r, input logic [2:0] status, input logic [31:0] data);
+    logic [7:0] address;
+    logic [2:0] want_status;
+    logic [31:0] want_data;
+    bit data_known;
+    address = r.item.slot[7:0];
+    want_status = ERROR;
+    want_data = 0;
+    data_known = 1'b1;
+    if (r.item.opcode == CFG_READ) begin
+      case (address)
+        REG_ID: begin
+          want_status = OK;
+          want_data = ID_VALUE;
+        end
+        REG_FILL_STATUS: begin
+          want_status = OK;
+          data_known = 1'b0;
+          if (data[15:12] != 0 || data[31:16] > fill_count + fill_count_pending + 1) begin
+            fail($sformatf("FILL_STATUS reads %08h with %0d fills counted", data, fill_count));
+          end
+          if (r.item.exact && !fill_status_unknown && fill_count_pending == 0) begin
+            bit latched;
+            latched = (fill_count == 0) ? (data[11:0] == 0) : 1'b0;
+            foreach (latch_slots[i]) if (data[11:0] == latch_slots[i][11:0]) latched = 1'b1;
+            if (data[31:16] != fill_count || !latched) begin
+              fail($sformatf("FILL_STATUS reads %08h, expected count %0d and one of %0d latched slots", data,
+                             fill_count, latch_slots.size()));
+            end
+          end
+        end
+        REG_FREE_BLOCKS: begin
+          want_status = OK;
+          data_known = 1'b0;
+          if (data > BLOCKS - owned_min) fail($sformatf("FREE_BLOCKS reads %0d with %0d blocks held by slots", data, owned_min));
+          if (r.item.exact) begin
+            int low;
+            int high;
+            low = BLOCKS - 4 * pub_depth - owned_max;
+            high = BLOCKS - 4 * pub_depth - owned_min;
+            if (low < 0) low = 0;
+            if (high < 0) high = 0;
+            if (int'(data) < low || int'(data) > high) begin
+              fail($sformatf("FREE_BLOCKS reads %0d after 1 us idle, expected %0d to %0d (%0d to %0d blocks held, depth %0d)",
+                             data, low, high, owned_min, owned_max, pub_depth));
+            end
+          end
+        end
+        REG_PARAMS: begin
+          want_status = OK;
+          if (!pub_depth_known) begin
+            pub_depth = data[3:0];
+            pub_depth_known = 1'b1;
+            if (pub_depth < 4 || pub_depth > 8) fail($sformatf("PUB_DEPTH %0d outside 4 to 8", pub_depth));
+          end
+          want_data = pub_depth;
+        end
+        REG_SCRATCH: begin
+          bit found;
+          want_status = OK;
+          data_known = 1'b0;
+          found = 1'b0;
+          foreach (scratch[i]) if (scratch[i] == data) found = 1'b1;
+          if (!found) fail($sformatf("SCRATCH reads %08h, expected %08h", data, scratch[0]));
+          else scratch = {data};
+        end
+        default: ;
+      endcase
+    end else if (r.item.opcode == CFG_WRITE) begin
+      if (address == REG_FILL_STATUS) begin
+        want_status = OK;
+        fill_count = 0;
+        fill_status_unknown = 1'b0;
+        latch_slots.delete();
+        latch_times.delete();
+      end else if (address == REG_SCRATCH) begin
+        want_status = OK;
+        scratch = {r.item.addr};
+      end
+    end
+    checks++;
+    if (status != want_status || (data_known && data != want_data) || (!data_known && status != OK)) begin
+      fail($sformatf("tag %0d opcode %0d register %02h answered %s %08h, expected %s %08h", r.tag, r.item.opcode,
+                     address, status_name(status), data, status_name(want_status), want_data));
+    end
+  endtask
+
+  // Apply one answered map request to a list of slot states, keeping the states that agree with the answer
+  task automatic check_map(input request_t r, input logic [2:0] status, input logic [31:0] data, input bit live);
+    slot_list_t prior;
+    slot_list_t next_states;
+    evict_expect_t expectation;
+    string expected;
+    int slot;
+    slot = r.item.slot;
+    prior = live ? map_state[slot] : old_state[slot];
+    expectation.alts = 0;
+    expectation.optional = 1'b0;
+    expectation.any = 1'b0;
+    expected = "";
+    foreach (prior[i]) begin
+      map_outcomes(prior[i], r.item.opcode, r.item.entry, r.item.addr);
+      foreach (outcomes[k]) begin
+        bit agrees;
+        agrees = outcomes[k].status == status && outcomes[k].data == data;
+        if (r.item.expect_status >= 0 && outcomes[k].status != r.item.expect_status) agrees = 1'b0;
+        if (expected == "") expected = $sformatf("%s %08h", status_name(outcomes[k].status), outcomes[k].data);
+        if (agrees) begin
+          next_states.push_back(outcomes[k].next);
+          if (outcomes[k].evicts && expectation.alts < 4) begin
+            bit seen;
+            seen = 1'b0;
+            for (int a = 0; a < expectation.alts; a++) if (expectation.alt[a] == outcomes[k].seq) seen = 1'b1;
+            if (!seen) begin
+              expectation.alt[expectation.alts] = outcomes[k].seq;
+              expectation.alts++;
+            end
+          end
+        end
+      end
+    end
+    if (r.item.race && status == r.item.race_status && data == r.item.race_data && next_states.size() == 0) next_states = prior;
+    checks++;
+    if (next_states.size() == 0) begin
+      if (r.item.expect_status >= 0) expected = $sformatf("%s (forced) %s", status_name(r.item.expect_status), expected);
+      fail($sformatf("tag %0d opcode %0d slot %0d entry %0d addr %08h answered %s %08h, expected %s", r.tag,
+                     r.item.opcode, slot, r.item.entry, r.item.addr, status_name(status), data, expected));
+      return;
+    end
+    if (live) begin
+      if (r.item.opcode == UPDATE || r.item.opcode == EVICT) begin
+        if (slot_blocks_max(prior) == 1 && slot_blocks_min(next_states) == 0) free_times.push_back($realtime);
+      end
+      set_slot(slot, next_states);
+      if (expectation.alts > 0) expect_evict(slot, expectation);
+    end else begin
+      old_state[slot] = next_states;
+    end
+  endtask
+
+  task automatic remove_order(input request_t r);
+    int key;
+    key = order_key(r.item);
+    if (key < 0 || !slot_order.exists(key)) return;
+    foreach (slot_order[key][i]) begin
+      if (slot_order[key][i] == r.tag) begin
+        slot_order[key].delete(i);
+        break;
+      end
+    end
+  endtask
+
+  task automatic on_response(input logic [2:0] status, input logic [7:0] tag, input logic [31:0] data);
+    request_t r;
+    int key;
+    bit live;
+    if (!pending.exists(tag)) begin
+      fail($sformatf("response %s %08h for tag %0d, which has no outstanding request", status_name(status), data, tag));
+      return;
+    end
+    status_seen[status]++;
+    r = pending[tag];
+    if (int'(r.item.slot) == trace_slot && is_map_opcode(r.item.opcode)) begin
+      $display("%0.3f ns: slot %0d tag %0d opcode %0d entry %0d answered %s %08h", $realtime, trace_slot, tag,
+               r.item.opcode, r.item.entry, status_name(status), data);
+    end
+    pending.delete(tag);
+    tag_busy[tag] = 1'b0;
+    if (r.item.opcode == UPDATE) update_outstanding--;
+    key = order_key(r.item);
+    live = (r.core_epoch == core_epoch);
+
+    // RESET only for a request that a core reset overtook
+    if (status == RESET) begin
+      checks++;
+      if (live) fail($sformatf("tag %0d answered RESET with no core reset since its acceptance", tag));
+      if (data != 0) fail($sformatf("RESET answer for tag %0d carries data %08h", tag, data));
+      remove_order(r);
+      return;
+    end
+    if (!live) begin
+      checks++;
+      if (fab_edges_after_core > 4 && int'(tag) != held_tag) begin
+        fail($sformatf("tag %0d answered %s after a core reset, but was not the presented response", tag,
+                       status_name(status)));
+      end
+      if (int'(tag) == held_tag) begin
+        held_tag = -1;
+        held_delivered++;
+      end
+    end
+
+    if (key >= 0) last_answer_at[key] = $realtime;
+
+    // One slot answers in acceptance order
+    if (key >= 0 && live) begin
+      checks++;
+      if (slot_order[key].size() == 0 || slot_order[key][0] != tag) begin
+        fail($sformatf("tag %0d of %s %0d answered ahead of tag %0d accepted before it", tag,
+                       key == SLOTS ? "register" : "slot", r.item.slot, slot_order[key].size() ? slot_order[key][0] : -1));
+      end
+      remove_order(r);
+    end
+
+    if (!live && key != SLOTS && is_map_opcode(r.item.opcode)) begin
+      if (old_state.exists(r.item.slot)) check_map(r, status, data, 1'b0);
+      return;
+    end
+    if (!live) return;
+    if (is_map_opcode(r.item.opcode)) begin
+      check_map(r, status, data, 1'b1);
+    end else if (key == SLOTS) begin
+      check_cfg(r, status, data);
+    end else begin
+      checks++;
+      if (status != ERROR || data != 0) begin
+        fail($sformatf("reserved opcode %0d answered %s %08h, expected ERROR 0", r.item.opcode, status_name(status), data));
+      end
+    end
+
+    // Resident lookup latency
+    if (r.resident && (status == OK || status == UNMAPPED) && resp_ready_low_at < r.accepted - 500.0
+        && evict_ready_low_at < r.accepted - 500.0 && last_reset_at < r.accepted - 2000.0
+        && real'(fill_beat_count - r.fill_beats) * 4.0 * CORE_NOMINAL < $realtime - r.accepted) begin
+      int cycles;
+      cycles = int'($ceil(($realtime - r.accepted) / CORE_NOMINAL - 0.001));
+      if (r.bounded) begin
+        resident_count++;
+        if (cycles > resident_max) resident_max = cycles;
+        checks++;
+        if (cycles > RESIDENT_LIMIT) begin
+          fail($sformatf("resident lookup tag %0d slot %0d took %0d core cycles", tag, r.item.slot, cycles));
+        end
+      end else if (cycles > unbounded_max) begin
+        unbounded_max = cycles;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Fills
+
+  task automatic apply_fill(input int slot, input logic plain, input logic [127:0] data0, input logic [127:0] data1);
+    slot_list_t next_states;
+    bit counted;
+    bit maybe;
+    if (slot == trace_slot) $display("%0.3f ns: slot %0d filled, plain %0d, %032h %032h", $realtime, slot, plain, data0, data1);
+    foreach (map_state[slot][i]) begin
+      slot_t s;
+      slot_t next;
+      s = map_state[slot][i];
+      if (!plain) begin
+        logic [1:0] kind;
+        kind = classify(data0);
+        if (kind == COMPRESSED) begin
+          next.kind = COMPRESSED;
+          next.line = data0;
+          next.pa = decode(data0);
+          next.pending_count = s.pending_count;
+        end else begin
+          next = empty_slot();
+          next.pending_count = s.pending_count;
+          if (kind != EMPTY) counted = 1'b1;
+        end
+        next_states.push_back(next);
+      end else begin
+        block_t pa;
+        logic fits;
+        logic [127:0] line;
+        pa = {data1, data0};
+        line = encode(pa, fits);
+        next = stored_slot(pa, fits);
+        next.pending_count = s.pending_count;
+        if (fits || s.kind == POINTER) begin
+          next_states.push_back(next);
+        end else begin
+          begin
+            bit can_block;
+            bit can_fail;
+            can_block = block_possible();
+            can_fail = full_allowed() || !can_block;
+            if (can_block) next_states.push_back(next);
+            if (can_fail) begin
+              next = empty_slot();
+              if (can_block) begin
+                if (s.pending_count) fill_status_unknown = 1'b1;
+                next.pending_count = 1'b1;
+                maybe = 1'b1;
+              end else begin
+                counted = 1'b1;
+              end
+              next_states.push_back(next);
+            end
+          end
+        end
+      end
+    end
+    if (slot_blocks_max(map_state[slot]) == 1) free_times.push_back($realtime);
+    fill_times.push_back($realtime);
+    if (maybe) fill_count_pending++;
+    if (counted) fill_count = fill_count < 65535 ? fill_count + 1 : 65535;
+    if (counted || maybe) begin
+      latch_slots.push_back(slot);
+      latch_times.push_back($realtime);
+      while (latch_times.size() > 1 && latch_times[0] < $realtime - FILL_INTERVAL) begin
+        void'(latch_times.pop_front());
+        void'(latch_slots.pop_front());
+      end
+    end
+    set_slot(slot, next_states);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Request driver
+
+  item_t send_queue [$];
+  bit tag_busy [256];
+  int tag_next = 0;
+  realtime fill_done_at [int];
+  bit fill_busy [int];
+  bit req_accepted = 1'b0;
+  item_t req_item;
+  int gap_left = 0;
+
+  function automatic bit slot_blocked(input item_t item);
+    if (item.race || !is_map_opcode(item.opcode)) return 1'b0;
+    if (fill_busy.exists(item.slot) && fill_busy[item.slot]) return 1'b1;
+    if (fill_done_at.exists(item.slot) && $realtime < fill_done_at[item.slot] + FILL_INTERVAL + 2.0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int free_tag(input int forced);
+    if (forced >= 0) return tag_busy[forced] ? -1 : forced;
+    for (int i = 0; i < 256; i++) begin
+      int t;
+      t = (tag_next + i) % 256;
+      if (!tag_busy[t]) return t;
+    end
+    return -1;
+  endfunction
+
+  initial begin : request_driver
+    forever begin
+      @(negedge fab_clk);
+      if (req_valid && req_accepted) req_valid = 1'b0;
+      req_accepted = 1'b0;
+      if (!req_valid && send_queue.size() > 0) begin
+        if (gap_left > 0) begin
+          gap_left--;
+        end else if (!slot_blocked(send_queue[0])) begin
+          int t;
+          t = free_tag(send_queue[0].force_tag);
+          if (t >= 0) begin
+            req_item = send_queue.pop_front();
+            tag_busy[t] = 1'b1;
+            tag_next = (t + 1) % 256;
+            req_opcode = req_item.opcode;
+            req_slot = req_item.slot;
+            req_entry = req_item.entry;
+            req_addr = req_item.addr;
+            req_tag = t[7:0];
+            req_valid = 1'b1;
+            if (send_queue.size() > 0) gap_left = send_queue[0].gap;
+          end
+        end
+      end
+    end
+  end
+
+  // Fill driver
+  typedef struct {
+    logic [11:0]  slot;
+    logic         plain;
+    logic [127:0] data0;
+    logic [127:0] data1;
+    int           gap;
+  } fill_item_t;
+
+  fill_item_t fill_queue [$];
+  fill_item_t fill_current;
+  bit fill_active = 1'b0;
+  bit fill_second = 1'b0;
+  bit fill_accepted = 1'b0;
+  int fill_gap_left = 0;
+  bit fill_abort = 1'b0;
+
+  initial begin : fill_driver
+    forever begin
+      @(negedge core_clk);
+      if (fill_abort) begin
+        fill_abort = 1'b0;
+        fill_valid = 1'b0;
+        if (fill_active) fill_busy[fill_current.slot] = 1'b0;
+        fill_active = 1'b0;
+        fill_accepted = 1'b0;
+      end
+      if (fill_valid && fill_accepted) begin
+        fill_valid = 1'b0;
+        if (fill_current.plain && !fill_second) begin
+          fill_second = 1'b1;
+        end else begin
+          fill_active = 1'b0;
+        end
+      end
+      fill_accepted = 1'b0;
+      if (fill_active && !fill_valid) begin
+        fill_valid = ($urandom_range(0, 3) != 0);
+        fill_slot = fill_current.slot;
+        fill_plain = fill_current.plain;
+        fill_last = 1'b1;
+        fill_data = fill_current.data1;
+      end else if (!fill_active && fill_queue.size() > 0) begin
+        if (fill_gap_left > 0) begin
+          fill_gap_left--;
+        end else if (!(slot_order.exists(fill_queue[0].slot) && slot_order[fill_queue[0].slot].size() > 0)
+                     && !queued_request(fill_queue[0].slot)) begin
+          fill_current = fill_queue.pop_front();
+          fill_active = 1'b1;
+          fill_second = 1'b0;
+          fill_busy[fill_current.slot] = 1'b1;
+          fill_slot = fill_current.slot;
+          fill_plain = fill_current.plain;
+          fill_last = !fill_current.plain;
+          fill_data = fill_current.data0;
+          fill_valid = 1'b1;
+          if (fill_queue.size() > 0) fill_gap_left = fill_queue[0].gap;
+        end
+      end
+    end
+  end
+
+  function automatic bit queued_request(input int slot);
+    if (req_valid && is_map_opcode(req_item.opcode) && req_item.slot == slot) return 1'b1;
+    foreach (send_queue[i]) if (is_map_opcode(send_queue[i].opcode) && send_queue[i].slot == slot && !send_queue[i].race) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Port monitors
+
+  logic         resp_valid_q = 1'b0;
+  logic         resp_ready_q = 1'b0;
+  logic [2:0]   resp_status_q;
+  logic [7:0]   resp_tag_q;
+  logic [31:0]  resp_data_q;
+  logic         evict_valid_q = 1'b0;
+  logic         evict_ready_q = 1'b0;
+  logic [11:0]  evict_slot_q;
+  logic         evict_plain_q;
+  logic         evict_last_q;
+  logic [127:0] evict_data_q;
+  bit           evict_half = 1'b0;
+  logic [11:0]  evict_half_slot;
+  logic [127:0] evict_half_data;
+  int           accepted_total = 0;
+  realtime      first_accept = 0.0;
+  realtime      last_accept = 0.0;
+  bit           counting = 1'b0;
+  int           counted_accepts = 0;
+
+  always @(posedge fab_clk) begin : fabric_monitor
+    bit fab_in_reset;
+    bit core_in_reset;
+    if (fab_edges_after_fab < 1000) fab_edges_after_fab++;
+    if (fab_edges_after_core < 1000) fab_edges_after_core++;
+    fab_in_reset = !fab_rst_n && fab_edges_after_fab > 3;
+    core_in_reset = !core_rst_n && fab_edges_after_core > 4;
+    if (!resp_ready) resp_ready_low_at = $realtime;
+    if (req_ready === 1'b1) req_ready_seen = 1'b1;
+
+    // Control outputs known once the first reset has acted
+    if (initialized && ($isunknown(req_ready) || $isunknown(resp_valid))) fail("req_ready or resp_valid unknown");
+    if (resp_valid === 1'b1 && $isunknown({resp_status, resp_tag, resp_data})) fail("response payload unknown while valid");
+
+    // Ports closed during reset
+    if (fab_in_reset && req_ready !== 1'b0) fail($sformatf("req_ready high during the fabric reset asserted at %0.3f ns", fab_asserted_at));
+    if (fab_in_reset && resp_valid !== 1'b0) fail($sformatf("resp_valid high during the fabric reset asserted at %0.3f ns", fab_asserted_at));
+    if (core_in_reset && req_ready !== 1'b0) fail($sformatf("req_ready high during the core reset asserted at %0.3f ns", core_asserted_at));
+
+    // Presented response held until taken
+    if (resp_valid_q && !resp_ready_q && fab_rst_n && !(fab_resetting)) begin
+      checks++;
+      if (resp_valid !== 1'b1 || resp_status !== resp_status_q || resp_tag !== resp_tag_q || resp_data !== resp_data_q) begin
+        fail($sformatf("presented response tag %0d changed or was withdrawn before resp_ready", resp_tag_q));
+      end
+    end
+
+    // RESET answers come before req_ready rises
+    if (req_ready === 1'b1 && core_rst_n && fab_edges_after_core > 4 && !fab_resetting) begin
+      foreach (pending[t]) begin
+        if (pending[t].core_epoch != core_epoch) begin
+          fail($sformatf("req_ready high while tag %0d still waits for its RESET answer", t));
+          break;
+        end
+      end
+    end
+
+    // Transfers before the power-up reset has acted are not judged
+    if (initialized && resp_valid === 1'b1 && resp_ready) on_response(resp_status, resp_tag, resp_data);
+
+    if (initialized && req_valid && req_ready === 1'b1) begin
+      request_t r;
+      int key;
+      req_accepted = 1'b1;
+      r.item = req_item;
+      r.tag = req_tag;
+      r.accepted = $realtime;
+      r.serial = serial_next++;
+      r.core_epoch = (!core_rst_n || fab_edges_after_core <= 4) ? core_epoch - 1 : core_epoch;
+      if (core_in_reset) fail("request accepted during core reset");
+      key = order_key(req_item);
+      r.resident = (req_item.opcode == LOOKUP) && !(slot_order.exists(key) && slot_order[key].size() > 0)
+                   && !(last_answer_at.exists(key) && last_answer_at[key] >= $realtime);
+      r.fill_beats = fill_beat_count;
+      r.bounded = latency_bound;
+      if (pending.exists(req_tag)) fail($sformatf("tag %0d accepted twice", req_tag));
+      if (int'(req_item.slot) == trace_slot && is_map_opcode(req_item.opcode)) begin
+        $display("%0.3f ns: slot %0d tag %0d opcode %0d entry %0d addr %08h accepted", $realtime, trace_slot, req_tag,
+                 req_item.opcode, req_item.entry, req_item.addr);
+      end
+      pending[req_tag] = r;
+      if (req_item.opcode == UPDATE) update_outstanding++;
+      if (key >= 0) begin
+        if (!slot_order.exists(key)) slot_order[key] = {};
+        slot_order[key].push_back(req_tag);
+      end
+      accepted_total++;
+      if (counting) begin
+        if (counted_accepts == 0) first_accept = $realtime;
+        last_accept = $realtime;
+        counted_accepts++;
+      end
+    end
+
+    // The reset is seen: keep the presented response, drop the fabric's outstanding tags
+    if (initialized && fab_edges_after_core == 4 && !core_rst_n && resp_valid === 1'b1 && !resp_ready && fab_rst_n) begin
+      held_tag = resp_tag;
+    end
+    if (initialized && fab_edges_after_fab == 3 && !fab_rst_n) orphan_requests();
+
+    resp_valid_q = (resp_valid === 1'b1);
+    resp_ready_q = resp_ready;
+    resp_status_q = resp_status;
+    resp_tag_q = resp_tag;
+    resp_data_q = resp_data;
+  end
+
+  always @(posedge core_clk) begin : core_monitor
+    bit core_in_reset;
+    if (core_edges_after_core < 1000) core_edges_after_core++;
+    core_in_reset = !core_rst_n && core_edges_after_core > 3;
+    if (!evict_ready) evict_ready_low_at = $realtime;
+    if (fill_ready === 1'b1) fill_ready_seen = 1'b1;
+    if (initialized && ($isunknown(fill_ready) || $isunknown(evict_valid))) fail("fill_ready or evict_valid unknown");
+    if (evict_valid === 1'b1 && $isunknown({evict_slot, evict_plain, evict_last, evict_data})) fail("evict payload unknown while valid");
+    if (core_in_reset && fill_ready !== 1'b0) fail($sformatf("fill_ready high during the core reset asserted at %0.3f ns", core_asserted_at));
+    if (core_in_reset && evict_valid !== 1'b0) fail($sformatf("evict_valid high during the core reset asserted at %0.3f ns", core_asserted_at));
+
+    // Presented evict beat held until taken
+    if (evict_valid_q && !evict_ready_q && core_rst_n) begin
+      checks++;
+      if (evict_valid !== 1'b1 || evict_slot !== evict_slot_q || evict_plain !== evict_plain_q
+          || evict_last !== evict_last_q || evict_data !== evict_data_q) begin
+        fail($sformatf("evict beat of slot %0d changed or was withdrawn before evict_ready", evict_slot_q));
+      end
+    end
+
+    if (initialized && fill_valid && fill_ready === 1'b1) begin
+      fill_accepted = 1'b1;
+      fill_beat_count++;
+      if (core_in_reset) fail("fill beat accepted during core reset");
+      if (fill_last) begin
+        if (fill_active && !(core_rst_n == 1'b0)) begin
+          apply_fill(fill_slot, fill_plain, fill_plain ? fill_current.data0 : fill_data, fill_data);
+        end
+        fill_done_at[fill_slot] = $realtime;
+        fill_busy[fill_slot] = 1'b0;
+      end
+    end
+
+    if (initialized && evict_valid === 1'b1 && evict_ready) begin
+      evict_seq_t seq;
+      int slot;
+      slot = evict_slot;
+      seq = '0;
+      checks++;
+      if (evict_half) begin
+        if (!evict_plain || !evict_last || evict_slot != evict_half_slot) begin
+          fail($sformatf("second beat of the plain evict of slot %0d missing", evict_half_slot));
+        end
+        seq.beats = 2;
+        seq.plain = 1'b1;
+        seq.data[0] = evict_half_data;
+        seq.data[1] = evict_data;
+        evict_half = 1'b0;
+        observe_evict(evict_half_slot, seq);
+      end else if (evict_plain) begin
+        if (evict_last) fail($sformatf("plain evict of slot %0d has one beat", slot));
+        evict_half = 1'b1;
+        evict_half_slot = evict_slot;
+        evict_half_data = evict_data;
+      end else begin
+        if (!evict_last) fail($sformatf("line evict of slot %0d without evict_last", slot));
+        seq.beats = 1;
+        seq.plain = 1'b0;
+        seq.data[0] = evict_data;
+        observe_evict(slot, seq);
+      end
+    end
+
+    evict_valid_q = (evict_valid === 1'b1);
+    evict_ready_q = evict_ready;
+    evict_slot_q = evict_slot;
+    evict_plain_q = evict_plain;
+    evict_last_q = evict_last;
+    evict_data_q = evict_data;
+  end
+
+  task automatic observe_evict(input int slot, input evict_seq_t seq);
+    if (!core_rst_n) return;
+    evict_seqs_seen++;
+    if (slot == trace_slot) $display("%0.3f ns: slot %0d evict beats %s", $realtime, slot, seq_text(seq));
+    if (!evict_observed.exists(slot)) evict_observed[slot] = {};
+    evict_observed[slot].push_back(seq);
+    match_evicts(slot);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Reset effects on the scoreboard
+
+  // Called by the task that asserts the reset, so that the monitors never see the pin ahead of the bookkeeping
+  task automatic note_core_reset();
+    core_asserted_at = $realtime;
+    $display("%0.3f ns: core reset asserted", $realtime);
+    if (initialized) begin
+      last_reset_at = $realtime;
+      core_epoch++;
+      fab_edges_after_core = 0;
+      core_edges_after_core = 0;
+      held_tag = -1;
+      old_state.delete();
+      foreach (pending[t]) old_state[pending[t].item.slot] = map_state[pending[t].item.slot];
+      slot_order.delete();
+      wipe_map();
+      if (fill_active) fill_abort = 1'b1;
+      evict_half = 1'b0;
+    end
+  endtask
+
+  always @(posedge core_rst_n) begin : core_reset_released
+    fork
+      begin
+        @(posedge fab_clk);
+        if (req_valid && fab_rst_n) first_cycle_requests++;
+      end
+      begin
+        @(posedge core_clk);
+        if (fill_valid) first_cycle_fills++;
+      end
+    join_none
+    evict_expected.delete();
+    evict_observed.delete();
+    evict_half = 1'b0;
+    fork
+      watch_ports_open();
+    join_none
+  end
+
+  task automatic wipe_map();
+    slot_list_t unmapped;
+    unmapped = {empty_slot()};
+    for (int s = 0; s < SLOTS; s++) map_state[s] = unmapped;
+    owned_min = 0;
+    owned_max = 0;
+    scratch = {32'h0};
+    fill_count = 0;
+    fill_count_pending = 0;
+    fill_status_unknown = 1'b0;
+    latch_slots.delete();
+    latch_times.delete();
+    free_times.delete();
+    fill_times.delete();
+    evict_expected.delete();
+    evict_observed.delete();
+    optional_taken.delete();
+    fill_done_at.delete();
+  endtask
+
+  // Ports open again within 1,100 core cycles of the release
+  task automatic watch_ports_open();
+    int epoch;
+    int opened_at = -1;
+    realtime released;
+    epoch = core_epoch;
+    released = $realtime;
+    req_ready_seen = 1'b0;
+    fill_ready_seen = 1'b0;
+    for (int cycle = 1; cycle <= 1100; cycle++) begin
+      @(posedge core_clk);
+      if (fill_ready_seen && opened_at < 0) opened_at = cycle;
+    end
+    if (opened_at >= 0) $display("%0.3f ns: fill_ready rose %0d core cycles after the core reset", $realtime, opened_at);
+    if (epoch != core_epoch || !core_rst_n || !fab_rst_n || last_reset_at > released) return;
+    if (!fill_ready_seen && evict_ready_low_at < released) fail("fill_ready still low 1,100 core cycles after the core reset");
+    if (!req_ready_seen && resp_ready_low_at < released && evict_ready_low_at < released) begin
+      fail("req_ready still low 1,100 core cycles after the core reset");
+    end
+  endtask
+
+  task automatic note_fab_reset();
+    fab_asserted_at = $realtime;
+    $display("%0.3f ns: fabric reset asserted", $realtime);
+    if (initialized) begin
+      last_reset_at = $realtime;
+      fab_resetting = 1'b1;
+      fab_edges_after_fab = 0;
+    end
+  endtask
+
+  always @(posedge fab_rst_n) begin : fab_reset_released
+    fab_resetting = 1'b0;
+    fork
+      begin
+        @(posedge fab_clk);
+        if (req_valid && core_rst_n) first_cycle_requests++;
+      end
+    join_none
+  end
+
+  // Requests left unanswered by a fabric reset take effect or not, in acceptance order
+  task automatic orphan_requests();
+    request_t orphans [$];
+    slot_list_t frontier [int];
+    foreach (pending[t]) orphans.push_back(pending[t]);
+    orphans.sort(x) with (x.serial);
+    pending.delete();
+    slot_order.delete();
+    held_tag = -1;
+    for (int t = 0; t < 256; t++) tag_busy[t] = 1'b0;
+    update_outstanding = 0;
+    if (req_valid) tag_busy[req_tag] = 1'b1;
+    foreach (orphans[i]) begin
+      request_t r;
+      r = orphans[i];
+      if (r.core_epoch != core_epoch) continue;
+      if (is_map_opcode(r.item.opcode)) begin
+        slot_list_t reach;
+        slot_list_t all;
+        evict_expect_t expectation;
+        reach = map_state[r.item.slot];
+        all = reach;
+        expectation.alts = 0;
+        expectation.optional = 1'b1;
+        expectation.any = 1'b0;
+        if (frontier.exists(r.item.slot)) reach = frontier[r.item.slot];
+        frontier[r.item.slot] = {};
+        foreach (reach[c]) begin
+          map_outcomes(reach[c], r.item.opcode, r.item.entry, r.item.addr);
+          foreach (outcomes[k]) begin
+            all.push_back(outcomes[k].next);
+            frontier[r.item.slot].push_back(outcomes[k].next);
+            if (outcomes[k].evicts) begin
+              if (expectation.alts < 4) begin
+                expectation.alt[expectation.alts] = outcomes[k].seq;
+                expectation.alts++;
+              end else begin
+                expectation.any = 1'b1;
+              end
+            end
+          end
+        end
+        set_slot(r.item.slot, all);
+        if (expectation.alts > 0) expect_evict(r.item.slot, expectation);
+      end else if (r.item.opcode == CFG_WRITE && r.item.slot[7:0] == REG_SCRATCH) begin
+        scratch.push_back(r.item.addr);
+      end else if (r.item.opcode == CFG_WRITE && r.item.slot[7:0] == REG_FILL_STATUS) begin
+        fill_status_unknown = 1'b1;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Stimulus helpers
+
+  function automatic item_t make_item(input logic [2:0] opcode, input int slot, input int entry, input logic [31:0] addr);
+    item_t item;
+    item.opcode = opcode;
+    item.slot = slot[11:0];
+    item.entry = entry[2:0];
+    item.addr = addr;
+    item.gap = 0;
+    item.expect_status = -1;
+    item.exact = 1'b0;
+    item.race = 1'b0;
+    item.race_status = 0;
+    item.race_data = 0;
+    item.force_tag = -1;
+    return item;
+  endfunction
+
+  task automatic send(input logic [2:0] opcode, input int slot, input int entry = 0, input logic [31:0] addr = 0,
+                      input int gap = 0);
+    item_t item;
+    item = make_item(opcode, slot, entry, addr);
+    item.gap = gap;
+    send_queue.push_back(item);
+  endtask
+
+  task automatic send_expect(input logic [2:0] opcode, input int slot, input int entry, input logic [31:0] addr,
+                             input logic [2:0] status);
+    item_t item;
+    item = make_item(opcode, slot, entry, addr);
+    item.expect_status = status;
+    send_queue.push_back(item);
+  endtask
+
+  task automatic send_exact_read(input logic [7:0] address);
+    item_t item;
+    item = make_item(CFG_READ, address, 0, 0);
+    item.exact = 1'b1;
+    send_queue.push_back(item);
+  endtask
+
+  task automatic fill_line(input int slot, input logic [127:0] line, input int gap = 0);
+    fill_item_t item;
+    item.slot = slot[11:0];
+    item.plain = 1'b0;
+    item.data0 = line;
+    item.data1 = line;
+    item.gap = gap;
+    fill_queue.push_back(item);
+  endtask
+
+  task automatic fill_block(input int slot, input block_t pa, input int gap = 0);
+    fill_item_t item;
+    item.slot = slot[11:0];
+    item.plain = 1'b1;
+    item.data0 = pa[3:0];
+    item.data1 = pa[7:4];
+    item.gap = gap;
+    fill_queue.push_back(item);
+  endtask
+
+  function automatic int slot_of(input int bank, input int line);
+    return (line * 4 + bank) % SLOTS;
+  endfunction
+
+  function automatic int outstanding_live();
+    int count;
+    count = 0;
+    foreach (pending[t]) count++;
+    return count;
+  endfunction
+
+  // Everything sent, filled and answered
+  task automatic wait_idle(input realtime limit = 50000.0);
+    realtime start;
+    start = $realtime;
+    while (send_queue.size() > 0 || req_valid || fill_queue.size() > 0 || fill_active || outstanding_live() > 0) begin
+      @(posedge fab_clk);
+      if ($realtime - start > limit) begin
+        abort_run($sformatf("no progress: %0d requests queued, %0d outstanding, %0d fills queued", send_queue.size(),
+                            outstanding_live(), fill_queue.size()));
+      end
+    end
+  endtask
+
+  function automatic int evicts_waiting();
+    int count;
+    count = 0;
+    foreach (evict_expected[s]) foreach (evict_expected[s][i]) if (!evict_expected[s][i].optional) count++;
+    return count;
+  endfunction
+
+  // Idle for 1 us so that every bank holds its spares again
+  task automatic quiesce();
+    realtime start;
+    wait_idle();
+    start = $realtime;
+    while (evicts_waiting() > 0 && $realtime - start < 20000.0) @(posedge core_clk);
+    #1100.0;
+  endtask
+
+  task automatic check_free_blocks();
+    quiesce();
+    send_exact_read(REG_FREE_BLOCKS);
+    wait_idle();
+  endtask
+
+  task automatic check_fill_status();
+    quiesce();
+    send_exact_read(REG_FILL_STATUS);
+    wait_idle();
+  endtask
+
+  task automatic wait_ready(input realtime limit = 5000.0);
+    realtime start;
+    start = $realtime;
+    while (req_ready !== 1'b1) begin
+      @(posedge fab_clk);
+      if ($realtime - start > limit) abort_run("req_ready did not rise after reset");
+    end
+  endtask
+
+  // Ready inputs change between clock edges only
+  task automatic set_evict_ready(input logic value);
+    @(negedge core_clk);
+    evict_ready = value;
+  endtask
+
+  task automatic set_resp_ready(input logic value);
+    @(negedge fab_clk);
+    resp_ready = value;
+  endtask
+
+  // Assert off the clock edges so that the simulators agree on the first edge that sees it
+  task automatic core_reset(input realtime length = 20.0);
+    #0.05;
+    core_rst_n = 1'b0;
+    note_core_reset();
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fab_reset(input realtime length = 20.0);
+    #0.05;
+    fab_rst_n = 1'b0;
+    note_fab_reset();
+    #(length);
+    fab_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset(input realtime length = 20.0, input realtime skew = 0.0);
+    fork
+      core_reset(length);
+      begin
+        #(skew);
+        fab_reset(length);
+      end
+    join
+  endtask
+
+  // Reset from power-up at the minimum length, then learn the buffer depth
+  task automatic start_run();
+    fab_edges_after_fab = 0;
+    fab_edges_after_core = 0;
+    core_edges_after_core = 0;
+    #(20.0 - $realtime);
+    initialized = 1'b1;
+    wipe_map();
+    core_epoch = 1;
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    last_reset_at = $realtime;
+    wait_ready(2000.0);
+    send(CFG_READ, REG_PARAMS);
+    send(CFG_READ, REG_ID);
+    wait_idle();
+    if (!pub_depth_known) fail("PARAMS was not read");
+  endtask
+
+  task automatic abort_run(input string message);
+    fail(message);
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    realtime start;
+    set_evict_ready(1'b1);
+    set_resp_ready(1'b1);
+    wait_idle();
+    start = $realtime;
+    while (evicts_waiting() > 0 && $realtime - start < 20000.0) @(posedge core_clk);
+    repeat (50) @(posedge core_clk);
+    // Beats taken by an evict that a fabric reset may have dropped can belong to a later evict of equal contents
+    foreach (evict_expected[s]) foreach (evict_expected[s][i]) begin
+      bit explained;
+      explained = 1'b0;
+      if (!evict_expected[s][i].optional && optional_taken.exists(s)) begin
+        foreach (optional_taken[s][k]) begin
+          for (int a = 0; a < evict_expected[s][i].alts; a++) begin
+            if (!explained && evict_expected[s][i].alt[a] == optional_taken[s][k]) begin
+              explained = 1'b1;
+              optional_taken[s].delete(k);
+            end
+          end
+          if (explained) break;
+        end
+      end
+      if (!evict_expected[s][i].optional && !explained) fail($sformatf("evict of slot %0d answered but its beats never came", s));
+    end
+    foreach (evict_observed[s]) if (evict_observed[s].size() > 0) fail($sformatf("evict beats of slot %0d without an evict", s));
+    if (evict_half) fail("plain evict cut after its first beat");
+    $display("answers OK %0d, OK_OVERFLOW %0d, UNMAPPED %0d, FULL %0d, RESET %0d, ERROR %0d; evicts %0d; fill beats %0d",
+             status_seen[0], status_seen[1], status_seen[2], status_seen[3], status_seen[4], status_seen[7],
+             evict_seqs_seen, fill_beat_count);
+    $display("resident lookups under the rated load %0d, worst %0d core cycles; other resident lookups worst %0d",
+             resident_count, resident_max, unbounded_max);
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin : watchdog
+    realtime limit;
+    #1.0;
+    limit = test_name == "reset_sweep" ? 150000.0 : 60000.0;
+    #(limit);
+    abort_run($sformatf("watchdog: test %s still running at %0.0f ns", test_name, limit));
+  end
+
+  // ---------------------------------------------------------------------
+  // Line makers
+
+  function automatic block_t sequential(input logic [31:0] base);
+    block_t pa;
+    for (int i = 0; i < 8; i++) pa[i] = base + i;
+    return pa;
+  endfunction
+
+  // Five 8-bit and two 16-bit deltas, exactly 72 bits, so that one wider entry spills
+  function automatic block_t tight(input logic [31:0] base);
+    block_t pa;
+    pa[0] = base;
+    for (int i = 1; i < 6; i++) pa[i] = base + 128 + $urandom_range(0, 127);
+    pa[6] = base + 256 + $urandom_range(0, 60000);
+    pa[7] = base + 256 + $urandom_range(0, 60000);
+    return pa;
+  endfunction
+
+  function automatic block_t wide(input logic [31:0] base);
+    block_t pa;
+    pa = sequential(base);
+    pa[1] = base + 32'h8000_0000 + $urandom_range(0, 1000);
+    pa[2] = base + 32'h4000_0000 + $urandom_range(0, 1000);
+    pa[3] = base + 32'h2000_0000 + $urandom_range(0, 1000);
+    return pa;
+  endfunction
+
+  function automatic logic [127:0] line_of(input block_t pa);
+    logic fits;
+    return encode(pa, fits);
+  endfunction
+
+  function automatic logic [31:0] random_base();
+    return {$urandom_range(0, 32'h3FFF), 16'h0} + $urandom_range(0, 32'hFFFF);
+  endfunction
+
+  // Spill and refit values for entry 1 of a tight line
+  function automatic logic [31:0] spill_value(input block_t pa);
+    return pa[0] + 300 + $urandom_range(0, 60000);
+  endfunction
+
+  function automatic logic [31:0] fit_value(input block_t pa);
+    return pa[0] + 128 + $urandom_range(0, 127);
+  endfunction
+
+
+  // Shadow of the lines that the stimulus intends, used only to choose requests
+  block_t shadow [int];
+  bit spilled [int];
+
+  task automatic map_tight(input int slot, input bit plain = 1'b0);
+    shadow[slot] = tight(random_base());
+    spilled[slot] = 1'b0;
+    if (plain) fill_block(slot, shadow[slot]);
+    else fill_line(slot, line_of(shadow[slot]));
+  endtask
+
+  task automatic map_wide(input int slot);
+    shadow[slot] = wide(random_base());
+    spilled[slot] = 1'b1;
+    fill_block(slot, shadow[slot]);
+  endtask
+
+  task automatic settle_fills();
+    wait_idle();
+    #(FILL_INTERVAL + 5.0);
+  endtask
+
+  task automatic wait_answered(input int count, input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (send_queue.size() > 0 || req_valid || outstanding_live() > count) begin
+      @(posedge fab_clk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: %0d requests still unanswered", what, outstanding_live()));
+        return;
+      end
+    end
+  endtask
+
+  // Random map traffic on a set of slots, spills and refits included
+  task automatic traffic(input int count, input int first, input int slots, input bit with_evicts,
+                         input bit with_fills, input bit with_config);
+    for (int n = 0; n < count; n++) begin
+      int slot;
+      int choice;
+      slot = first + $urandom_range(0, slots - 1);
+      choice = $urandom_range(0, 99);
+      while (send_queue.size() > 12) @(negedge fab_clk);
+      if (!shadow.exists(slot)) begin
+        shadow[slot] = tight(random_base());
+        spilled[slot] = 1'b0;
+      end
+      if (with_config && choice < 4) begin
+        if (choice < 2) send(CFG_READ, $urandom_range(0, 1) ? REG_SCRATCH : REG_PARAMS);
+        else send(CFG_WRITE, REG_SCRATCH, 0, $urandom());
+      end else if (with_fills && choice < 8) begin
+        if (fill_queue.size() < 4) map_tight(slot, $urandom_range(0, 1));
+      end else if (with_evicts && choice < 12) begin
+        send(EVICT, slot);
+      end else if (choice < 52) begin
+        send(LOOKUP, slot, $urandom_range(0, 7), 0, $urandom_range(0, 3) == 0 ? $urandom_range(0, 3) : 0);
+      end else if (choice < 64) begin
+        logic [31:0] value;
+        value = spilled[slot] ? fit_value(shadow[slot]) : spill_value(shadow[slot]);
+        shadow[slot][1] = value;
+        spilled[slot] = !spilled[slot];
+        send(UPDATE, slot, 1, value);
+      end else begin
+        int entry;
+        entry = $urandom_range(2, 5);
+        shadow[slot][entry] = fit_value(shadow[slot]);
+        send(UPDATE, slot, entry, shadow[slot][entry]);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    int overflow;
+    int total;
+    real rate;
+    real shown;
+
+    // Map 1,024 slots, a fifth of them by plain fills
+    for (int slot = 0; slot < 1024; slot++) map_tight(slot, (slot % 5) == 0);
+    settle_fills();
+
+    // One request every fabric cycle, banks in turn
+    total = 4000;
+    overflow = 0;
+    counting = 1'b1;
+    latency_bound = 1'b1;
+    counted_accepts = 0;
+    for (int n = 0; n < total; n++) begin
+      int slot;
+      int choice;
+      bit budget;
+      budget = (overflow + 1) * 8 <= n + 1;
+      slot = slot_of(n % 4, $urandom_range(0, 255));
+      while (spilled[slot] && !budget) slot = slot_of(n % 4, $urandom_range(0, 255));
+      choice = $urandom_range(0, 99);
+      while (send_queue.size() > 64) @(negedge fab_clk);
+      if (spilled[slot]) begin
+        shadow[slot][1] = fit_value(shadow[slot]);
+        spilled[slot] = 1'b0;
+        overflow++;
+        send(UPDATE, slot, 1, shadow[slot][1]);
+      end else if (choice < 5 && budget) begin
+        shadow[slot][1] = spill_value(shadow[slot]);
+        spilled[slot] = 1'b1;
+        overflow++;
+        send(UPDATE, slot, 1, shadow[slot][1]);
+      end else if (choice < 55) begin
+        send(LOOKUP, slot, $urandom_range(0, 7));
+      end else begin
+        int entry;
+        entry = $urandom_range(2, 5);
+        shadow[slot][entry] = fit_value(shadow[slot]);
+        send(UPDATE, slot, entry, shadow[slot][entry]);
+      end
+    end
+    while (send_queue.size() > 0 || req_valid) @(posedge fab_clk);
+    counting = 1'b0;
+    rate = real'(counted_accepts) * 1000.0 / (last_accept - first_accept + FAB_PERIOD);
+    shown = $floor(rate * 10.0 + 0.5) / 10.0;
+    $display("FIGURE request_rate_mps %0.1f", shown);
+    wait_idle();
+    latency_bound = 1'b0;
+    $display("FIGURE resident_lookup_cycles_max %0d", resident_max);
+    $display("workload: %0d requests, %0d needing the overflow store, %0d resident lookups", counted_accepts, overflow,
+             resident_count);
+    checks++;
+    if (shown < 800.0) fail($sformatf("request rate %0.1f M/s below 800", shown));
+    if (resident_count < 100) fail($sformatf("only %0d resident lookups measured", resident_count));
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Codec vectors, configuration registers and odd fills
+
+  logic [391:0] vectors [0:511];
+
+  task automatic test_codec();
+    int count;
+    int slot;
+
+    // Vectors of the reference model against the testbench codec
+    for (int i = 0; i < 512; i++) vectors[i] = {4'hF, 388'h0};
+    $readmemh("tests/cases/codec_vectors.hex", vectors);
+    count = 0;
+    while (count < 512 && vectors[count][391:388] != 4'hF) begin
+      logic [127:0] line;
+      block_t pa;
+      logic fits;
+      line = vectors[count][383:256];
+      pa = vectors[count][255:0];
+      checks++;
+      if (vectors[count][391:388] == 0) begin
+        if (encode(pa, fits) != line && vectors[count][385:384] == COMPRESSED) fail($sformatf("vector %0d encodes differently", count));
+        if (fits != (vectors[count][385:384] == COMPRESSED)) fail($sformatf("vector %0d fit differs", count));
+      end else begin
+        if (classify(line) != vectors[count][385:384]) fail($sformatf("vector %0d classifies differently", count));
+        if (classify(line) == COMPRESSED && decode(line) != pa) fail($sformatf("vector %0d decodes differently", count));
+      end
+      count++;
+    end
+    if (count < 100) fail($sformatf("only %0d codec vectors read", count));
+
+    // Every vector through the engine: plain fills for encoding, line fills for decoding
+    for (int i = 0; i < count; i++) begin
+      slot = 16 + i;
+      if (vectors[i][391:388] == 0) fill_block(slot, vectors[i][255:0]);
+      else fill_line(slot, vectors[i][383:256]);
+    end
+    settle_fills();
+    for (int i = 0; i < count; i++) begin
+      for (int entry = 0; entry < 8; entry++) send(LOOKUP, 16 + i, entry);
+    end
+    wait_idle();
+    check_fill_status();
+    check_free_blocks();
+    for (int i = 0; i < count; i++) send(EVICT, 16 + i);
+    check_free_blocks();
+
+    // Update of unmapped slots writes nothing
+    send(UPDATE, 20, 3, 32'h1234);
+    send(LOOKUP, 20, 3);
+    send(EVICT, 20);
+
+    // Registers
+    send(CFG_READ, REG_ID);
+    send(CFG_READ, REG_PARAMS);
+    send(CFG_READ, REG_SCRATCH);
+    send(CFG_WRITE, REG_SCRATCH, 0, 32'hDEAD_BEEF);
+    send(CFG_READ, REG_SCRATCH);
+    send(CFG_READ, 12'h304);
+    send(CFG_WRITE, 12'hA04, 0, 32'h0BAD_F00D);
+    send(CFG_READ, REG_SCRATCH);
+    send(CFG_WRITE, REG_ID, 0, 32'h1);
+    send(CFG_WRITE, REG_FREE_BLOCKS, 0, 32'h1);
+    send(CFG_WRITE, REG_PARAMS, 0, 32'h1);
+    send(CFG_WRITE, 8'h05, 0, 32'h1);
+    send(CFG_WRITE, 8'hFF, 0, 32'h1);
+    send(CFG_READ, 8'h05);
+    send(CFG_READ, 8'h80);
+    send(CFG_READ, REG_ID);
+    send(3'd3, 7, 1, 32'h5);
+    send(3'd6, 8, 2, 32'h6);
+    send(3'd7, 9, 3, 32'h7);
+    send(CFG_READ, REG_PARAMS);
+    wait_idle();
+    check_fill_status();
+    send(CFG_WRITE, REG_FILL_STATUS, 0, 32'hFFFF_FFFF);
+    check_fill_status();
+
+    // Fill over an overflowed slot frees its block; a plain fill reuses it
+    slot = 1001;
+    map_wide(slot);
+    check_free_blocks();
+    map_wide(slot);
+    check_free_blocks();
+    map_tight(slot);
+    check_free_blocks();
+    map_wide(slot);
+    settle_fills();
+    send(UPDATE, slot, 2, shadow[slot][0]);
+    send(UPDATE, slot, 3, shadow[slot][0] + 1);
+    send(UPDATE, slot, 1, shadow[slot][0] + 2);
+    send(LOOKUP, slot, 1);
+    check_free_blocks();
+
+    // Pointer and malformed fill beats are stored unmapped and counted
+    fill_line(1002, {32'h0, 24'hFFFFFF, 63'h0, 9'd3});
+    fill_line(1003, {32'h0, 24'hFFFFFF, 63'h0, 9'd3});
+    fill_line(1004, {32'h1, 24'hDB6DB5, 72'h55});
+    fill_line(1005, {32'h7, 24'hDB6DB6, 72'h1});
+    fill_line(1006, {32'h1, 24'hFFFFFE, 72'h0});
+    settle_fills();
+    for (int s = 1002; s <= 1006; s++) begin
+      send(LOOKUP, s, 0);
+      send(UPDATE, s, 4, 32'h77);
+      send(LOOKUP, s, 4);
+    end
+    check_fill_status();
+    for (int s = 1002; s <= 1006; s++) send(EVICT, s);
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Same-slot updates that spill and refit, lookups behind them, evict against update
+
+  task automatic test_spill();
+    int slots [8];
+
+    // Back-to-back updates of one slot alternate spill and refit
+    for (int i = 0; i < 8; i++) begin
+      slots[i] = slot_of(i % 4, 40 + i);
+      map_tight(slots[i]);
+    end
+    settle_fills();
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int k = 0; k < 5; k++) begin
+          logic [31:0] value;
+          value = spilled[slots[i]] ? fit_value(shadow[slots[i]]) : spill_value(shadow[slots[i]]);
+          shadow[slots[i]][1] = value;
+          spilled[slots[i]] = !spilled[slots[i]];
+          send(UPDATE, slots[i], 1, value);
+          if (k == 2) send(LOOKUP, slots[i], 1);
+        end
+      end
+    end
+    wait_idle();
+    check_free_blocks();
+    for (int i = 0; i < 8; i++) send(EVICT, slots[i]);
+    check_free_blocks();
+
+    // Update then lookup of one overflowed slot at spacings of 1 to 12 cycles
+    for (int spacing = 1; spacing <= 12; spacing++) begin
+      int slot;
+      slot = slot_of(spacing % 4, 100 + spacing);
+      map_wide(slot);
+    end
+    settle_fills();
+    for (int spacing = 1; spacing <= 12; spacing++) begin
+      int slot;
+      int entry;
+      slot = slot_of(spacing % 4, 100 + spacing);
+      entry = $urandom_range(4, 7);
+      send(UPDATE, slot, entry, $urandom());
+      send(LOOKUP, slot, entry, 0, spacing - 1);
+      send(LOOKUP, slot, 0);
+      wait_idle();
+    end
+
+    // The same spacing with an update that refits the line
+    for (int spacing = 1; spacing <= 12; spacing++) begin
+      int slot;
+      slot = slot_of(spacing % 4, 120 + spacing);
+      map_tight(slot);
+    end
+    settle_fills();
+    for (int spacing = 1; spacing <= 12; spacing++) begin
+      int slot;
+      slot = slot_of(spacing % 4, 120 + spacing);
+      send(UPDATE, slot, 1, spill_value(shadow[slot]));
+      wait_idle();
+      send(UPDATE, slot, 1, fit_value(shadow[slot]));
+      send(LOOKUP, slot, 1, 0, spacing - 1);
+      send(LOOKUP, slot, 7);
+      wait_idle();
+    end
+
+    // Lookups behind unresolved updates: more spills in one bank than it has spares
+    for (int i = 0; i < 16; i++) map_tight(slot_of(2, 200 + i));
+    settle_fills();
+    for (int i = 0; i < 16; i++) begin
+      int slot;
+      slot = slot_of(2, 200 + i);
+      send(UPDATE, slot, 1, spill_value(shadow[slot]));
+      send(LOOKUP, slot, 1);
+      send(LOOKUP, slot, 3);
+      send(UPDATE, slot, 3, fit_value(shadow[slot]));
+      send(LOOKUP, slot, 3);
+    end
+    wait_idle();
+
+    // Evict and update of one slot one cycle apart, both orders
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0) map_tight(slot_of(i % 4, 300 + i));
+      else map_wide(slot_of(i % 4, 300 + i));
+    end
+    settle_fills();
+    for (int i = 0; i < 8; i++) begin
+      int slot;
+      slot = slot_of(i % 4, 300 + i);
+      if (i < 4) begin
+        send(EVICT, slot);
+        send(UPDATE, slot, 5, $urandom());
+      end else begin
+        send(UPDATE, slot, 5, $urandom());
+        send(EVICT, slot);
+      end
+      send(LOOKUP, slot, 5);
+    end
+    wait_idle();
+    set_evict_ready(1'b0);
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0) map_tight(slot_of(i % 4, 300 + i));
+      else map_wide(slot_of(i % 4, 300 + i));
+    end
+    settle_fills();
+    for (int i = 0; i < 8; i++) begin
+      int slot;
+      slot = slot_of(i % 4, 300 + i);
+      send(EVICT, slot);
+      send(UPDATE, slot, 6, $urandom(), 1);
+    end
+    repeat (200) @(posedge core_clk);
+    set_evict_ready(1'b1);
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Rated update rate with every update spilling, then overflow lookups ahead of resident ones
+
+  task automatic test_rate();
+    item_t item;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int line = 0; line < 64; line++) map_tight(slot_of(bank, line));
+    end
+    settle_fills();
+
+    // One bank at the full request rate, then all four
+    for (int line = 0; line < 64; line++) begin
+      int slot;
+      slot = slot_of(0, line);
+      shadow[slot][1] = spill_value(shadow[slot]);
+      send_expect(UPDATE, slot, 1, shadow[slot][1], OK_OVERFLOW);
+    end
+    for (int line = 0; line < 64; line++) begin
+      for (int bank = 1; bank < 4; bank++) begin
+        int slot;
+        slot = slot_of(bank, line);
+        shadow[slot][1] = spill_value(shadow[slot]);
+        send_expect(UPDATE, slot, 1, shadow[slot][1], OK_OVERFLOW);
+      end
+    end
+    check_free_blocks();
+    for (int line = 0; line < 64; line++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int slot;
+        slot = slot_of(bank, line);
+        shadow[slot][1] = fit_value(shadow[slot]);
+        send_expect(UPDATE, slot, 1, shadow[slot][1], OK);
+      end
+    end
+    check_free_blocks();
+
+    // Six lookups that wait for the overflow store, then resident lookups at full rate
+    for (int i = 0; i < 6; i++) begin
+      int slot;
+      slot = slot_of(2, i);
+      shadow[slot][1] = spill_value(shadow[slot]);
+      send_expect(UPDATE, slot, 1, shadow[slot][1], OK_OVERFLOW);
+    end
+    wait_idle();
+    #2100.0;
+    begin
+      int resident_before;
+      resident_before = resident_count;
+      latency_bound = 1'b1;
+      for (int i = 0; i < 6; i++) send(LOOKUP, slot_of(2, i), 1);
+      for (int n = 0; n < 240; n++) send(LOOKUP, slot_of(n % 2 == 0 ? 2 : n % 4, 8 + $urandom_range(0, 55)), n % 8);
+      wait_idle();
+      latency_bound = 1'b0;
+      checks++;
+      if (resident_count - resident_before < 200) fail($sformatf("only %0d resident lookups behind the overflow lookups",
+                                                        resident_count - resident_before));
+    end
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Store exhaustion by plain fills, FULL and the spare rule
+
+  task automatic test_exhaust();
+    int counted;
+    int bank1 [$];
+    for (int i = 0; i < 16; i++) begin
+      map_tight(slot_of(0, 900 + i));
+      map_tight(slot_of(1, 900 + i));
+    end
+    settle_fills();
+
+    // 600 plain fills that do not fit: the last ones find no block
+    for (int slot = 0; slot < 600; slot++) map_wide(slot);
+    settle_fills();
+    for (int slot = 0; slot < 600; slot++) send(LOOKUP, slot, 1);
+    wait_idle();
+    check_fill_status();
+    check_free_blocks();
+
+    // With every block held an update that spills is FULL and keeps the slot
+    send_expect(UPDATE, slot_of(0, 900), 1, spill_value(shadow[slot_of(0, 900)]), FULL);
+    send(LOOKUP, slot_of(0, 900), 1);
+    send_expect(UPDATE, slot_of(0, 901), 2, fit_value(shadow[slot_of(0, 901)]), OK);
+    wait_idle();
+
+    // Free 4 x PUB_DEPTH + 2 blocks of bank 1: each bank takes its spares, two stay in the allocator
+    for (int slot = 1; slot < 600 && bank1.size() < 4 * pub_depth + 2; slot += 4) begin
+      if (map_state[slot].size() == 1 && map_state[slot][0].kind == POINTER) bank1.push_back(slot);
+    end
+    foreach (bank1[i]) send(EVICT, bank1[i]);
+    check_free_blocks();
+
+    // Bank 0 spills PUB_DEPTH + 2 times, then is FULL, while bank 1 still has spares
+    for (int i = 0; i < pub_depth + 2; i++) begin
+      int slot;
+      slot = slot_of(0, 902 + i);
+      send_expect(UPDATE, slot, 1, spill_value(shadow[slot]), OK_OVERFLOW);
+      wait_idle();
+    end
+    send_expect(UPDATE, slot_of(0, 912), 1, spill_value(shadow[slot_of(0, 912)]), FULL);
+    wait_idle();
+    send_expect(UPDATE, slot_of(1, 900), 1, spill_value(shadow[slot_of(1, 900)]), OK_OVERFLOW);
+    wait_idle();
+
+    // A plain fill over an overflowed slot keeps its own block
+    map_wide(2);
+    settle_fills();
+    send(LOOKUP, 2, 3);
+    check_fill_status();
+    check_free_blocks();
+
+    // Refit and evict everything: every block is free again
+    for (int i = 0; i < 16; i++) begin
+      send(EVICT, slot_of(0, 900 + i));
+      send(EVICT, slot_of(1, 900 + i));
+    end
+    for (int slot = 0; slot < 600; slot++) send(EVICT, slot);
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Fills meeting overflow reads, the fill interval and waiting evicts
+
+  task automatic test_fill_race();
+    // Plain fills stream into bank 1 while its overflow reads are outstanding
+    for (int i = 0; i < 8; i++) map_wide(slot_of(1, i));
+    for (int i = 8; i < 16; i++) map_tight(slot_of(1, i));
+    settle_fills();
+    for (int i = 0; i < 8; i++) begin
+      send(LOOKUP, slot_of(1, i), $urandom_range(0, 7));
+      send(UPDATE, slot_of(1, i), 6, $urandom());
+      send(LOOKUP, slot_of(1, i), 6);
+    end
+    for (int i = 0; i < 96; i++) begin
+      if (i % 3 == 0) map_tight(slot_of(1, 100 + i), 1'b0);
+      else if (i % 3 == 1) map_tight(slot_of(1, 100 + i), 1'b1);
+      else map_wide(slot_of(1, 100 + i));
+    end
+    wait_idle();
+    for (int i = 0; i < 8; i++) send(LOOKUP, slot_of(1, i), 6);
+    settle_fills();
+    for (int i = 0; i < 96; i++) send(LOOKUP, slot_of(1, 100 + i), i % 8);
+    wait_idle();
+
+    // A lookup within the fill interval sees the slot wholly before or wholly after the fill
+    for (int i = 0; i < 12; i++) begin
+      int slot;
+      block_t old_pa;
+      item_t item;
+      realtime started;
+      slot = slot_of(i % 4, 400 + i);
+      map_tight(slot);
+      settle_fills();
+      old_pa = shadow[slot];
+      started = $realtime;
+      map_tight(slot, i % 2);
+      while (!(fill_busy.exists(slot) && fill_busy[slot])
+             && !(fill_done_at.exists(slot) && fill_done_at[slot] > started)) @(negedge fab_clk);
+      repeat (i) @(negedge fab_clk);
+      item = make_item(LOOKUP, slot, i % 8, 0);
+      item.race = 1'b1;
+      item.race_status = OK;
+      item.race_data = old_pa[i % 8];
+      send_queue.push_back(item);
+      wait_idle();
+      #(FILL_INTERVAL + 5.0);
+      send(LOOKUP, slot, i % 8);
+      wait_idle();
+    end
+
+    // A waiting evict parks and never holds up other slots of its bank
+    for (int i = 0; i < 40; i++) map_tight(slot_of(3, 500 + i));
+    for (int i = 600; i < 603; i++) map_wide(slot_of(3, i));
+    settle_fills();
+    set_evict_ready(1'b0);
+    for (int i = 601; i < 603; i++) send(EVICT, slot_of(3, i));
+    send(EVICT, slot_of(3, 500));
+    send(EVICT, slot_of(3, 600));
+    wait_answered(4, 2000.0, "evicts");
+    for (int i = 1; i < 40; i++) begin
+      send(LOOKUP, slot_of(3, 500 + i), i % 8);
+      send(UPDATE, slot_of(3, 500 + i), 2, fit_value(shadow[slot_of(3, 500 + i)]));
+    end
+    send(LOOKUP, slot_of(3, 600), 0);
+    send(UPDATE, slot_of(3, 600), 0, 32'h42);
+    wait_answered(6, 5000.0, "other slots behind a waiting evict");
+    for (int i = 1; i < 8; i++) map_tight(slot_of(3, 700 + i), i % 2);
+    repeat (300) @(posedge core_clk);
+    set_evict_ready(1'b1);
+    settle_fills();
+    for (int i = 1; i < 8; i++) send(LOOKUP, slot_of(3, 700 + i), i);
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Core reset alone in mid-traffic, and a held response across it
+
+  task automatic test_core_reset();
+    for (int slot = 0; slot < 64; slot++) begin
+      if (slot % 7 == 3) map_wide(slot);
+      else map_tight(slot, slot % 3 == 0);
+    end
+    settle_fills();
+
+    // Reset while updates and fills are in flight, requests queued across the release
+    for (int pass = 0; pass < 2; pass++) begin
+      fork
+        traffic(600, 0, 64, 1'b1, 1'b1, 1'b1);
+        begin
+          #(300.0 + $urandom_range(0, 400));
+          fork
+            core_reset(pass == 0 ? 20.0 : 20.0 + $urandom_range(0, 30));
+            begin
+              #5.0;
+              for (int slot = 64; slot < 72; slot++) begin
+                fill_item_t item;
+                shadow[slot] = tight(random_base());
+                item.slot = slot[11:0];
+                item.plain = slot % 2;
+                item.data0 = item.plain ? shadow[slot][3:0] : line_of(shadow[slot]);
+                item.data1 = item.plain ? shadow[slot][7:4] : line_of(shadow[slot]);
+                item.gap = 0;
+                fill_queue.push_front(item);
+              end
+            end
+          join
+        end
+      join
+      wait_idle();
+      for (int slot = 0; slot < 72; slot++) send(LOOKUP, slot, slot % 8);
+      wait_idle();
+      for (int slot = 0; slot < 64; slot++) begin
+        if (slot % 7 == 3) map_wide(slot);
+        else map_tight(slot, slot % 3 == 0);
+      end
+      settle_fills();
+    end
+
+    // A response held by resp_ready across a core reset is delivered once, the rest are RESET
+    set_resp_ready(1'b0);
+    for (int i = 0; i < 12; i++) send(i % 3 == 0 ? UPDATE : LOOKUP, i, 1, fit_value(shadow[i]));
+    while (resp_valid !== 1'b1) @(posedge fab_clk);
+    repeat (20) @(posedge fab_clk);
+    core_reset(20.0);
+    repeat (1500) @(posedge core_clk);
+    checks++;
+    if (resp_valid !== 1'b1) fail("presented response withdrawn by a core reset");
+    set_resp_ready(1'b1);
+    wait_idle();
+    checks++;
+    if (held_delivered != 1) fail($sformatf("%0d held responses delivered after the core reset, expected 1", held_delivered));
+    checks++;
+    if (first_cycle_requests < 2 || first_cycle_fills < 1) begin
+      fail($sformatf("accesses in the first cycle after a reset: %0d requests, %0d fills", first_cycle_requests,
+                     first_cycle_fills));
+    end
+    for (int i = 0; i < 12; i++) send(LOOKUP, i, 1);
+    check_free_blocks();
+    check_fill_status();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Fabric reset alone in mid-traffic, and a waiting evict across two of them
+
+  task automatic test_fab_reset();
+    int slot;
+    int seen_before;
+    for (int s = 0; s < 64; s++) begin
+      if (s % 5 == 2) map_wide(s);
+      else map_tight(s, s % 2);
+    end
+    settle_fills();
+    for (int pass = 0; pass < 3; pass++) begin
+      fork
+        traffic(500, 0, 64, 1'b1, 1'b0, 1'b1);
+        begin
+          #(200.0 + $urandom_range(0, 400));
+          fab_reset(pass == 0 ? 20.0 : 20.0 + $urandom_range(0, 40));
+        end
+      join
+      wait_idle();
+      for (int s = 0; s < 64; s++) for (int e = 0; e < 8; e += 3) send(LOOKUP, s, e);
+      wait_idle();
+    end
+    send_exact_read(REG_SCRATCH);
+    wait_idle();
+    checks++;
+    if (first_cycle_requests < 3) fail($sformatf("requests in the first cycle after a fabric reset: %0d", first_cycle_requests));
+
+    // Evict held by evict_ready across two fabric resets, its tag reused afterwards
+    slot = 64 + 2;
+    map_wide(slot);
+    settle_fills();
+    set_evict_ready(1'b0);
+    begin
+      item_t item;
+      item = make_item(EVICT, slot, 0, 0);
+      item.force_tag = 77;
+      send_queue.push_back(item);
+    end
+    while (evict_valid !== 1'b1) @(posedge core_clk);
+    repeat (10) @(posedge fab_clk);
+    fab_reset(20.0);
+    repeat (40) @(posedge fab_clk);
+    fab_reset(20.0);
+    repeat (40) @(posedge fab_clk);
+    seen_before = evict_seqs_seen;
+    begin
+      item_t item;
+      item = make_item(LOOKUP, 5, 2, 0);
+      item.force_tag = 77;
+      send_queue.push_back(item);
+    end
+    repeat (100) @(posedge core_clk);
+    set_evict_ready(1'b1);
+    wait_idle();
+    repeat (100) @(posedge core_clk);
+    checks++;
+    if (evict_seqs_seen == seen_before) fail("evict held across two fabric resets never sent its beats");
+    send(LOOKUP, slot, 1);
+    send(EVICT, slot);
+    wait_idle();
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Minimum-length resets swept over the cycles of a request crossing the clocks
+
+  task automatic test_reset_sweep();
+    int slots [4];
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 28; step++) begin
+        int slot;
+        int accepted;
+        slot = slot_of(3, 16 * kind + (step % 16));
+        if (kind != 1 || step == 0) begin
+          for (int i = 0; i < 16; i++) map_tight(slot_of(3, 16 * kind + i));
+          map_tight(slot_of(0, 900 + step));
+          settle_fills();
+        end
+        accepted = accepted_total;
+        send(UPDATE, slot, 1, step % 2 ? fit_value(shadow[slot]) : spill_value(shadow[slot]));
+        send(LOOKUP, slot, 1);
+        send(LOOKUP, slot_of(0, 900 + step), step % 8);
+        while (accepted_total == accepted) @(posedge core_clk);
+        repeat (step) @(posedge core_clk);
+        #(0.1 + 0.01 * $urandom_range(0, 80));
+        case (kind)
+          0: core_reset(20.0);
+          1: fab_reset(20.0);
+          default: both_reset(20.0, 0.01 * $urandom_range(0, 300));
+        endcase
+        send(LOOKUP, slot, 1);
+        send(LOOKUP, slot, 6);
+        wait_idle();
+      end
+    end
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Random traffic with backpressure and resets at random times
+
+  task automatic test_random();
+    for (int s = 0; s < 96; s++) begin
+      if (s % 6 == 1) map_wide(s);
+      else map_tight(s, s % 2);
+    end
+    settle_fills();
+    fork
+      traffic(3000, 0, 96, 1'b1, 1'b1, 1'b1);
+      begin
+        repeat (6) begin
+          int kind;
+          #(400.0 + $urandom_range(0, 800));
+          kind = $urandom_range(0, 2);
+          case (kind)
+            0: core_reset(20.0);
+            1: fab_reset(20.0);
+            default: both_reset(20.0, 0.01 * $urandom_range(0, 900));
+          endcase
+
+          // Map the slots again after a core reset
+          if (kind != 1) begin
+            for (int s = 0; s < 96; s++) begin
+              if (s % 6 == 1) map_wide(s);
+              else map_tight(s, s % 2);
+            end
+          end
+        end
+      end
+      begin
+        repeat (400) begin
+          @(negedge fab_clk);
+          resp_ready = $urandom_range(0, 3) != 0;
+          repeat ($urandom_range(0, 12)) @(negedge fab_clk);
+        end
+        set_resp_ready(1'b1);
+      end
+      begin
+        repeat (300) begin
+          @(negedge core_clk);
+          evict_ready = $urandom_range(0, 2) != 0;
+          repeat ($urandom_range(0, 20)) @(negedge core_clk);
+        end
+        set_evict_ready(1'b1);
+      end
+    join
+    set_resp_ready(1'b1);
+    set_evict_ready(1'b1);
+    wait_idle();
+    for (int s = 0; s < 96; s++) send(LOOKUP, s, s % 8);
+    wait_idle();
+    for (int s = 0; s < 96; s++) send(EVICT, s);
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+
+  // Each test runs in its own process once the engine is up
+  bit started = 1'b0;
+
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload", "codec", "spill", "rate", "exhaust", "fill_race", "core_reset", "fab_reset", "reset_sweep", "random":
+        return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  initial begin : main
+    #0.05;
+    start_run();
+    $display("test %s, seed %0d, core period %0.3f ns, PUB_DEPTH %0d", test_name, seed, core_period, pub_depth);
+    if (!known_test(test_name)) abort_run($sformatf("unknown test %s", test_name));
+    started = 1'b1;
+  end
+
+  initial begin : run_workload
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : run_codec
+    wait (started);
+    if (test_name == "codec") begin
+      test_codec();
+      finish_run();
+    end
+  end
+
+  initial begin : run_spill
+    wait (started);
+    if (test_name == "spill") begin
+      test_spill();
+      finish_run();
+    end
+  end
+
+  initial begin : run_rate
+    wait (started);
+    if (test_name == "rate") begin
+      test_rate();
+      finish_run();
+    end
+  end
+
+  initial begin : run_exhaust
+    wait (started);
+    if (test_name == "exhaust") begin
+      test_exhaust();
+      finish_run();
+    end
+  end
+
+  initial begin : run_fill_race
+    wait (started);
+    if (test_name == "fill_race") begin
+      test_fill_race();
+      finish_run();
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_fab_reset
+    wait (started);
+    if (test_name == "fab_reset") begin
+      test_fab_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_sweep
+    wait (started);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin : run_random
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+endmodule
