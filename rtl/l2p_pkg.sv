@@ -29,7 +29,7 @@ package l2p_pkg;
   localparam logic [1:0] LINE_MALFORMED  = 2'd3;
 
   // Pending-update buffer depth of every bank
-  localparam int PUB_DEPTH = 6;
+  localparam int PUB_DEPTH = 4;
 
   // Geometry
   localparam int BANKS       = 4;
