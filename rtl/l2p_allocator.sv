@@ -217,20 +217,31 @@ module l2p_allocator
     end
   endfunction
 
+  // Assertions wait for the first reset, because in four-state simulation
+  // the state is unknown until then. The flag feeds nothing else, so
+  // synthesis removes it.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Taken from an empty pool
-  assert property (@(posedge clk) disable iff (!rst_n) !take || available);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1) !take || available);
 
   // Flags out of step with the counts
-  assert property (@(posedge clk) disable iff (!rst_n) available == (pool_count != '0) && none_free == (free_count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1) available == (pool_count != '0) && none_free == (free_count == '0));
 
   // Double allocation
-  assert property (@(posedge clk) disable iff (!rst_n) !found_valid || (free_map[found_block] && !pooled(found_block, pool, pool_head, pool_count)));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1) !found_valid || (free_map[found_block] && !pooled(found_block, pool, pool_head, pool_count)));
 
   // FREE of a free block
-  assert property (@(posedge clk) disable iff (!rst_n) !release_pending || (!free_map[release_pending_block] && !pooled(release_pending_block, pool, pool_head, pool_count)));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1) !release_pending || (!free_map[release_pending_block] && !pooled(release_pending_block, pool, pool_head, pool_count)));
 
   // WRITE of a free block
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1)
     !check_valid || (!free_map[check_block] && !pooled(check_block, pool, pool_head, pool_count) && !(release_pending && release_pending_block == check_block)));
 
 endmodule

@@ -37,20 +37,52 @@ module l2p_cfg_regs
   logic [31:0] data;
   logic        scratch_clk;
   logic        answer_clk;
+  logic        packet_clk;
+  logic        packet_valid;
+  logic [2:0]  packet_opcode;
+  logic [7:0]  packet_address;
+  logic [31:0] packet_data;
+  logic [7:0]  packet_tag;
   logic [31:0] scratch;
   logic [15:0] fill_count;
   logic [11:0] fill_slot;
 
-  assign is_read  = config_valid && (config_opcode == OP_CFG_READ);
-  assign is_write = config_valid && (config_opcode == OP_CFG_WRITE);
+  // Packet register
+  // A packet is registered before it is decoded, because the request FIFO's
+  // read multiplexer and steering already take most of the cycle it is sent in.
+  l2p_clock_gate u_packet_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (config_valid),
+    .scan_en   (scan_en),
+    .gated_clk (packet_clk)
+  );
 
-  assign write_scratch     = is_write && (config_address == CFG_SCRATCH);
-  assign write_fill_status = is_write && (config_address == CFG_FILL_STATUS);
+  always_ff @(posedge packet_clk) begin
+    packet_opcode  <= config_opcode;
+    packet_address <= config_address;
+    packet_data    <= config_data;
+    packet_tag     <= config_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_valid <= 1'b0;
+    end else begin
+      packet_valid <= config_valid;
+    end
+  end
+
+  assign is_read  = packet_valid && (packet_opcode == OP_CFG_READ);
+  assign is_write = packet_valid && (packet_opcode == OP_CFG_WRITE);
+
+  assign write_scratch     = is_write && (packet_address == CFG_SCRATCH);
+  assign write_fill_status = is_write && (packet_address == CFG_FILL_STATUS);
 
   // Read multiplexer
   always_comb begin
     read_known = 1'b1;
-    case (config_address)
+    case (packet_address)
       CFG_ID:          read_value = ENGINE_ID;
       CFG_FILL_STATUS: read_value = {fill_count, 4'd0, fill_slot};
       CFG_FREE_BLOCKS: read_value = {22'd0, free_blocks};
@@ -78,28 +110,28 @@ module l2p_cfg_regs
   l2p_clock_gate u_answer_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (config_valid),
+    .enable    (packet_valid),
     .scan_en   (scan_en),
     .gated_clk (answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
     answer_status <= status;
-    answer_tag    <= config_tag;
+    answer_tag    <= packet_tag;
     answer_data   <= data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_valid <= 1'b0;
-    end else if (config_valid) begin
+    end else if (packet_valid) begin
       answer_valid <= 1'b1;
     end else if (answer_taken) begin
       answer_valid <= 1'b0;
     end
   end
 
-  assign config_busy = answer_valid;
+  assign config_busy = packet_valid || answer_valid;
 
   // SCRATCH
   l2p_clock_gate u_scratch_gate (
@@ -114,7 +146,7 @@ module l2p_cfg_regs
     if (!rst_n) begin
       scratch <= '0;
     end else begin
-      scratch <= config_data;
+      scratch <= packet_data;
     end
   end
 

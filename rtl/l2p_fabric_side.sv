@@ -1,9 +1,9 @@
-// Fabric side of the engine: request and response pin registers, the table
-// of outstanding tags and the RESET answers that follow a core reset.
-// Requests pass from the pin register into the request FIFO, and responses
-// from the response FIFO into the output register. After a core reset the
-// FIFO pair is flushed and we walk the tag table once, answering RESET for
-// every tag still set, while req_ready stays low.
+// Fabric side of the engine: the request port, the response output register,
+// the table of outstanding tags and the RESET answers that follow a core
+// reset. An accepted request is written into the request FIFO in its own
+// cycle, and only its tag is registered, on its way into the tag table. After
+// a core reset the FIFO pair is flushed and we walk the tag table once,
+// answering RESET for every tag still set, while req_ready stays low.
 module l2p_fabric_side
   import l2p_pkg::*;
 #(
@@ -49,7 +49,7 @@ module l2p_fabric_side
   logic         open_synced;
   logic         accept;
   logic         pin_valid;
-  logic [57:0]  pin_word;
+  logic [7:0]   pin_tag;
   logic         pin_clk;
   logic [255:0] outstanding;
   logic         take;
@@ -60,6 +60,11 @@ module l2p_fabric_side
   logic         answers_pending;
   logic         scan_done;
   logic [7:0]   scan_index;
+  logic [7:0]   scan_following;
+  logic         scan_tag_set;
+  logic         here_set;
+  logic         after_set;
+  logic         first_set;
   logic         scanning;
   logic         scan_load;
   logic         scan_blocked;
@@ -74,7 +79,7 @@ module l2p_fabric_side
     .q     (open_synced)
   );
 
-  // Request pin register
+  // Tag register
   assign accept = req_valid && req_ready;
 
   l2p_clock_gate u_pin_gate (
@@ -86,7 +91,7 @@ module l2p_fabric_side
   );
 
   always_ff @(posedge pin_clk) begin
-    pin_word <= {req_opcode, req_slot, req_entry, req_addr, req_tag};
+    pin_tag <= req_tag;
   end
 
   always_ff @(posedge fab_clk) begin
@@ -97,13 +102,15 @@ module l2p_fabric_side
     end
   end
 
-  // A request still in the pin register when the FIFO pair stops is dropped.
-  // Its tag is in the table, so a core reset answers it with RESET.
-  assign request_push = pin_valid && fab_run;
-  assign request_word = pin_word;
+  // The FIFO entries take the request straight from the pins, which saves a
+  // fabric cycle of lookup latency. A request accepted in the cycle the FIFO
+  // pair stops is dropped, and since its tag is in the table, a core reset
+  // answers it with RESET.
+  assign request_push = accept && fab_run;
+  assign request_word = {req_opcode, req_slot, req_entry, req_addr, req_tag};
 
   // Ready for the next cycle
-  assign reserved = {1'b0, request_used} + (INDEX_BITS+2)'(request_push) + (INDEX_BITS+2)'(accept);
+  assign reserved = {1'b0, request_used} + (INDEX_BITS+2)'(request_push);
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
@@ -136,7 +143,7 @@ module l2p_fabric_side
       outstanding <= '0;
     end else begin
       if (pin_valid) begin
-        outstanding[pin_word[7:0]] <= 1'b1;
+        outstanding[pin_tag] <= 1'b1;
       end
       if (taken) begin
         outstanding[taken_tag] <= 1'b0;
@@ -151,8 +158,33 @@ module l2p_fabric_side
   // also waits on a tag whose clear is still a cycle away.
   assign scanning     = answers_pending && !scan_done && !fab_core_reset && !fab_stopped;
   assign scan_blocked = taken && (taken_tag == scan_index);
-  assign scan_load    = scanning && !resp_valid && !scan_blocked && outstanding[scan_index];
-  assign scan_advance = scanning && !scan_blocked && (scan_load || !outstanding[scan_index]);
+  assign scan_load    = scanning && !resp_valid && !scan_blocked && scan_tag_set;
+  assign scan_advance = scanning && !scan_blocked && (scan_load || !scan_tag_set);
+
+  // The table bit under the walk is read a cycle ahead, both for the current
+  // index and for the one after it, so the 256-way reads start from
+  // registers and only the final choice waits for scan_advance.
+  assign here_set  = (outstanding[scan_index] || (pin_valid && (pin_tag == scan_index))) &&
+                     !(taken && (taken_tag == scan_index));
+  assign after_set = (outstanding[scan_following] || (pin_valid && (pin_tag == scan_following))) &&
+                     !(taken && (taken_tag == scan_following));
+  assign first_set = (outstanding[0] || (pin_valid && (pin_tag == 8'd0))) &&
+                     !(taken && (taken_tag == 8'd0));
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      scan_tag_set   <= 1'b0;
+      scan_following <= 8'd1;
+    end else if (fab_core_reset) begin
+      scan_tag_set   <= first_set;
+      scan_following <= 8'd1;
+    end else if (scan_advance) begin
+      scan_tag_set   <= after_set;
+      scan_following <= scan_following + 1'b1;
+    end else begin
+      scan_tag_set   <= here_set;
+    end
+  end
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin

@@ -404,14 +404,25 @@ module l2p_overflow
   // Scan chains are stitched in the layout flow
   assign scan_out = '0;
 
+  // Assertions wait for the first reset, because in four-state simulation
+  // the state is unknown until then. The flag feeds nothing else, so
+  // synthesis removes it.
+  logic reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Two beats for WRITE and ALLOC_WRITE, one for the rest
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || reset_seen !== 1'b1)
     !issue || second_slot || head_last[bank] == !(kind == MSG_WRITE || kind == MSG_ALLOC_WRITE));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || reset_seen !== 1'b1)
     !(issue && second_slot && pop_beat) || (head_last[bank] && head_kind[bank] == held_kind));
 
   // Evict kinds belong to the hub
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || reset_seen !== 1'b1)
     !issue || (kind != MSG_EVICT_LINE && kind != MSG_EVICT_PLAIN));
 
 endmodule

@@ -58,8 +58,6 @@ module l2p_resp_merge
   logic [3:0][42:0]  waited_head;
   logic [3:0]        waited_pop;
   logic [3:0]        waited_fill;
-  logic [3:0]        pipe_eligible;
-  logic [3:0]        waited_eligible;
   logic [1:0]        pipe_pointer;
   logic [1:0]        waited_pointer;
   logic [1:0]        pipe_pick;
@@ -87,16 +85,25 @@ module l2p_resp_merge
   logic              issued_seen;
   logic              answered;
 
+  // Lowest set bit. Bit 3 is the choice when bits 2 to 0 are clear, so it is
+  // not read.
+  function automatic logic [1:0] lowest(input logic [2:0] request);
+    if (request[0]) begin
+      lowest = 2'd0;
+    end else if (request[1]) begin
+      lowest = 2'd1;
+    end else if (request[2]) begin
+      lowest = 2'd2;
+    end else begin
+      lowest = 2'd3;
+    end
+  endfunction
+
   // First set bit at or after the pointer, wrapping
   function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
-    logic [1:0] index;
-    round_robin = pointer;
-    for (int step = 3; step >= 0; step--) begin
-      index = pointer + 2'(step);
-      if (request[index]) begin
-        round_robin = index;
-      end
-    end
+    logic [3:0] upper;
+    upper = request & (4'b1111 << pointer);
+    round_robin = (upper != '0) ? lowest(upper[2:0]) : lowest(request[2:0]);
   endfunction
 
   // Queues per bank and class
@@ -181,16 +188,16 @@ module l2p_resp_merge
   assign slot_free = due[PIPE_LATENCY-1] && !(|pipe_valid);
 
   // Selection
-  assign real_go  = discard || (write_allowed && core_run);
-  assign other_go = discard || (write_allowed && core_run && (slot_free || port_idle));
+  // The FIFO write is qualified only by registers. write_allowed falls a
+  // cycle after core_run, and a response written in that cycle is flushed
+  // with the FIFO pair before the fabric side can read it.
+  assign real_go  = discard || write_allowed;
+  assign other_go = discard || (write_allowed && (slot_free || port_idle));
 
-  assign pipe_eligible   = real_go ? pipe_valid : '0;
-  assign waited_eligible = other_go ? waited_valid : '0;
-
-  assign pipe_any    = |pipe_eligible;
-  assign waited_any  = |waited_eligible;
-  assign pipe_pick   = round_robin(pipe_eligible, pipe_pointer);
-  assign waited_pick = round_robin(waited_eligible, waited_pointer);
+  assign pipe_any    = real_go && (|pipe_valid);
+  assign waited_any  = other_go && (|waited_valid);
+  assign pipe_pick   = round_robin(pipe_valid, pipe_pointer);
+  assign waited_pick = round_robin(waited_valid, waited_pointer);
 
   assign take_pipe   = pipe_any;
   assign take_answer = !pipe_any && other_go && answer_valid;

@@ -149,10 +149,21 @@ module l2p_spill_queue
     end
   end
 
+  // Assertions wait for the first reset, because in four-state simulation
+  // the state is unknown until then. The flag feeds nothing else, so
+  // synthesis removes it.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A bank sent a beat without a credit
-  assert property (@(posedge clk) disable iff (!rst_n) !write || !head_valid || stored != POINTER_BITS'(STORAGE_ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1) !write || !head_valid || stored != POINTER_BITS'(STORAGE_ENTRIES));
 
   // The server took a beat that is not there
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1) !pop || head_valid);
 
 endmodule
