@@ -220,7 +220,7 @@ module l2p_allocator
   // Assertions wait for the first reset, because in four-state simulation
   // the state is unknown until then. The flag feeds nothing else, so
   // synthesis removes it.
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -120,8 +120,18 @@ module l2p_async_fifo #(
 
   assign write_used = write_bin - from_gray(read_gray_synced);
 
+  // The check starts after the first clear, because a random start state
+  // can look like a full FIFO. The flag feeds nothing, so synthesis drops it.
+  logic write_clear_seen = 1'b0;
+
   always_ff @(posedge write_clk) begin
-    if (!write_clear) begin
+    if (write_clear) begin
+      write_clear_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (!write_clear && write_clear_seen) begin
       assert (!push || (write_used < (INDEX_BITS+1)'(DEPTH)));
     end
   end

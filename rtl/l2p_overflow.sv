@@ -407,7 +407,7 @@ module l2p_overflow
   // Assertions wait for the first reset, because in four-state simulation
   // the state is unknown until then. The flag feeds nothing else, so
   // synthesis removes it.
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

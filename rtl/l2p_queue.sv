@@ -77,9 +77,19 @@ module l2p_queue #(
     end
   end
 
-  // Senders hold credits for every entry, so a full queue is never pushed
+  // Senders hold credits for every entry, so a full queue is never pushed.
+  // The check starts after the first reset, because a random start state
+  // can look like a full queue. The flag feeds nothing, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(store && !pop && (count == (INDEX_BITS+1)'(DEPTH))));
     end
   end
