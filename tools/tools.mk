@@ -29,3 +29,6 @@ SIM4 := poppy
 SIM4_RUN = $(SIM4) sim --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) \
            --threads $(THREADS) --cache $(1) -f $(BENCH_FILES)
 SIM4_VERSION := $(SIM4) --version
+
+# Router options beyond OpenROAD's, which the layout stages source
+export PNR_HOOKS := tools/pnr_hooks.tcl
