@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-PUB_DEPTH ?= 6
+PUB_DEPTH ?= $(shell sed -n "s/.*localparam int PUB_DEPTH = \([0-9]*\);.*/\1/p" rtl/l2p_pkg.sv)
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -88,9 +88,12 @@ synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
 # Each stage runs flow/LEVEL/STAGE.tcl in the router, reads the database of the
 # stage before it (the netlist for the first) and saves its own database, DEF
 # and netlist under build/LEVEL/STAGE. Further stages are added to the list.
-LAYOUT_STAGES := floorplan place
+LAYOUT_STAGES := floorplan place clock route final
 previous.floorplan := synth
 previous.place := floorplan
+previous.clock := place
+previous.route := clock
+previous.final := route
 stage_result = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/$(2)/$(2).odb)
 
 define layout_stage
@@ -229,3 +232,5 @@ versions:
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/equiv $(BUILD)/$(level)/early) $(BUILD)/bench
+
+-include scripts/checks.mk

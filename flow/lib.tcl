@@ -356,3 +356,436 @@ proc report_utilization {} {
     [expr {100.0 * $cell_area / ($core_area - $macro_area)}] [expr {$cell_area * $scale}] \
     [expr {($core_area - $macro_area) * $scale}] [expr {$macro_area * $scale}]]
 }
+
+# Router hooks
+# Options that only some routers take come from the hook file that the make
+# include names. Without one the tree is built with the router's defaults.
+proc tree_limits {slew skew} {
+  return {}
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# Corners
+# Stages from the clock tree on read both corners: setup is repaired at the
+# slow one and hold at both. The SRAM has one view, which serves both.
+set corner_names {slow fast}
+
+proc read_corner_libraries {} {
+  define_corners {*}$::corner_names
+  foreach library [concat $::env(LIB_FILES) $::block_libs] {
+    read_liberty -corner slow $library
+  }
+  foreach library $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $library
+  }
+}
+
+# Opens a stage behind the placement. With tree set, the clock tree is
+# built, so the port budgets of the constraints count from the mean clock
+# arrival at the registers.
+proc open_corner_stage {tree} {
+  read_corner_libraries
+  read_db $::env(STAGE_INPUT)
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use $::delay_cells
+  set ::clock_tree_built $tree
+  read_tree_constraints
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
+  set_wire_values
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-$::top_layer -clock M2-$::top_layer
+}
+
+# Both sign-off modes hold scan_en constant, and in test it changes many
+# cycles ahead of a capture edge, so its hold checks at the scan flops and
+# clock gates are not repaired. The shift paths from flop to flop still are.
+proc read_tree_constraints {} {
+  read_constraints $::env(SDC_FILES)
+  set_false_path -hold -from [get_ports scan_en]
+}
+
+# The kit's delay cells, which the platform bars with the other small cells,
+# serve hold repair.
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Macro clocks
+# The tree builder would give the SRAMs a tree of their own and clock them
+# well ahead of the registers, which costs hold cells at every SRAM input.
+# Their clock pins leave the net before the tree is built and get a buffer
+# of their own after it, beside the pin and fed from the net that feeds the
+# nearest register leaf buffer, so that they are clocked with the registers.
+proc detach_macro_clocks {master pin} {
+  set detached {}
+  foreach inst [find_macros_of $master] {
+    set iterm [$inst findITerm $pin]
+    lappend detached $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Leaf buffers of the tree under a net: buffers that drive register clock
+# pins, reached through buffers alone (no gate, no inverter).
+proc leaf_buffers_under {net} {
+  set leaves {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach current $front {
+      set drives_register 0
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* $master]} {
+          set drives_register 1
+        }
+      }
+      if {$drives_register} {
+        foreach iterm [$current getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend leaves [$iterm getInst]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $leaves]
+}
+
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach {iterm root} $detached {
+    lassign [pin_centre $iterm] x y
+    set best ""
+    set best_distance 0
+    foreach leaf [leaf_buffers_under $root] {
+      set box [$leaf getBBox]
+      set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      fail_stage "no register leaf buffer under [$root getName]"
+    }
+    set feed [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] "macro_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set width [[$best getMaster] getWidth]
+    set inst [$iterm getInst]
+    set outward [expr {[[$inst getBBox] xCenter] < $x ? 1 : -1}]
+    set gap [ord::microns_to_dbu 1.5]
+    $buffer setLocation [expr {$x + $outward * $gap - ($outward < 0 ? $width : 0)}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "macro clock %s/%s on %s beside %s (%.1f um away), fed by %s" [$inst getName] \
+      [[$iterm getMTerm] getName] [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance] [$feed getName]]
+    incr index
+  }
+}
+
+# Hold cells
+# Cells that hold repair adds are marked in the database, so that the final
+# stage can sum their area over every stage.
+proc repair_hold {margin} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $margin
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      odb::dbBoolProperty_create $inst hold_cell 1
+      incr added
+    }
+  }
+  puts "hold repair added $added cells"
+}
+
+proc report_hold_cells {} {
+  set block [ord::get_db_block]
+  set hold_area 0
+  set cell_area 0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isBlock] || [$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    incr cell_area $area
+    if {[odb::dbBoolProperty_find $inst hold_cell] ne "NULL"} {
+      incr hold_area $area
+      incr count
+    }
+  }
+  puts [format "hold cells %d, %.1f um2, %.2f%% of cell area" $count \
+    [expr {$hold_area / double([$block getDbUnitsPerMicron]) ** 2}] [expr {100.0 * $hold_area / $cell_area}]]
+}
+
+# Timing by corner
+proc report_corner_timing {} {
+  foreach corner $::corner_names {
+    foreach {side label} {max setup min hold} {
+      set worst ""
+      set total 0.0
+      foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path slack]
+        set total [expr {$total + $slack}]
+      }
+      foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      puts [format "corner %-4s %-5s WNS %8.1f ps  TNS %10.1f ps" $corner $label $worst $total]
+    }
+  }
+}
+
+proc report_clock_figures {} {
+  report_clock_skew
+  report_clock_skew -hold
+  report_clock_latency
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Chain order on the tree
+# A shift path between flops on different leaves of the tree takes both
+# leaves' derates, and most of the chains' hold cells went there. After the
+# tree is built each chain keeps its flops, its ends and its last flop, and
+# the others are regrouped by leaf net, the leaves in the order in which the
+# chain first reached them.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The flop whose output reaches the net through buffers or pairs of
+# inverters that repair put in.
+proc flop_behind {net} {
+  set inverted 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [expr {$inverted ? "" : $inst}]
+    }
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc chain_flops {end_port} {
+  set net [net_of_port $end_port]
+  set flops {}
+  while {[set flop [flop_behind $net]] ne ""} {
+    set flops [linsert $flops 0 $flop]
+    set net [[$flop findITerm SI] getNet]
+  }
+  return [list $net $flops]
+}
+
+proc regroup_chain_by_leaf {end_port} {
+  lassign [chain_flops $end_port] start flops
+  set last [lindex $flops end]
+  set groups [dict create]
+  foreach inst [lrange $flops 0 end-1] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set previous $start
+  foreach inst [concat {*}[dict values $groups] [list $last]] {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [output_net_of $inst]
+  }
+  puts [format "chain to %s: %d flops on %d leaves" $end_port [llength $flops] [dict size $groups]]
+}
+
+# Pins beside straps
+# The pins are placed before the power grid, and a pin between or on the
+# straps of its own layer cannot be reached without a spacing fault where
+# the straps end at the core edge. Such a pin moves along its edge to the
+# nearest track that is clear of the straps and of the other pins.
+proc clear_pins_of_straps {layer clearance} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set keep_out [ord::microns_to_dbu $clearance]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $tech_layer && [$box getDY] > [$box getDX]} {
+          lappend straps [list [expr {[$box xMin] - $keep_out}] [expr {[$box xMax] + $keep_out}]]
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $tech_layer} {
+          lappend pins [list $bterm [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set pitch [ord::microns_to_dbu 0.048]
+  set offset [ord::microns_to_dbu 0.012]
+  set taken [lmap pin $pins { expr {([lindex $pin 1] + [lindex $pin 2]) / 2} }]
+  set moved 0
+  foreach pin $pins {
+    lassign $pin bterm x_low x_high y_low y_high
+    set half [expr {($x_high - $x_low) / 2}]
+    if {![blocked_by $straps $x_low $x_high]} continue
+    set centre [expr {$x_low + $half}]
+    set best ""
+    for {set step 1} {$step < 200 && $best eq ""} {incr step} {
+      foreach sign {-1 1} {
+        set x [expr {$offset + (($centre - $offset) / $pitch + $sign * $step) * $pitch}]
+        if {[blocked_by $straps [expr {$x - $half}] [expr {$x + $half}]]} continue
+        if {[lsearch -exact [lmap other $taken { expr {abs($other - $x) < 2 * $pitch} }] 1] >= 0} continue
+        set best $x
+        break
+      }
+    }
+    if {$best eq ""} {
+      fail_stage "no free track for pin [$bterm getName] near its place"
+    }
+    set name [$bterm getName]
+    place_pin -pin_name $name -layer $layer -pin_size [list [ord::dbu_to_microns [expr {2 * $half}]] \
+      [ord::dbu_to_microns [expr {$y_high - $y_low}]]] \
+      -location [list [ord::dbu_to_microns $best] [ord::dbu_to_microns [expr {($y_low + $y_high) / 2}]]]
+    lappend taken $best
+    puts [format "pin %s moved off the straps from %.3f to %.3f" $name [ord::dbu_to_microns $centre] [ord::dbu_to_microns $best]]
+    incr moved
+  }
+  puts "$moved pins moved off the $layer straps"
+}
+
+proc blocked_by {spans low high} {
+  foreach span $spans {
+    if {$low < [lindex $span 1] && [lindex $span 0] < $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Worst setup slack over every corner, in the constraints' time unit
+proc worst_setup_slack {} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Dead drivers
+# The scan outputs were tied low and buffered before the chains took them
+# over, and the tie and its buffers stay behind driving nothing. Their nets
+# keep the ports' names, which a netlist written from the DEF then reads as
+# a second driver of the port, so buffers, inverters and ties that drive
+# nothing are taken out with their nets until none is left.
+proc remove_dead_drivers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set dead 1
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+          set dead 0
+        }
+        lappend outputs $iterm
+      }
+      if {!$dead} continue
+      foreach iterm $outputs {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          $iterm disconnect
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+  puts "removed $removed buffers and ties that drive nothing"
+}
+
+# Port buffers
+# An input that reaches logic other than registers and buffers gets a buffer
+# of its own beside the pin, so that the logic sees the buffer's edge and not
+# the outside driver's. Run it behind the tree, where the clock port drives
+# only the root buffer.
+proc buffer_bare_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match SDFH* [$master getName]] && ![$master isBlock]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set name [$bterm getName]
+    set buffer [insert_buffer -net $name -buffer_cell $buffer_cell -buffer_name port_buffer -net_name port_net \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]]
+    set_dont_touch $buffer
+    puts "buffered input $name"
+    incr added
+  }
+  puts "buffered $added inputs that reached logic"
+}
