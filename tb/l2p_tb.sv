@@ -195,7 +195,6 @@ module l2p_tb;
   request_t   pending [int];
   tag_list_t  slot_order [int];
   evict_expect_list_t evict_expected [int];
-  evict_seq_list_t optional_taken [int];
   evict_seq_list_t evict_observed [int];
   outcome_t   outcomes [$];
 
@@ -231,6 +230,7 @@ module l2p_tb;
   realtime last_reset_at = 0.0;
   int fill_beat_count = 0;
   int update_outstanding = 0;
+  realtime update_latency = 0.0;
   int evict_seqs_seen = 0;
   int trace_slot = -1;
   initial void'($value$plusargs("trace_slot=%d", trace_slot));
@@ -429,31 +429,83 @@ module l2p_tb;
     return $sformatf("line %032h", seq.data[0]);
   endfunction
 
+  function automatic bit seq_matches(input evict_expect_t expectation, input evict_seq_t seen);
+    if (expectation.any) return 1'b1;
+    for (int i = 0; i < expectation.alts; i++) if (expectation.alt[i] == seen) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  typedef struct {
+    bit consistent;
+    bit settled;
+    int owed;
+  } evict_match_t;
+
+  // Beats are matched to the answered evicts of their slot in order. An evict that a
+  // fabric reset may have dropped is optional, and we keep every way of explaining the
+  // beats until the later beats decide, instead of taking the first match.
+  function automatic evict_match_t evict_match(input int slot);
+    evict_expect_list_t expected;
+    evict_seq_list_t observed;
+    bit reach [];
+    int columns;
+    evict_match_t result;
+    if (evict_expected.exists(slot)) expected = evict_expected[slot];
+    if (evict_observed.exists(slot)) observed = evict_observed[slot];
+    columns = observed.size() + 1;
+    reach = new[(expected.size() + 1) * columns];
+    reach[0] = 1'b1;
+    result.consistent = 1'b0;
+    result.settled = 1'b0;
+    result.owed = -1;
+    for (int i = 0; i <= expected.size(); i++) begin
+      for (int j = 0; j <= observed.size(); j++) begin
+        if (!reach[i * columns + j]) continue;
+        if (i < expected.size() && expected[i].optional) reach[(i + 1) * columns + j] = 1'b1;
+        if (i < expected.size() && j < observed.size() && seq_matches(expected[i], observed[j])) begin
+          reach[(i + 1) * columns + j + 1] = 1'b1;
+        end
+        if (i == expected.size() || j == observed.size()) result.consistent = 1'b1;
+        if (i == expected.size() && j == observed.size()) result.settled = 1'b1;
+        if (j == observed.size()) begin
+          int owed;
+          owed = 0;
+          for (int k = i; k < expected.size(); k++) if (!expected[k].optional) owed++;
+          if (result.owed < 0 || owed < result.owed) result.owed = owed;
+        end
+      end
+    end
+    if (result.owed < 0) result.owed = 0;
+    return result;
+  endfunction
+
   task automatic match_evicts(input int slot);
-    while (evict_expected.exists(slot) && evict_observed.exists(slot)
-           && evict_expected[slot].size() > 0 && evict_observed[slot].size() > 0) begin
-      evict_expect_t expectation;
-      evict_seq_t seen;
-      bit matched;
-      expectation = evict_expected[slot][0];
-      seen = evict_observed[slot][0];
-      matched = expectation.any;
-      for (int i = 0; i < expectation.alts; i++) if (expectation.alt[i] == seen) matched = 1'b1;
-      checks++;
-      if (!matched && expectation.optional) begin
-        void'(evict_expected[slot].pop_front());
-        continue;
+    evict_match_t result;
+    evict_expect_list_t expected;
+    evict_seq_list_t observed;
+    bit any_optional;
+    result = evict_match(slot);
+    if (evict_expected.exists(slot)) expected = evict_expected[slot];
+    if (evict_observed.exists(slot)) observed = evict_observed[slot];
+    checks++;
+    if (!result.consistent) begin
+      string wanted;
+      wanted = "nothing";
+      foreach (expected[i]) begin
+        if (wanted == "nothing" && !expected[i].optional && expected[i].alts > 0) wanted = seq_text(expected[i].alt[0]);
       end
-      if (expectation.optional) begin
-        if (!optional_taken.exists(slot)) optional_taken[slot] = {};
-        optional_taken[slot].push_back(seen);
-      end
-      if (!matched) begin
-        fail($sformatf("evict of slot %0d sent %s, expected %s", slot, seq_text(seen),
-                       expectation.alts > 0 ? seq_text(expectation.alt[0]) : "nothing"));
-      end
-      void'(evict_expected[slot].pop_front());
-      void'(evict_observed[slot].pop_front());
+      fail($sformatf("evict of slot %0d sent %s, expected %s", slot, seq_text(observed[observed.size() - 1]), wanted));
+      evict_expected.delete(slot);
+      evict_observed.delete(slot);
+      return;
+    end
+
+    // Once every beat is explained and nothing optional is left, the history can go
+    any_optional = 1'b0;
+    foreach (expected[i]) any_optional |= expected[i].optional;
+    if (result.settled && !any_optional) begin
+      evict_expected.delete(slot);
+      evict_observed.delete(slot);
     end
   endtask
 
@@ -628,7 +680,10 @@ module l2p_tb;
     end
     pending.delete(tag);
     tag_busy[tag] = 1'b0;
-    if (r.item.opcode == UPDATE) update_outstanding--;
+    if (r.item.opcode == UPDATE) begin
+      update_outstanding--;
+      update_latency = $realtime - r.accepted;
+    end
     key = order_key(r.item);
     live = (r.core_epoch == core_epoch);
 
@@ -846,6 +901,10 @@ module l2p_tb;
   int fill_gap_left = 0;
   bit fill_abort = 1'b0;
 
+  // A first beat taken in the cycles before a core reset acts belongs to the old map,
+  // so the second beat that follows the reset completes nothing.
+  int fill_head_epoch = 0;
+
   initial begin : fill_driver
     forever begin
       @(negedge core_clk);
@@ -994,8 +1053,9 @@ module l2p_tb;
       end
     end
 
-    // The reset is seen: keep the presented response, drop the fabric's outstanding tags
-    if (initialized && fab_edges_after_core == 4 && !core_rst_n && resp_valid === 1'b1 && !resp_ready && fab_rst_n) begin
+    // The reset is seen: keep the presented response, drop the fabric's outstanding tags.
+    // A fabric reset asserted just before may not have acted yet, and the response can still be taken.
+    if (initialized && fab_edges_after_core == 4 && !core_rst_n && resp_valid === 1'b1 && !resp_ready && !fab_in_reset) begin
       held_tag = resp_tag;
     end
     if (initialized && fab_edges_after_fab == 3 && !fab_rst_n) orphan_requests();
@@ -1031,9 +1091,12 @@ module l2p_tb;
       fill_accepted = 1'b1;
       fill_beat_count++;
       if (core_in_reset) fail("fill beat accepted during core reset");
+      if (fill_plain && !fill_last) fill_head_epoch = core_rst_n ? core_epoch : core_epoch - 1;
       if (fill_last) begin
-        if (fill_active && !(core_rst_n == 1'b0)) begin
+        if (fill_active && core_rst_n && (!fill_plain || fill_head_epoch == core_epoch)) begin
           apply_fill(fill_slot, fill_plain, fill_plain ? fill_current.data0 : fill_data, fill_data);
+        end else if (int'(fill_slot) == trace_slot) begin
+          $display("%0.3f ns: slot %0d fill cut off by a core reset", $realtime, trace_slot);
         end
         fill_done_at[fill_slot] = $realtime;
         fill_busy[fill_slot] = 1'b0;
@@ -1144,7 +1207,6 @@ module l2p_tb;
     fill_times.delete();
     evict_expected.delete();
     evict_observed.delete();
-    optional_taken.delete();
     fill_done_at.delete();
   endtask
 
@@ -1330,7 +1392,7 @@ module l2p_tb;
   function automatic int evicts_waiting();
     int count;
     count = 0;
-    foreach (evict_expected[s]) foreach (evict_expected[s][i]) if (!evict_expected[s][i].optional) count++;
+    foreach (evict_expected[s]) count += evict_match(s).owed;
     return count;
   endfunction
 
@@ -1435,24 +1497,15 @@ module l2p_tb;
     start = $realtime;
     while (evicts_waiting() > 0 && $realtime - start < 20000.0) @(posedge core_clk);
     repeat (50) @(posedge core_clk);
-    // Beats taken by an evict that a fabric reset may have dropped can belong to a later evict of equal contents
-    foreach (evict_expected[s]) foreach (evict_expected[s][i]) begin
-      bit explained;
-      explained = 1'b0;
-      if (!evict_expected[s][i].optional && optional_taken.exists(s)) begin
-        foreach (optional_taken[s][k]) begin
-          for (int a = 0; a < evict_expected[s][i].alts; a++) begin
-            if (!explained && evict_expected[s][i].alt[a] == optional_taken[s][k]) begin
-              explained = 1'b1;
-              optional_taken[s].delete(k);
-            end
-          end
-          if (explained) break;
-        end
-      end
-      if (!evict_expected[s][i].optional && !explained) fail($sformatf("evict of slot %0d answered but its beats never came", s));
+    foreach (evict_expected[s]) begin
+      evict_match_t result;
+      result = evict_match(s);
+      if (result.owed > 0) fail($sformatf("evict of slot %0d answered but its beats never came", s));
+      else if (!result.settled) fail($sformatf("evict beats of slot %0d without an evict", s));
     end
-    foreach (evict_observed[s]) if (evict_observed[s].size() > 0) fail($sformatf("evict beats of slot %0d without an evict", s));
+    foreach (evict_observed[s]) begin
+      if (!evict_expected.exists(s) && evict_observed[s].size() > 0) fail($sformatf("evict beats of slot %0d without an evict", s));
+    end
     if (evict_half) fail("plain evict cut after its first beat");
     $display("answers OK %0d, OK_OVERFLOW %0d, UNMAPPED %0d, FULL %0d, RESET %0d, ERROR %0d; evicts %0d; fill beats %0d",
              status_seen[0], status_seen[1], status_seen[2], status_seen[3], status_seen[4], status_seen[7],
@@ -1880,6 +1933,210 @@ module l2p_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Counterexamples of the protocol models on slots 0x000 and 0x004 of bank 0
+
+  localparam int MODEL_SLOT0 = 'h000;
+  localparam int MODEL_SLOT1 = 'h004;
+
+  int backlog_depth = 0;
+  int spare_fillers [$];
+
+  task automatic model_send(input logic [2:0] opcode, input int slot, input int entry, input logic [31:0] addr,
+                            input int gap, input int status = -1);
+    item_t item;
+    item = make_item(opcode, slot, entry, addr);
+    item.gap = gap;
+    item.expect_status = status;
+    send_queue.push_back(item);
+  endtask
+
+  task automatic set_spilled(input int slot, input bit want);
+    if (spilled[slot] == want) return;
+    shadow[slot][1] = want ? spill_value(shadow[slot]) : fit_value(shadow[slot]);
+    spilled[slot] = want;
+    send(UPDATE, slot, 1, shadow[slot][1]);
+  endtask
+
+  // Slot states of a case, then a pause so that bank 0 holds all its spares again
+  task automatic model_prepare(input bit spill0, input bit spill1);
+    foreach (spare_fillers[i]) set_spilled(spare_fillers[i], 1'b0);
+    set_spilled(MODEL_SLOT0, spill0);
+    set_spilled(MODEL_SLOT1, spill1);
+    wait_idle();
+    #100.0;
+  endtask
+
+  // Spilling updates of other bank 0 slots, back to back, leave the bank that many spares short
+  task automatic take_spares(input int count);
+    for (int i = 0; i < count && i < spare_fillers.size(); i++) begin
+      int slot;
+      slot = spare_fillers[i];
+      shadow[slot][1] = spill_value(shadow[slot]);
+      spilled[slot] = 1'b1;
+      model_send(UPDATE, slot, 1, shadow[slot][1], 0, OK_OVERFLOW);
+    end
+  endtask
+
+  // With resp_ready low, lookups of bank 1 fill the response path and then the request FIFO.
+  // We count what the engine holds before req_ready falls and take 16 off for the FIFO.
+  task automatic measure_backlog();
+    int accepted_start;
+    int low_cycles;
+    realtime start;
+    accepted_start = accepted_total;
+    start = $realtime;
+    set_resp_ready(1'b0);
+    low_cycles = 0;
+    while (low_cycles < 40) begin
+      @(negedge fab_clk);
+      if (send_queue.size() == 0) send(LOOKUP, slot_of(1, 100 + accepted_total % 64), accepted_total % 8);
+      low_cycles = (req_ready === 1'b0) ? low_cycles + 1 : 0;
+      if ($realtime - start > 2000.0) abort_run("req_ready never fell with resp_ready held low");
+    end
+    send_queue.delete();
+    backlog_depth = accepted_total - accepted_start - 16;
+    if (backlog_depth < 0) backlog_depth = 0;
+    $display("%0.3f ns: %0d requests accepted before req_ready fell", $realtime, accepted_total - accepted_start);
+    set_resp_ready(1'b1);
+    wait_idle();
+  endtask
+
+  // The case follows a few bank 1 lookups that are stuck in the request FIFO, so its
+  // requests reach bank 0 one core cycle apart once resp_ready rises
+  task automatic backlog_begin();
+    set_resp_ready(1'b0);
+    for (int i = 0; i < backlog_depth + 4; i++) send(LOOKUP, slot_of(1, 100 + i % 64), i % 8);
+  endtask
+
+  task automatic backlog_end();
+    realtime start;
+    start = $realtime;
+    while ((send_queue.size() > 0 || req_valid) && $realtime - start < 500.0) @(posedge fab_clk);
+    repeat (40) @(posedge fab_clk);
+    set_resp_ready(1'b1);
+    wait_idle();
+  endtask
+
+  // P-4 on an overflowed slot with one spare (kind 0 stays overflowed, kind 1 refits),
+  // P-5 on a compressed slot with no spare (kind 2). A negative delay sends no lookup.
+  task automatic update_case(input int kind, input int delay, input bit backlog);
+    int slot;
+    slot = kind < 2 ? MODEL_SLOT1 : MODEL_SLOT0;
+    model_prepare(1'b0, kind < 2);
+    if (backlog) backlog_begin();
+    take_spares(kind < 2 ? pub_depth - 1 : pub_depth + 1);
+    case (kind)
+      0: begin
+        shadow[slot][0] = shadow[slot][0] + 1;
+        model_send(UPDATE, slot, 0, shadow[slot][0], 0, OK_OVERFLOW);
+      end
+      1: begin
+        shadow[slot][1] = fit_value(shadow[slot]);
+        spilled[slot] = 1'b0;
+        model_send(UPDATE, slot, 1, shadow[slot][1], 0, OK);
+      end
+      default: begin
+        shadow[slot][1] = spill_value(shadow[slot]);
+        spilled[slot] = 1'b1;
+        model_send(UPDATE, slot, 1, shadow[slot][1], 0, OK_OVERFLOW);
+      end
+    endcase
+    if (delay >= 0) model_send(LOOKUP, slot, kind == 0 ? 0 : 1, 0, delay, spilled[slot] ? OK_OVERFLOW : OK);
+    if (backlog) backlog_end();
+    wait_idle();
+  endtask
+
+  // Variants 0 to 4 put that many fabric cycles between requests, variant 5 is the backlog
+  task automatic test_models();
+    for (int i = 0; i < pub_depth + 2; i++) spare_fillers.push_back(slot_of(0, 16 + i));
+    foreach (spare_fillers[i]) map_tight(spare_fillers[i]);
+    map_tight(MODEL_SLOT0);
+    map_tight(MODEL_SLOT1);
+    map_tight(12'h001);
+    settle_fills();
+    measure_backlog();
+
+    // P-1 three lookups of an overflowed slot
+    for (int variant = 0; variant < 6; variant++) begin
+      int gap;
+      gap = variant % 5;
+      model_prepare(1'b0, 1'b1);
+      if (variant == 5) backlog_begin();
+      for (int i = 0; i < 3; i++) model_send(LOOKUP, MODEL_SLOT1, 0, 0, gap, OK_OVERFLOW);
+      if (variant == 5) backlog_end();
+      wait_idle();
+    end
+
+    // P-2 an unpromised update that does not fit, then lookups behind it
+    for (int variant = 0; variant < 6; variant++) begin
+      int gap;
+      gap = variant % 5;
+      model_prepare(1'b0, 1'b0);
+      if (variant == 5) backlog_begin();
+      take_spares(pub_depth + 1);
+      shadow[MODEL_SLOT0][1] = spill_value(shadow[MODEL_SLOT0]);
+      spilled[MODEL_SLOT0] = 1'b1;
+      model_send(UPDATE, MODEL_SLOT0, 1, shadow[MODEL_SLOT0][1], 0, OK_OVERFLOW);
+      model_send(LOOKUP, MODEL_SLOT0, 1, 0, gap, OK_OVERFLOW);
+      model_send(LOOKUP, MODEL_SLOT0, 3, 0, gap, OK_OVERFLOW);
+      if (variant == 5) backlog_end();
+      wait_idle();
+    end
+
+    // P-3 update of an overflowed slot, once refitting and once not, then two lookups
+    for (int variant = 0; variant < 12; variant++) begin
+      int gap;
+      bit refit;
+      gap = (variant / 2) % 5;
+      refit = variant % 2;
+      model_prepare(1'b1, 1'b0);
+      if (variant >= 10) backlog_begin();
+      if (refit) begin
+        shadow[MODEL_SLOT0][1] = fit_value(shadow[MODEL_SLOT0]);
+        spilled[MODEL_SLOT0] = 1'b0;
+        model_send(UPDATE, MODEL_SLOT0, 1, shadow[MODEL_SLOT0][1], 0, OK);
+      end else begin
+        shadow[MODEL_SLOT0][3] = fit_value(shadow[MODEL_SLOT0]);
+        model_send(UPDATE, MODEL_SLOT0, 3, shadow[MODEL_SLOT0][3], 0, OK_OVERFLOW);
+      end
+      model_send(LOOKUP, MODEL_SLOT0, 1, 0, gap + 1);
+      model_send(LOOKUP, MODEL_SLOT0, 3, 0, gap);
+      if (variant >= 10) backlog_end();
+      wait_idle();
+    end
+
+    // P-4 and P-5 a lookup at every delay up to the update's own latency, found by a first case without it
+    for (int kind = 0; kind < 3; kind++) begin
+      int reach;
+      update_case(kind, -1, 1'b0);
+      reach = int'($ceil(update_latency / FAB_PERIOD)) + 1;
+      $display("%0.3f ns: update of case %0d answered after %0d fabric cycles", $realtime, kind, reach - 1);
+      for (int delay = 0; delay <= reach; delay += (delay < reach - 32) ? 4 : 1) update_case(kind, delay, 1'b0);
+      update_case(kind, 0, 1'b1);
+    end
+
+    // Message model: with evict_ready low the second evict is answered before the lookup behind it
+    for (int variant = 0; variant < 6; variant++) begin
+      int gap;
+      gap = variant % 5;
+      model_prepare(1'b0, 1'b0);
+      set_evict_ready(1'b0);
+      if (variant == 5) backlog_begin();
+      model_send(EVICT, MODEL_SLOT0, 0, 0, 0, OK);
+      model_send(EVICT, 12'h001, 0, 0, gap, OK);
+      model_send(LOOKUP, 12'h001, 2, 0, gap, UNMAPPED);
+      if (variant == 5) backlog_end();
+      repeat (200) @(posedge core_clk);
+      set_evict_ready(1'b1);
+      wait_idle();
+      map_tight(MODEL_SLOT0);
+      map_tight(12'h001);
+      settle_fills();
+    end
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Rated update rate with every update spilling, then overflow lookups ahead of resident ones
 
   task automatic test_rate();
@@ -2136,6 +2393,30 @@ module l2p_tb;
       fail($sformatf("accesses in the first cycle after a reset: %0d requests, %0d fills", first_cycle_requests,
                      first_cycle_fills));
     end
+
+    // Both resets, the fabric pin two edges behind the core pin, the held response taken
+    // at each edge around the one where the fabric reset acts
+    for (int step = 1; step <= 5; step++) begin
+      set_resp_ready(1'b0);
+      for (int i = 0; i < 6; i++) send(LOOKUP, i, 2);
+      while (resp_valid !== 1'b1) @(posedge fab_clk);
+      repeat (4) @(posedge fab_clk);
+      fork
+        core_reset(20.0);
+        begin
+          repeat (2) @(posedge fab_clk);
+          fab_reset(20.0);
+        end
+        begin
+          repeat (2) @(posedge fab_clk);
+          #0.1;
+          repeat (step - 1) @(posedge fab_clk);
+          set_resp_ready(1'b1);
+        end
+      join
+      wait_idle();
+    end
+
     for (int i = 0; i < 12; i++) send(LOOKUP, i, 1);
     check_free_blocks();
     check_fill_status();
@@ -2201,6 +2482,27 @@ module l2p_tb;
     if (evict_seqs_seen == seen_before) fail("evict held across two fabric resets never sent its beats");
     send(LOOKUP, slot, 1);
     send(EVICT, slot);
+    wait_idle();
+
+    // Evicts accepted around the edges at which a fabric reset acts, then evicts that settle them
+    for (int step = 0; step < 4; step++) map_wide(72 + step);
+    settle_fills();
+    for (int step = 0; step < 4; step++) begin
+      @(posedge fab_clk);
+      fork
+        fab_reset(20.0);
+        begin
+          repeat (step) @(posedge fab_clk);
+          send(EVICT, 72 + step);
+        end
+      join
+      send(EVICT, 72 + step);
+      send(LOOKUP, 72 + step, 1);
+      wait_idle();
+    end
+    for (int step = 0; step < 4; step++) map_tight(72 + step);
+    settle_fills();
+    for (int step = 0; step < 4; step++) send(EVICT, 72 + step);
     wait_idle();
     check_free_blocks();
   endtask
@@ -2304,7 +2606,7 @@ module l2p_tb;
 
   function automatic bit known_test(input string name);
     case (name)
-      "workload", "codec", "spill", "rate", "exhaust", "fill_race", "core_reset", "fab_reset", "reset_sweep", "random":
+      "workload", "codec", "spill", "models", "rate", "exhaust", "fill_race", "core_reset", "fab_reset", "reset_sweep", "random":
         return 1'b1;
       default: return 1'b0;
     endcase
@@ -2338,6 +2640,15 @@ module l2p_tb;
     wait (started);
     if (test_name == "spill") begin
       test_spill();
+      test_models();
+      finish_run();
+    end
+  end
+
+  initial begin : run_models
+    wait (started);
+    if (test_name == "models") begin
+      test_models();
       finish_run();
     end
   end
