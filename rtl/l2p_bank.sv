@@ -643,8 +643,19 @@ module l2p_bank
     end
   end
 
+  // A request that has just arrived at an empty queue is due at stage 0
+  // next cycle. Anything else that writes holds back for it, because its
+  // write-cycle spacing would otherwise push a due update past the one spare
+  // cycle of its fixed latency.
+  logic request_due_writer;
+
+  assign request_due_writer = rq_valid_q && request_count == '0 && rq_opcode_q != BANK_LOOKUP;
+
   always_comb begin
     s0_wait = write_now || init_active || (writer_last && s0_writer);
+    if (s0_source != SRC_REQUEST && s0_writer && request_due_writer) begin
+      s0_wait = 1'b1;
+    end
     if (normal_access && hit_pending) begin
       s0_wait = 1'b1;
     end
@@ -797,6 +808,18 @@ module l2p_bank
   // that the stage 0 checks only drive the final choice between the two. A
   // request that arrives at an empty queue goes to stage 0 straight from the
   // input register, and is written into the queue at the same time.
+  function automatic op_t request_op(input logic [55:0] request, input logic fresh);
+    request_op = '0;
+    request_op.valid = 1'b1;
+    request_op.kind = request[55:54] == BANK_UPDATE ? OPK_UPDATE : request[55:54] == BANK_EVICT ? OPK_EVICT : OPK_LOOKUP;
+    request_op.line = request[53:44];
+    request_op.entry = request[43:41];
+    request_op.addr = request[40:9];
+    request_op.tag = request[8:1];
+    request_op.after_fill = request[0];
+    request_op.fresh = fresh;
+  endfunction
+
   typedef struct packed {
     op_t        op;
     logic [1:0] source;
@@ -807,6 +830,21 @@ module l2p_bank
   pick_t pick [2];
   pick_t s0_next;
 
+  // A request is on time while it can still leave stage 0 within one cycle
+  // of its arrival. On-time requests go ahead of parked accesses and fills,
+  // which keeps pipeline-class responses at their fixed latency. A request
+  // that has waited longer loses that priority again, so a request that
+  // cannot leave stage 0 never keeps a re-issued access out.
+  logic request_recent;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      request_recent <= 1'b0;
+    end else begin
+      request_recent <= rq_valid_q;
+    end
+  end
+
   for (genvar g = 0; g < 2; g++) begin : g_pick
     logic                  taken;
     logic [PARK_DEPTH-1:0] choices;
@@ -816,6 +854,7 @@ module l2p_bank
     logic                  fill_ok;
     logic                  leaving;
     logic                  queued;
+    logic                  on_time;
     logic [55:0]           request;
     pick_t                 choice;
 
@@ -824,6 +863,7 @@ module l2p_bank
     assign fill_ok = fill_state == FS_IDLE && fill_head_ready && fill_clear_q && !(taken && s0_source == SRC_FILL);
     assign leaving = taken && s0_source == SRC_REQUEST;
     assign queued = request_count > {3'd0, leaving};
+    assign on_time = queued ? request_count == {3'd0, leaving} + 4'd1 && request_recent : rq_valid_q;
 
     always_comb begin
       choices = park_eligible_q & pq_valid;
@@ -856,6 +896,8 @@ module l2p_bank
       choice.park_index = park_pick;
       if (init_active) begin
         choice.op.valid = 1'b0;
+      end else if (on_time) begin
+        choice.op = request_op(request, !queued);
       end else if (finish_ok) begin
         choice.op.valid = 1'b1;
         choice.op.kind = OPK_FILL_FINISH;
@@ -898,14 +940,7 @@ module l2p_bank
         choice.op.plain = fill_head_plain;
         choice.source = SRC_FILL;
       end else if (queued || rq_valid_q) begin
-        choice.op.valid = 1'b1;
-        choice.op.kind = request[55:54] == BANK_UPDATE ? OPK_UPDATE : request[55:54] == BANK_EVICT ? OPK_EVICT : OPK_LOOKUP;
-        choice.op.line = request[53:44];
-        choice.op.entry = request[43:41];
-        choice.op.addr = request[40:9];
-        choice.op.tag = request[8:1];
-        choice.op.after_fill = request[0];
-        choice.op.fresh = !queued;
+        choice.op = request_op(request, !queued);
       end
     end
 
@@ -2351,9 +2386,18 @@ module l2p_bank
 
   // ------------------------------------------------------------------
   // Checks
+  // A random start state can break them, so they start after the first
+  // reset. The flag feeds nothing and synthesis drops it.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(read_now && write_now));
       assert (!(s0_proceed && write_now));
       assert (32'(park_committed) <= PARK_DEPTH);

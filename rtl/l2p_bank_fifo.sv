@@ -96,8 +96,18 @@ module l2p_bank_fifo #(
   end
 
   // Checks
+  // A random start state can break them, so they start after the first
+  // reset. The flag feeds nothing and synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (32'(count) + 32'(push_count) >= 32'(pop_count));
       assert (32'(count) + 32'(push_count) - 32'(pop_count) <= DEPTH);
     end

@@ -112,8 +112,18 @@ module l2p_pending_buffer #(
   assign unused_index_bits = ^{hold_entry, read_index, send_index};
 
   // Checks
+  // A random start state can break them, so they start after the first
+  // reset. The flag feeds nothing and synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(write && beat_write && write_index == beat_index));
     end
   end

@@ -137,8 +137,18 @@ module l2p_spare_pool #(
   assign unused_slot_bits = ^promised_slot;
 
   // Checks
+  // A random start state can break them, so they start after the first
+  // reset. The flag feeds nothing and synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!granted || empty_found);
       assert (!(granted && refused));
       assert ((take_mask & ~held) == '0);
