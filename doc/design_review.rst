@@ -3,9 +3,11 @@ Design review
 
 These tables list the faults found in the plan, each with the case that
 shows it, its severity, the fix now in the design plan or the reason for
-none, and the run or check that covers it. The first group comes from the review of the
-plan, the second from its second review, and the third from working cases
-through while the interface specification and the plan were written.
+none, and the run or check that covers it with what it showed. The first
+group comes from the review of the plan, the second from its second review,
+the third from working cases through while the specification and the RTL
+were written and from the testbench, and the last from the protocol models. Runs are named
+as in the testbench. All twelve bench runs pass on the current RTL.
 
 Review of the plan
 ------------------
@@ -26,14 +28,16 @@ Review of the plan
      - serious
      - Each buffer entry carries the slot's storage state with its PAs, and
        only the forwarded state decides ALLOC_WRITE, WRITE or FREE.
-     - pipeline model, block ownership run
+     - pipeline model, no fault. spill run: updates of one slot spilling
+       and refitting back to back, FREE_BLOCKS agrees
    * - An update waits for READ_BLOCK while plain fills to its bank use up the
        inbound credits behind the stalled stage 0, so the block answer can
        never be delivered.
      - serious
      - Overflow answers have their own space, reserved when the message is
        sent, and fill beats have their own credits.
-     - message model (deadlock), fills against overflow reads run
+     - message model, no deadlock. fill_race run: plain fills into bank 1
+       with its overflow reads outstanding, no hang
    * - A lookup one cycle after an update of an overflowed slot reads the
        entry's PAs before the block has arrived and answers a stale address
        with OK.
@@ -41,7 +45,8 @@ Review of the plan
      - Entries are addresses-pending until classified or until the block
        arrives. A match on an unclassified entry waits at stage 0 for at most
        two cycles, and a match on an entry that waits for a block parks.
-     - pipeline model, lookup after update run
+     - pipeline model. spill run: update then lookup at every spacing
+       from 1 to 12 fabric cycles
    * - With two spares per bank, the third of four updates in flight is
        answered FULL while 510 blocks are free, and a plain fill that finds
        no block has no defined outcome.
@@ -50,15 +55,15 @@ Review of the plan
        unpromised update asks the allocator, and FULL means the allocator
        had none. A fill without a block stores the slot unmapped and is
        counted in FILL_STATUS.
-     - store exhaustion run
+     - exhaust run: no FULL while the bank holds spares, then FULL
    * - A core reset answers RESET for a response that was already written to
        the response FIFO, which is delivered as well, and requests left in
        the request FIFO run on the fresh map.
      - serious
      - The FIFOs are reset as a pair through a two-way handshake, and RESET
        answers are sent only after the flush, once per tag.
-     - core reset alone run (fails on a second response for a tag and on any
-       map effect of a request answered RESET)
+     - core_reset runs (seeds 7 and 12): one response per tag, no map
+       effect of a request answered RESET
    * - A fabric reset moves the Gray write pointer from 6 to 0 while the core
        side samples it, which can show one phantom entry or 27 entries in a
        16-entry FIFO.
@@ -66,7 +71,8 @@ Review of the plan
      - Each reset reaches both domains and holds both sides of both FIFOs
        idle with cleared pointers until a two-way handshake releases them.
        The minimum reset length covers the round trip.
-     - minimum-length resets run
+     - reset_sweep run: 20 ns resets in each cycle of a transfer, random
+       runs
    * - A compressed fill over an overflowed slot never frees its block, a
        pointer fill beat gives a block a second owner, and an update of a
        malformed line turns it into a canonical line answered OK.
@@ -74,21 +80,23 @@ Review of the plan
      - Every fill reads the old line and frees its block. Pointer and
        malformed fill beats are stored unmapped and counted. A lookup or
        update of a malformed line is answered ERROR and writes nothing.
-     - fill classes run, malformed line run
+     - codec run: fills over an overflowed slot, pointer and malformed
+       fills counted. A stored malformed line cannot be set up by the bench,
+       so its lookup and update are not run
    * - A plain fill that needs a block when all are owned either keeps the
        old region's line or holds ``fill_ready`` low for as long as no block
        frees.
      - serious
      - The slot is stored unmapped, and FILL_STATUS counts the fill and
        latches the slot.
-     - store exhaustion run
+     - exhaust run: 600 plain fills, the last ones counted
    * - A buffer entry's clock gate is closed during reset, so its valid bit
        survives a core reset and a later lookup answers the old address.
      - serious
      - Valid and state bits are on ungated clocks, and the clock gate
        wrapper is held open while its domain is in reset.
-     - core reset alone run with updates in flight, four-state reset
-       simulation
+     - core_reset runs with updates in flight, four-state reset
+       simulation of the RTL and the placed netlist
    * - Two fabric resets while an evict waits on ``evict_ready`` bring a
        one-bit epoch back to its old value, and the evict's response answers
        a new lookup with the same tag.
@@ -96,43 +104,47 @@ Review of the plan
      - No epoch. The core counts requests in flight and discards their
        responses after a fabric reset, and ``req_ready`` stays low until the
        count is zero.
-     - evict across fabric resets run
+     - fab_reset run: an evict held across two fabric resets, its tag
+       reused
    * - Entries freed only when their matched readers finish live 11 cycles,
        so depth 4 carries 0.36 updates a cycle, and an even write delay
        collides with the read of the update four behind.
      - serious
      - Write at stage 7 (odd delay), free the entry at its write, and keep
        two holding registers for readers in flight. Entries live 8 cycles.
-     - single-bank update stream at depths 4 and 8, sustained workload,
-       pipeline model
+     - pipeline model. Bank harness in the depth sweep: an update every
+       2.02 cycles at depths 4, 6 and 8. workload run: 800.0 M/s. The bench
+       cannot run depth 8
    * - Promises last 7 cycles, so half the updates at the rated rate are
        unpromised, and a lookup waiting 6 cycles at stage 0 for such an
        outcome reaches 24.7 cycles.
      - serious
      - ``PUB_DEPTH`` spares per bank, and no stage-0 wait on an unresolved
        outcome: such accesses park.
-     - sustained workload figure with one update to each lookup, pipeline
-       model
+     - pipeline model. workload run: worst resident lookup 22 core cycles.
+       The workload with one update to each lookup is not run
    * - 4 x 16.72 + 2 x 8 + 60 um exceeds the 141 um bank, and the overflow
        store at 111 um is at 54.5% with its own estimate.
      - moderate
      - Datapath column of 56 um, overflow store 114 um, strip about 730 x
        121 um. The outline is fixed at RTL freeze from measured area.
-     - utilization script on each placed and final layout
+     - utilization check. The bank's first layout, from RTL before
+       ``PUB_DEPTH`` 4, was at 86%. Open until the outline is derived
    * - With the 288 fill and evict pins spread over the west third, about
        565 wires cross the hub boundary in a spine of 437 horizontal tracks.
      - serious
      - The pins are packed under the hub on M5 and M7, spreading east only
        where a global route shows the tracks.
-     - CI floorplan check of pin sides and spans, global-route overflow at
-       the top
+     - CI floorplan check of pin sides and spans. The top is not routed
+       yet, so its global-route overflow is not known
    * - Five BUFx2 on each of 552 SRAM inputs take 201 of the 216 um2 allowed
        at 8% in the overflow store, before the second stepping's extra hold
        margin.
      - moderate
      - SRAM clock pins on the register tree, the kit's delay cells allowed,
        and the base kept under 6% hold cells.
-     - hold-cell check per level on the base and ECO databases
+     - hold-cell check per level: overflow store at 3.6% of cell area
+       after routing. Bank and ECO databases not yet checked
 
 Second review
 -------------
@@ -156,7 +168,8 @@ Second review
        update's fit check is registered. It reads it at its own stage 4, from
        the entry or a holding register, and keeps it for its decision at
        stage 6.
-     - block ownership run at spacing 2, pipeline model
+     - pipeline model. spill run: spilling and refitting updates of one
+       slot back to back, FREE_BLOCKS agrees
    * - An evict of an overflowed slot waits for its block. A lookup of the
        slot accepted after it reads the pointer and answers the old PA, or an
        update rewrites the slot, which the evict then overwrites with the
@@ -165,7 +178,8 @@ Second review
      - An evict or fill locks its slot from stage 0 until its SRAM write and,
        for an overflowed slot, its block traffic. Later accesses of the slot
        park until the lock is released.
-     - lock order run, pipeline model
+     - message model. spill run: evict and update of one slot one cycle
+       apart in both orders. random runs
    * - While ``resp_ready`` is low the response FIFO fills, a waited-class
        response of a slot waits in the merge, and a later lookup of the same
        slot is answered pipeline-class ahead of it.
@@ -173,7 +187,8 @@ Second review
      - The merge writes into the response FIFO only below an occupancy
        threshold, pipeline-class first, and a bank parks the slot from a
        waited-class response until its credit returns.
-     - parked slot order run, response backlog run
+     - message model. spill run: the evict-before-lookup case, also behind
+       a request backlog with ``resp_ready`` low
    * - An unpromised update of entry 3 waits for the allocator. A lookup of
        entry 5 goes ahead and answers OK, and the update then spills, so the
        lookup should have answered OK_OVERFLOW. An evict going ahead would
@@ -181,14 +196,15 @@ Second review
      - serious
      - While an unpromised update of a slot is unresolved, every later
        access of the slot parks, whatever its entry.
-     - unresolved update run, pipeline model
+     - pipeline model. spill run: more spills in one bank than it has
+       spares, lookups and an update behind each
    * - An unpromised update sends ALLOC_WRITE. Meanwhile a promise in its
        bank is released and the spare returns. The allocator answers FULL,
        and the update is answered FULL while its bank holds a spare.
      - moderate
      - After a FULL answer the bank looks at its spares once more, and
        answers FULL only if it still has none.
-     - spare recheck run, message model
+     - message model. No bench run aims at the race
    * - A core reset while a response is presented with ``resp_ready`` low
        drops ``resp_valid`` before the transfer, and the fabric may already
        have acted on the payload. The same tag is then answered RESET too.
@@ -196,10 +212,11 @@ Second review
      - A presented response is held until taken and its tag leaves the
        table. Only what is behind it is flushed, and RESET answers follow for
        the other outstanding tags.
-     - core reset with held response run
+     - core_reset runs: the held response delivered once, the other tags
+       answered RESET, also with both resets
 
-Found while writing the specification
--------------------------------------
+Found while writing the design
+------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +232,12 @@ Found while writing the specification
        stage 7 and the spine stage give offsets of up to 5 cycles and merge
        conflicts, and the far-bank update then reaches 24.7 cycles.
      - serious
-     - Pipeline-class responses leave the bank a fixed nine cycles after
-       arrival, near banks are padded to the far banks' delay, and the
-       response FIFO threshold (12 of 16) never slows a full stream. The
-       bound is 22.7 cycles. The interface states the traffic for which the
-       bound holds at full rate.
-     - sustained workload
+     - Pipeline-class responses leave the bank a fixed ten cycles after
+       its input register, near banks are padded to the far banks' delay,
+       and the response FIFO threshold (12 of 16) never slows a full stream.
+       The bound is 22.7 cycles. The interface states the traffic for which
+       the bound holds at full rate.
+     - workload run: 800.0 M/s, worst resident lookup 22 core cycles
    * - A lookup three cycles behind an update reads the entry's storage state
        at its stage 3, while the update's fit check is only computed at
        stage 6, so a lookup behind an update that spills answers OK instead
@@ -228,7 +245,8 @@ Found while writing the specification
      - moderate
      - The lookup takes its status from the entry at its stage 4, when the
        fit check is registered.
-     - lookup after update run, pipeline model
+     - pipeline model. spill run: lookups at every spacing behind updates
+       that spill, OK_OVERFLOW expected
    * - A later update seven cycles behind an older one of its slot, reading
        the older one's storage state at its own stage 6, needs the freed
        entry six cycles after the free. Two other updates freed in between
@@ -238,8 +256,9 @@ Found while writing the specification
      - Every matching access reads the storage state at its stage 4, at most
        four cycles after the free, when at most one other entry has been
        freed. Updates that waited for the overflow store go through stage 0
-       again, so frees keep their two-cycle spacing.
-     - block ownership run at every spacing, pipeline model
+       again, so frees keep their two-cycle spacing. An entry moves into a
+       holding register only when no reader in flight uses that register.
+     - pipeline model. spill run, FREE_BLOCKS agrees
    * - A bank's outbound beat meets a chain stage taken by a passing beat.
        There is no ready back to the bank, and a queue big enough for all of
        a bank's credits would cost about 7,200 flops in the top. A steady
@@ -250,26 +269,28 @@ Found while writing the specification
        destination because the top passes credits on only while the outbox
        has room, and a marked empty stage for an outbox that has waited 16
        cycles.
-     - chain starvation run, first synthesis of the top
+     - No run aims at starvation. Synthesis of the top: 21,671 cells, about
+       twice the plan
    * - A fill beat waiting in the hub for a credit of a bank whose fill
        buffer is held by busy slots can stay there for several overflow round
        trips, longer than the 200 ns fill interval.
      - moderate
-     - ``fill_ready`` is high only while every bank has a credit left, so an
-       accepted beat reaches its bank within about 8 cycles.
-     - fill interval run
+     - ``fill_ready`` is high only while every bank has a credit left. A
+       beat that waits 16 cycles behind turned beats holds the outboxes
+       back, so it reaches its bank within about 90 cycles.
+     - fill_race run: lookups 0 to 11 fabric cycles and 200 ns after a fill
    * - Accesses to a slot locked by an evict or fill waiting at stage 0 block
        every other slot of the bank for the length of the lock, up to an
        overflow round trip.
      - moderate
      - Accesses of a locked slot park.
-     - held evict run
+     - fill_race run: other slots answered while evicts wait
    * - More than 8 accesses to a slot whose evict is held by ``evict_ready``
        fill the park queue, and the bank stops.
      - moderate
      - No fix in hardware. The interface states that the bank then takes no
        more requests until an entry leaves the park queue.
-     - held evict run
+     - fill_race run: 80 accesses behind held evicts
    * - A fill of a slot whose evict is held by ``evict_ready`` fills that
        bank's fill buffer, and ``fill_ready`` falls for every bank. A map
        manager that waits for ``fill_ready`` before raising ``evict_ready``
@@ -277,20 +298,22 @@ Found while writing the specification
      - moderate
      - The interface requires that ``evict_ready`` never waits for
        ``fill_ready``.
-     - fill behind a held evict run
+     - Not run. fill_race fills other slots of the bank while its evicts
+       wait
    * - An evict is answered OK once its beats are in the evict buffer. A core
        reset then drops the beats not yet taken, although the map manager has
        the OK.
      - moderate
      - The interface states that after a core reset every evict whose last
        beat was not taken is lost, whatever its response.
-     - core reset alone run
-   * - At ``PUB_DEPTH`` 8 the bank's cells grow to about 4,100 um2, which at
-       48% needs a bank 146 um wide, not 141 um.
+     - core_reset runs with evicts in flight
+   * - The bank's cells exceed the plan's 3,900 um2. Synthesis at
+       ``PUB_DEPTH`` 4 gives 5,094 um2, which at 48% needs a bank about 167
+       um wide, not 141 um.
      - moderate
-     - The outline is fixed at RTL freeze from the measured cell area and
-       the final depth.
-     - utilization script
+     - ``PUB_DEPTH`` is 4, the smallest accepted depth. The outline is
+       fixed at RTL freeze from the measured cell area.
+     - depth sweep in synthesis. Utilization check open
    * - A lookup accepted a few cycles after a fill of its slot counts as
        resident by its definition, yet it parks behind the fill's lock and
        can take well over 24 cycles.
@@ -298,7 +321,7 @@ Found while writing the specification
      - The interface requires the 24-cycle bound in an otherwise idle engine
        and for the stated traffic without fills, not for every resident
        lookup.
-     - sustained workload, fill interval run
+     - workload run, fill_race run
    * - After one waited-class response of a slot, every access of the slot
        that arrives within the credit round trip parks, is answered on the
        waited class and parks the next one in turn. Eight lookups of one slot
@@ -308,4 +331,62 @@ Found while writing the specification
        and with a full park queue its bank, slow down. Answering such accesses on the waited class
        without parking them would keep the order at no cost, and is left
        open.
-     - parked slot order run
+     - spill run: P-1 lookups at 0 to 4 cycles apart
+   * - A parked access takes stage 0 in the cycle a new request arrives, the
+       request then meets a write cycle, and its response leaves the bank
+       one or two cycles late. At full rate every later response queues
+       behind it, and the workload's worst resident lookup reached 26 core
+       cycles.
+     - serious
+     - A request that can still leave stage 0 within one cycle of arriving
+       goes ahead of parked accesses and fills, and a re-issued writer holds
+       back a cycle behind a fresh update. Fills may then wait a few cycles,
+       which does not change their order.
+     - workload run: 22 core cycles
+
+Protocol models
+---------------
+
+The pipeline model found these in the bank design as first planned. We
+worked each one through the bank's RTL, and none is present there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1. Three lookups of an overflowed slot one cycle apart. The second
+       parks at stage 2 after the third parked at stage 0, so answers leave
+       out of order and the park queue overruns.
+     - serious
+     - Every access parks at stage 3 in pipeline order, on a park place
+       reserved at stage 0.
+     - pipeline model. spill run's model cases
+   * - P-2. An unpromised update that does not fit, then two lookups of its
+       slot. The lookups take both park places, and the update has none for
+       ALLOC_WRITE.
+     - serious
+     - The update keeps the park place it reserved at stage 0.
+     - pipeline model. spill run's model cases
+   * - P-3. An update of an overflowed slot, then two lookups one cycle
+       apart. The second lookup holds stage 0 unable to park, and the
+       re-issued update never gets in.
+     - serious
+     - A blocked access leaves stage 0 marked to park, and a waiting access
+       is chosen again every cycle.
+     - pipeline model. spill run's model cases
+   * - P-4. A lookup one cycle behind an update re-issued with its block
+       answers before the update's fit check.
+     - serious
+     - The re-issued update marks its entry addresses-pending until it
+       passes stage 2 again.
+     - pipeline model. spill run's model cases, every lookup delay
+   * - P-5. A lookup one cycle behind an update re-issued with the
+       allocator's block answers before the update is answered.
+     - serious
+     - An entry that waits for the allocator parks every matching access
+       until it is freed.
+     - pipeline model. spill run's model cases, every lookup delay

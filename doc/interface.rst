@@ -231,16 +231,18 @@ OK_OVERFLOW and a CFG_READ answered OK.
      - one beat of the line as stored, ERROR
 
 After every EVICT the slot holds the canonical unmapped line. The EVICT
-response is sent once the last beat has entered the engine's evict buffer and
-the slot has been written unmapped, so it can reach the response port before
-the beats are taken at the evict port. An evict that waits for
+response is sent once the slot has been written unmapped and its beats are
+on their way to the engine's evict buffer with space held for them there, so
+it can reach the response port before the beats are taken at the evict
+port. An evict that waits for
 ``evict_ready`` never holds up other slots.
 
 An update "fits" when the re-encoded line of the eight new PAs has a width
 sum of at most 72. An update that does not fit takes a block in this order:
 the slot's own block, a spare block already promised to the update, any
 other spare of its bank, a block from the allocator, and once more the
-spares of its bank. It is answered FULL only if all of these fail. A bank
+spares of its bank. It is answered FULL only if all of these fail, and it
+then writes nothing, so later requests of the slot see the old line. A bank
 holds up to ``PUB_DEPTH`` spares, which the FREE_BLOCKS register does not
 count, so FULL can be answered while another bank still holds spares.
 
@@ -249,7 +251,9 @@ Fills
 
 A fill writes one slot and gets no response. It first reads the old line and
 frees the old block if the old line was a pointer and the block is not
-reused.
+reused. Requests of the slot that reach its bank after the fill wait behind
+it. Inside a bank a fill can wait a few cycles behind requests of other slots
+that have just arrived, which does not change the order of any slot.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +274,7 @@ reused.
    * - plain, does not fit
      - a pointer to a block holding the eight PAs: the slot's own block if
        the old line was a pointer, else a spare of the bank, else one from
-       the allocator
+       the allocator, else a spare that reached the bank meanwhile
    * - plain, no block
      - the canonical unmapped line, counted
 
@@ -299,7 +303,7 @@ address  name         access  reset value   fields
                                             A CFG_WRITE of any value clears it
 0x02     FREE_BLOCKS  RO      0x00000200    9:0 blocks free in the allocator, spares held by
                                             banks excluded. 31:10 zero
-0x03     PARAMS       RO      PUB_DEPTH     3:0 ``PUB_DEPTH`` as built (4 to 8, planned 6).
+0x03     PARAMS       RO      0x00000004    3:0 ``PUB_DEPTH`` as built, 4.
                                             31:4 zero
 0x04     SCRATCH      RW      0x00000000    31:0 read and written freely
 =======  ===========  ======  ============  =================================================
@@ -307,8 +311,9 @@ address  name         access  reset value   fields
 Each bank keeps itself topped up to ``PUB_DEPTH`` spares from the allocator,
 and asks again later when the allocator had none. After the engine has been
 idle for 1 us, FREE_BLOCKS therefore reads 512 - 4 x ``PUB_DEPTH`` - *B*, or 0
-if that is negative, where *B* is the number of overflowed slots (488 - *B* at
-depth 6). The value is read from the allocator a few cycles late.
+if that is negative, where *B* is the number of overflowed slots (496 - *B* at
+depth 4). A bank that was refused a spare asks again after 256 core cycles.
+The value is read from the allocator a few cycles late.
 
 Tags and ordering
 -----------------
@@ -425,6 +430,9 @@ taken at the request port.
    * - counted fill and CFG_WRITE of FILL_STATUS in one cycle
      - the write clears the register first, then the fill is counted (count
        1, its slot latched)
+   * - core reset between the two beats of a plain fill
+     - the fill is dropped. A second beat sent after the release is taken
+       and dropped without effect, and the slot stays unmapped
 
 Response backlog
 ~~~~~~~~~~~~~~~~
@@ -476,7 +484,10 @@ Core reset alone
 The map, the overflow store and the registers are cleared. Every slot is
 unmapped, every block free, and an evict or fill in progress is cut off
 (``evict_valid`` falls, even between the two beats of a plain evict, and a
-partly received fill is dropped). Each bank then writes its 1,024 lines with
+partly received fill is dropped). A plain fill whose first beat was taken
+before the reset, or in the cycles before it took effect, is partly
+received. If the map manager sends its second beat after the release, the
+engine takes that beat and drops it. Each bank then writes its 1,024 lines with
 the canonical unmapped line, the banks in parallel, taking at most 1,024 core
 cycles after the release.
 
