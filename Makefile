@@ -206,7 +206,7 @@ FLOORPLAN_CHECK := scripts/check_floorplan.py
 ci: ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan
 
 ci-bench:
-	signoff run signoff/l2p_engine.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci/signoff
+	signoff run signoff/l2p_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
 
 ci-bank: equiv-bank
 	$(if $(call placed,bank),,@echo "ci: flow/bank/place.tcl is not written yet, so the bank was not placed and its synthesized netlist was compared")

@@ -50,20 +50,24 @@
       "tb/l2p_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/codec_vectors.hex"
+    ],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=codec",
-      "+test=spill",
-      "+test=rate",
-      "+test=exhaust",
-      "+test=fill_race",
-      "+test=core_reset",
-      "+test=fab_reset",
-      "+test=reset_sweep",
-      "+test=random +seed=1"
+      "+test=workload +seed=1",
+      "+test=codec +seed=2",
+      "+test=spill +seed=3",
+      "+test=rate +seed=4",
+      "+test=exhaust +seed=5",
+      "+test=fill_race +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=fab_reset +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=core_reset +seed=12"
     ]
   },
   "spec": "doc/partitions.rst",

@@ -43,6 +43,12 @@ load_ff = 10
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["bank_id"]
+reason = "the plan gives every bank placement its number as a tied port, but the top steers requests and routes every link by bank, so no logic inside the bank reads it"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
