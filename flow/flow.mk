@@ -7,7 +7,8 @@ flow_scripts = flow/lib.tcl flow/scan.tcl flow/$(1)/setup.tcl
 sourced.floorplan = flow/$(1)/pdn.tcl
 view_files.bank := $(BUILD)/bank/views/l2p_bank.lef $(BUILD)/bank/views/l2p_bank_slow.lib
 view_files.overflow := $(BUILD)/overflow/views/l2p_overflow.lef $(BUILD)/overflow/views/l2p_overflow_slow.lib
-block_views.top := $(view_files.bank) $(view_files.overflow)
+block_views.top := $(view_files.bank) $(view_files.overflow) $(BUILD)/bank/views/l2p_bank_fast.lib \
+  $(BUILD)/overflow/views/l2p_overflow_fast.lib
 
 define flow_stamp
 $(BUILD)/$(1)/$(2)/scripts.stamp: always $(block_views.$(1))
@@ -91,3 +92,18 @@ gds-$(1): $(BUILD)/$(1)/final/final.gds
 signoff-$(1): $(BUILD)/$(1)/final/final.gds
 endef
 $(foreach level,bank overflow,$(eval $(call stream_gds,$(level))))
+
+# Top GDS
+# The partitions' own GDS stand in for their abstracts, so the top's GDS
+# holds every level.
+PARTITION_GDS := $(BUILD)/bank/final/final.gds $(BUILD)/overflow/final/final.gds
+
+$(BUILD)/top/final/final.gds: $(BUILD)/top/final/final.odb $(PARTITION_GDS) flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/top/final/final.def -rd gds_file=$@ \
+	  -rd top=$(module.top) -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files='$(STREAM_LEFS) $(MACRO_LEFS) $(word 1,$(view_files.bank)) $(word 1,$(view_files.overflow))' -rd cell_gds='$(STREAM_CELL_GDS) $(PARTITION_GDS)' \
+	  > $(BUILD)/top/final/gds.log 2>&1 || { tail -30 $(BUILD)/top/final/gds.log; exit 1; }
+
+.PHONY: gds-top
+gds-top: $(BUILD)/top/final/final.gds
+signoff-top: $(BUILD)/top/final/final.gds

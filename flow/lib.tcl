@@ -378,7 +378,8 @@ proc read_corner_libraries {} {
   foreach library [concat $::env(LIB_FILES) $::block_libs] {
     read_liberty -corner slow $library
   }
-  foreach library $::env(FAST_LIB_FILES) {
+  set fast_block_libs [expr {[info exists ::block_fast_libs] ? $::block_fast_libs : {}}]
+  foreach library [concat $::env(FAST_LIB_FILES) $fast_block_libs] {
     read_liberty -corner fast $library
   }
 }
@@ -401,12 +402,8 @@ proc open_corner_stage {tree} {
   set_routing_layers -signal M2-$::top_layer -clock M2-$::top_layer
 }
 
-# Both sign-off modes hold scan_en constant, and in test it changes many
-# cycles ahead of a capture edge, so its hold checks at the scan flops and
-# clock gates are not repaired. The shift paths from flop to flop still are.
 proc read_tree_constraints {} {
   read_constraints $::env(SDC_FILES)
-  set_false_path -hold -from [get_ports scan_en]
 }
 
 # The kit's delay cells, which the platform bars with the other small cells,
@@ -788,4 +785,230 @@ proc buffer_bare_inputs {buffer_cell} {
     incr added
   }
   puts "buffered $added inputs that reached logic"
+}
+
+# Pins off the straps
+# Returns place_pins -exclude options that keep pins out of the columns of
+# the vertical straps of one layer on the north and south edges, and out of
+# the rows of its horizontal straps on the west and east edges, widened by
+# the clearance. Short straps that end short of the edge count too, as they
+# do for clear_pins_of_straps. The exclusion bounds a pin's centre, so the
+# clearance takes in half a pin's width. Run it after the power grid and
+# before place_pins.
+proc strap_exclusions {layer clearance} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set spans {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $tech_layer} continue
+        if {[$box getDY] > [$box getDX]} {
+          lappend spans [list top [$box xMin] [$box xMax]] [list bottom [$box xMin] [$box xMax]]
+        } else {
+          lappend spans [list left [$box yMin] [$box yMax]] [list right [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set options {}
+  foreach span [lsort -unique $spans] {
+    lassign $span edge low high
+    set low [expr {max(0.0, [ord::dbu_to_microns $low] - $clearance)}]
+    set high [expr {[ord::dbu_to_microns $high] + $clearance}]
+    lappend options -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+  }
+  return $options
+}
+
+# Partition clocks
+# A partition's registers are clocked at its clock pin's arrival plus the
+# insertion delay that its timing view gives (max_clock_tree_path, taken at
+# the sharpest edge). Each is set against the mean arrival at the top's
+# registers that drive the partition's inputs.
+proc view_insertion_delay {library} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path;[^v]*values\("([0-9.]+)} $text -> delay]} {
+    error "no max_clock_tree_path in $library"
+  }
+  return $delay
+}
+
+proc report_partition_clocks {} {
+  set insertion [dict create]
+  foreach library $::block_libs {
+    set name [file rootname [file tail $library]]
+    dict set insertion [regsub {_slow$} $name {}] [view_insertion_delay $library]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $insertion $master]} continue
+    set clock_pin [get_pins [$inst getName]/core_clk]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set delay [dict get $insertion $master]
+    set total 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set flop [register_behind [$iterm getNet]]
+      if {$flop eq ""} continue
+      set total [expr {$total + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]}]
+      incr count
+    }
+    set mean [expr {$count ? $total / $count : 0.0}]
+    puts [format "partition clock %-20s pin %6.1f ps + insertion %6.1f = %6.1f ps, %4d launching registers at %6.1f ps, offset %+6.1f ps" \
+      [$inst getName] $arrival $delay [expr {$arrival + $delay}] $count $mean [expr {$arrival + $delay - $mean}]]
+  }
+}
+
+# Buffer tree of a high-fanout input
+proc report_buffer_tree {port} {
+  set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set level 0
+  set buffers 0
+  set widest 0
+  set sinks 0
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+          incr buffers
+        } else {
+          incr sinks
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set front $next
+    incr level
+  }
+  set slew 0.0
+  foreach pin [get_pins -hierarchical */SE] {
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  puts [format "%s tree: %d buffers on %d levels, %d sinks, largest fanout %d, slowest SE edge %.1f ps" \
+    $port $buffers $level $sinks $widest $slew]
+}
+
+# Registers at partition pins
+# The register that drives a pin of one or more partitions, through buffers
+# or inverters, is placed at the mean place of those pins, just outside the
+# partitions' edge, and held there: repair and legalization otherwise pull
+# it back toward its other loads.
+proc row_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  fail_stage "no row at y [ord::dbu_to_microns $y]"
+}
+
+proc register_behind {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc registers_at_partition_pins {pin} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set register [register_behind [$iterm getNet]]
+    if {$register ne ""} {
+      lappend registers [$register getName]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc place_registers_at_partition_pins {pin gap} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set register [register_behind [$iterm getNet]]
+    if {$register eq ""} {
+      fail_stage "no register drives [$inst getName]/$pin"
+    }
+    lassign [pin_centre $iterm] x y
+    set box [$inst getBBox]
+    set outward [expr {$y > [$box yCenter] ? 1 : -1}]
+    dict lappend places [$register getName] [list $x [expr {$y + $outward * [ord::microns_to_dbu $gap]}]]
+  }
+  set block [ord::get_db_block]
+  dict for {name points} $places {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+    set register [$block findInst $name]
+    set row [row_at $y]
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    $register setOrient [$row getOrient]
+    $register setLocation [expr {$origin + (($x - $origin) / $site) * $site}] [[$row getBBox] yMin]
+    $register setPlacementStatus FIRM
+    puts [format "register %s placed at %.1f %.1f for %d partition pins %s" $name \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $points] $pin]
+  }
+}
+
+# Early clock for a register
+# Moves a register's clock pin from its leaf net to a buffer of its own,
+# beside it and fed from the net higher up the tree whose arrival is about
+# advance ps earlier, so that the register launches that much sooner.
+proc advance_register_clock {name advance} {
+  set block [ord::get_db_block]
+  set register [$block findInst $name]
+  set clock [$register findITerm CLK]
+  set leaf [$clock getNet]
+  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  set feed $leaf
+  set feed_arrival $arrival
+  while {$arrival - $feed_arrival < $advance} {
+    set driver [driver_of $feed]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    set feed [$input getNet]
+    set feed_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+  }
+  set leaf_buffer [[driver_of $leaf] getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "early_clock_buffer_[$register getId]"]
+  set net [odb::dbNet_create $block "early_clock_[$register getId]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $clock disconnect
+  $clock connect $net
+  set box [$register getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "register %s clocked from %s (%.1f ps) in place of %s (%.1f ps)" $name [$feed getName] \
+    $feed_arrival [$leaf getName] $arrival]
 }

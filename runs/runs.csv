@@ -12,3 +12,8 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-overflow-final,b38b0e6+,overflow,sign-off,0.120,0,0.008,0,0,3538.8
 2026-12-23-bank-final,89bf37b+,bank,sign-off,0.037,0,0.005,0,0,6825.3
 2026-12-23-bank-final,b38b0e6+,bank,final,0.027,0,0.008,0,0,6896
+2026-12-23-partition-grid (overflow),4246211+,overflow,final,0.137,0,0.012,0,0,3609
+2026-12-23-partition-grid (bank scratch),4246211+,bank,final,0.038,0,0.012,0,0,6397
+2026-12-23-top-route (first tree),ae8d9be+,top,clock,-0.049,-0.058,0.004,,,7016
+2026-12-23-top-route (registers held),ec8dfbf+,top,clock,0.035,0,0.004,,,7105
+2026-12-23-top-route,ec8dfbf+,top,global route (failed),,,,365633,,

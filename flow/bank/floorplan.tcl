@@ -10,20 +10,6 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 # SRAMs
 place_indexed_macros fakeram_256x128 $sram_pattern $sram_places
 
-# Pins
-# Request and response links leave north and the inbound and outbound links
-# south, both over the datapath column. Clock, reset, bank number and scan
-# sit in the middle of the north edge.
-lassign $datapath_column west east
-set middle [expr {($west + $east) / 2}]
-set control_ports [get_ports {core_clk core_rst_n bank_id* scan_en scan_in* scan_out*}]
-set north_ports [get_ports {rq_* rs_*}]
-set south_ports [get_ports {in_* out_*}]
-set_io_pin_constraint -pin_names $control_ports -region top:[expr {$middle - 4}]-[expr {$middle + 4}]
-set_io_pin_constraint -pin_names $north_ports -region top:$west-$east
-set_io_pin_constraint -pin_names $south_ports -region bottom:$west-$east
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
-
 # Taps
 # The kit has no endcap cell, so the tap also closes each end of a row piece
 # and even the pin channels get a tap at both ends.
@@ -37,6 +23,22 @@ swap_scan_flops scan_en
 
 # Power grid
 source flow/bank/pdn.tcl
+
+# Pins
+# Pins are placed after the grid and keep clear of the M5 straps, which end
+# at the core edge, where a pin between two of them cannot be reached.
+# Request and response links leave north and the inbound and outbound links
+# south, both over the datapath column. Clock, reset, bank number and scan
+# sit in the middle of the north edge.
+lassign $datapath_column west east
+set middle [expr {($west + $east) / 2}]
+set control_ports [get_ports {core_clk core_rst_n bank_id* scan_en scan_in* scan_out*}]
+set north_ports [get_ports {rq_* rs_*}]
+set south_ports [get_ports {in_* out_*}]
+set_io_pin_constraint -pin_names $control_ports -region top:[expr {$middle - 4}]-[expr {$middle + 4}]
+set_io_pin_constraint -pin_names $north_ports -region top:$west-$east
+set_io_pin_constraint -pin_names $south_ports -region bottom:$west-$east
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 {*}[strap_exclusions M5 0.13]
 
 report_utilization
 save_stage

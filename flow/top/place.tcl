@@ -25,6 +25,12 @@ report_chains $chains
 global_placement -incremental -timing_driven -density $placement_density
 check_after_global_placement
 
+# Reset registers beside the partitions
+# The partitions give the wire from the spine's reset register to their
+# core_rst_n pin about 150 ps, and placement left one register 210 um from
+# a bank that it drives.
+place_registers_at_partition_pins core_rst_n 1.0
+
 # Repair and legalization
 estimate_parasitics -placement
 repair_design

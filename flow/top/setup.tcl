@@ -3,6 +3,7 @@
 # Partitions
 set block_lefs {build/bank/views/l2p_bank.lef build/overflow/views/l2p_overflow.lef}
 set block_libs {build/bank/views/l2p_bank_slow.lib build/overflow/views/l2p_overflow_slow.lib}
+set block_fast_libs {build/bank/views/l2p_bank_fast.lib build/overflow/views/l2p_overflow_fast.lib}
 
 # Outline
 set die_area {0 0 730 121}
@@ -51,3 +52,8 @@ set fabric_chain 8
 # keeps its own logic in tight clusters beside the pins and partition edges
 # that it serves, which shortened the response merge's paths.
 set placement_density 0.8
+
+# Clock tree
+# The core tree spans the whole strip, so its skew bound is 30 ps, against
+# 25 ps in the partitions.
+set tree_skew 30
