@@ -270,6 +270,9 @@ def check_ir(report, path, share):
         report.fault(f"IR drop not measured: the ir check in {path} is {status}")
         return
     drop = check.get("figures", {}).get("ir_drop_pct", signoff.get("figures", {}).get("ir_drop_pct"))
+    # A check's own figures carry their value in a table with the recording flags
+    if isinstance(drop, dict):
+        drop = drop.get("value")
     if not isinstance(drop, (int, float)):
         report.fault(f"IR drop not measured: {path} has no ir_drop_pct figure")
         return
