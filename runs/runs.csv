@@ -18,3 +18,4 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-top-route (registers held),ec8dfbf+,top,clock,0.035,0,0.004,,,7105
 2026-12-23-top-route,ec8dfbf+,top,global route (failed),,,,365633,,
 2026-12-23-bank-signoff,1fdeb88,bank,sign-off (PASS),0.047,0,0.011,0,0,6326.8
+2026-12-23-overflow-signoff,1fdeb88,overflow,sign-off (mutants fail),0.141,0,0.011,0,0,3543.5
