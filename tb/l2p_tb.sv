@@ -2255,6 +2255,28 @@ module l2p_tb;
     end
     for (int slot = 0; slot < 600; slot++) send(EVICT, slot);
     check_free_blocks();
+
+    // Exhaust the store a second time, so that every freed block must be found again
+    for (int slot = 0; slot < 600; slot++) map_wide(slot);
+    settle_fills();
+    for (int slot = 0; slot < 600; slot++) send(LOOKUP, slot, slot % 8);
+    wait_idle();
+    check_fill_status();
+    check_free_blocks();
+
+    // Clearing write against a counted fill
+    // Stepping the write one core cycle at a time lands it once in the cycle
+    // where the fill is counted, and the count must then read 1, not 0 or 2.
+    for (int step = 0; step < 48; step++) begin
+      fill_line(slot_of(step % 4, 700 + step), {32'h0, 24'hFFFFFF, 72'h3});
+      while (fill_queue.size() > 0 || fill_active) @(posedge core_clk);
+      repeat (step / 2) @(posedge core_clk);
+      send(CFG_WRITE, REG_FILL_STATUS, 0, 32'h0);
+      wait_idle();
+      send(CFG_READ, REG_FILL_STATUS);
+      wait_idle();
+    end
+    check_fill_status();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2328,6 +2350,51 @@ module l2p_tb;
     set_evict_ready(1'b1);
     settle_fills();
     for (int i = 1; i < 8; i++) send(LOOKUP, slot_of(3, 700 + i), i);
+    check_free_blocks();
+
+    // Waiting evicts hold their own slots only
+    // Every held line has a neighbour that differs from it in line bit 5
+    // alone. Accesses of a held slot follow its evict and find it unmapped,
+    // while the neighbours' accesses must not wait.
+    begin
+      int held;
+      for (int i = 0; i < 4; i++) begin
+        map_wide(slot_of(3, 640 + 64 * i));
+        map_wide(slot_of(3, 672 + 64 * i));
+      end
+      settle_fills();
+      set_evict_ready(1'b0);
+      for (int i = 0; i < 4; i++) send(EVICT, slot_of(3, 672 + 64 * i));
+      repeat (300) @(posedge core_clk);
+      held = outstanding_live();
+      for (int i = 0; i < 4; i++) begin
+        int slot;
+        slot = slot_of(3, 672 + 64 * i);
+        send(LOOKUP, slot, 1);
+        send(UPDATE, slot, 4, 32'h42);
+        send(LOOKUP, slot, 4);
+      end
+      for (int i = 0; i < 4; i++) begin
+        int slot;
+        slot = slot_of(3, 640 + 64 * i);
+        send(LOOKUP, slot, 1);
+        send(UPDATE, slot, 4, spill_value(shadow[slot]));
+        send(LOOKUP, slot, 4);
+        send(LOOKUP, slot, 6);
+      end
+      wait_answered(held + 12, 5000.0, "neighbours of lines held by waiting evicts");
+      set_evict_ready(1'b1);
+      wait_idle();
+    end
+
+    // Pipeline-class answers of one bank back up behind a stalled response port
+    for (int i = 0; i < 24; i++) map_tight(slot_of(2, 800 + i));
+    settle_fills();
+    set_resp_ready(1'b0);
+    for (int i = 0; i < 64; i++) send(LOOKUP, slot_of(2, 800 + i % 24), i % 8);
+    repeat (1500) @(posedge core_clk);
+    set_resp_ready(1'b1);
+    wait_idle();
     check_free_blocks();
   endtask
 
