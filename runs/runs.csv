@@ -19,3 +19,7 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-top-route,ec8dfbf+,top,global route (failed),,,,365633,,
 2026-12-23-bank-signoff,1fdeb88,bank,sign-off (PASS),0.047,0,0.011,0,0,6326.8
 2026-12-23-overflow-signoff,1fdeb88,overflow,sign-off (mutants fail),0.141,0,0.011,0,0,3543.5
+2026-12-23-placement (bank),cf57f18+,bank,place,0.057,0,,,,
+2026-12-23-placement (overflow),cf57f18+,overflow,place,0.191,0,,,,
+2026-12-23-placement (top first),cf57f18+,top,place,-0.142,,,,,
+2026-12-23-placement (top hub region),cf57f18+,top,place,0.043,0,,,,
