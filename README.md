@@ -58,8 +58,10 @@ Open, each with its figure in `signoff/pending` or above:
   and the overflow's utilization (79.9% and 66.8% against 48% and 52%).
 - The RTL is not frozen yet, because the outline derivation may call for
   changes.
-- The top's mutant figure stands at 22 of 30 (85% needed) until the bench
-  catches more.
+- Mutants: the top's draw catches 25 of 30 and the overflow's 24 of 30,
+  against 85%. Two of the top's survivors are equivalent and three change
+  only timing that no rule limits; the overflow's survivors need tests that
+  reach its spill queues' credit counts and the allocator's release.
 - Flat timing across the hierarchy, the scan shift simulation and the
   top-level IR drop need the routed top; on the placed databases the scan
   and four-state reset checks pass.
