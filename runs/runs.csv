@@ -23,3 +23,4 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-placement (overflow),cf57f18+,overflow,place,0.191,0,,,,
 2026-12-23-placement (top first),cf57f18+,top,place,-0.142,,,,,
 2026-12-23-placement (top hub region),cf57f18+,top,place,0.043,0,,,,
+2026-12-23-top-outline-trial,1fdeb88+,top,global route (scratch, derived outline),-0.020,-0.227,0.003,83,,
