@@ -76,7 +76,7 @@ estimates.
 
 The test command, which `.ci/run` calls on every landing, is
 
-    make ci
+    make -k ci
 
 It runs the sign-off command's lock, design and bench checks on the top,
 synthesizes and places the bank partition, proves the placed bank netlist
