@@ -5,6 +5,11 @@
 # script that the stage sources change, not only its own stage script.
 flow_scripts = flow/lib.tcl flow/scan.tcl flow/$(1)/setup.tcl
 sourced.floorplan = flow/$(1)/pdn.tcl
+partition_stage = $(if $(filter bank overflow,$(1)),flow/partition/$(2).tcl)
+sourced.place = $(call partition_stage,$(1),place)
+sourced.clock = $(call partition_stage,$(1),clock)
+sourced.route = $(call partition_stage,$(1),route)
+sourced.final = $(call partition_stage,$(1),final)
 view_files.bank := $(BUILD)/bank/views/l2p_bank.lef $(BUILD)/bank/views/l2p_bank_slow.lib
 view_files.overflow := $(BUILD)/overflow/views/l2p_overflow.lef $(BUILD)/overflow/views/l2p_overflow_slow.lib
 block_views.top := $(view_files.bank) $(view_files.overflow) $(BUILD)/bank/views/l2p_bank_fast.lib \
