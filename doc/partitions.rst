@@ -132,8 +132,14 @@ outbound beats (evict beats and spill messages) on its way to the hub. The
 eastbound chain starts in the hub and carries fill beats, spill messages
 turned at the hub, and overflow answers turned at the hub, dropping each beat
 at its bank or at the overflow store. Each bank input is therefore fed by one
-chain only. Both chains advance every cycle and have a pipeline register at
-the boundary of bank 1 and bank 2. A beat enters a chain only into an empty
+chain only. Both chains advance every cycle and have two pipeline registers,
+stage A at the boundary of bank 0 and bank 1 and stage B at the boundary of
+bank 2 and bank 3. Eastbound, bank 0 takes its beats from the hub, banks 1
+and 2 from stage A, and bank 3 and the overflow store from stage B.
+Westbound, bank 3's beats enter ahead of stage B, bank 2's and bank 1's
+between the stages and bank 0's after stage A. The credits and the outboxes'
+hold signals cross with one register at the boundary of bank 1 and bank 2,
+as on the north spine. A beat enters a chain only into an empty
 stage, and every beat in a chain has a reserved buffer entry at its
 destination, so the chains never stall.
 

@@ -1,10 +1,16 @@
-// North and south spines between the hub and the partitions, with one
-// register on every bus at the boundary of bank 1 and bank 2. The north spine
-// carries the request broadcast and the four response links. The eastbound
-// chain starts in the hub and drops each beat at its bank or at the overflow
-// store, and the westbound chain starts at the overflow store and collects
-// the banks' outbound beats on its way to the hub. The core reset travels
-// along the spine with one register per stage.
+// North and south spines between the hub and the partitions. The north spine
+// carries the request broadcast and the four response links, with one
+// register on every bus at the boundary of bank 1 and bank 2. The south spine
+// carries the two beat chains, with a register at the boundary of bank 0 and
+// bank 1 (stage A) and one at the boundary of bank 2 and bank 3 (stage B), so
+// that no chain segment crosses more than two bank widths and none that ends
+// in the hub or the overflow store crosses more than one. The eastbound chain
+// starts in the hub and drops each beat at its bank or at the overflow store,
+// and the westbound chain starts at the overflow store and collects the
+// banks' outbound beats on its way to the hub. The core reset travels along
+// the spine with one register per stage. Credits, the outboxes' hold signals
+// and the free block count cross with one register at the boundary of bank 1
+// and bank 2.
 module l2p_spine
   import l2p_pkg::*;
 (
@@ -143,10 +149,13 @@ module l2p_spine
   logic [3:0]       outbox_evict_credit;
   logic [3:0]       outbox_spill_credit;
 
-  logic                 east_mid_valid;
-  logic [BEAT_BITS-2:0] east_mid_beat;
-  logic                 east_mid_clk;
   logic [BEAT_BITS-2:0] east_head_beat;
+  logic                 east_a_valid;
+  logic [BEAT_BITS-2:0] east_a_beat;
+  logic                 east_a_clk;
+  logic                 east_b_valid;
+  logic [BEAT_BITS-2:0] east_b_beat;
+  logic                 east_b_clk;
 
   logic [3:0]           insert_valid;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -159,9 +168,12 @@ module l2p_spine
   logic [3:0]           slot_busy;
   logic [4:0]           chain_valid;
   logic [4:0][BEAT_BITS-1:0] chain_beat;
-  logic                 west_mid_valid;
-  logic [BEAT_BITS-1:0] west_mid_beat;
-  logic                 west_mid_clk;
+  logic                 west_a_valid;
+  logic [BEAT_BITS-1:0] west_a_beat;
+  logic                 west_a_clk;
+  logic                 west_b_valid;
+  logic [BEAT_BITS-1:0] west_b_beat;
+  logic                 west_b_clk;
 
   // Reset along the spine
   always_ff @(posedge clk) begin
@@ -332,59 +344,88 @@ module l2p_spine
   end
 
   // Eastbound chain
+  // Bank 0 takes its beats from the hub, banks 1 and 2 from stage A, and
+  // bank 3 and the overflow store from stage B. A stage passes on only the
+  // beats for destinations further east.
   assign east_head_beat = {east_overflow, east_bank, east_kind, east_line, east_block,
                            east_entry, east_last, east_data};
 
-  l2p_clock_gate u_east_mid_gate (
+  l2p_clock_gate u_east_a_gate (
     .clk       (clk),
-    .rst_n     (mid_rst_n),
+    .rst_n     (west_rst_n),
     .enable    (east_valid),
     .scan_en   (scan_en),
-    .gated_clk (east_mid_clk)
+    .gated_clk (east_a_clk)
   );
 
-  always_ff @(posedge east_mid_clk) begin
-    east_mid_beat <= east_head_beat;
+  always_ff @(posedge east_a_clk) begin
+    east_a_beat <= east_head_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!west_rst_n) begin
+      east_a_valid <= 1'b0;
+    end else begin
+      east_a_valid <= east_valid && (east_overflow || (east_bank != 2'd0));
+    end
+  end
+
+  l2p_clock_gate u_east_b_gate (
+    .clk       (clk),
+    .rst_n     (mid_rst_n),
+    .enable    (east_a_valid),
+    .scan_en   (scan_en),
+    .gated_clk (east_b_clk)
+  );
+
+  always_ff @(posedge east_b_clk) begin
+    east_b_beat <= east_a_beat;
   end
 
   always_ff @(posedge clk) begin
     if (!mid_rst_n) begin
-      east_mid_valid <= 1'b0;
+      east_b_valid <= 1'b0;
     end else begin
-      east_mid_valid <= east_valid && (east_overflow || east_bank[1]);
+      east_b_valid <= east_a_valid && (east_a_beat[156] || (east_a_beat[155:154] == 2'd3));
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_in
-    if (b < 2) begin : g_west
-      assign bank_in_valid[b] = east_valid && !east_overflow && (east_bank == 2'(b));
-      assign bank_in_kind[b]  = east_kind;
-      assign bank_in_line[b]  = east_line;
-      assign bank_in_block[b] = east_block;
-      assign bank_in_last[b]  = east_last;
-      assign bank_in_data[b]  = east_data;
-    end else begin : g_east
-      assign bank_in_valid[b] = east_mid_valid && !east_mid_beat[156] && (east_mid_beat[155:154] == 2'(b));
-      assign bank_in_kind[b]  = east_mid_beat[153:151];
-      assign bank_in_line[b]  = east_mid_beat[150:141];
-      assign bank_in_block[b] = east_mid_beat[140:132];
-      assign bank_in_last[b]  = east_mid_beat[128];
-      assign bank_in_data[b]  = east_mid_beat[127:0];
-    end
+  assign bank_in_valid[0] = east_valid && !east_overflow && (east_bank == 2'd0);
+  assign bank_in_kind[0]  = east_kind;
+  assign bank_in_line[0]  = east_line;
+  assign bank_in_block[0] = east_block;
+  assign bank_in_last[0]  = east_last;
+  assign bank_in_data[0]  = east_data;
+
+  for (genvar b = 1; b < 3; b++) begin : g_in
+    assign bank_in_valid[b] = east_a_valid && !east_a_beat[156] && (east_a_beat[155:154] == 2'(b));
+    assign bank_in_kind[b]  = east_a_beat[153:151];
+    assign bank_in_line[b]  = east_a_beat[150:141];
+    assign bank_in_block[b] = east_a_beat[140:132];
+    assign bank_in_last[b]  = east_a_beat[128];
+    assign bank_in_data[b]  = east_a_beat[127:0];
   end
 
-  assign overflow_in_valid = east_mid_valid && east_mid_beat[156];
-  assign overflow_in_bank  = east_mid_beat[155:154];
-  assign overflow_in_kind  = east_mid_beat[153:151];
-  assign overflow_in_line  = east_mid_beat[150:141];
-  assign overflow_in_block = east_mid_beat[140:132];
-  assign overflow_in_entry = east_mid_beat[131:129];
-  assign overflow_in_last  = east_mid_beat[128];
-  assign overflow_in_data  = east_mid_beat[127:0];
+  assign bank_in_valid[3] = east_b_valid && !east_b_beat[156];
+  assign bank_in_kind[3]  = east_b_beat[153:151];
+  assign bank_in_line[3]  = east_b_beat[150:141];
+  assign bank_in_block[3] = east_b_beat[140:132];
+  assign bank_in_last[3]  = east_b_beat[128];
+  assign bank_in_data[3]  = east_b_beat[127:0];
+
+  assign overflow_in_valid = east_b_valid && east_b_beat[156];
+  assign overflow_in_bank  = east_b_beat[155:154];
+  assign overflow_in_kind  = east_b_beat[153:151];
+  assign overflow_in_line  = east_b_beat[150:141];
+  assign overflow_in_block = east_b_beat[140:132];
+  assign overflow_in_entry = east_b_beat[131:129];
+  assign overflow_in_last  = east_b_beat[128];
+  assign overflow_in_data  = east_b_beat[127:0];
 
   // Westbound chain
-  // Slot 4 leaves the overflow store, slots 3 and 2 pass banks 3 and 2,
-  // the boundary register follows, and slots 1 and 0 pass banks 1 and 0.
+  // Slot 4 leaves the overflow store and slot 3 passes bank 3. Stage B
+  // follows, then slots 2 and 1 pass banks 2 and 1, stage A follows, and
+  // slot 0 passes bank 0.
   assign chain_valid[4] = overflow_out_valid;
   assign chain_beat[4]  = {1'b1, 1'b0, overflow_out_bank, overflow_out_kind, overflow_out_line,
                            overflow_out_block, 3'd0, overflow_out_last, overflow_out_data};
@@ -400,9 +441,12 @@ module l2p_spine
     logic         upstream_valid;
     logic [BEAT_BITS-1:0] upstream_beat;
 
-    if (b == 1) begin : g_after_mid
-      assign upstream_valid = west_mid_valid;
-      assign upstream_beat  = west_mid_beat;
+    if (b == 2) begin : g_after_b
+      assign upstream_valid = west_b_valid;
+      assign upstream_beat  = west_b_beat;
+    end else if (b == 0) begin : g_after_a
+      assign upstream_valid = west_a_valid;
+      assign upstream_beat  = west_a_beat;
     end else begin : g_before
       assign upstream_valid = chain_valid[b+1];
       assign upstream_beat  = chain_beat[b+1];
@@ -463,23 +507,43 @@ module l2p_spine
   assign hold[2] = west_starving_mid;
   assign hold[3] = west_starving_mid || starving[2];
 
-  l2p_clock_gate u_west_mid_gate (
+  l2p_clock_gate u_west_b_gate (
     .clk       (clk),
     .rst_n     (mid_rst_n),
-    .enable    (chain_valid[2]),
+    .enable    (chain_valid[3]),
     .scan_en   (scan_en),
-    .gated_clk (west_mid_clk)
+    .gated_clk (west_b_clk)
   );
 
-  always_ff @(posedge west_mid_clk) begin
-    west_mid_beat <= chain_beat[2];
+  always_ff @(posedge west_b_clk) begin
+    west_b_beat <= chain_beat[3];
   end
 
   always_ff @(posedge clk) begin
     if (!mid_rst_n) begin
-      west_mid_valid <= 1'b0;
+      west_b_valid <= 1'b0;
     end else begin
-      west_mid_valid <= chain_valid[2];
+      west_b_valid <= chain_valid[3];
+    end
+  end
+
+  l2p_clock_gate u_west_a_gate (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .enable    (chain_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (west_a_clk)
+  );
+
+  always_ff @(posedge west_a_clk) begin
+    west_a_beat <= chain_beat[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!west_rst_n) begin
+      west_a_valid <= 1'b0;
+    end else begin
+      west_a_valid <= chain_valid[1];
     end
   end
 
