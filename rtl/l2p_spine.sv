@@ -129,6 +129,7 @@ module l2p_spine
 
   logic             west_rst_n;
   logic             mid_rst_n;
+  logic [3:0]       segment_rst_n;
   logic [4:0]       link_count;
   logic [3:0]       bank_up_local;
 
@@ -176,13 +177,20 @@ module l2p_spine
   logic                 west_b_clk;
 
   // Reset along the spine
+  // Each partition's core_rst_n has a register of its own, placed beside its
+  // pin, because the partition gives the wire only about 150 ps. The spine's
+  // own registers beside bank b take the same stage from segment_rst_n.
   always_ff @(posedge clk) begin
     west_rst_n     <= rst_n;
     mid_rst_n      <= west_rst_n;
+    bank_rst_n[0]  <= rst_n;
+    bank_rst_n[1]  <= rst_n;
+    bank_rst_n[2]  <= west_rst_n;
+    bank_rst_n[3]  <= west_rst_n;
     overflow_rst_n <= mid_rst_n;
   end
 
-  assign bank_rst_n = {mid_rst_n, mid_rst_n, west_rst_n, west_rst_n};
+  assign segment_rst_n = {mid_rst_n, mid_rst_n, west_rst_n, west_rst_n};
 
   // The hub starts its evict credits a fixed time after the reset, once the
   // outboxes, whose reset comes later along the spine, have left theirs.
@@ -203,7 +211,7 @@ module l2p_spine
   // count them.
   for (genvar b = 0; b < 4; b++) begin : g_up
     always_ff @(posedge clk) begin
-      if (!bank_rst_n[b]) begin
+      if (!segment_rst_n[b]) begin
         bank_up_local[b] <= 1'b0;
       end else if (bank_rq_credit[b]) begin
         bank_up_local[b] <= 1'b1;
@@ -285,7 +293,7 @@ module l2p_spine
 
       l2p_clock_gate u_gate (
         .clk       (clk),
-        .rst_n     (bank_rst_n[b]),
+        .rst_n     (segment_rst_n[b]),
         .enable    (stage_valid[k-1]),
         .scan_en   (scan_en),
         .gated_clk (stage_clk)
@@ -296,7 +304,7 @@ module l2p_spine
       end
 
       always_ff @(posedge clk) begin
-        if (!bank_rst_n[b]) begin
+        if (!segment_rst_n[b]) begin
           valid <= 1'b0;
         end else begin
           valid <= stage_valid[k-1];
@@ -456,7 +464,7 @@ module l2p_spine
 
     l2p_outbox u_outbox (
       .clk          (clk),
-      .rst_n        (bank_rst_n[b]),
+      .rst_n        (segment_rst_n[b]),
       .scan_en      (scan_en),
       .bank_up      (bank_up_local[b]),
       .out_valid    (bank_out_valid[b]),
