@@ -28,10 +28,10 @@ set_load 10 [all_outputs]
 
 # Link ports
 # Every link port is registered inside the partition. The outside of a link
-# path is the top's spine: a register, up to about 400 um of buffered wire in
-# the channel (the longest segment runs from the stage at bank 1 and bank 2 to
-# the overflow store) and the mux that lets a beat into the chain. Inputs give
-# the outside 560 ps of the 937 ps cycle, since their register sits at the pin.
+# path is the top's spine: a register, up to about 350 um of buffered wire in
+# the channel (from a south chain stage across two banks) and the mux that
+# lets a beat into the chain. Inputs give the outside 560 ps of the 937 ps
+# cycle, since their register sits at the pin.
 # An output register may sit in the datapath column, 50 um or more from its
 # pin, so outputs keep 437 ps inside and give the outside 500 ps. The top sees
 # these budgets through the partition's timing views.

@@ -537,58 +537,98 @@ how the sustained workload spreads its requests.
 Floorplan
 ---------
 
-The strip is about 730 um by 121 um. A 12 um spine runs along the north edge
-(request broadcast, four response links) and another along the south edge
-(the eastbound and westbound beat chains). Between them, from west to east,
-sit the hub, bank 0 to bank 3 and the overflow store, 97 um high and
-separated by 4 um channels, well inside the 12 um allowed:
+The strip is 865 um by 144.5 um (5.99:1). A 12 um spine runs along the north
+edge (request broadcast, four response links) and a 20 um spine along the
+south edge (the eastbound and westbound beat chains and the outboxes).
+Between them, from west to east, sit the hub, bank 0 to bank 3 and the
+overflow store, 112.5 um high and separated by 4 um channels, well inside
+the 12 um allowed:
 
 ==============  =========  ================================================
 part            width um   content
 ==============  =========  ================================================
-hub             31         top's own logic, fill and evict pins below it
-bank 0 to 3     4 x 141    one ``l2p_bank`` placement each
-overflow        114        ``l2p_overflow``
+hub             56         top's own logic, fill and evict pins below it
+bank 0 to 3     4 x 168.9  one ``l2p_bank`` placement each, at x = 60.0,
+                           232.9, 405.8 and 578.7
+overflow        112.0      ``l2p_overflow``, at x = 751.6
 channels        5 x 4      between neighbouring blocks
-total           729        about 730, height 12 + 97 + 12 = 121 (6.0:1)
+total           865        height 20 + 112.5 + 12 = 144.5
 ==============  =========  ================================================
 
 The overflow store sits at the east end because only resident lookups are
-latency-bound. Both spines have one pipeline stage at the boundary of bank 1
-and bank 2, which is where the two extra cycles of banks 2 and 3 come from.
+latency-bound. The north spine has one pipeline stage at the boundary of
+bank 1 and bank 2, which is where the two extra cycles of banks 2 and 3 come
+from. The south spine's beat chains have two, at the boundaries of bank 0
+and bank 1 and of bank 2 and bank 3, so that no chain segment crosses more
+than two bank widths. A single stage left segments of about 400 um that
+ended in the hub's logic or at the overflow store's input budget, and they
+missed setup by 19.8 ps on global routes. Fill beats and overflow messages
+are not latency-bound, so the extra cycle costs nothing that is measured.
 
 Inside a partition the four SRAMs (16.72 x 84.0 um, pins on the left edge on
-M4) stand upright in a row with the datapath column in the middle. From west
-to east: SRAM 0 mirrored, an 8 um pin channel, SRAM 1 mirrored so that its
-pins face the datapath, the datapath column of about 56 um, SRAM 2 unmirrored
-facing it, a pin channel, SRAM 3 unmirrored. SRAMs 0 and 3 reach the datapath
-over SRAMs 1 and 2 on M5 and M6. The bank is 4 x 16.72 + 2 x 8 + 56 = 138.9
-um of contents in 141 um. The stock tap placement skips rows under 14 um, so
-the pin channels get their taps by script. Partition pins are on the north
-edge (request and response links) and the south edge (inbound and outbound
-links), above the datapath column, and above the SRAMs on M5 where they are
-too dense.
+M4) stand upright in a row 15.12 um above the south edge, on a row boundary
+and an M4 track, with the datapath column in the middle. From west to east:
+SRAM 0 mirrored, an 8 um pin channel, SRAM 1 mirrored so that its pins face
+the datapath, the datapath column (86 um in the bank, 29 um in the overflow
+store), SRAM 2 unmirrored facing it, a pin channel, SRAM 3 unmirrored. SRAMs
+0 and 3 reach the datapath over SRAMs 1 and 2 on M5 and M6. The stock tap
+placement skips rows under 14 um, so the pin channels get their taps by
+script. Partition pins are on the north edge (request and response links)
+and the south edge (inbound and outbound links), above the datapath column,
+and above the SRAMs on M5 where they are too dense.
 
 Utilization is standard-cell area, taps included and fill and decap
 excluded, over core area less macro area, measured on the final layout by
-the project's own script.
+the project's own script. A partition's core starts one row above its south
+edge and ends on the last whole row, 112.32 um in a 112.5 um die.
 
-========  ===========  =========  =======  ==========  =============
-level     outline um   area um2   macros   cells um2   utilization
-========  ===========  =========  =======  ==========  =============
-bank      141 x 97     13,680     5,618    3,900       48%
-overflow  114 x 97     11,060     5,618    2,800       52%
-top       730 x 121    88,300
-========  ===========  =========  =======  ==========  =============
+Outline
+~~~~~~~
 
-The bank's cells are about 4,600 flops at 0.36 um2 and about 20,400 other
-cells at 0.085 um2, 3,390 um2, or 3,900 um2 after repair. At 48% the bank has
-0.48 x (13,680 - 5,618) = 3,870 um2. The estimate left out the link queues,
-the pipeline records and the PAs of the buffer and holding registers.
-Synthesis of the bank at ``PUB_DEPTH`` 4 gave 7,174 flops and 5,094 um2 of
-cells, which at 48% would need 5,094 / 0.48 + 5,618 = 16,230 um2, a bank
-about 167 um wide and a strip of about 835 um. The outline is fixed at RTL
-freeze from the measured cell area.
+The first outline (bank 141 x 97 um, overflow store 114 x 97 um, strip 730
+x 121 um) came from estimates of 3,900 and 2,800 um2 of cells. The routed
+partitions held 6,397 um2 (bank) and 3,609 um2 (overflow store), 79.9% and
+66.8% on that outline, and the top's own logic, twice the plan, did not fit
+the 31 um hub, so that the top did not route. The outline is therefore
+derived from the measured cell areas.
+
+* Bank. At 48% the bank needs 6,397 / 0.48 = 13,327 um2 of free core, or
+  18,945 um2 of core with the four SRAMs' 5,618 um2.
+* Overflow store. At 52% it needs 3,609 / 0.52 = 6,940 um2 free, or 12,558
+  um2 of core.
+* Hub. The hub holds its units and the gates that side with them, about
+  4,030 um2 after the repair on global routes. At 50%, between the
+  partitions' targets, it needs 8,060 um2 over the full strip height.
+* Spines. With 12 um spines the remaining global-route overflow lay in the
+  south spine over banks 1 and 2, where both 128-bit chains run past the
+  outboxes, so the south spine is 20 um. The north spine stays at 12 um.
+* Channels stay at 4 um, and the overflow store ends about 1 um short of the
+  east edge.
+
+At the first partition height of 97 um this gives a strip of 998 x 129 um,
+7.7:1. The 6:1 strip holds only with taller partitions. With partition
+height h the strip is 6 (h + 32) wide, and the partition widths (core area
+over h - 0.34 um of rows) plus the hub and 21 um of channels and margin must
+fill it:
+
+    6 (h + 32) = 4 x 18,945 / (h - 0.34) + 12,558 / (h - 0.34)
+                 + 8,060 / (h + 31.7) + 21
+
+which gives h = 112.5 um, a bank of 168.9 um, an overflow store of 112.0 um,
+a hub of 56 um and a strip of 865 x 144.5 um.
+
+=========  ===============  ===========  =========  ============  ==================
+level      outline um       area um2     macros     cells um2     utilization
+=========  ===============  ===========  =========  ============  ==================
+bank       168.9 x 112.5    19,001       5,618      6,397         48.1% (derived)
+overflow   112.0 x 112.5    12,600       5,618      3,609         52.1% (derived)
+top        865 x 144.5      124,993      5 blocks   4,030 (hub)   49.6% of the hub
+=========  ===============  ===========  =========  ============  ==================
+
+These die areas are the sign-off goals of each level. The M5 straps of each
+partition keep the offset that holds every strap pair clear of the SRAM
+edges and the row ends of the pin channels (2.424 um in the bank, 0.18 um in
+the overflow store).
 
 Pins
 ~~~~

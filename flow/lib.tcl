@@ -69,7 +69,7 @@ proc open_stage {} {
   set_dont_use $::env(DONT_USE_CELLS)
   read_constraints $::env(SDC_FILES)
   set_wire_values
-  set_routing_layers -signal M2-$::top_layer -clock M2-$::top_layer
+  set_routing_layers -signal M2-$::top_layer -clock $::clock_layers
 }
 
 proc save_stage {} {
@@ -391,7 +391,6 @@ proc open_corner_stage {tree} {
   read_corner_libraries
   read_db $::env(STAGE_INPUT)
   set_dont_use $::env(DONT_USE_CELLS)
-  unset_dont_use $::delay_cells
   set ::clock_tree_built $tree
   read_tree_constraints
   if {$tree} {
@@ -399,7 +398,7 @@ proc open_corner_stage {tree} {
   }
   set_wire_values
   set_wire_rc -clock -layer M5
-  set_routing_layers -signal M2-$::top_layer -clock M2-$::top_layer
+  set_routing_layers -signal M2-$::top_layer -clock $::clock_layers
 }
 
 proc read_tree_constraints {} {
@@ -407,7 +406,8 @@ proc read_tree_constraints {} {
 }
 
 # The kit's delay cells, which the platform bars with the other small cells,
-# serve hold repair.
+# serve hold repair alone. Left free for every repair, they also stood in
+# long wires as slew buffers, about 70 ps a stage.
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Macro clocks
@@ -463,7 +463,9 @@ proc leaf_buffers_under {net} {
   return [lsort -unique $leaves]
 }
 
-proc attach_macro_clocks {detached} {
+# The buffer is a size above the leaves' BUFx4, which drove an SRAM clock pin
+# at 84 ps.
+proc attach_macro_clocks {detached buffer_master} {
   set block [ord::get_db_block]
   set index 0
   foreach {iterm root} $detached {
@@ -482,13 +484,14 @@ proc attach_macro_clocks {detached} {
       fail_stage "no register leaf buffer under [$root getName]"
     }
     set feed [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$best getMaster] "macro_clock_buffer_$index"]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$index"]
     set net [odb::dbNet_create $block "macro_clock_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    set width [[$best getMaster] getWidth]
+    set width [$master getWidth]
     set inst [$iterm getInst]
     set outward [expr {[[$inst getBBox] xCenter] < $x ? 1 : -1}]
     set gap [ord::microns_to_dbu 1.5]
@@ -509,7 +512,9 @@ proc repair_hold {margin} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
+  unset_dont_use $::delay_cells
   repair_timing -hold -hold_margin $margin
+  set_dont_use $::delay_cells
   set added 0
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -654,6 +659,7 @@ proc clear_pins_of_straps {layer clearance} {
   }
   set pins {}
   foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[$box getTechLayer] eq $tech_layer} {
@@ -915,8 +921,9 @@ proc row_at {y} {
   fail_stage "no row at y [ord::dbu_to_microns $y]"
 }
 
+# The reset nets along the strip carry 20 and more repeaters.
 proc register_behind {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq ""} {
       return ""

@@ -12,51 +12,53 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 CASES = os.path.join(ROOT, "tests", "cases", "check_floorplan")
 
-# Utilization is judged against the target once the outline is derived from
-# the measured area. Until then it must lie in a band in which the level can
-# still be placed and routed.
-PLACEABLE_BAND = (30.0, 85.0)
+# The outline is derived from the measured cell area at the utilization
+# target. The tree, hold repair and repair on routes only add cells, so a
+# placed level must lie at or under its target, and no more than 8 points
+# under it (the bank and overflow store placed 3.5 to 4 points under at the
+# derivation).
+PLACED_BELOW_TARGET = 8.0
 
 LEVELS = {
     "bank": {
         "def": "build/bank/place/place.def",
         "setup": "flow/bank/setup.tcl",
-        "die": (141.0, 97.0),
+        "die": (168.9, 112.5),
         "utilization": 48.0,
         "top_layer": "M6",
         "macros": {"master": "fakeram_256x128", "index": r"sram\\?[\[_]([0-3])",
                    "orient": {0: "FN", 1: "FN", 2: "N", 3: "N"}},
         "pins": [
-            (r"^(rq_|rs_)", "north", (41.44, 99.56), {"M5"}),
-            (r"^(core_clk|core_rst_n|bank_id|scan_)", "north", (41.44, 99.56), {"M5"}),
-            (r"^(in_|out_)", "south", (41.44, 99.56), {"M5"}),
+            (r"^(rq_|rs_)", "north", (41.44, 127.46), {"M5"}),
+            (r"^(core_clk|core_rst_n|bank_id|scan_)", "north", (41.44, 127.46), {"M5"}),
+            (r"^(in_|out_)", "south", (41.44, 127.46), {"M5"}),
         ],
         "chains": 8,
     },
     "overflow": {
         "def": "build/overflow/place/place.def",
         "setup": "flow/overflow/setup.tcl",
-        "die": (114.0, 97.0),
+        "die": (112.0, 112.5),
         "utilization": 52.0,
         "top_layer": "M6",
         "macros": {"master": "fakeram_256x128", "index": r"sram\\?[\[_]([0-3])",
                    "orient": {0: "FN", 1: "FN", 2: "N", 3: "N"}},
         "pins": [
-            (r"^(free_blocks|core_clk|core_rst_n|scan_)", "north", (41.44, 72.56), {"M5"}),
-            (r"^(in_|out_)", "south", (35.44, 78.56), {"M5"}),
+            (r"^(free_blocks|core_clk|core_rst_n|scan_)", "north", (41.44, 70.56), {"M5"}),
+            (r"^(in_|out_)", "south", (35.44, 76.56), {"M5"}),
         ],
         "chains": 8,
     },
     "top": {
         "def": "build/top/place/place.def",
         "setup": "flow/top/setup.tcl",
-        "die": (730.0, 121.0),
+        "die": (865.0, 144.5),
         "utilization": None,
         "top_layer": "M7",
         "macros": None,
         "pins": [
-            (r"^(req_|resp_|core_clk|fab_clk|core_rst_n|fab_rst_n|scan_)", "west", (0.0, 121.0), {"M4", "M6"}),
-            (r"^(fill_|evict_)", "south", (0.0, 730.0 / 3), {"M5", "M7"}),
+            (r"^(req_|resp_|core_clk|fab_clk|core_rst_n|fab_rst_n|scan_)", "west", (0.0, 144.5), {"M4", "M6"}),
+            (r"^(fill_|evict_)", "south", (0.0, 865.0 / 3), {"M5", "M7"}),
         ],
         "partitions": {"l2p_bank": 4, "l2p_overflow": 1},
         "channel_max": 12.0,
@@ -241,10 +243,10 @@ def check_utilization(report, design, masters, target):
     report.note(f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2 over {core_area - macro_area:.0f} um2 "
                 f"of core less macros)")
     if target is not None:
-        low, high = PLACEABLE_BAND
-        report.note(f"target {target:.0f}%, judged at RTL freeze; until then held to {low:.0f} to {high:.0f}%")
-        if not low <= utilization <= high:
-            report.fault(f"utilization {utilization:.1f}% outside {low:.0f} to {high:.0f}%")
+        low = target - PLACED_BELOW_TARGET
+        report.note(f"target {target:.0f}%, placed level held to {low:.0f} to {target:.0f}%")
+        if not low <= utilization <= target:
+            report.fault(f"utilization {utilization:.1f}% outside {low:.0f} to {target:.0f}%")
 
 
 def box_of(component, masters):
@@ -255,8 +257,11 @@ def box_of(component, masters):
     return (x, y, x + width, y + height)
 
 
-def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+# Boxes that only touch do not overlap, even where the sums of DEF
+# coordinates in micrometres round apart.
+def overlaps(first, second, tolerance=1e-6):
+    return (first[0] < second[2] - tolerance and second[0] < first[2] - tolerance
+            and first[1] < second[3] - tolerance and second[1] < first[3] - tolerance)
 
 
 def check_macros(report, design, masters, plan, halo):

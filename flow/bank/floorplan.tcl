@@ -5,7 +5,7 @@ open_netlist
 # Outline
 initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 make_routing_tracks
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 
 # SRAMs
 place_indexed_macros fakeram_256x128 $sram_pattern $sram_places

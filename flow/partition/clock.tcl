@@ -17,7 +17,7 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
   -root_buf BUFx16f_ASAP7_75t_L {*}[tree_limits 45 25]
 
 # SRAM clocks on the tree
-attach_macro_clocks $macro_clocks
+attach_macro_clocks $macro_clocks BUFx8_ASAP7_75t_L
 
 # Input buffers
 buffer_bare_inputs BUFx2_ASAP7_75t_R

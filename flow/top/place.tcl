@@ -25,6 +25,18 @@ report_chains $chains
 global_placement -incremental -timing_driven -density $placement_density
 check_after_global_placement
 
+# Hub region released
+# The region keeps every cell that is not a member out of the hub, so the
+# repair and clock buffers of the hub's own registers would land east of it
+# and each add a net across its edge. Global placement has clustered the
+# hub's logic by now, so the region goes before the first repair.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+}
+
 # Reset registers beside the partitions
 # The partitions give the wire from the spine's reset register to their
 # core_rst_n pin about 150 ps, and placement left one register 210 um from

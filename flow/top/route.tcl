@@ -29,6 +29,10 @@ report_corner_timing
 report_clock_figures
 report_partition_clocks
 report_hold_cells
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $::env(RESULT_DIR)/global_route_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $::env(RESULT_DIR)/global_route_hold_paths.txt
 set setup_slack [worst_setup_slack]
 set period [get_property [get_clocks core_clk] period]
 if {$setup_slack < -0.02 * $period} {
