@@ -2386,13 +2386,20 @@ module l2p_bank
 
   // ------------------------------------------------------------------
   // Checks
-  // A random start state can break them, so they start after the first
-  // reset. The flag feeds nothing and synthesis drops it.
-  logic reset_seen = 1'b0;
+  // The checks start after a reset held for 16 cycles, because a random start
+  // state can break them, and at power-up the spine's reset registers can give
+  // a short pulse while the logic around still holds its random state. The
+  // specification's shortest reset is 21 cycles. The flags feed nothing, so
+  // synthesis drops them.
+  logic       reset_seen = 1'b0;
+  logic [3:0] reset_cycles = '0;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= reset_cycles + 4'(reset_cycles != '1);
+      reset_seen   <= reset_seen || (reset_cycles == '1);
+    end else begin
+      reset_cycles <= '0;
     end
   end
 

@@ -404,14 +404,20 @@ module l2p_overflow
   // Scan chains are stitched in the layout flow
   assign scan_out = '0;
 
-  // Assertions wait for the first reset, because in four-state simulation
-  // the state is unknown until then. The flag feeds nothing else, so
-  // synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions start after a reset held for 16 cycles, because a random start
+  // state can break them, and at power-up the spine's reset registers can give
+  // a short pulse while the logic around still holds its random state. The
+  // specification's shortest reset is 21 cycles. The flags feed nothing, so
+  // synthesis drops them.
+  logic       reset_seen = 1'b0;
+  logic [3:0] reset_cycles = '0;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= reset_cycles + 4'(reset_cycles != '1);
+      reset_seen   <= reset_seen || (reset_cycles == '1);
+    end else begin
+      reset_cycles <= '0;
     end
   end
 
