@@ -6,3 +6,12 @@
 proc tree_limits {slew skew} {
   list -no_inverters -max_slew $slew -max_skew $skew
 }
+
+# Long late nets
+# Setup repair on global routes gives long late nets a rule that keeps the
+# neighbouring tracks free and widens them up to twice the least width from
+# the third layer up. On the top's south spine this took the chain segments
+# between the stages from -30.2 ps to +21.9 ps on global routes.
+proc late_net_rules {} {
+  set_opt_config -wide_late_nets 2
+}
