@@ -175,6 +175,8 @@ bench-4state: $(BENCH_FILES)
 -include model/murphi/model.mk
 
 # Sign-off
+# SIGNOFF_FLAGS=--record renews the recorded figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 config.bank := signoff/l2p_bank.toml
 config.overflow := signoff/l2p_overflow.toml
 config.top := signoff/l2p_engine.toml
@@ -189,7 +191,7 @@ early-$(1): $(call early_input,$(1))
 	signoff run $(config.$(1)) -j $(THREADS) --early $(call early_input,$(1)) --out $(BUILD)/$(1)/early
 
 signoff-$(1): $(call stage_result,$(1),$(lastword $(LAYOUT_STAGES)))
-	signoff run $(config.$(1)) -j $(THREADS)
+	signoff run $(config.$(1)) -j $(THREADS) $(SIGNOFF_FLAGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 

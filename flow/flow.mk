@@ -112,3 +112,18 @@ $(BUILD)/top/final/final.gds: $(BUILD)/top/final/final.odb $(PARTITION_GDS) flow
 .PHONY: gds-top
 gds-top: $(BUILD)/top/final/final.gds
 signoff-top: $(BUILD)/top/final/final.gds
+
+# Pictures
+# The documents show each level's final layout, drawn from its DEF. The PNG
+# files are generated and committed with this rule as their generator.
+picture_lefs.top := $(BUILD)/bank/views/l2p_bank.lef $(BUILD)/overflow/views/l2p_overflow.lef
+picture_width.top := 1800
+picture_width.bank := 900
+picture_width.overflow := 600
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),doc/images/$(module.$(level)).png)
+
+$(foreach level,$(LEVELS),$(eval doc/images/$(module.$(level)).png: $(BUILD)/$(level)/final/final.odb ; \
+  klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/$(level)/final/final.def -rd png=$$@ \
+    -rd lefs="$(picture_lefs.$(level))" -rd width=$(picture_width.$(level))))

@@ -990,18 +990,23 @@ proc place_registers_at_partition_pins {pin gap} {
 # Moves a register's clock pin from its leaf net to a buffer of its own,
 # beside it and fed from the net higher up the tree whose arrival is about
 # advance ps earlier, so that the register launches that much sooner.
-proc advance_register_clock {name advance} {
+proc advance_register_clock {name advance reach} {
   set block [ord::get_db_block]
   set register [$block findInst $name]
   set clock [$register findITerm CLK]
   set leaf [$clock getNet]
   set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  lassign [centre_of $register] x y
   set feed $leaf
   set feed_arrival $arrival
   while {$arrival - $feed_arrival < $advance} {
     set driver [driver_of $feed]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set input [[$driver getInst] findITerm A]
+    set upstream [driver_of [$input getNet]]
+    if {$upstream eq ""} break
+    lassign [centre_of [$upstream getInst]] upstream_x upstream_y
+    if {abs($upstream_x - $x) + abs($upstream_y - $y) > [ord::microns_to_dbu $reach]} break
     set feed [$input getNet]
     set feed_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
   }

@@ -7,10 +7,31 @@ remove_dead_drivers
 # The partitions' clock pins are sinks of the core tree, and the tree builder
 # balances each of them with the insertion delay that the partition's timing
 # view gives, so that the partitions' port registers are clocked with the
-# spine registers. fab_clk has its registers in the hub alone.
+# spine registers. fab_clk has its registers in the hub alone. No tree wire
+# runs more than 40 um between cells: a branch point in a channel that fed
+# the north and south spines 60 um away each gave 95 ps on its wires.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L {*}[tree_limits 45 $tree_skew]
+  -root_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 40 {*}[tree_limits 45 $tree_skew]
+
+# Clock gates with a tree
+# The tree builder puts a BUFx16f at the root of each gated tree, which an
+# ICGx1 drove at 97 ps once routed, so a gate that drives a tree becomes an
+# ICGx3.
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+      incr upsized
+      break
+    }
+  }
+}
+puts "clock gates upsized to ICGx3: $upsized"
 
 # Input buffers
 buffer_bare_inputs BUFx2_ASAP7_75t_R
@@ -35,9 +56,11 @@ report_corner_timing
 # The partitions give the wire from a spine reset register to their
 # core_rst_n pin about 150 ps, less the time by which the register's leaf
 # trails the partition's own registers. These registers launch 100 ps early,
-# which their hold at the partitions can spare.
+# which their hold at the partitions can spare. The earlier clock is taken
+# only from a driver within 40 um, since a feed from the trunk across the
+# strip drove the register's buffer at 86 ps.
 foreach register [registers_at_partition_pins core_rst_n] {
-  advance_register_clock $register 100
+  advance_register_clock $register 100 40
 }
 detailed_placement
 estimate_parasitics -placement

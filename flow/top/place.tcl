@@ -22,8 +22,18 @@ lappend chains $fabric_chain $flops
 report_chains $chains
 
 # Placement with the chains
+# Each chain's first flop is held where the first placement put it. Left
+# free, the wire from the overflow store's scan_out pin pulled one from the
+# south spine 116 um north, and a clock tree leaf with it.
+set heads [lmap {k flops} $chains { lindex $flops 0 }]
+foreach inst $heads {
+  $inst setPlacementStatus FIRM
+}
 global_placement -incremental -timing_driven -density $placement_density
 check_after_global_placement
+foreach inst $heads {
+  $inst setPlacementStatus PLACED
+}
 
 # Hub region released
 # The region keeps every cell that is not a member out of the hub, so the

@@ -13,6 +13,9 @@ estimate_parasitics -global_routing
 report_corner_timing
 
 # Repair on global routes
+# Long late nets, such as the beat chains between the spine stages, get wider
+# wires with free tracks beside them where that gains time.
+late_net_rules
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
