@@ -2264,6 +2264,41 @@ module l2p_tb;
     check_fill_status();
     check_free_blocks();
 
+    // Churn at capacity
+    // Every slot that holds a block is evicted, highest slot first, and a new
+    // slot takes its place with a plain fill that does not fit. The second
+    // pass evicts the new slots newest first. Blocks are handed out roughly in
+    // slot order, so each pair of blocks is freed in both orders while the
+    // store is full, and a release that frees the wrong block leaves a block
+    // with two owners. The fills of a batch wait for the answers of its
+    // evicts, because only an answered evict tells the scoreboard that a
+    // block may be free.
+    begin
+      int held [$];
+      int refilled [$];
+      for (int slot = 599; slot >= 0; slot--) begin
+        if (map_state[slot].size() == 1 && map_state[slot][0].kind == POINTER) held.push_back(slot);
+      end
+      for (int i = 0; i < held.size(); i += 16) begin
+        for (int k = i; k < i + 16 && k < held.size(); k++) send(EVICT, held[k]);
+        wait_answered(0, 5000.0, "evicts at capacity");
+        for (int k = i; k < i + 16 && k < held.size(); k++) begin
+          map_wide(1024 + k);
+          refilled.push_front(1024 + k);
+        end
+      end
+      settle_fills();
+      for (int i = 0; i < refilled.size(); i += 16) begin
+        for (int k = i; k < i + 16 && k < refilled.size(); k++) send(EVICT, refilled[k]);
+        wait_answered(0, 5000.0, "evicts at capacity");
+        for (int k = i; k < i + 16 && k < refilled.size(); k++) map_wide(held[k]);
+      end
+      settle_fills();
+      foreach (held[i]) send(LOOKUP, held[i], i % 8);
+      check_fill_status();
+      check_free_blocks();
+    end
+
     // Clearing write against a counted fill
     // Stepping the write one core cycle at a time lands it once in the cycle
     // where the fill is counted, and the count must then read 1, not 0 or 2.
