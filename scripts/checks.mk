@@ -83,7 +83,7 @@ $(CHECKS)/models/physical.v: $(CELL_LEFS)
 	@mkdir -p $(@D)
 	cat $(CELL_LEFS) | awk '/^MACRO (TAPCELL|FILLER|DECAP)/ { print "module " $$2 " ();\nendmodule" }' > $@
 
-CELL_MODELS := $(CHECKS)/models/cells.v $(CHECKS)/models/physical.v tb/models/ICGx1_ASAP7_75t_R.sv \
+CELL_MODELS := $(CHECKS)/models/cells.v $(CHECKS)/models/physical.v tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICGx3_ASAP7_75t_R.sv \
   tb/models/fakeram_256x128.sv
 
 # Scan shift
