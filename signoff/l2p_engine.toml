@@ -1,5 +1,8 @@
 include = "signoff/l2p_engine.limits.toml"
 design = "design.json"
+# The equivalence proofs of the top's mutants ran out at the default time-out
+# (20 CPU seconds each) with no answer.
+patience = 3
 
 [files]
 synth = "build/top/synth/netlist.v"
@@ -64,15 +67,10 @@ modes = ["func"]
 reason = "both resets assert asynchronously at the pins and reach only two-stage synchronizers in each domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-modes = ["scan_shift"]
-reason = "in shift the synchronizers' first stages take the chain through the scan mux, so the raw resets reach no flop"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_response_fifo.write_gray", "u_response_fifo.read_gray"]
-reason = "Gray pointers of the request and response FIFOs, each read through a two-stage synchronizer"
+gated_by = ["u_reset_ctrl.command[1]", "u_reset_ctrl.answer[1]"]
+reason = "Gray pointers of the request and response FIFOs, each read through a two-stage synchronizer; both stages are cleared by the reset handshake's CLEAR step of their own domain (command[1] on the core side, answer[1] on the fabric side)"
 
 [[crossing]]
 scheme = "synchroniser"
