@@ -771,7 +771,7 @@ proc buffer_bare_inputs {buffer_cell} {
   set block [ord::get_db_block]
   set added 0
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL RESET}} continue
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     set bare 0

@@ -98,6 +98,36 @@ K     I, at most 40 um between tree cells         +9.0             +21.6 / +5.4 
 Run K was adopted. Its global route has 569 gcell edges over the capacity
 less the 25% adjustment, each with free tracks.
 
+The top's first sign-off then failed electrical on ``port_buffers``
+(``2 ports meet logic with no buffer or pad between: core_rst_n,
+fab_rst_n``). Two more runs followed:
+
+====  ==========================================  ===============  ================  ==========
+run   change                                      setup on global  after extraction  clock pins
+                                                  routes, ps       setup / hold FF   over 80 ps
+====  ==========================================  ===============  ================  ==========
+L     K, a buffer on each reset port ahead of     -51.9            not run
+      the tree
+M     L, each gate with a tree clocked earlier    -100.7           not run
+      by its tree's delay
+N     K, the two buffers put in on the routed     +9.0             +21.6 / +5.4      0
+      design, every other cell held
+====  ==========================================  ===============  ================  ==========
+
+In run L the two buffers alone moved the whole top's timing on global
+routes, and the chain from stage A to bank 2's inbound pins missed by
+51.9 ps: stage A's registers, behind their clock gate, are clocked about
+110 ps after the partition's own registers, because the tree builder
+balances a gate's clock pin like a register's. Clocking the gated trees
+earlier (run M) made it worse. Run N, which repeats run K up to detailed
+routing and then adds the two buffers with every other cell held and only
+their nets routed again, was adopted.
+
+The lateness of the gated trees stays: the spine's stage registers are
+clocked 100 to 130 ps after the partitions' registers, and the top's timing
+on global routes moved by up to 50 ps between runs that differed in a few
+cells.
+
 Open
 ----
 

@@ -45,5 +45,40 @@ if {$setup_slack < -0.02 * $period} {
 # Detailed route
 detailed_route -output_drc $::env(RESULT_DIR)/route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer $top_layer -verbose 1
+
+# Reset port buffers
+# The raw resets reach only synchronizer first stages, but no clock times
+# them, and sign-off counts those registers as logic behind an unbuffered
+# port. Put in ahead of the tree, the two buffers moved the timing on
+# global routes by about 70 ps, so they go in on the routed design, with
+# every other cell held and only their nets routed again.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+foreach port {core_rst_n fab_rst_n} {
+  set box [[$block findBTerm $port] getBBox]
+  set buffer [insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R -buffer_name reset_port_buffer \
+    -net_name reset_port_net -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]]
+  set_dont_touch $buffer
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(RESULT_DIR)/route_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer $top_layer -verbose 1
 check_antennas -report_file $::env(RESULT_DIR)/antenna.rpt
 save_stage
