@@ -31,7 +31,7 @@ LEVELS = {
     "bank": {"utilization": 48.0, "ir_share": 1.0},
     "overflow": {"utilization": 52.0, "ir_share": 1.0},
     "top": {"utilization": None, "ir_share": 1.5,
-            "partitions": ("l2p_bank", "l2p_overflow"), "hub_region": "hub",
+            "partitions": ("l2p_bank", "l2p_overflow"),
             "first_bank": re.compile(r"g_bank\\?\[0\\?\]")},
 }
 
@@ -237,14 +237,12 @@ def check_channels(report, design, sizes, plan):
     for (west, west_name), (east, east_name) in zip(boxes, boxes[1:]):
         gaps.append((east[0] - west[2], west_name, east_name))
 
-    region = design["regions"].get(plan["hub_region"])
-    if region is None:
-        raise CheckError(f"the top has no region {plan['hub_region']}")
-    hub_east = max(box[2] for box in region) / scale
+    # The hub is the top's own logic, not a partition, and its placement
+    # region is released after the first placement, so no channel is
+    # measured on its side.
     first = [(box, name) for box, name in boxes if plan["first_bank"].search(name)]
-    if len(first) != 1:
-        raise CheckError("bank 0 not found among the partitions")
-    gaps.insert(0, (first[0][0][0] - hub_east, f"region {plan['hub_region']}", first[0][1]))
+    if len(first) != 1 or first[0] != boxes[0]:
+        raise CheckError("bank 0 is not the westernmost partition")
 
     for gap, west, east in gaps:
         report.note(f"channel {gap:6.3f} um between {west} and {east}")

@@ -18,10 +18,10 @@ checks: check-targets check-flat-timing check-scan check-reset
 
 # Targets per level
 # The base database holds hold cells under 6% of cell area and the ECO
-# database under 8%. Utilization is judged once the outline is derived at RTL
-# freeze (OUTLINE_DERIVED=yes); until then its figure is only printed.
+# database under 8%. Utilization is judged against its target since the
+# outline was derived at RTL freeze; OUTLINE_DERIVED=no only prints it.
 CHECK_DATABASE ?= base
-OUTLINE_DERIVED ?= no
+OUTLINE_DERIVED ?= yes
 CELL_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(MACRO_LEFS)
 lefs.top := $(BUILD)/bank/views/l2p_bank.lef $(BUILD)/overflow/views/l2p_overflow.lef
 target_arguments = --level $(1) --def $(call stage_file,$(1),def) $(foreach lef,$(CELL_LEFS) $(lefs.$(1)),--lef $(lef)) \
