@@ -1,8 +1,5 @@
 include = "signoff/l2p_engine.limits.toml"
 design = "design.json"
-# The equivalence proofs of the top's mutants ran out at the default time-out
-# (20 CPU seconds each) with no answer.
-patience = 3
 
 [files]
 synth = "build/top/synth/netlist.v"
