@@ -129,22 +129,26 @@ Review of the plan
      - Datapath column of 56 um, overflow store 114 um, strip about 730 x
        121 um. The outline is fixed at RTL freeze from measured area.
      - utilization check. The bank's first layout, from RTL before
-       ``PUB_DEPTH`` 4, was at 86%. Open until the outline is derived
+       ``PUB_DEPTH`` 4, was at 86%. On the outline derived from the routed
+       areas (bank 168.9 x 112.5 um, overflow store 112.0 x 112.5 um) the
+       final layouts are at 47.5% and 52.1%
    * - With the 288 fill and evict pins spread over the west third, about
        565 wires cross the hub boundary in a spine of 437 horizontal tracks.
      - serious
      - The pins are packed under the hub on M5 and M7, spreading east only
        where a global route shows the tracks.
-     - CI floorplan check of pin sides and spans. The top is not routed
-       yet, so its global-route overflow is not known
+     - CI floorplan check of pin sides and spans. On the derived 865 x
+       144.5 um strip the top routes globally with 569 gcell edges over
+       the capacity less the 25% adjustment, each with free tracks, and
+       detailed routing ends with no violation
    * - Five BUFx2 on each of 552 SRAM inputs take 201 of the 216 um2 allowed
        at 8% in the overflow store, before the second stepping's extra hold
        margin.
      - moderate
      - SRAM clock pins on the register tree, the kit's delay cells allowed,
        and the base kept under 6% hold cells.
-     - hold-cell check per level: overflow store at 3.6% of cell area
-       after routing. Bank and ECO databases not yet checked
+     - hold-cell check per level after routing: bank 1.1%, overflow store
+       3.7%, top 2.1% of cell area. The ECO databases are not built yet
 
 Second review
 -------------
@@ -313,7 +317,8 @@ Found while writing the design
      - moderate
      - ``PUB_DEPTH`` is 4, the smallest accepted depth. The outline is
        fixed at RTL freeze from the measured cell area.
-     - depth sweep in synthesis. Utilization check open
+     - depth sweep in synthesis. The outline is derived from the routed
+       area, and the bank's final layout is at 47.5%
    * - A lookup accepted a few cycles after a fill of its slot counts as
        resident by its definition, yet it parks behind the fill's lock and
        can take well over 24 cycles.

@@ -12,8 +12,8 @@ is in the interface specification.
 Outline and pins
 ----------------
 
-The planned outline is 730 x 121 um. The final outline is derived at RTL
-freeze from the measured cell area, and the block's LEF is the reference.
+The outline is 865 x 144.5 um (124,993 um2), derived at RTL freeze from the
+measured cell area, and the block's LEF is the reference.
 Pins sit on two edges only:
 
 ==================================  ===========  ===============================
@@ -26,7 +26,7 @@ fill and evict (288 pins)           south, under M5 and M7
                                     (west third)
 ==================================  ===========  ===============================
 
-The fill and evict pins are packed at about 0.1 um a pin under the hub,
+The fill and evict pins are packed at about 0.2 um a pin under the 56 um hub,
 because the block's south spine has no tracks to carry them further east.
 The DRAM controller's wires to them should leave the edge straight south.
 

@@ -438,9 +438,13 @@ Credit counts
 ~~~~~~~~~~~~~
 
 A link keeps its full rate when the credits cover the round trip from a
-sender's beat to the returned pulse. To the far bank that is the sender's
-register, the spine stage, the receiver's input register and buffer, the
-credit register and the spine stage back, about 7 cycles.
+sender's beat to the returned pulse. To the far bank on the north spine that
+is the sender's register, the spine stage, the receiver's input register and
+buffer, the credit register and the spine stage back, about 7 cycles. The
+south spine's beat chains have two stages, so its round trips to bank 3 and
+the overflow store are one cycle longer. Fills and spills do not run at the
+full rate of one beat a cycle to one destination, and the counts below were
+left as they were.
 
 =================  =====  ====================================================
 credit             count  reason
@@ -735,10 +739,12 @@ overflow             l2p_overflow  l2p_overflow    18,000         36,000
 ===================  ============  ==============  =============  ===========
 
 The outboxes of the top add about 2,400 flops to its own 11,000 cells.
-Synthesis gave 34,876 cells for the bank at ``PUB_DEPTH`` 4, 14,042 for the
-overflow store and 21,671 for the top's own logic, so the bank and the top
-stand over their planned figures and the bank within its limit of 50,000.
-The hub's width is set with the outline at RTL freeze.
+Synthesis gave 34,876 cells for the bank at ``PUB_DEPTH`` 4 and 14,042 for
+the overflow store. The top's own logic came to 21,671 cells before RTL
+freeze and to 22,208 at it, after the south spine's second stage (about 320
+flops and gates) and the partitions' own reset registers. The bank stands
+within its limit of 50,000, and the top 1% over its 22,000.
+The hub is 56 um wide, as derived under `Outline`_.
 
 Test plan
 ---------
@@ -967,12 +973,29 @@ requests and the fill interval. The pipeline model runs at a buffer depth of
 2 with three requests a run, and the message model with four operations a
 run.
 
-Recorded later
---------------
+RTL freeze
+----------
 
-The RTL freeze, the outline derived from the measured cell area, the scan
-chain lengths and the layout figures (utilization, timing, IR drop, hold and
-SLVT shares) are recorded when they exist. The only measurements in this
-document are the synthesis cell counts, the bank harness's update rate, the
-testbench's latency and rate figures, and the protocol models' state counts
-and run times.
+The RTL is frozen at commit f349173. A later RTL change needs a reason from
+a sign-off or layout report, a review or a failing test, and its commit
+quotes that reason. The first full pass of every level to GDS called for
+three changes, each with the report line that called for it:
+
+==========  ==================================================  ==============================================
+commit      change                                              report line
+==========  ==================================================  ==============================================
+cb8672e     the south spine's beat chains get two stages (A     setup on global routes, u_spine.west_mid_beat
+            at bank 0 and 1, B at bank 2 and 3) in place of     to u_hub.west_data, -19.8 ps
+            one at bank 1 and 2
+789447a     each partition's core_rst_n gets a register of      setup on global routes, u_spine.west_rst_n to
+            its own                                             g_bank[0].u_bank core_rst_n, -29.4 ps
+f349173     the assertions start after a reset held for 16      gatesim of l2p_overflow, seed 1: Assertion
+            cycles                                              failed in g_bank[3].u_bank.u_answer_queue
+==========  ==================================================  ==============================================
+
+The outline is derived under `Outline`_ from the cell areas of the routed
+partitions. The layout figures of each level (utilization, timing, IR drop,
+hold and SLVT shares) are in the README, each with the run and commit it
+comes from. Other measurements in this document are the synthesis cell
+counts, the bank harness's update rate, the testbench's latency and rate
+figures, and the protocol models' state counts and run times.

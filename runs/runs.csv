@@ -24,3 +24,20 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-placement (top first),cf57f18+,top,place,-0.142,,,,,
 2026-12-23-placement (top hub region),cf57f18+,top,place,0.043,0,,,,
 2026-12-23-top-outline-trial,1fdeb88+,top,global route (scratch, derived outline),-0.020,-0.227,0.003,83,,
+2026-12-23-derived-outline (bank),ca276e9,bank,final,0.031,0,0.010,0,0,6323
+2026-12-23-derived-outline (overflow),ca276e9,overflow,final,0.115,0,0.011,0,0,3613
+2026-12-23-derived-outline (top A),ca276e9,top,final,0.056,0,0.008,2480,0,7319
+2026-12-23-derived-outline (top C),ca276e9+,top,final,0.057,0,0.006,,0,
+2026-12-23-derived-outline (top D),ca276e9+,top,global route (failed gate),-0.727,-563.279,,4858,,
+2026-12-23-derived-outline (top E),ca276e9+,top,final,0.037,0,0.005,2398,0,
+2026-12-23-derived-outline (top F),ca276e9+,top,global route (failed gate),-0.019,-0.019,0.003,,,
+2026-12-23-derived-outline (top G),ca276e9+,top,global route (failed gate),-0.030,-0.048,0.000,,,
+2026-12-23-derived-outline (top H),ca276e9+,top,global route (failed gate),-0.043,-0.043,0.000,,,
+2026-12-23-derived-outline (top I),ca276e9+,top,final,0.023,0,0.008,2639,0,7400
+2026-12-23-derived-outline (top K),60e3bb7,top,final,0.022,0,0.005,617,0,7664
+2026-12-23-derived-outline (top L),b620a77,top,global route (failed gate),-0.052,-2.006,0.002,,,
+2026-12-23-derived-outline (top M),b620a77+,top,global route (failed gate),-0.101,-9.079,0.010,,,
+2026-12-23-derived-outline (top N),1c6b3e7,top,final,0.022,0,0.005,617,0,7664
+2026-12-23-signoff-all-levels (bank),1c6b3e7,bank,sign-off (PASS),0.037,0,0.008,0,0,6238.6
+2026-12-23-signoff-all-levels (overflow),1c6b3e7,overflow,sign-off (OPEN: mutants),0.116,0,0.010,0,0,3541
+2026-12-23-signoff-all-levels (top),1c6b3e7,top,sign-off (OPEN: mutants; levels),0.003,0,0.004,617,0,7439.5

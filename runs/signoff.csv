@@ -1,29 +1,44 @@
 name,figure,value
 l2p_bank,bench_request_rate_mps,800
 l2p_bank,bench_resident_lookup_cycles_max,22
-l2p_bank,cell_area_um2,6326.8
-l2p_bank,core_area_um2,13628.5
-l2p_bank,die_area_um2,13677
+l2p_bank,cell_area_um2,6238.64
+l2p_bank,core_area_um2,18920.5
+l2p_bank,die_area_um2,19001.2
 l2p_bank,excepted_endpoints,0
 l2p_bank,exceptions,2
-l2p_bank,hold_slack_ns,0.011133
+l2p_bank,hold_slack_ns,0.007781
 l2p_bank,period_ns,0.937
-l2p_bank,power_mw,39.8576
-l2p_bank,setup_slack_ns,0.047277
+l2p_bank,power_mw,39.6885
+l2p_bank,setup_slack_ns,0.037033
 l2p_bank,synth_cells,34872
 l2p_bank,timed_endpoints,30242
-l2p_bank,wire_length_um,319086
+l2p_bank,wire_length_um,292834
+l2p_engine,bench_request_rate_mps,800
+l2p_engine,bench_resident_lookup_cycles_max,22
+l2p_engine,cell_area_um2,7439.55
+l2p_engine,core_area_um2,124712
+l2p_engine,die_area_um2,124992
+l2p_engine,excepted_endpoints,792
+l2p_engine,exceptions,14
+l2p_engine,hold_slack_ns,0.003822
+l2p_engine,max_delays_ns,0.9
+l2p_engine,period_ns,0.937
+l2p_engine,power_mw,201.902
+l2p_engine,setup_slack_ns,0.003201
+l2p_engine,synth_cells,22208
+l2p_engine,timed_endpoints,48300
+l2p_engine,wire_length_um,687998
 l2p_overflow,bench_request_rate_mps,800
 l2p_overflow,bench_resident_lookup_cycles_max,22
-l2p_overflow,cell_area_um2,3543.49
-l2p_overflow,core_area_um2,11018.7
-l2p_overflow,die_area_um2,11058
+l2p_overflow,cell_area_um2,3541.04
+l2p_overflow,core_area_um2,12549.2
+l2p_overflow,die_area_um2,12600
 l2p_overflow,excepted_endpoints,0
 l2p_overflow,exceptions,2
-l2p_overflow,hold_slack_ns,0.010964
+l2p_overflow,hold_slack_ns,0.010151
 l2p_overflow,period_ns,0.937
-l2p_overflow,power_mw,34.8935
-l2p_overflow,setup_slack_ns,0.141305
+l2p_overflow,power_mw,34.8538
+l2p_overflow,setup_slack_ns,0.115564
 l2p_overflow,synth_cells,14042
 l2p_overflow,timed_endpoints,26366
-l2p_overflow,wire_length_um,184698
+l2p_overflow,wire_length_um,174074
