@@ -16,15 +16,13 @@ The outline is 865 x 144.5 um (124,993 um2), derived at RTL freeze from the
 measured cell area, and the block's LEF is the reference.
 Pins sit on two edges only:
 
-==================================  ===========  ===============================
-pins                                edge         layers
-==================================  ===========  ===============================
-request, response, clocks, resets,  west         M4 and M6
-scan (128 pins)
-fill and evict (288 pins)           south, under M5 and M7
-                                    the hub
-                                    (west third)
-==================================  ===========  ===============================
+=========================================  ========================  ===========
+pins                                       edge                      layers
+=========================================  ========================  ===========
+request, response, clocks, resets, scan    west                      M4 and M6
+(128 pins)
+fill and evict (288 pins)                  south, under the hub      M5 and M7
+=========================================  ========================  ===========
 
 The fill and evict pins are packed at about 0.2 um a pin under the 56 um hub,
 because the block's south spine has no tracks to carry them further east.

@@ -20,7 +20,7 @@ power on the workload (TT)     39.7 mW            34.9 mW             201.9 mW (
 coverage, lines / branches     98.0% / 98.3%      99.4% / 99.0%       98.8% / 98.7%
 mutants, all / control         26/30, 17/20       25/30, 20/20        25/30, 19/20
 cells by sign-off's count      34,863             14,033              22,197 own
-run time, 8 threads            832 s              467 s            1,942 s
+run time, 8 threads            832 s              467 s               1,942 s
 =============================  =================  ==================  ==================
 
 The first full run of the top (at 60e3bb7) had failed on three checks
