@@ -27,3 +27,9 @@ uncertainty_ns = [0.005, 0.030]
 
 [power]
 macro_mw.fakeram_256x128 = 5.0
+
+# Outline fixed at RTL freeze: 168.9 x 112.5 um, from the routed cell area at 48%
+[[goal]]
+figure = "die_area_um2"
+min = 19000
+max = 19002

@@ -93,3 +93,15 @@ min = 800
 [[goal]]
 figure = "bench_resident_lookup_cycles_max"
 max = 24
+
+# Outline fixed at RTL freeze: the 6:1 strip, 865 x 144.5 um
+[[goal]]
+figure = "die_area_um2"
+min = 124991
+max = 124994
+
+[[goal]]
+figure = "strip_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 5.9
+max = 6.1
