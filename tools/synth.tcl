@@ -32,6 +32,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Unit borders
+# A run for the cell count by unit keeps every module as a unit of its own,
+# with logic still optimized across the borders.
+if {[info exists env(SYNTH_KEEP_HIERARCHY)] && $env(SYNTH_KEEP_HIERARCHY)} {
+  set_keep_hierarchy -all -across
+}
+
 # Constraints
 foreach sdc $env(SYNTH_SDC) {
   read_sdc -read_dir /opt/signoff $sdc

@@ -6,6 +6,9 @@ THREADS ?= 8
 SYNTH := gatesyn
 SYNTH_RUN := $(SYNTH) tools/synth.tcl
 SYNTH_VERSION := $(SYNTH) --version
+# Set to 1 for netlists that keep the RTL's modules, for the cell count by unit
+SYNTH_KEEP_HIERARCHY ?= 0
+export SYNTH_KEEP_HIERARCHY
 
 # Place and route; the stage script follows on the command line
 PNR := laypnr -exit
