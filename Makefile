@@ -222,6 +222,21 @@ ci-early-rest:
 ci-floorplan: $(if $(wildcard $(FLOORPLAN_CHECK)),$(BUILD)/bank/place/place.def check-floorplan-bank)
 	$(if $(wildcard $(FLOORPLAN_CHECK)),,@echo "ci: $(FLOORPLAN_CHECK) is not written yet, so the floorplan was not checked")
 
+# Cells by unit
+# Each level is synthesized again with its modules kept, into a folder of its
+# own, and its logic cells are counted by unit for the design plan.
+SIZES := $(BUILD)/sizes
+units.top := 'u_spine.g_outbox[*].u_outbox' 'u_hub.g_evict[*].u_evict_beats' u_hub.u_fill_beats \
+  'u_resp_merge.g_bank[*].u_pipe' 'u_resp_merge.g_bank[*].u_waited'
+
+.PHONY: cell-breakdown
+cell-breakdown:
+	$(MAKE) synth BUILD=$(SIZES) SYNTH_KEEP_HIERARCHY=1
+	$(foreach level,$(LEVELS),python3 scripts/cell_breakdown.py $(SIZES)/$(level)/synth/netlist.v \
+	  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --fold l2p_clock_gate $(if $(blackboxes.$(level)),--blackbox $(blackboxes.$(level))) \
+	  $(if $(units.$(level)),--unit $(units.$(level))) > $(SIZES)/$(level).rst;)
+	@cat $(foreach level,$(LEVELS),$(SIZES)/$(level).rst)
+
 # File lists of the design descriptions, renewed from the RTL's hierarchy
 .PHONY: design-files
 design-files:

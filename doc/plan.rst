@@ -258,7 +258,7 @@ outbox never holds more than four beats. A bank can thus hold fewer credits
 than SPILL_CREDITS or EVICT_CREDITS at a time, and must not wait for the
 whole grant of its outbound link before it sends. An outbox sized for all of
 a bank's credits would cost about 7,200 flops for the four banks, against
-about 2,400 for these.
+2,582 for these.
 
 The outboxes sit on the westbound chain only. That chain starts at the
 overflow store with its answers and collects the banks' evict beats and
@@ -393,8 +393,8 @@ once, so 4 entries carry the full rate of fitting updates and 4 to 8 were
 accepted in the plan, which chose 6 so that two extra entries would keep the
 rate up while updates wait for a block or send one. Synthesis of the full
 bank gave 34,643 cells at depth 4, 36,650 at 6 and 39,215 at 8, so
-``PUB_DEPTH`` is 4, the nearest to the planned 25,000 cells. In the bank's
-own harness a fitting update still ran every 2.02 cycles at depth 4.
+``PUB_DEPTH`` is 4, the nearest to the first plan's 25,000 cells. In the
+bank's own harness a fitting update still ran every 2.02 cycles at depth 4.
 
 At depth 4 there is no slack. Every update that spills, waits for the
 allocator or waits for a holding register keeps its entry longer, and new
@@ -672,8 +672,8 @@ SRAM clock arrives with the launching flops' clock, and the kit's delay cells
 are allowed. The base keeps hold cells under 6% of each level, 162 um2 in the
 overflow store. One BUFx2-sized cell on every SRAM input would take 40 um2
 (1.5%) of that. The remaining 2% (54 um2, about 740 BUFx2) is left for the
-ECO's extra hold margin, which is in line with its cap of 4% of 18,000
-instances (720).
+ECO's extra hold margin, which is in line with its cap of 4% of the
+18,951 placed cells of the routed base database (758).
 
 SLVT cells stay at or under 32% of each level's cells.
 
@@ -716,35 +716,199 @@ placements, which the flat timing script checks. Each ECO has its own
 sign-off configuration with the same limits, a frozen table and the new
 targets.
 
-==========  ==============  ==============  ==============
-level       planned cells   added at most   moved at most
-==========  ==============  ==============  ==============
-top         11,000          440             220
-bank        25,000          1,000           500
-overflow    18,000          720             360
-==========  ==============  ==============  ==============
+==========  =============  ============  =============  =============
+level       planned cells  placed cells  added at most  moved at most
+==========  =============  ============  =============  =============
+top         22,200 own     43,410        1,736          868
+bank        34,900         41,580        1,663          831
+overflow    14,100         18,951        758            379
+==========  =============  ============  =============  =============
 
-The caps apply to the instance counts of the routed base databases, not to
-these planned figures.
+The caps are 4% and 2% of the placed cells of each routed base database, as
+the sign-off counted them at 1c6b3e7, rounded down. The planned cells do not
+enter the caps.
 
 Levels and names
 ----------------
 
-===================  ============  ==============  =============  ===========
-level                module        sign-off name   planned cells  cell limit
-===================  ============  ==============  =============  ===========
-top                  l2p_engine    l2p_engine      11,000 own     22,000
-bank (4 placements)  l2p_bank      l2p_bank        25,000         50,000
-overflow             l2p_overflow  l2p_overflow    18,000         36,000
-===================  ============  ==============  =============  ===========
+===================  ============  ==============  =============  ================
+level                module        sign-off name   planned cells  sign-off setting
+===================  ============  ==============  =============  ================
+top                  l2p_engine    l2p_engine      22,200 own     22,000
+bank (4 placements)  l2p_bank      l2p_bank        34,900         50,000
+overflow             l2p_overflow  l2p_overflow    14,100         36,000
+===================  ============  ==============  =============  ================
 
-The outboxes of the top add about 2,400 flops to its own 11,000 cells.
-Synthesis gave 34,876 cells for the bank at ``PUB_DEPTH`` 4 and 14,042 for
-the overflow store. The top's own logic came to 21,671 cells before RTL
-freeze and to 22,208 at it, after the south spine's second stage (about 320
-flops and gates) and the partitions' own reset registers. The bank stands
-within its limit of 50,000, and the top 1% over its 22,000.
+The planned cells are the synthesized logic cells at 1c6b3e7, rounded up to
+the next hundred: 22,197 for the top's own logic, 34,863 for the bank at
+``PUB_DEPTH`` 4 and 14,033 for the overflow store. They are counted as the
+size check counts them, without buffers and ties, without the SRAMs and, for
+the top, without the partitions. The sign-off setting (``cells``) is locked
+and stays as it was. The size check allows 1.5 times it (33,000, 75,000 and
+54,000 cells), so the top passes at 1% over its setting, and the bank and
+the overflow store pass well below theirs.
+
+The first plan's figures were estimates made before the RTL, and none held:
+
+* Top. The 11,000 cells did not include the outboxes, which the plan added
+  as about 2,400 flops, nor the evict buffers and merge queues that the
+  credit counts call for. These three hold 6,994 flops in 7,880 cells.
+  The RTL freeze then added about 540 cells, the south spine's second chain
+  stage and the partitions' own reset registers.
+* Bank. The 25,000 cells were about 4,600 flops and 20,400 other cells.
+  The estimate left out storage that the links and the pipeline need, such
+  as the bank FIFOs (1,847 flops), so the bank has 7,172 flops, and the other
+  cells came to 27,691, half of them in the bank's own stage-0, park and
+  message logic.
+* Overflow store. The 18,000 cells were too many. The planned area of 2,800
+  um2 came close (2,611 um2 synthesized), but 44% of the store's cells are
+  flops, which take about three times the area of an average gate here, so
+  that area holds fewer cells.
+
 The hub is 56 um wide, as derived under `Outline`_.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The tables below divide each level's logic cells among its RTL units. The
+flow's own netlists are flat, and only their flops keep the names of their
+units, so ``make cell-breakdown`` synthesizes each level once more into
+``build/sizes``, exactly as in the flow but with the module hierarchy kept,
+and prints the tables with ``scripts/cell_breakdown.py``. Logic is still
+optimized across module borders, and the cell usage of these netlists
+equals that of the flow's netlists cell type for cell type, so each table
+adds up to its level's sign-off figure. The tables here are from 1c6b3e7.
+
+A row is one unit instantiated in the level's top module, or all instances
+of a generate loop (``[*]``). A unit given with ``--unit`` is taken out of its
+parent, whose row is then marked (rest). The cells column counts flops,
+clock gates and combinational cells, as the size check does. Buffers and
+ties have a column of their own and are included in the area, while the
+SRAMs and, at the top, the partitions are in neither. Clock gates
+instantiated at a level's top count in its own logic. Where synthesis
+merged logic across a module border, it keeps the cells in the module above
+both units, so the own-logic rows also hold such glue.
+
+======================  ======  =====  ===========  =============  =============  ========
+unit                     cells  flops  clock gates  combinational  buffers, ties  area um2
+======================  ======  =====  ===========  =============  =============  ========
+``l2p_bank`` own logic  16,231  2,519            3         13,709              9   2,245.5
+``u_reencode``           6,401    780            3          5,618              0     858.3
+``u_unpack``             3,606    434            2          3,170              0     481.2
+``u_buffer``             3,456  1,536           10          1,910              0     666.3
+``u_fill_queue``         1,297    571            4            722              0     235.1
+``u_request_queue``      1,007    458            8            541              0     181.6
+``u_message_queue``        887    242            0            645              0     130.3
+``u_answer_queue``         662    170            0            492              0      96.7
+``u_waited_responses``     558    195            0            363              0      89.0
+``u_late_responses``       471    195            0            276              0      87.2
+``u_spare_pool``           205     56            0            149              0      30.4
+``u_credit_order``          74     16            0             58              0      10.1
+``g_sram[*].u_sram``         8      0            0              8              0       0.9
+total                   34,863  7,172           30         27,661              9   5,112.8
+======================  ======  =====  ===========  =============  =============  ========
+
+34,863 logic cells and 34,872 with buffers and ties. Not counted: 4 fakeram_256x128 (5,503.8 um2).
+
+The bank's own module holds the stage registers, the park queue, the link
+registers, the state of the buffer entries and the logic of stage 0 (slot
+match, park checks and the select among new, parked and fill accesses),
+the forwarding merge and the outbound messages. Its 2,519 flops are 1,188
+in the pipeline registers (stage records, the line at stage 2 and the
+forwarded PAs at stage 4), 668 in the park queue's 8 entries, 430 in the
+link registers and 233 in entry state and counters, of which 104 are the
+buffer entries' slot, block and state. Line unpack (``u_unpack``) and
+re-encode (``u_reencode``) compute eight 32-bit PAs or deltas a cycle, and
+with 8,788 combinational cells they are the largest logic of the engine.
+
+The PAs of the pending-update buffer (``u_buffer``) follow from its size.
+``PUB_DEPTH`` entries of eight 32-bit PAs and two holding registers of the
+same width give (4 + 2) x 256 = 1,536 flops, with one clock gate for each
+half entry and each holding register (10), exactly as synthesized. The
+seven bank FIFOs (requests, fills, outbound messages, expected overflow
+answers, the late pipeline-class and the waited-class responses, and the
+order of waited credits) hold 1,847 flops. The request queue, for example,
+holds RQ_CREDITS 8 requests of 56 bits and 10 flops of pointers and count
+(458). The SRAM wrapper row holds only the two gates per SRAM that synthesis
+moved into it.
+
+==========================  ======  =====  ===========  =============  =============  ========
+unit                         cells  flops  clock gates  combinational  buffers, ties  area um2
+==========================  ======  =====  ===========  =============  =============  ========
+``g_bank[*].u_queue``        8,625  5,008           32          3,585              0   1,883.8
+``u_allocator``              3,259    657            0          2,602              0     421.1
+``l2p_overflow`` own logic   1,584    399            3          1,182              9     219.6
+``u_block_store``              565    145            2            418              0      86.2
+total                       14,033  6,209           37          7,787              9   2,610.8
+==========================  ======  =====  ===========  =============  =============  ========
+
+14,033 logic cells and 14,042 with buffers and ties. Not counted: 4 fakeram_256x128 (5,503.8 um2).
+
+The spill queues make up most of the overflow store. Each holds
+SPILL_CREDITS 8 beats of 154 bits (kind, line, block, entry, last and 128
+data bits), 7 in its FIFO and 1 in its head register, and 20 flops of
+pointers, counts and credits, so the four hold 4 x (8 x 154 + 20) = 5,008
+flops, as synthesized. The allocator's flops are the 512-bit free map, its
+32 group bits, the 32-bit search select and the pool of four 9-bit blocks,
+with the free count and the search state (657), and its combinational cells
+are the two-level find-first and the map update. The block store registers
+the SRAM pins and the read select (145 flops). The store's own logic
+holds the link register, the access, result and answer registers and the
+server that picks the next message among the banks.
+
+===================================  ======  ======  ===========  =============  =============  ========
+unit                                  cells   flops  clock gates  combinational  buffers, ties  area um2
+===================================  ======  ======  ===========  =============  =============  ========
+``u_hub`` (rest)                      3,403     663            4          2,736              0     497.3
+``u_spine.g_outbox[*].u_outbox``      2,924   2,582           16            326              0     790.3
+``u_spine`` (rest)                    2,647   1,005           11          1,631              0     469.1
+``u_hub.g_evict[*].u_evict_beats``    2,420   2,272           16            132              0     678.6
+``u_response_fifo``                   2,113     776           17          1,320              0     399.4
+``u_fabric_side``                     2,094     340            2          1,752              0     285.0
+``u_resp_merge.g_bank[*].u_pipe``     1,676   1,420           32            224              0     442.5
+``l2p_engine`` own logic              1,568       0            0          1,568             11     125.8
+``u_request_fifo``                    1,077     968           16             93              0     295.4
+``u_resp_merge.g_bank[*].u_waited``     860     720           16            124              0     225.8
+``u_resp_merge`` (rest)                 464      90            0            374              0      54.8
+``u_cfg_regs``                          394     156            3            235              0      66.4
+``u_hub.u_fill_beats``                  309     289            2             18              0      86.4
+``u_steer``                             197      79            1            117              0      37.5
+``u_reset_ctrl``                         51      23            0             28              0       8.9
+total                                22,197  11,383          136         10,678             11   4,463.1
+===================================  ======  ======  ===========  =============  =============  ========
+
+22,197 logic cells and 22,208 with buffers and ties. Not counted: 4 l2p_bank, 1 l2p_overflow.
+
+Most of the top's flops sit in storage that the credit counts size, the
+outboxes, the hub's evict buffers and the merge queues of both classes:
+
+=================  ================================  =====================  ===========
+unit               content per bank                  expected flops         synthesized
+=================  ================================  =====================  ===========
+outboxes           4 beats of 155 bits, 8 pointer    4 x 647 - 6 = 2,582    2,582
+                   and count flops, 19 for credits
+                   and starvation
+evict buffers      EVICT_CREDITS 4 beats of 140      4 x (560 + 8) = 2,272  2,272
+                   bits, 8 pointer and count flops
+pipeline class     RS_PIPE_CREDITS 8 responses of    4 x (344 + 11) =       1,420
+                   43 bits, 11 pointer and count     1,420
+                   flops
+waited class       RS_WAITED_CREDITS 4 responses of  4 x (172 + 8) = 720    720
+                   43 bits, 8 pointer and count
+                   flops
+=================  ================================  =====================  ===========
+
+Bank 3's outbox has no starvation counter and flag (6 flops), because no
+outbox lies east of it to hold back and nothing reads them. The outboxes
+hold 2,582 flops, against the first plan's estimate of about 2,400. The
+rest of the hub holds the registers at the ends of the two chains and at the
+evict port, and the fill credit counts. The spine's own flops are its chain
+and response-link stages and the reset and credit registers, and the fabric
+side's are mostly the 256-bit table of outstanding tags. The own-logic row of ``l2p_engine`` has no flops. It
+is the glue that synthesis placed between units: about 800 inverters behind
+the QN outputs of flops inside the units, most of them on the way to the
+partitions and the ports, and most of the request FIFO's read multiplexer,
+merged with steering.
 
 Test plan
 ---------
