@@ -7,6 +7,12 @@ CHECKS := $(BUILD)/checks
 # a missing file fails the check.
 CHECK_STAGE ?= place
 stage_file = $(BUILD)/$(1)/$(CHECK_STAGE)/$(CHECK_STAGE).$(2)
+
+# The second stepping's checks (CHECK_STAGE=eco) read the ECO databases, the
+# ECO's constraints, views and sign-off reports.
+eco_stage = $(filter eco,$(CHECK_STAGE))
+sdc_tag = $(if $(eco_stage),.eco)
+signoff_name = $(module.$(1))$(if $(eco_stage),_eco)
 partitions.top := bank overflow
 chains.bank := 8
 chains.overflow := 8
@@ -20,12 +26,13 @@ checks: check-targets check-flat-timing check-scan check-reset
 # The base database holds hold cells under 6% of cell area and the ECO
 # database under 8%. Utilization is judged against its target since the
 # outline was derived at RTL freeze; OUTLINE_DERIVED=no only prints it.
-CHECK_DATABASE ?= base
+CHECK_DATABASE ?= $(if $(eco_stage),eco,base)
 OUTLINE_DERIVED ?= yes
 CELL_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(MACRO_LEFS)
-lefs.top := $(BUILD)/bank/views/l2p_bank.lef $(BUILD)/overflow/views/l2p_overflow.lef
+view_folder = $(BUILD)/$(1)/$(if $(eco_stage),eco_views,views)
+lefs.top = $(call view_folder,bank)/l2p_bank.lef $(call view_folder,overflow)/l2p_overflow.lef
 target_arguments = --level $(1) --def $(call stage_file,$(1),def) $(foreach lef,$(CELL_LEFS) $(lefs.$(1)),--lef $(lef)) \
-  --signoff-report $(BUILD)/signoff/$(module.$(1))/report.json --database $(CHECK_DATABASE) \
+  --signoff-report $(BUILD)/signoff/$(call signoff_name,$(1))/report.json --database $(CHECK_DATABASE) \
   $(if $(filter yes,$(OUTLINE_DERIVED)),--outline-derived)
 
 check-targets:
@@ -58,10 +65,15 @@ $(CHECKS)/flat/$(1).spef: $(CHECKS)/flat/$(1).inputs.stamp
 endef
 $(foreach level,$(LEVELS),$(eval $(call estimated_parasitics,$(level))))
 
-flat_environment = CORNER='$(1)' MODE='$(2)' LIB_FILES='$(flat_libs.$(1))' FLAT_TOP='$(module.top)' \
+# Flat timing takes each port budget's reference register from the top's
+# sign-off run of the same stepping, mode and corner.
+signoff_corner.slow := SS
+signoff_corner.fast := FF
+port_reference_sdc = $(BUILD)/signoff/$(call signoff_name,top)/timing/$(2)/$(signoff_corner.$(1))/effective.sdc
+flat_environment = PORT_REFERENCE_SDC='$(call port_reference_sdc,$(1),$(2))' CORNER='$(1)' MODE='$(2)' LIB_FILES='$(flat_libs.$(1))' FLAT_TOP='$(module.top)' \
   NETLISTS='$(call level_netlists,top)' TOP_SPEF='$(call flat_spef,top,$(1))' \
   PARTITION_SPEFS='$(module.bank) $(call flat_spef,bank,$(1)) $(module.overflow) $(call flat_spef,overflow,$(1))' \
-  SDC_FILES='constraints/$(module.top).$(2).sdc' CLOCK_TREE='$(if $(filter place,$(CHECK_STAGE)),0,1)'
+  SDC_FILES='constraints/$(module.top)$(sdc_tag).$(2).sdc' CLOCK_TREE='$(if $(filter place,$(CHECK_STAGE)),0,1)'
 flat_log = $(CHECKS)/flat/$(1).$(2).log
 
 check-flat-timing: $(if $(filter place,$(CHECK_STAGE)),$(foreach level,$(LEVELS),$(CHECKS)/flat/$(level).spef))

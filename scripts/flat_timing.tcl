@@ -89,11 +89,63 @@ if {$unannotated} {
 # the flow's stages do. Without it the inputs arrived at 0 against clocks of
 # about 970 ps.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
+
+# Port reference
+# The port budgets count from one register per clock, the one nearest the
+# mean clock arrival. Many registers lie within a picosecond of the mean, and
+# the one picked decides how much of the clock path a port path shares with
+# it, so flat timing takes the very registers that sign-off took in the same
+# mode and corner, from the constraints as its timing read them. The register
+# query of the constraints' arrival procedures then returns that register
+# alone.
+set references [dict create]
+if {$::clock_tree_built} {
+  if {![info exists ::env(PORT_REFERENCE_SDC)] || ![file readable $::env(PORT_REFERENCE_SDC)]} {
+    fail "no constraints as sign-off read them for the port reference (PORT_REFERENCE_SDC)"
+  }
+  set channel [open $::env(PORT_REFERENCE_SDC)]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^set_(input|output)_delay } $line]} continue
+    if {![regexp -- {-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} continue
+    if {![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} continue
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+      fail "two port references for $clock in $::env(PORT_REFERENCE_SDC)"
+    }
+    dict set references $clock $pin
+  }
+  close $channel
+  if {![dict size $references]} {
+    fail "no port reference in $::env(PORT_REFERENCE_SDC)"
+  }
+}
+rename ::all_registers ::all_registers_flat
+proc ::all_registers {args} {
+  if {[uplevel 1 {namespace current}] ne "::clock_arrival"} {
+    return [::all_registers_flat {*}$args]
+  }
+  set clock [lindex $args [expr {[lsearch $args -rise_clock] + 1}]]
+  set clock [get_name [lindex [get_clocks $clock] 0]]
+  if {![dict exists $::references $clock]} {
+    fail "sign-off took no port reference for $clock"
+  }
+  lappend ::reference_queries $clock
+  get_pins [dict get $::references $clock]
+}
+set reference_queries {}
 foreach sdc $::env(SDC_FILES) {
   if {[catch {read_sdc $sdc} message]} {
     fail "constraints $sdc: $message"
   }
 }
+rename ::all_registers {}
+rename ::all_registers_flat ::all_registers
+if {$::clock_tree_built && ![llength $reference_queries]} {
+  fail "the constraints took no port reference from the registers"
+}
+dict for {clock pin} $references {
+  puts "port reference $clock: $pin"
+}
+
 # Before the clock tree is built the clocks stay ideal, and hold is then
 # judged without skew.
 if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)} {
@@ -101,43 +153,41 @@ if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)} {
 }
 
 # Slack by clock
-# Paths between registers, across the partition boundaries too, are judged
-# here. Paths from and to the top's ports are only reported: their budgets
-# count from the mean clock arrival at the registers, which sign-off takes
-# over the top's own registers, while flat the partitions' registers move
-# it about 90 ps later.
-set negative 0
+# Paths between registers, across the partition boundaries too, and paths
+# from and to the top's ports are judged.
+set negative {}
 proc slack_of {group delay scope} {
-  set options [list -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set options [list -path_delay $delay -endpoint_path_count 1]
   if {$group ne ""} {
     lappend options -path_group $group
   }
   if {$scope eq "registers"} {
-    lappend options -from [all_registers -clock_pins] -to [all_registers -data_pins]
+    set sets [list [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]]
+  } else {
+    set sets [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
   }
-  set worst 0.0
-  if {$scope eq "registers"} {
-    set worst 1e30
-    foreach path [find_timing_paths {*}[lreplace $options 3 3 1] -slack_max 1e30] {
-      set worst [expr {min($worst, [get_property $path slack])}]
+  set worst ""
+  set failing {}
+  foreach ends $sets {
+    foreach path [find_timing_paths {*}$options {*}$ends -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set ::worst_path($scope,$group,$delay) $path
+      }
+    }
+    foreach path [find_timing_paths {*}$options {*}$ends -group_path_count 100000 -slack_max 0] {
+      dict set failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
   }
   set total 0.0
-  set count 0
-  foreach path [find_timing_paths {*}$options] {
-    if {$scope eq "ports" && ![port_path $path]} continue
-    set slack [get_property $path slack]
-    set worst [expr {min($worst, $slack)}]
+  foreach slack [dict values $failing] {
     set total [expr {$total + $slack}]
-    incr count
   }
-  list $worst $total $count
-}
-
-proc port_path {path} {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  expr {[get_property $start is_port] || [get_property $end is_port]}
+  if {$worst eq ""} {
+    set worst "none"
+  }
+  list $worst $total [dict size $failing]
 }
 
 set tag "$::env(CORNER) $::env(MODE)"
@@ -146,19 +196,29 @@ foreach scope {registers ports} {
     set group [expr {$clock eq "all" ? "" : $clock}]
     foreach {check delay} {setup max hold min} {
       lassign [slack_of $group $delay $scope] worst total count
-      puts [format "flat %-5s %-10s %-9s %-8s %-5s WNS %9.1f ps  TNS %11.1f ps  failing endpoints %d%s" \
-        $::env(CORNER) $::env(MODE) $scope $clock $check $worst $total $count \
-        [expr {$scope eq "ports" ? " (reported, not judged)" : ""}]]
-      if {$count && $scope eq "registers"} {
-        incr negative
+      puts [format "flat %-5s %-10s %-9s %-8s %-5s WNS %9s ps  TNS %11.1f ps  failing endpoints %d" \
+        $::env(CORNER) $::env(MODE) $scope $clock $check \
+        [expr {$worst eq "none" ? "none" : [format %.1f $worst]}] $total $count]
+      if {$count && $scope ni $negative} {
+        lappend negative $scope
       }
     }
   }
 }
-report_checks -path_delay max -group_path_count 3 -digits 1 -from [all_registers -clock_pins] -to [all_registers -data_pins]
-report_checks -path_delay min -group_path_count 3 -digits 1 -from [all_registers -clock_pins] -to [all_registers -data_pins]
 
-if {$negative} {
-  fail "$tag: negative slack"
+# Worst paths
+foreach scope {registers ports} {
+  foreach delay {max min} {
+    if {[info exists ::worst_path($scope,,$delay)]} {
+      puts "worst $scope path, [expr {$delay eq "max" ? "setup" : "hold"}]:"
+      report_checks -path_delay $delay -digits 1 -format full_clock_expanded \
+        -through [get_property $::worst_path($scope,,$delay) endpoint] \
+        -from [get_property $::worst_path($scope,,$delay) startpoint]
+    }
+  }
+}
+
+if {[llength $negative]} {
+  fail "$tag: negative slack on [join $negative { and }]"
 }
 puts "FLAT PASS $tag"
