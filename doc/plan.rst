@@ -687,6 +687,33 @@ stages and the partition port registers see one clock. The SRAM clock pins
 are part of each partition's register tree. ``fab_clk`` stays inside the hub.
 Clock nets are held to 80 ps transition.
 
+The tree builder reads each partition's insertion delay from its timing
+view (224 ps for the bank, 211 ps for the overflow store) and balances the
+partition's registers, not its pin, with the top's registers. The trunk is
+built for M7 wires from BUFx12f and BUFx16f up to 100 um apart, and reaches
+the overflow store's pin at the far end in about 550 ps at SS, so the
+registers of the strip are clocked at about 800 ps. The builder still
+leaves the east partitions' registers up to 30 ps ahead of the top
+registers that launch into them, and each partition clock pin then gets a
+BUFx12f (about 20 ps) per 20 ps of that lead. The spine's gated registers
+sit 95 to 120 ps below their gate and trail the partitions' registers by
+15 ps on average and 41 ps at most.
+
+=====================================  ==========  ==========
+figure                                 trunk 2     trunk 1
+=====================================  ==========  ==========
+mean insertion, top registers, SS      763 ps      931 ps
+spread of the top's registers          60 ps       116 ps
+gated spine against partitions         +15/+41 ps  +25/+44 ps
+setup, SS                              +46.7 ps    +3.2 ps
+hold, FF                               +3.3 ps     +3.8 ps
+=====================================  ==========  ==========
+
+Trunk 1 was 25 stages of BUFx4 to BUFx12f 40 um apart (1c6b3e7), trunk 2
+the present one (1caa82d). The insertion, setup and hold rows are sign-off's
+figures, the others the routed database's. The attempts are recorded in
+the run record "Top clock tree".
+
 Test and power features
 -----------------------
 

@@ -41,3 +41,9 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-signoff-all-levels (bank),1c6b3e7,bank,sign-off (PASS),0.037,0,0.008,0,0,6238.6
 2026-12-23-signoff-all-levels (overflow),1c6b3e7,overflow,sign-off (OPEN: mutants),0.116,0,0.010,0,0,3541
 2026-12-23-signoff-all-levels (top),1c6b3e7,top,sign-off (OPEN: mutants; levels),0.003,0,0.004,617,0,7439.5
+2026-12-23-top-clock-tree (attempt 1),0c75bbc+,top,final (4 threads),0.046,0,0.002,,,7296
+2026-12-23-top-clock-tree (attempt 2),0c75bbc+,top,global route (dropped),0.019,0,0.003,,,
+2026-12-23-top-clock-tree (attempt 1 with tree repair),0c75bbc+,top,global route (failed gate),-0.069,-5.345,0.004,,,
+2026-12-23-top-clock-tree (attempt 3),0c75bbc+,top,final (4 threads),0.046,0,0.001,,,7493
+2026-12-23-top-clock-tree (attempt 3 with hold 5 ps),1caa82d+,top,global route (failed gate),-0.053,-2.653,0.004,,,
+2026-12-23-top-clock-tree (attempt 3),1caa82d,top,sign-off timing only,0.047,0,0.002,,,7493
