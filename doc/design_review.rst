@@ -6,7 +6,9 @@ shows it, its severity, the fix now in the design plan or the reason for
 none, and the run or check that covers it with what it showed. The first
 group comes from the review of the plan, the second from its second review,
 the third from working cases through while the specification and the RTL
-were written and from the testbench, and the last from the protocol models. Runs are named
+were written and from the testbench, the fourth from the protocol models,
+and the last from the closure of the base design after its first full
+sign-off. Runs are named
 as in the testbench. All twelve bench runs pass on the current RTL.
 
 Review of the plan
@@ -395,3 +397,51 @@ worked each one through the bank's RTL, and none is present there.
      - An entry that waits for the allocator parks every matching access
        until it is freed.
      - pipeline model. spill run's model cases, every lookup delay
+
+Closure of the base design
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The core trunk reached the overflow store's clock pin through 25
+       buffers 40 um apart (750 ps), and every register of the strip was
+       balanced to it: 931 ps of insertion at SS, the top's registers
+       spread over 116 ps, the east partitions' registers 23 ps ahead of
+       their launching registers, top setup +3.2 ps.
+     - moderate
+     - The trunk is built for M7 wires from BUFx12f and BUFx16f up to 100
+       um apart, and each partition clock pin gets a BUFx12f per 20 ps by
+       which its registers lead their launching registers (design plan,
+       "Clock plan").
+     - Sign-off timing of the top at 1caa82d: insertion 763 ps, setup
+       +46.7 ps, hold +3.3 ps FF. Run record "Top clock tree", three
+       attempts.
+   * - Flat timing took the port budgets' reference register from all
+       registers of the flattened design, partitions included, so port
+       paths read 135 hold misses at FF (-29.1 ps) that sign-off did not
+       have. Taken from the top's own registers alone it still chose
+       another register near the mean than sign-off did, with a shorter
+       common clock path: -3.4 ps on 20 evict ports at FF against sign-off's
+       +3.3 ps.
+     - moderate
+     - Flat timing reads each clock's reference register from the
+       constraints as the top's sign-off timing read them, in the same
+       mode and corner, and judges port paths with register paths.
+     - make check-flat-timing at 1caa82d: port paths +46.4 ps SS, +3.1 ps
+       FF. Failing cases: a late fill input, no sign-off constraints.
+   * - The design plan's sizes (bank 25,000, top 11,000, overflow store
+       18,000 cells) were estimates made before the RTL. Synthesis gave
+       34,863, 22,197 and 14,033, and the ECO caps had been written against
+       the estimates.
+     - minor
+     - Planned sizes from synthesis with a breakdown by unit and the flop
+       counts that depths and widths give (design plan, "Cells by unit");
+       ECO caps from the placed cells of the routed base databases. The
+       locked cell settings stay.
+     - make cell-breakdown: each table adds up to the sign-off count.
