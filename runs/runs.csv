@@ -47,3 +47,11 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-top-clock-tree (attempt 3),0c75bbc+,top,final (4 threads),0.046,0,0.001,,,7493
 2026-12-23-top-clock-tree (attempt 3 with hold 5 ps),1caa82d+,top,global route (failed gate),-0.053,-2.653,0.004,,,
 2026-12-23-top-clock-tree (attempt 3),1caa82d,top,sign-off timing only,0.047,0,0.002,,,7493
+2026-12-23-eco-bank,2ac7cbd+,bank,eco,0.031,0,0.012,,0,6364
+2026-12-23-eco-bank,2ac7cbd+,bank,sign-off (frozen slack electrical),0.037,0,0.011,,,6280
+2026-12-23-eco-overflow (hold 8 ps),2ac7cbd+,overflow,eco (925 cells added; cap 758),0.114,0,0.012,,0,
+2026-12-23-eco-overflow (hold 4 ps),2ac7cbd+,overflow,eco,0.114,0,0.010,,0,3642
+2026-12-23-eco-overflow,2ac7cbd+,overflow,sign-off (frozen slack electrical),0.116,0,0.010,,,
+2026-12-23-eco-top (one repair round),2ac7cbd+,top,eco (3 pins over 120 ps),0.045,0,0.005,,0,
+2026-12-23-eco-top,2ac7cbd+,top,eco,0.045,0,0.005,,0,7567
+2026-12-23-eco-top,2ac7cbd+,top,sign-off (frozen slack electrical),0.046,0,0.004,,,7343.2
