@@ -119,6 +119,10 @@ $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_
 # Layout settings, views and checks of the flow
 -include flow/flow.mk
 
+# Second-stepping ECO and the hand-off views
+-include flow/eco.mk
+-include flow/handoff.mk
+
 # Equivalence
 # The last netlist of a level against its RTL: the placed one once the level
 # has a placement script, else the synthesized one.
@@ -195,9 +199,40 @@ signoff-$(1): $(call stage_result,$(1),$(lastword $(LAYOUT_STAGES)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
-.PHONY: signoff
-signoff: signoff-bank signoff-overflow
-	$(MAKE) signoff-top
+# Second stepping
+eco_config.bank := signoff/l2p_bank_eco.toml
+eco_config.overflow := signoff/l2p_overflow_eco.toml
+eco_config.top := signoff/l2p_engine_eco.toml
+
+define eco_signoff_level
+.PHONY: signoff-eco-$(1)
+signoff-eco-$(1): $(BUILD)/$(1)/eco/eco.gds
+	signoff run $(eco_config.$(1)) -j $(THREADS) $(SIGNOFF_FLAGS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_signoff_level,$(level))))
+
+# Both steppings
+# Every database of both steppings is built first, so that no sign-off run
+# judges a file that a later build rewrites. The partitions are signed off
+# ahead of the top, whose levels check reads their runs. The own checks of
+# each stepping follow its three runs, and a failure does not stop the rest.
+SIGNOFF_STEPS := signoff-bank signoff-overflow signoff-top checks-base \
+  signoff-eco-bank signoff-eco-overflow signoff-eco-top checks-eco
+
+.PHONY: signoff signoff-builds checks-base checks-eco
+signoff-builds:
+	$(MAKE) gds-bank gds-overflow gds-top views-bank views-overflow
+	$(MAKE) eco
+
+checks-base:
+	$(MAKE) checks CHECK_STAGE=final
+
+checks-eco:
+	$(MAKE) checks CHECK_STAGE=eco
+
+signoff: signoff-builds
+	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi
 
 # Continuous integration
 # make -k ci runs every step and fails if any of them fails. Layout steps run
