@@ -367,6 +367,17 @@ bound, because the bank takes an update only every two core cycles.
 A lookup accepted within the fill interval (below) after a fill of its slot
 waits for that fill and is not resident.
 
+A lookup accepted while an update of its slot is still unanswered waits for
+that update. If the update leaves the line compressed and ``resp_ready`` is
+held high, the lookup is answered at most 28 core cycles after the update,
+counted between the two ``fab_clk`` edges at which their responses are
+taken, as long as its bank is sent nothing meanwhile but evicts of other
+slots. An evict or fill of another slot never holds it back, even one whose
+block is still on its way from the overflow store. For example, after an
+update of slot 0x183 (line 0x60 of bank 3) that refits the line, a lookup of
+the slot is answered within the 28 cycles while an evict of slot 0x103 (line
+0x40) waits for its block.
+
 Meeting cases
 -------------
 

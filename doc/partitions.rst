@@ -112,6 +112,29 @@ answers a bank in that order. Messages of different banks may be served in
 any order, but a block is only ever touched by the bank that owns it: by a
 spare grant, a BLOCK_NUM answer, or the slot's storage state.
 
+The store has no initialization, so its grant of SPILL_CREDITS pulses to
+each bank arrives within 24 core cycles after its reset ends, and its
+``in_credit`` never gives a bank more than SPILL_CREDITS credits in hand.
+``in_block`` is read only where the table names it and ``in_entry`` only for
+READ_ENTRY. The answers carry these fields:
+
+============  ========================  ====================  =========  ================
+answer        ``out_line``              ``out_block``         last       ``out_data``
+============  ========================  ====================  =========  ================
+BLOCK_NUM     line of the ALLOC_WRITE   the block taken       1          zero
+FULL          line of the ALLOC_WRITE   zero                  1          zero
+ENTRY_DATA    line of the READ_ENTRY    block of the message  1          the PA in 31:0,
+                                                                         zero above
+BLOCK_DATA    line of the READ_BLOCK,   block of the message  0, then 1  PAs 0 to 3, then
+              on both beats                                              PAs 4 to 7
+SPARE         line of the SPARE         the block granted     1          zero
+SPARE_NONE    line of the SPARE         zero                  1          zero
+============  ========================  ====================  =========  ================
+
+The line is an echo only. The banks do not read it, so a wrong echo shows
+nowhere at the engine's ports, and the store's partition testbench checks
+it on every answer beat.
+
 Counted fills
 -------------
 

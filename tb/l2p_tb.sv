@@ -9,6 +9,7 @@ module l2p_tb;
   localparam realtime CORE_NOMINAL = 0.937;
   localparam realtime FILL_INTERVAL = 200.0;
   localparam int RESIDENT_LIMIT = 24;
+  localparam int PARKED_LIMIT = 28;
 
   realtime core_period = CORE_NOMINAL;
   realtime core_high;
@@ -239,6 +240,8 @@ module l2p_tb;
   int held_delivered = 0;
   int status_seen [8];
   realtime last_answer_at [int];
+  realtime map_answer_at [int];
+  realtime map_accept_at [int];
   bit latency_bound = 1'b0;
 
   function automatic int slot_blocks_min(input slot_list_t list);
@@ -407,6 +410,10 @@ module l2p_tb;
 
   function automatic bit is_map_opcode(input logic [2:0] opcode);
     return opcode == LOOKUP || opcode == UPDATE || opcode == EVICT;
+  endfunction
+
+  function automatic int answer_key(input int slot, input logic [2:0] opcode);
+    return slot * 8 + int'(opcode);
   endfunction
 
   function automatic int order_key(input item_t item);
@@ -708,6 +715,7 @@ module l2p_tb;
     end
 
     if (key >= 0) last_answer_at[key] = $realtime;
+    if (is_map_opcode(r.item.opcode)) map_answer_at[answer_key(r.item.slot, r.item.opcode)] = $realtime;
 
     // One slot answers in acceptance order
     if (key >= 0 && live) begin
@@ -1040,6 +1048,7 @@ module l2p_tb;
                  req_item.opcode, req_item.entry, req_item.addr);
       end
       pending[req_tag] = r;
+      if (is_map_opcode(req_item.opcode)) map_accept_at[answer_key(req_item.slot, req_item.opcode)] = $realtime;
       if (req_item.opcode == UPDATE) update_outstanding++;
       if (key >= 0) begin
         if (!slot_order.exists(key)) slot_order[key] = {};
@@ -2430,6 +2439,86 @@ module l2p_tb;
     repeat (1500) @(posedge core_clk);
     set_resp_ready(1'b1);
     wait_idle();
+    check_free_blocks();
+
+    test_parked_behind_update();
+  endtask
+
+  // A lookup parked behind a refitting update of its slot is answered soon after
+  // the update, while an evict of a slot whose line differs in one bit waits for
+  // its block. Each bit of the line number is tried set and clear in the slot
+  // that waits, in every bank. The lookup follows the update at once, or parks
+  // after the update has gone again, which takes the first park entry.
+  task automatic test_parked_behind_update();
+    int lookups [$];
+    int evicts [$];
+    bit used [int];
+    int worst;
+    int measured;
+    int evict_delay [4] = '{20, 16, 16, 15};
+    int lookup_delay [4] = '{0, 24, 30, 22};
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        for (int set = 0; set < 2; set++) begin
+          int base;
+          int set_line;
+          int clear_line;
+          do begin
+            base = $urandom_range(0, 1023);
+            set_line = base | (1 << bit_index);
+            clear_line = base & ~(1 << bit_index);
+          end while (used.exists(slot_of(bank, set_line)) || used.exists(slot_of(bank, clear_line)));
+          used[slot_of(bank, set_line)] = 1'b1;
+          used[slot_of(bank, clear_line)] = 1'b1;
+          lookups.push_back(slot_of(bank, set ? set_line : clear_line));
+          evicts.push_back(slot_of(bank, set ? clear_line : set_line));
+        end
+      end
+    end
+
+    worst = 0;
+    measured = 0;
+    for (int pass = 0; pass < 4; pass++) begin
+      foreach (lookups[i]) begin
+        if (pass == 0) map_tight(lookups[i]);
+        map_wide(evicts[i]);
+      end
+      settle_fills();
+      foreach (lookups[i]) begin
+        shadow[lookups[i]][1] = spill_value(shadow[lookups[i]]);
+        send(UPDATE, lookups[i], 1, shadow[lookups[i]][1]);
+      end
+      wait_idle();
+
+      foreach (lookups[i]) begin
+        int slot;
+        int cycles;
+        slot = lookups[i];
+        shadow[slot][1] = fit_value(shadow[slot]);
+        send(UPDATE, slot, 1, shadow[slot][1]);
+        if (pass == 0) begin
+          send(LOOKUP, slot, 1);
+          send(EVICT, evicts[i], 0, 0, evict_delay[pass]);
+        end else begin
+          send(EVICT, evicts[i], 0, 0, evict_delay[pass]);
+          send(LOOKUP, slot, 1, 0, lookup_delay[pass] - evict_delay[pass]);
+        end
+        wait_idle();
+
+        // Only a lookup accepted before the update was answered waited for it
+        if (map_accept_at[answer_key(slot, LOOKUP)] >= map_answer_at[answer_key(slot, UPDATE)]) continue;
+        cycles = int'($ceil((map_answer_at[answer_key(slot, LOOKUP)] - map_answer_at[answer_key(slot, UPDATE)]) / CORE_NOMINAL
+                            - 0.001));
+        if (cycles > worst) worst = cycles;
+        measured++;
+        checks++;
+        if (cycles > PARKED_LIMIT) begin
+          fail($sformatf("lookup of slot %0d answered %0d core cycles after the update it waited for, with an evict of slot %0d running",
+                         slot, cycles, evicts[i]));
+        end
+      end
+    end
+    $display("%0d lookups behind an update, worst %0d core cycles after it", measured, worst);
     check_free_blocks();
   endtask
 
