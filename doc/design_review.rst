@@ -445,3 +445,51 @@ Closure of the base design
        ECO caps from the placed cells of the routed base databases. The
        locked cell settings stay.
      - make cell-breakdown: each table adds up to the sign-off count.
+   * - The overflow store's answers echo the line of their message, and no
+       bank reads the echo. Two mutants of the echo (the access line, a
+       spill queue's head line) survived the engine bench, which sees only
+       the engine's ports.
+     - minor
+     - The partition links give what every answer carries in line, block,
+       last and data. The store's own bench checks every answer beat
+       against that table.
+     - store bench, traffic and exhaust runs: both mutants caught ("echoes
+       line 332" for 334)
+   * - The store's spill credit counts were checked only up to the 3 beats
+       that a spill queue ever holds inside the engine, where each outbox
+       passes a bank at most two credits per destination. Two mutants that
+       let a bank hold 9 credits survived.
+     - minor
+     - The partition links state that the store grants 8 spill credits per
+       bank within 24 core cycles of its reset and that a bank never holds
+       more than 8. The store's bench holds every spill queue full.
+     - store bench, spill_full run: both mutants caught ("bank 2 holds 9
+       spill credits")
+   * - No rule bounded how soon a lookup parked behind an update of its
+       slot is answered. A mutant that kept the first park entry waiting
+       for an unrelated evict's block (a line bit of the park queue stuck)
+       survived.
+     - moderate
+     - The interface specification bounds it: within 28 core cycles of the
+       update while ``resp_ready`` is high, whatever evicts of other slots
+       wait for.
+     - fill_race run: 22 cycles at most, the mutant 33 to 34
+   * - Outbox 3's owed-credit compare (``spill_owed != 2``) never sees 3:
+       credits are forwarded only below 2, the bank sends only against a
+       forwarded credit, and bank and outbox are reset on the same edges. A
+       mutant of its low bit cannot change any output. Likewise the park
+       queue's diagonal age bit is never read, and a spill-queue entry's
+       gate need not open in reset, since an entry is read only after it is
+       written.
+     - minor
+     - None: the RTL is frozen. The logic that no input reaches is listed
+       here and in the pending list's reasons.
+     - argument only (mutants 12 and 26 at the top, 4 in the store)
+   * - A merge that grants response credits right after the top's reset,
+       and a core side that takes one request in the first cycle of a core
+       reset, change only timing that no port or partition relies on: a bank
+       counts credits from the end of its own reset, and the request taken
+       is answered RESET either way.
+     - minor
+     - None. The timing is free, and no rule was added.
+     - argument only (mutants 5 and 21 at the top)

@@ -1004,7 +1004,12 @@ the bench:
        Evicts held by ``evict_ready`` in bank 3, with 80 accesses to other
        slots of the bank and to a held slot, then fills of other slots of
        the bank while the evicts wait. The other slots must be answered
-       while ``evict_ready`` is low
+       while ``evict_ready`` is low. Then, in every bank and for every bit
+       of the line number set and clear, a refitting update followed by a
+       lookup of its slot and an evict of a slot whose line differs in that
+       bit, once with the lookup straight behind the update and three times
+       with the lookup parked in the first park entry. Each such lookup
+       must be answered within 28 core cycles of the update (22 measured)
    * - core_reset, seeds 7 and 12
      - a core reset of 20 ns, then of 20 to 50 ns, in mid-traffic with fills,
        evicts and configuration requests, with requests and fills presented
@@ -1038,6 +1043,19 @@ the bench:
        requests reach bank 0 one core cycle apart. P-4 and P-5 are swept
        over every lookup delay up to the update's own latency. Expected
        statuses are checked, not only the order
+
+The overflow store has a bench of its own (``l2p_overflow_tb``), which
+sign-off runs beside the engine's for the store's coverage and mutants. It
+drives the store's links as the four banks would and checks every answer
+beat against the answer table of the partition links: kind, echoed line,
+block, entry data and last, the spill credits granted within 24 cycles of
+reset and never more than 8 in hand, and FREE_BLOCKS. Its runs are traffic
+(seed 1), exhaust (seed 2), reset (seed 3) and spill_full (seed 4), in which
+every bank's spill queue is held at 8 beats for about 2,200 cycles and the
+bank must wait with no credit for at least 200 of them. Inside the engine a
+spill queue never holds more than 3 beats, since each outbox passes a bank
+at most two credits per destination, and no bank reads the echoed line, so
+only this bench reaches either.
 
 Beside the bench, the project's own checks run the utilization, hold-cell
 and SLVT shares per level, the CI floorplan check of pin sides and spans,

@@ -38,6 +38,19 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Partition bench
+# The store's answers echo the line of each message, and its spill credits
+# count past 8 only with more than 8 beats in a spill queue. No bank reads
+# the echo, and inside the engine a queue never holds more than 3 beats,
+# since each outbox passes a bank at most two credits per destination. The
+# store's own bench drives and checks its links message by message, and
+# holds every spill queue full.
+[[extra_bench]]
+top = "l2p_overflow_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/l2p_overflow_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=exhaust +seed=2", "+test=reset +seed=3", "+test=spill_full +seed=4"]
+timescale = "1ns/1ps"
+
 # Macros
 [[macro]]
 name = "fakeram_256x128"
