@@ -225,10 +225,10 @@ signoff-builds:
 	$(MAKE) eco
 
 checks-base:
-	$(MAKE) checks CHECK_STAGE=final
+	$(MAKE) -k checks CHECK_STAGE=final
 
 checks-eco:
-	$(MAKE) checks CHECK_STAGE=eco
+	$(MAKE) -k checks CHECK_STAGE=eco
 
 signoff: signoff-builds
 	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \

@@ -77,6 +77,7 @@ flat_environment = PORT_REFERENCE_SDC='$(call port_reference_sdc,$(1),$(2))' COR
 flat_log = $(CHECKS)/flat/$(1).$(2).log
 
 check-flat-timing: $(if $(filter place,$(CHECK_STAGE)),$(foreach level,$(LEVELS),$(CHECKS)/flat/$(level).spef))
+	@mkdir -p $(CHECKS)/flat
 	@echo "flat timing of the $(CHECK_STAGE) netlists, $(if $(filter place,$(CHECK_STAGE)),parasitics estimated from placement and ideal clocks,extracted parasitics and propagated clocks)"
 	@failed=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	  $(call flat_environment,$(corner),$(mode)) $(PNR) scripts/flat_timing.tcl > $(call flat_log,$(corner),$(mode)) 2>&1 \
