@@ -206,6 +206,21 @@ foreach scope {registers ports} {
   }
 }
 
+# Transitions
+# Every pin of the flat design, the four bank placements each with its own
+# loads, is held to the constraints' transition limits (data 160 ps in the
+# base, 120 ps in the second stepping, clock 80 ps) and to the cells' own.
+set slew_violations [sta::max_slew_violation_count]
+if {$slew_violations eq ""} {
+  fail "$tag: no count of transition violations"
+}
+with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}
+set worst_slew_pins [lrange [lsearch -all -inline -regexp [split $slew_report "\n"] {\(VIOLATED\)}] 0 4]
+puts [format "flat %-5s %-10s transition: %d pins over their limit" $::env(CORNER) $::env(MODE) $slew_violations]
+foreach line $worst_slew_pins {
+  puts "  [string trim $line]"
+}
+
 # Worst paths
 foreach scope {registers ports} {
   foreach delay {max min} {
@@ -218,7 +233,14 @@ foreach scope {registers ports} {
   }
 }
 
+set faults {}
 if {[llength $negative]} {
-  fail "$tag: negative slack on [join $negative { and }]"
+  lappend faults "negative slack on [join $negative { and }]"
+}
+if {$slew_violations} {
+  lappend faults "$slew_violations pins over their transition limit"
+}
+if {[llength $faults]} {
+  fail "$tag: [join $faults {; }]"
 }
 puts "FLAT PASS $tag"
