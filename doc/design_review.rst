@@ -483,7 +483,9 @@ Closure of the base design
        written.
      - minor
      - None: the RTL is frozen. The logic that no input reaches is listed
-       here and in the pending list's reasons.
+       here. Both mutants checks pass with these survivors (26 and 29 of
+       30), so the sign-off pending list, which holds only what fails, has
+       no row for them.
      - argument only (mutants 12 and 26 at the top, 4 in the store)
    * - A merge that grants response credits right after the top's reset,
        and a core side that takes one request in the first cycle of a core

@@ -4,92 +4,244 @@ Integration notes
 The map engine is delivered as one hard block, ``l2p_engine``, for the strip
 between the FTL processor cluster (north) and the DRAM controller (south).
 Inside it the bank partition is placed four times and the overflow partition
-once, but chip integration sees a single block with one abstract, one
-timing view per corner, one GDS and one netlist. This page lists what the
-chip needs to know to place, connect, time and power it. The port behaviour
-is in the interface specification.
+once, but chip integration sees a single routed block with one abstract, one
+timing model per corner, one GDS and one netlist. The port behaviour is given
+in the interface specification.
 
 Outline and pins
 ----------------
 
 The outline is 865 x 144.5 um (124,993 um2), derived at RTL freeze from the
-measured cell area, and the block's LEF is the reference.
-Pins sit on two edges only:
+measured cell area, and the block's LEF is the reference. The block has 416
+signal pins, on two edges only:
 
-=========================================  ========================  ===========
-pins                                       edge                      layers
-=========================================  ========================  ===========
-request, response, clocks, resets, scan    west                      M4 and M6
+==========================================  ===========================  ===========
+pins                                        edge                         layers
+==========================================  ===========================  ===========
+request, response, clocks, resets and scan  west, y = 1.5 to 132.9 um    M4 and M6
 (128 pins)
-fill and evict (288 pins)                  south, under the hub      M5 and M7
-=========================================  ========================  ===========
+fill and evict (288 pins)                   south under the hub,         M5 and M7
+                                            x = 0.7 to 55.6 um
+==========================================  ===========================  ===========
 
 The fill and evict pins are packed at about 0.2 um a pin under the 56 um hub,
 because the block's south spine has no tracks to carry them further east.
 The DRAM controller's wires to them should leave the edge straight south.
 
-Clocks and resets
------------------
+The abstract closes every layer from M1 to M7 over the whole outline, so the
+chip routes over the block on M8 and M9 only.
 
-``core_clk`` (1.067 GHz) and ``fab_clk`` (800 MHz) are asynchronous, and the
-block needs no phase relation between them. Both enter on the west edge.
-``core_clk`` runs as a trunk east along the strip inside the block, so its
-insertion delay to the east end is part of the block's own timing view.
+Clocks
+------
 
-``core_rst_n`` and ``fab_rst_n`` may be asserted at any time with no timing
-relation to either clock. Each must stay low for at least 20 ns. Either
-reset can be applied alone, and the block keeps its ports closed (req_ready
-and fill_ready low) until the logic behind them has finished its reset and
-line initialization, which takes at most 1,100 core cycles after a core
-reset.
+``core_clk`` (1.067 GHz, 0.937 ns) and ``fab_clk`` (800 MHz, 1.25 ns) are
+asynchronous, and the block needs no phase relation between them. Both enter
+on the west edge. ``core_clk`` runs as a trunk east along the strip inside
+the block to the partitions and the spine registers, and ``fab_clk`` stays in
+the hub. The clock trees are built and routed inside the block, so their
+insertion delay is part of the block's timing model (its clock tree paths).
+The chip's tree should treat each clock pin as a sink with the mean
+insertion delay below, measured from the clock pin to the block's registers.
 
-Timing budgets
---------------
+========  ========  =======  =======  =======
+clock     stepping  SS       TT       FF
+========  ========  =======  =======  =======
+core_clk  base      763 ps   595 ps   500 ps
+core_clk  ECO       763 ps   595 ps   500 ps
+fab_clk   base      153 ps   111 ps   89 ps
+fab_clk   ECO       153 ps   111 ps   89 ps
+========  ========  =======  =======  =======
 
-The block's port budgets count from the mean clock arrival at its port
-registers:
+These are the mean clock arrivals at the block's own registers that the
+top's sign-off reports, in both modes alike (run
+"signoff-both-steppings"). The clock tree is frozen for the ECO, so the
+two steppings differ by under 1 ps. The core figure is 0.81 of a core
+period at SS: the trunk, built for M7 wires from BUFx12f and BUFx16f buffers
+up to 100 um apart, reaches the overflow store's clock pin at the far end
+of the strip in about 550 ps, and each partition adds its own tree of about
+220 ps (SS) behind its clock pin. The trunk is balanced so that the spine's
+stage registers and the partitions' port registers see one clock (design
+plan, "Clock plan"). Sign-off reports a clock skew of 109 ps at SS among
+the block's registers and a port skew of 10 to 11 ps.
 
-============================  ========  ========  ===============
-ports                         input     output    clock
-============================  ========  ========  ===============
-req_*, resp_*                 560 ps    500 ps    fab_clk
-fill_*, evict_ready           375 ps              core_clk
-evict_*, fill_ready                     420 ps    core_clk
-scan_* (scan shift mode)      4 ns      4 ns      either, 100 MHz
-============================  ========  ========  ===============
+Port budgets
+------------
+
+The block's port budgets count from the mean clock arrival at its own
+registers, not from the clock pin. The constraints take as their reference
+the register clock pin whose arrival is nearest that mean. A chip register
+that launches into one of the block's inputs, or captures one of its
+outputs, should therefore be clocked at the clock pin's arrival plus the
+insertion delay above. The input budget then covers that register's
+clock-to-output and the wire, and the output budget is what the outside path
+may take before the next edge, setup included.
+
+The reference is chosen by the sign-off command for each clock, mode and
+corner, and the flat timing check reads the same choice from the top's
+sign-off constraints. In the runs of record it was a register of the west
+spine stage for the 608 core-clock port constraints and a request FIFO or
+response register of the hub for the 214 fabric-clock ones, and the
+command reported a port skew of 10 to 11 ps for them. The chip should
+therefore take the table's insertion delay of the matching corner as the
+block's clock latency on every port path, the same for both steppings,
+and may budget that port skew as clock uncertainty on top of its own.
+
+=======================================  ========  ========  ========
+ports                                    clock     input     output
+=======================================  ========  ========  ========
+req_*, resp_*                            fab_clk   560 ps    500 ps
+fill_*, evict_ready                      core_clk  375 ps
+evict_*, fill_ready                      core_clk            420 ps
+scan_in[0:7], scan_out[0:7] (func mode)  core_clk  375 ps    420 ps
+scan_in[8], scan_out[8] (func mode)      fab_clk   560 ps    500 ps
+every port (scan_shift mode)             either    4 ns      4 ns
+=======================================  ========  ========  ========
 
 The budgets assume a BUFx4_ASAP7_75t_R driver on each input and a 10 fF
-load on each output. The resets are bounded only by a 900 ps maximum delay
-to their first synchronizer stage, with no hold check.
+load on each output. In scan_shift mode both clocks run at 100 MHz from the
+tester. The resets are bounded only by a 900 ps maximum delay to their first
+synchronizer stage, with no hold check.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low. Each may be asserted at any
+time, alone or with the other, with no timing relation to either clock, and
+must stay low for at least 20 ns. The block keeps its ports closed
+(``req_ready`` and ``fill_ready`` low) until the logic behind them has
+finished its reset. After a core reset that includes writing every line
+unmapped, and the ports open within 1,100 core cycles of the release. After
+a fabric reset alone ``req_ready`` can stay low for up to 2 us, while the
+requests already in the core complete.
 
 Scan
 ----
 
-There are nine chains: ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are
-on ``core_clk`` and chain 8 on ``fab_clk``. In shift mode both clocks run at
-100 MHz from the tester and ``scan_en`` is high. Every scan flop is ASAP7's
-SDFH, which has only an inverted output, so a chain can invert. The chain
-lengths and inversions of the delivered netlist are printed by the project's
-scan shift check.
+There are nine chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are
+on ``core_clk`` and chain 8 on ``fab_clk``. In shift mode ``scan_en`` is high
+and both clocks run at 100 MHz, and in functional operation ``scan_en`` must
+be low. Every scan flop is ASAP7's SDFH, which has only an inverted output,
+so a chain can invert. The chain lengths and inversions of the delivered
+netlist are printed by the project's scan shift check.
 
 Power
 -----
 
-The block's supply pins are its M7 straps (VDD and VSS) over the whole
-strip. The specification allows a static drop of 2.5% per rail, of which
-1.5% is the block's top level and 1.0% each partition's, with 5 mW counted
-for each of the 20 SRAMs. The chip grid should feed the M7 straps from M8
-and above at a pitch that keeps its own share outside this budget.
+The block's supply pins are its vertical M7 straps, VDD and VSS, 0.544 um
+wide at a 10.8 um pitch for each net and running the full height of the
+strip. The abstract lists the nets' lower shapes too, but only the M7 straps
+are meant for connection. The chip grid should feed them from M8 and above.
+
+The specification allows a static drop of 2.5% per rail inside the block,
+of which 1.5% is the top level's grid and 1.0% each partition's. The 20
+SRAMs are counted at 5 mW each, 100 mW in all, and all of it passes through
+the top's M7 straps. At sign-off the top's grid took 0.91% and each
+partition's 0.17%, in both steppings. The chip's own drop down to the M7 straps is not part of
+this budget and comes on top of it.
 
 Views
 -----
 
-The hand-off views are the GDS with the partitions merged, the abstract
-LEF, a Liberty view for each of the slow, typical and fast corners (each
-written in a session of its own, from constraints without driving cells),
-the final netlist, the SPEF of each level and the SDC of each mode. For the
-partitions ``make views-bank`` and ``make views-overflow`` build the LEF and
-Liberty views from the routed databases, and ``make gds-bank`` and
-``make gds-overflow`` their GDS. The top level does not route yet, so its
-own views are not built. Timing figures that rest on the SRAM's typical-only
-Liberty model are estimates.
+The partitions' abstracts and timing models serve only the top's own flow,
+and ``make views-bank`` and ``make views-overflow`` write them from the
+routed partitions. Each partition's abstract closes M1 to M6 over its
+outline, so the top routes over the partitions on M7 alone. The top's stages
+read the partitions' slow models for setup and their fast models for hold.
+
+The chip reads the top's views alone. Its abstract gives the outline, the
+pins and the M7 supply straps, and its Liberty models give the port timing
+at each corner with the clock trees inside. The top's GDS holds the
+partitions' layouts, so the chip's GDS merge needs only ``l2p_engine.gds``.
+The SRAMs appear in it as the shapes that their LEF gives, because the kit
+carries no layout for them.
+
+Every timing model is written in a session of its own corner, from the
+routed database and its extraction, with the func constraints less their
+driving cells, which the model would otherwise count into every arc. The
+top's models time the partitions through the partitions' models of the same
+corner and stepping. The models leave out the clock-domain crossing bounds,
+which lie inside the block, so a port path that met one would be timed
+tighter, never looser. Timing figures that rest on the SRAM's typical-only
+model are estimates.
+
+Steppings
+---------
+
+Two steppings ship. The first is the base layout. The second is an ECO on
+each level's routed base database for tighter constraints:
+
+===========================  ========  ==========
+constraint                   base      ECO
+===========================  ========  ==========
+hold uncertainty             5 ps      10 ps
+data transition              160 ps    120 ps
+clock transition             80 ps     80 ps
+===========================  ========  ==========
+
+The ECO adds or resizes data-path cells and adds no flops. Function,
+floorplan, pins, macros, clock tree and scan chains are frozen, and the
+result is proved equivalent to the frozen RTL. The chip therefore sees the
+same outline, pins and supply straps in both steppings, and new timing
+models, netlist, parasitics and GDS. The bank ECO is one database, so it must
+time in all four bank placements.
+
+Each level may add at most 4% and move at most 2% of the placed cells of its
+routed base database. The counts below are those of the ECO stage's own
+report on the base databases of commit 1caa82d and later (the top's base
+has 42,215 placed cells since its clock tree was rebuilt, so its caps are
+lower than at earlier commits):
+
+========  ============  ==============  =======  ==============
+level     placed cells  added (cap)     resized  moved (cap)
+========  ============  ==============  =======  ==============
+bank      41,580        706 (1,663)     21       13 (831)
+overflow  18,951        468 (758)       163      49 (379)
+top       42,215        1,266 (1,688)   11       1 (844)
+========  ============  ==============  =======  ==============
+
+Every added cell is a hold buffer or a buffer on a net over the 120 ps data
+transition; no flop and no clock-tree cell is added or resized. The
+sign-off configurations of the second stepping count the same figures
+against the frozen base database.
+
+Hand-off files
+--------------
+
+``make handoff-base`` builds the first stepping's views into
+``build/handoff/base`` and ``make handoff-eco`` the second's into
+``build/handoff/eco``. ``make handoff`` builds both. Each folder holds:
+
+===========  ===========================================================
+folder       content
+===========  ===========================================================
+gds/         the streamed GDS of each level (the top's holds the
+             partitions)
+lef/         the abstracts of the partitions and of the top
+lib/         a Liberty model per level and corner (slow, typical, fast)
+netlist/     the final netlist of each level
+spef/        the parasitics per level and corner
+sdc/         the constraints per level and mode (func, scan_shift), and
+             each partition's input drivers
+===========  ===========================================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same extraction under each corner's name. The SDC files stand alone,
+with the project's sourced files written in, and they still source the
+sign-off tool's ``sdc.tcl`` for the budgets' reference pin. A README in
+each folder says this, and ``MANIFEST.txt`` lists every file with its size,
+SHA-256 and source.
+
+The partitions' views are copies of those that the flow wrote for the
+stepping, and the top's abstract and models are written from its final
+database by ``flow/handoff.tcl``. Before the manifest is written, each
+level's abstract is checked against the DEF of its database for die size,
+pin names and pin directions. ``make handoff-eco`` depends on the ECO
+databases, views and constraints, so it runs the ECO steps that are out of
+date and fails where a file is missing and has no rule. A rerun with
+unchanged inputs changes nothing. On the base the whole hand-off takes
+about 20 seconds once the databases are built.
+
+The layout stages' stamps hold the thread count, so ``THREADS`` should keep
+its default on these command lines, or the base would be laid out again. The
+top's models take ``HANDOFF_THREADS`` instead (for example
+``make handoff-base HANDOFF_THREADS=4``).

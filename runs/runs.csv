@@ -55,3 +55,9 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-eco-top (one repair round),2ac7cbd+,top,eco (3 pins over 120 ps),0.045,0,0.005,,0,
 2026-12-23-eco-top,2ac7cbd+,top,eco,0.045,0,0.005,,0,7567
 2026-12-23-eco-top,2ac7cbd+,top,sign-off (frozen slack electrical),0.046,0,0.004,,,7343.2
+2026-12-23-signoff-first-clean,e6b3092,bank,sign-off (PASS),0.037,0,0.008,,0,6238.6
+2026-12-23-signoff-first-clean,e6b3092,overflow,sign-off (PASS),0.116,0,0.010,,0,3541.0
+2026-12-23-signoff-first-clean,e6b3092,top,sign-off (PASS; own checks failed on a missing folder),0.047,0,0.003,,0,7269.3
+2026-12-23-signoff-first-clean,e6b3092,bank,ECO sign-off (PASS),0.037,0,0.011,,0,6280.0
+2026-12-23-signoff-first-clean,e6b3092,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
+2026-12-23-signoff-first-clean,e6b3092,top,ECO sign-off (PASS; own checks failed on a missing folder),0.046,0,0.004,,0,7343.2
