@@ -746,14 +746,16 @@ targets.
 ==========  =============  ============  =============  =============
 level       planned cells  placed cells  added at most  moved at most
 ==========  =============  ============  =============  =============
-top         22,200 own     43,410        1,736          868
+top         22,200 own     42,215        1,688          844
 bank        34,900         41,580        1,663          831
 overflow    14,100         18,951        758            379
 ==========  =============  ============  =============  =============
 
 The caps are 4% and 2% of the placed cells of each routed base database, as
-the sign-off counted them at 1c6b3e7, rounded down. The planned cells do not
-enter the caps.
+the sign-off counts them, rounded down: the partitions' counts are those of
+1c6b3e7, and the top's is that of 1caa82d, which after its rebuilt clock
+tree places 1,195 fewer cells than 1c6b3e7 did (43,410). The planned cells do
+not enter the caps.
 
 Levels and names
 ----------------
@@ -1059,9 +1061,10 @@ only this bench reaches either.
 
 Beside the bench, the project's own checks run the utilization, hold-cell
 and SLVT shares per level, the CI floorplan check of pin sides and spans,
-flat timing of the bank in all four placements, a scan shift simulation
-through all nine chains and a four-state reset simulation of the RTL and
-the placed netlist, in which no control output may be unknown after reset.
+flat timing of the bank in all four placements (register and port paths,
+and every pin's transition against the stepping's limits), a scan shift
+simulation through all nine chains and a four-state reset simulation of the
+RTL and the placed netlist, in which no control output may be unknown after reset.
 Each of these checks is seen to fail on a kept bad case.
 
 Some runs that the plan asked for are not in the bench, or only in part:
