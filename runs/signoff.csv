@@ -13,21 +13,54 @@ l2p_bank,setup_slack_ns,0.037033
 l2p_bank,synth_cells,34872
 l2p_bank,timed_endpoints,30242
 l2p_bank,wire_length_um,292834
+l2p_bank_eco,bench_request_rate_mps,800
+l2p_bank_eco,bench_resident_lookup_cycles_max,22
+l2p_bank_eco,cell_area_um2,6280.04
+l2p_bank_eco,core_area_um2,18920.5
+l2p_bank_eco,die_area_um2,19001.2
+l2p_bank_eco,excepted_endpoints,0
+l2p_bank_eco,exceptions,2
+l2p_bank_eco,hold_slack_ns,0.011425
+l2p_bank_eco,period_ns,0.937
+l2p_bank_eco,power_mw,39.702
+l2p_bank_eco,setup_slack_ns,0.037037
+l2p_bank_eco,synth_cells,34872
+l2p_bank_eco,timed_endpoints,30242
+l2p_bank_eco,wire_length_um,293469
 l2p_engine,bench_request_rate_mps,800
 l2p_engine,bench_resident_lookup_cycles_max,22
-l2p_engine,cell_area_um2,7439.55
+l2p_engine,cell_area_um2,7269.25
 l2p_engine,core_area_um2,124712
 l2p_engine,die_area_um2,124992
 l2p_engine,excepted_endpoints,792
 l2p_engine,exceptions,14
-l2p_engine,hold_slack_ns,0.003822
+l2p_engine,hold_slack_ns,0.002337
 l2p_engine,max_delays_ns,0.9
 l2p_engine,period_ns,0.937
-l2p_engine,power_mw,201.902
-l2p_engine,setup_slack_ns,0.003201
+l2p_engine,power_mw,202.373
+l2p_engine,setup_slack_ns,0.046715
+l2p_engine,strip_aspect_ratio,5.98616
 l2p_engine,synth_cells,22208
 l2p_engine,timed_endpoints,48300
-l2p_engine,wire_length_um,687998
+l2p_engine,wire_length_um,693471
+l2p_engine_eco,bench_request_rate_mps,800
+l2p_engine_eco,bench_resident_lookup_cycles_max,22
+l2p_engine_eco,cell_area_um2,7343.17
+l2p_engine_eco,cells_added_pct,2.99893
+l2p_engine_eco,cells_moved_pct,0.00236883
+l2p_engine_eco,core_area_um2,124712
+l2p_engine_eco,die_area_um2,124992
+l2p_engine_eco,excepted_endpoints,792
+l2p_engine_eco,exceptions,14
+l2p_engine_eco,hold_slack_ns,0.003516
+l2p_engine_eco,max_delays_ns,0.9
+l2p_engine_eco,period_ns,0.937
+l2p_engine_eco,power_mw,202.452
+l2p_engine_eco,setup_slack_ns,0.046393
+l2p_engine_eco,strip_aspect_ratio,5.98616
+l2p_engine_eco,synth_cells,22208
+l2p_engine_eco,timed_endpoints,48300
+l2p_engine_eco,wire_length_um,695143
 l2p_overflow,bench_request_rate_mps,800
 l2p_overflow,bench_resident_lookup_cycles_max,22
 l2p_overflow,cell_area_um2,3541.04
@@ -42,3 +75,17 @@ l2p_overflow,setup_slack_ns,0.115564
 l2p_overflow,synth_cells,14042
 l2p_overflow,timed_endpoints,26366
 l2p_overflow,wire_length_um,174074
+l2p_overflow_eco,bench_request_rate_mps,800
+l2p_overflow_eco,bench_resident_lookup_cycles_max,22
+l2p_overflow_eco,cell_area_um2,3570.44
+l2p_overflow_eco,core_area_um2,12549.2
+l2p_overflow_eco,die_area_um2,12600
+l2p_overflow_eco,excepted_endpoints,0
+l2p_overflow_eco,exceptions,2
+l2p_overflow_eco,hold_slack_ns,0.010108
+l2p_overflow_eco,period_ns,0.937
+l2p_overflow_eco,power_mw,34.858
+l2p_overflow_eco,setup_slack_ns,0.116198
+l2p_overflow_eco,synth_cells,14042
+l2p_overflow_eco,timed_endpoints,26366
+l2p_overflow_eco,wire_length_um,174452

@@ -13,6 +13,8 @@ DETAIL = {
     "mutants": None,
     "size": ("cells",),
     "power": None,
+    "frozen": None,
+    "goals": None,
 }
 
 
