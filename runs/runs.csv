@@ -57,18 +57,18 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-eco-top,2ac7cbd+,top,sign-off (frozen slack electrical),0.046,0,0.004,,,7343.2
 2026-12-23-signoff-first-clean,e6b3092,bank,sign-off (PASS),0.037,0,0.008,,0,6238.6
 2026-12-23-signoff-first-clean,e6b3092,overflow,sign-off (PASS),0.116,0,0.010,,0,3541.0
-2026-12-23-signoff-first-clean,e6b3092,top,sign-off (PASS; own checks failed on a missing folder),0.047,0,0.003,,0,7269.3
+2026-12-23-signoff-first-clean,e6b3092,top,sign-off (PASS; own checks failed on a missing folder),0.047,0,0.002,,0,7269.3
 2026-12-23-signoff-first-clean,e6b3092,bank,ECO sign-off (PASS),0.037,0,0.011,,0,6280.0
 2026-12-23-signoff-first-clean,e6b3092,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
 2026-12-23-signoff-first-clean,e6b3092,top,ECO sign-off (PASS; own checks failed on a missing folder),0.046,0,0.004,,0,7343.2
 2026-12-23-signoff-both-steppings,4911f91,bank,sign-off (PASS),0.037,0,0.008,,0,6238.6
 2026-12-23-signoff-both-steppings,4911f91,overflow,sign-off (PASS),0.116,0,0.010,,0,3541.0
-2026-12-23-signoff-both-steppings,4911f91,top,sign-off (PASS),0.047,0,0.003,,0,7269.3
+2026-12-23-signoff-both-steppings,4911f91,top,sign-off (PASS),0.047,0,0.002,,0,7269.3
 2026-12-23-signoff-both-steppings,4911f91,bank,ECO sign-off (PASS),0.037,0,0.011,,0,6280.0
 2026-12-23-signoff-both-steppings,4911f91,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
 2026-12-23-signoff-both-steppings,4911f91,top,ECO sign-off (PASS),0.046,0,0.004,,0,7343.2
 2026-12-23-release,ddb6af6,bank,release sign-off (PASS),0.037,0,0.008,,0,6238.6
 2026-12-23-release,ddb6af6,overflow,release sign-off (FAIL: mutants 25/30),0.116,0,0.010,,0,3541.0
-2026-12-23-release,ddb6af6,top,release sign-off (FAIL: levels),0.047,0,0.003,,0,7269.3
+2026-12-23-release,ddb6af6,top,release sign-off (FAIL: levels),0.047,0,0.002,,0,7269.3
 2026-12-23-release,ddb6af6,bank,ECO release sign-off (PASS),0.037,0,0.011,,0,6280.0
 2026-12-23-release,ddb6af6,overflow,ECO release sign-off (FAIL: mutants 25/30),0.116,0,0.010,,0,3570.4

@@ -114,9 +114,9 @@ at the sign-off runs.
   locked 22,000; the size check allows 33,000 and passes. The design plan's
   planned sizes are now the synthesized counts ("Cells by unit"), but the
   comments of the locked limits still give the first estimates.
-- Hold margins at FF are small at the top: +3.3 ps (base) and +3.5 ps
-  (ECO, 10 ps uncertainty) by sign-off, and +2.2 ps on register paths by
-  flat timing of the base.
+- Hold margins are small at the top: +3.3 ps at FF and +2.3 ps at TT in
+  the base, +3.5 ps at FF in the ECO (10 ps uncertainty), by sign-off, and
+  +2.2 ps on register paths by flat timing of the base.
 - The three SPEF files of a level are one extraction under each corner's
   name, since the kit has one set of extraction rules.
 
