@@ -55,7 +55,7 @@ ECO columns are the first and second stepping.
 | no control output unknown after reset, four-state (`make checks`) | | | | | RTL and netlist pass | RTL and netlist pass |
 | line / branch coverage at least 90% | 98.0 / 98.3% | 98.0 / 98.3% | 99.4 / 99.0% | 99.4 / 99.0% | 98.8 / 98.7% | 98.8 / 98.7% |
 | mutants at least 85%, control at least 70% | 26/30, 17/20 | 26/30, 17/20 | 29/30, 20/20 (with the store's bench) | 29/30, 20/20 | 26/30, 19/20 | 26/30, 19/20 |
-| cells by sign-off's count (locked 50,000 / 36,000 / 22,000; design plan sizes 34,900 / 14,000 / 22,200) | 34,863 | 34,863 | 14,033 | 14,033 | 22,197 own | 22,197 own |
+| cells by sign-off's count (locked 50,000 / 36,000 / 22,000; design plan sizes 34,900 / 14,100 / 22,200) | 34,863 | 34,863 | 14,033 | 14,033 | 22,197 own | 22,197 own |
 | power on the workload at TT | 39.7 mW | 39.7 mW | 34.9 mW | 34.9 mW | 202.4 mW (engine) | 202.5 mW (engine) |
 
 Run names are records in `runs/` (`runs/2026-12-23-NAME.rst`), and
