@@ -18,9 +18,8 @@ l2p_engine             SIGNOFF FAIL         levels: the overflow store's
                                             check of the top passed
 l2p_bank_eco           SIGNOFF PASS         nothing
 l2p_overflow_eco       SIGNOFF FAIL         mutants: 25 of 30, as above
-l2p_engine_eco         not finished         started 15:41; its verdict
-                                            was not read before this
-                                            record was committed
+l2p_engine_eco         SIGNOFF FAIL         levels only, on the overflow
+                                            store's ECO verdict
 =====================  ===================  ==============================
 
 Cause

@@ -72,3 +72,4 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-release,ddb6af6,top,release sign-off (FAIL: levels),0.047,0,0.002,,0,7269.3
 2026-12-23-release,ddb6af6,bank,ECO release sign-off (PASS),0.037,0,0.011,,0,6280.0
 2026-12-23-release,ddb6af6,overflow,ECO release sign-off (FAIL: mutants 25/30),0.116,0,0.010,,0,3570.4
+2026-12-23-release,ddb6af6,top,ECO release sign-off (FAIL: levels),0.046,0,0.004,,0,7343.2

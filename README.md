@@ -78,7 +78,7 @@ figures. `signoff run --release` was then run on each configuration
 | l2p_engine | SIGNOFF FAIL | levels only: the overflow store's verdict |
 | l2p_bank_eco | SIGNOFF PASS | |
 | l2p_overflow_eco | SIGNOFF FAIL | mutants, 25 of 30 (83.3%) |
-| l2p_engine_eco | not finished when this was committed | |
+| l2p_engine_eco | SIGNOFF FAIL | levels only: the overflow store's verdict |
 
 **The design is not signed off at the release bars.** At a release the
 sign-off command counts only the bench of the whole engine for mutants, and
