@@ -2206,6 +2206,68 @@ module l2p_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Sustained rate of updates that spill, at the highest rate the banks take
+
+  // The phase is 1 while spilling updates run into bank 0 alone and 2 inside
+  // its measured window, 3 and 4 the same with all four banks. The spill-depth
+  // harness (tests/spill_depth) reads it.
+  int spill_rate_phase = 0;
+
+  // Updates that widen entry 1 of a tight line, so that every one spills,
+  // queued at once and offered every fabric cycle, more than the banks take.
+  // The slots take the banks in turn. After the warm-up the accepted updates
+  // count the banks' own rate, and we give the core cycles of the window.
+  task automatic spill_stream(input int banks, input int first_line, input int warmup, input int window, input int tail,
+                              input int phase, output int cycles);
+    int total;
+    int start;
+    total = warmup + window + tail;
+    for (int n = 0; n < total; n++) map_tight(slot_of(n % banks, first_line + n / banks));
+    settle_fills();
+    start = accepted_total;
+    spill_rate_phase = phase;
+    for (int n = 0; n < total; n++) begin
+      int slot;
+      slot = slot_of(n % banks, first_line + n / banks);
+      shadow[slot][1] = spill_value(shadow[slot]);
+      spilled[slot] = 1'b1;
+      send_expect(UPDATE, slot, 1, shadow[slot][1], OK_OVERFLOW);
+    end
+    while (accepted_total < start + warmup) @(posedge core_clk);
+    spill_rate_phase = phase + 1;
+    cycles = 0;
+    while (accepted_total < start + warmup + window) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    spill_rate_phase = phase;
+    wait_idle();
+    spill_rate_phase = 0;
+  endtask
+
+  // Bank 0 alone on lines 64 to 231, then all four banks on lines 232 to 287,
+  // against the rated one update every two core cycles of a bank on its own
+  task automatic test_spill_rate();
+    int cycles;
+    real alone;
+    real shared;
+    spill_stream(1, 64, 32, 128, 8, 1, cycles);
+    alone = 128.0 / real'(cycles);
+    $display("FIGURE spill_updates_per_cycle %0.3f", alone);
+    $display("spill rate, bank 0 alone: 128 spilling updates accepted in %0d core cycles, %0.3f a cycle, rated 0.500",
+             cycles, alone);
+    spill_stream(4, 232, 32, 160, 32, 3, cycles);
+    shared = 40.0 / real'(cycles);
+    $display("FIGURE spill_updates_per_cycle_all_banks %0.3f", shared);
+    $display("spill rate, all four banks: 160 spilling updates accepted in %0d core cycles, %0.3f a cycle per bank",
+             cycles, shared);
+    checks++;
+    if (alone > 0.51 || shared > 0.51) fail($sformatf("a bank took %0.3f spilling updates a core cycle, more than one every two",
+                                                     alone > shared ? alone : shared));
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Store exhaustion by plain fills, FULL and the spare rule
 
   task automatic test_exhaust();
@@ -2848,6 +2910,7 @@ module l2p_tb;
     wait (started);
     if (test_name == "rate") begin
       test_rate();
+      test_spill_rate();
       finish_run();
     end
   end
