@@ -175,6 +175,42 @@ bench-4state: $(BENCH_FILES)
 	  +period_ns=$(PERIOD_NS) > $(BUILD)/bench/4state.log 2>&1 || { tail -30 $(BUILD)/bench/4state.log; exit 1; }
 	@tail -1 $(BUILD)/bench/4state.log
 
+# Spill queue depth
+# A harness outside the bench of record: the engine bench built with the
+# probes of tests/spill_depth bound into every spill queue, outbox and bank,
+# then run with each run of the bench and the runs of SPILL_DEPTH_MORE (comma
+# separated; by default two seeds of the exhaust run that reach 4 beats).
+# Each run prints the deepest occupancy of every spill queue, over the run and
+# in the rate run's spill phases. SPILL_DEPTH_CREDITS sets the store's spill
+# credits, and with them the depth of its queues, in a copy of the package,
+# for a sweep of the depth.
+SPILL_DEPTH_MORE ?= +test=exhaust +seed=15,+test=exhaust +seed=29
+SPILL_DEPTH_CREDITS ?= $(shell sed -n "s/.*localparam int SPILL_CREDITS *= *\([0-9]*\);.*/\1/p" rtl/l2p_pkg.sv)
+SPILL_DEPTH := $(BUILD)/spill_depth/credits_$(SPILL_DEPTH_CREDITS)
+
+$(SPILL_DEPTH)/files.f: always
+	@mkdir -p $(@D)/rtl
+	python3 scripts/bench_files.py design.json tb/files.f --pub-depth $(PUB_DEPTH) --copies $(@D)/rtl > $@.all
+	sed 's/\(localparam int SPILL_CREDITS *= *\)[0-9]*;/\1$(SPILL_DEPTH_CREDITS);/' $$(grep '\(^\|/\)l2p_pkg\.sv$$' $@.all) > $(@D)/rtl/l2p_pkg.sv.new
+	mv $(@D)/rtl/l2p_pkg.sv.new $(@D)/rtl/l2p_pkg.sv
+	{ sed 's|^\(.*/\)\{0,1\}l2p_pkg\.sv$$|$(@D)/rtl/l2p_pkg.sv|' $@.all; echo tests/spill_depth/spill_depth_probe.sv; } > $@.new
+	@rm $@.all; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SPILL_DEPTH)/inputs.stamp: always $(SPILL_DEPTH)/files.f
+	$(call stamp,$(SPILL_DEPTH)/files.f $$(cat $(SPILL_DEPTH)/files.f),'$(call SIM_BUILD,$(SPILL_DEPTH)/obj)')
+
+$(SPILL_DEPTH)/inputs.stamp $(SPILL_DEPTH)/obj/bench: BENCH_FILES := $(SPILL_DEPTH)/files.f
+$(SPILL_DEPTH)/obj/bench: $(SPILL_DEPTH)/inputs.stamp
+	rm -rf $(SPILL_DEPTH)/obj
+	$(call SIM_BUILD,$(SPILL_DEPTH)/obj) > $(SPILL_DEPTH)/build.log 2>&1 || { tail -30 $(SPILL_DEPTH)/build.log; exit 1; }
+
+.PHONY: spill-depth
+spill-depth: $(SPILL_DEPTH)/obj/bench
+	@rm -rf $(SPILL_DEPTH)/runs; mkdir -p $(SPILL_DEPTH)/runs; while read -r plusargs; do \
+	  $(SPILL_DEPTH)/obj/bench $$plusargs +period_ns=$(PERIOD_NS) > $(SPILL_DEPTH)/runs/$$(echo $$plusargs | tr -d '+' | tr ' ' ',').log 2>&1 || true; \
+	done < <(python3 scripts/design_field.py design.json bench.plusargs; echo '$(SPILL_DEPTH_MORE)' | tr ',' '\n' | grep .)
+	@echo "spill queues of $(SPILL_DEPTH_CREDITS) beats"; python3 tests/spill_depth/summary.py $(SPILL_DEPTH)/runs/*.log
+
 # Protocol models
 -include model/murphi/model.mk
 
