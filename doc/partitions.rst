@@ -173,3 +173,29 @@ there, and an outbox that has waited 16 cycles makes the outboxes further
 east hold back, so no bank starves. The beats of one message keep their
 order but may be separated by other senders' beats, so each receiver
 assembles messages per sender (the overflow store by ``in_bank``).
+
+The cap bounds the rate of a bank's spill beats, not the occupancy of its
+spill queue, because a beat is no longer owed once it has entered the chain.
+Each of the two beats that an outbox may owe holds its place for six cycles:
+the cycle in which the outbox passes the credit on, its credit register, the
+bank's input register, the bank's credit count and send, the bank's out
+register, and the outbox buffer, from which the beat enters the chain. A bank
+therefore sends at most two beats to the store in any six cycles, a third of
+a beat a cycle. The chains deliver them with a fixed latency, and the store's
+server takes one beat a cycle, as fast as the eastbound chain can bring the
+beats of all banks together. A queue therefore holds more than a beat or two
+only while the server withholds its head message: while the second beat of a
+two-beat message is still on its way, while the round robin serves other
+banks' messages (up to three, of two cycles each), and while a SPARE or
+ALLOC_WRITE at its head waits for the allocator's pool, which after the store
+has run out receives a freed block about five cycles after its FREE. The
+spill-depth harness (``make spill-depth``, probes bound into the queues under
+the engine bench) found at most 3 beats in every run of the bench, the
+workload included, 2 with bank 0 spilling alone at the highest rate it takes
+and 3 with all four banks spilling, and 4 in two other seeds of the exhaust
+run (15 and 29), where heads wait for blocks. No run wrote more than two
+beats into one queue in six cycles. The credits remain the only bound that
+the link guarantees: a head that waits through several refills lets its queue
+fill at the cap's rate until the bank's credits run out. With the depth set
+to 5 in a copy of the package, bank 3's queue held all 5 beats in the exhaust
+run after its SPARE had waited 13 cycles.

@@ -456,10 +456,61 @@ RS_WAITED_CREDITS  4      waited responses are rare, and each parks its slot
 FILL_CREDITS       4      fills are spread over the banks, and one bank alone
                           takes about one beat in two cycles
 EVICT_CREDITS      4      two plain evicts per bank in the hub's evict buffer
-SPILL_CREDITS      8      round trip of about 8 cycles from bank 0 to the
-                          store, one beat a cycle, enough for a spilling update
-                          (two beats) every two cycles
+SPILL_CREDITS      8      planned for a round trip of about 8 cycles from bank
+                          0 to the store at one beat a cycle, a spilling update
+                          (two beats) every two cycles. Measured, 6 carry the
+                          rate that the outboxes allow (below)
 =================  =====  ====================================================
+
+The spill credits' reason does not hold as planned, on three counts. A
+spilling update sends more than two beats: a WRITE of two beats and a SPARE
+that replaces the spare it took, or an ALLOC_WRITE of two beats whose entry
+then waits for the answer, 2.7 beats an update in the rate run. A spill
+credit's round trip is at least 15 cycles for banks 0 and 2 and 16 for banks
+1 and 3, not 8: the store's credit register, the boundary register for banks
+0 and 1, the outbox's pool, the outbox's credit register, the bank's input
+register, credit count and out register, the outbox buffer, the westbound
+chain to the hub (stage A for banks 1 to 3, stage B too for bank 3), the
+hub's west register and eastbound head register, stages A and B, the store's
+link register, the queue's head register, and the queue's count and credit
+registers after the pop. And the outbox's cap (`Chain entry`_) is tighter
+than either: each of the two beats that an outbox may owe takes its place for
+six cycles, so a bank sends at most two spill beats in six cycles, a third of
+a beat a cycle, whatever the credits.
+
+The rate run measures it. Bank 0 alone, offered spilling updates at the full
+request rate, takes 0.121 a core cycle (128 in 1,060 cycles, 346 beats), a
+quarter of the rated one update every two cycles. In 714 of those cycles a
+message waited in the bank for a credit that its outbox held back because two
+beats were owed, and in 843 an update waited at stage 0 for a buffer entry,
+since a spilling update keeps its entry until its WRITE has left the bank.
+With all four banks spilling at once each takes 0.065 a cycle (160 in 619
+cycles): each chain then carries 568 beats of spill messages and the store's
+answers in those 619 cycles, nearly one a cycle, and the cap decides little.
+With the cap taken out of a copy of the outbox, all four banks took 0.072
+each, and bank 0 alone 0.172, which the 8 credits then limited (0.46 beats a
+cycle over a round trip of about 17 cycles on average). No count of credits
+brings a bank to the rated rate for updates that spill: the bank's out
+register sends a beat a cycle, so 2.7 beats an update allow at most 0.37. A
+stream of spilling updates into one bank thus runs at a quarter of the 533
+M/s that the interface gives a stream of updates into one bank, which it does
+not limit to updates that fit. The sustained rate, with at most one request
+in eight that needs the overflow store, is not touched (800 M/s in the
+workload).
+
+The queues need the depth that carries the cap's rate around the round trip,
+about 0.33 beats a cycle over 15 to 18 cycles, and not the occupancy that
+they reach, which is at most 3 or 4 beats (Partition links, "Spine"). The
+spill-depth harness (``make spill-depth SPILL_DEPTH_CREDITS=N``, the depth
+set in a copy of the package) gives bank 0 alone 0.121 spilling updates a
+cycle at depths 8, 7 and 6, 0.102 at 5 and 0.076 at 4, and all four banks
+0.060 to 0.069 each at every depth from 4 to 8. So 6 entries carry the
+measured rate, and the two beyond them, 2 x 154 flops in each queue and
+1,232 in the store, serve only the case where a queue's head waits for a
+block. Depth 6 passes every run of the bench and the harness's two extra
+exhaust seeds. At depth 5 the exhaust run fails its FILL_STATUS check, so a
+shallower queue needs the whole bench again. A depth cut this way holds only
+while the cap does: an outbox that owed more would need the credits back.
 
 Latency of a resident lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -991,7 +1042,14 @@ the bench:
      - 64 spilling updates into bank 0 at the full request rate, then into
        banks 1 to 3, then refits in all four. Six lookups that wait for the
        overflow store, followed by 240 lookups at the full rate, of which at
-       least 200 must be resident and within the bound
+       least 200 must be resident and within the bound. Then spilling
+       updates offered at the full request rate, all answered OK_OVERFLOW,
+       counted over a window of core cycles after a warm-up: 128 into bank 0
+       alone, printed as ``FIGURE spill_updates_per_cycle``, and 160 into
+       all four banks in turn, printed per bank as ``FIGURE
+       spill_updates_per_cycle_all_banks``, neither above one update every
+       two cycles. FREE_BLOCKS at the end. Result: 0.121 and 0.065, against
+       the rated 0.5 of a bank on its own
    * - exhaust, seed 5
      - 600 plain fills that do not fit, so the last ones find no block and
        are stored unmapped and counted. A spilling update then answers FULL
@@ -1055,9 +1113,10 @@ reset and never more than 8 in hand, and FREE_BLOCKS. Its runs are traffic
 (seed 1), exhaust (seed 2), reset (seed 3) and spill_full (seed 4), in which
 every bank's spill queue is held at 8 beats for about 2,200 cycles and the
 bank must wait with no credit for at least 200 of them. Inside the engine a
-spill queue never holds more than 3 beats, since each outbox passes a bank
-at most two credits per destination, and no bank reads the echoed line, so
-only this bench reaches either.
+spill queue held at most 3 beats in every run of the bench and 4 in the
+spill-depth harness, since each outbox sends at most two spill beats in six
+cycles and the store drains a beat a cycle (see `Credit counts`_), and no
+bank reads the echoed line, so only this bench reaches either.
 
 Beside the bench, the project's own checks run the utilization, hold-cell
 and SLVT shares per level, the CI floorplan check of pin sides and spans,
@@ -1073,9 +1132,9 @@ Some runs that the plan asked for are not in the bench, or only in part:
   own mix is about half updates.
 * The single-bank update stream at ``PUB_DEPTH`` 4 and 8 is not run,
   because the bench cannot change the depth without a parameter override.
-  The rate run sends updates into one bank at the full request rate but
-  does not measure the accepted rate. The 2.02 cycles per fitting update at
-  depths 4, 6 and 8 come from the bank's own harness in the depth sweep.
+  The rate run measures the accepted rate only of updates that spill
+  (0.121 a cycle, see `Credit counts`_). The 2.02 cycles per fitting update
+  at depths 4, 6 and 8 come from the bank's own harness in the depth sweep.
 * A malformed line forced into a bank's memory is not run. The bench
   reaches the memory only through the ports, and a fill stores a malformed
   line unmapped, so lookup, update and evict of a stored malformed line
@@ -1210,4 +1269,5 @@ partitions. The layout figures of each level (utilization, timing, IR drop,
 hold and SLVT shares) are in the README, each with the run and commit it
 comes from. Other measurements in this document are the synthesis cell
 counts, the bank harness's update rate, the testbench's latency and rate
-figures, and the protocol models' state counts and run times.
+figures, the spill-depth harness's queue occupancies and depth sweep, and
+the protocol models' state counts and run times.
