@@ -18,13 +18,16 @@ PNR_VERSION := laypnr -version
 EQUIV := python3 tools/equiv.py
 EQUIV_VERSION := eqcheck --version
 
-# Bench in two-state simulation, built as the sign-off command builds it
+# Bench in two-state simulation, built as the sign-off command builds it.
+# SIM_BUILD_AS builds any top so: $(call SIM_BUILD_AS,TOP,TIMESCALE,OBJ_DIR,FILE_LIST)
+# gives OBJ_DIR/bench; SIM_BUILD is the engine bench's build into OBJ_DIR.
 SIM := verilator
-SIM_BUILD = $(SIM) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
-            -Wno-UNOPTFLAT -Wno-ZERODLY --x-initial unique --x-assign unique \
-            --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
-            --timescale $(BENCH_TIMESCALE) -j $(THREADS) --top-module $(BENCH_TOP) \
-            --Mdir $(1) -o bench -f $(BENCH_FILES)
+SIM_BUILD_AS = $(SIM) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+               -Wno-UNOPTFLAT -Wno-ZERODLY --x-initial unique --x-assign unique \
+               --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+               --timescale $(2) -j $(THREADS) --top-module $(1) \
+               --Mdir $(3) -o bench -f $(4)
+SIM_BUILD = $(call SIM_BUILD_AS,$(BENCH_TOP),$(BENCH_TIMESCALE),$(1),$(BENCH_FILES))
 SIM_VERSION := $(SIM) --version
 
 # Bench in four-state simulation
