@@ -286,3 +286,6 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/equiv $(BUILD)/$(level)/early) $(BUILD)/bench
 
 -include scripts/checks.mk
+
+# Link rates of the overflow store, measured apart from the benches of record
+-include tests/link_rates/link_rates.mk
