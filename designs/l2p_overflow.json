@@ -23,51 +23,23 @@
     "sync": true
   },
   "bench": {
-    "top": "l2p_tb",
-    "instance": "dut.u_overflow",
+    "top": "l2p_overflow_tb",
     "files": [
-      "rtl/l2p_sync.sv",
-      "rtl/l2p_reset_ctrl.sv",
-      "rtl/l2p_async_fifo.sv",
-      "rtl/l2p_fabric_side.sv",
-      "rtl/l2p_steer.sv",
-      "rtl/l2p_cfg_regs.sv",
-      "rtl/l2p_queue.sv",
-      "rtl/l2p_resp_merge.sv",
-      "rtl/l2p_hub.sv",
-      "rtl/l2p_outbox.sv",
-      "rtl/l2p_spine.sv",
-      "rtl/l2p_bank_fifo.sv",
-      "rtl/l2p_spare_pool.sv",
-      "rtl/l2p_line_unpack.sv",
-      "rtl/l2p_pending_buffer.sv",
-      "rtl/l2p_reencode.sv",
-      "rtl/l2p_bank.sv",
-      "rtl/l2p_engine.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
-      "tb/l2p_tb_pkg.sv",
-      "tb/l2p_tb.sv"
+      "tb/l2p_overflow_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/codec_vectors.hex"
-    ],
+    "data": [],
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=codec +seed=2",
-      "+test=spill +seed=3",
-      "+test=rate +seed=4",
-      "+test=exhaust +seed=5",
-      "+test=fill_race +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=fab_reset +seed=8",
-      "+test=reset_sweep +seed=9",
-      "+test=random +seed=10",
-      "+test=random +seed=11",
-      "+test=core_reset +seed=12"
+      "+test=workload +seed=5",
+      "+test=traffic +seed=1",
+      "+test=exhaust +seed=2",
+      "+test=reset +seed=3",
+      "+test=spill_full +seed=4",
+      "+test=alloc_sweep +seed=6"
     ]
   },
   "spec": "doc/partitions.rst",

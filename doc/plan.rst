@@ -1046,18 +1046,28 @@ the bench:
        over every lookup delay up to the update's own latency. Expected
        statuses are checked, not only the order
 
-The overflow store has a bench of its own (``l2p_overflow_tb``), which
-sign-off runs beside the engine's for the store's coverage and mutants. It
-drives the store's links as the four banks would and checks every answer
-beat against the answer table of the partition links: kind, echoed line,
-block, entry data and last, the spill credits granted within 24 cycles of
-reset and never more than 8 in hand, and FREE_BLOCKS. Its runs are traffic
-(seed 1), exhaust (seed 2), reset (seed 3) and spill_full (seed 4), in which
-every bank's spill queue is held at 8 beats for about 2,200 cycles and the
-bank must wait with no credit for at least 200 of them. Inside the engine a
-spill queue never holds more than 3 beats, since each outbox passes a bank
-at most two credits per destination, and no bank reads the echoed line, so
-only this bench reaches either.
+The overflow store has a bench of its own (``l2p_overflow_tb``), which is
+the bench of record of ``designs/l2p_overflow.json``: sign-off of both
+steppings of the store counts it alone, for the bench, coverage, mutants,
+gate simulation and power. The engine's bench still tests the store inside
+the top through the engine's own configuration. The store's bench drives
+the store's links as the four banks would and checks every answer beat
+against the answer table of the partition links: kind, echoed line, block,
+entry data and last, the spill credits granted within 24 cycles of reset and
+never more than 8 in hand, and FREE_BLOCKS. Its clock runs at
+``+period_ns``. Its runs are workload (seed 5), traffic (seed 1), exhaust
+(seed 2), reset (seed 3), spill_full (seed 4), in which every bank's spill
+queue is held at 8 beats for about 2,200 cycles and the bank must wait with
+no credit for at least 200 of them, and alloc_sweep (seed 6), which takes
+every block one at a time with the store idle between takes, then frees
+and takes each block again while all others are held. The workload run,
+which gives the store's power, sends every message kind at steady rates and
+checks that each kind's rate per core cycle is at least the engine
+workload's at the store's links, as the harness of ``tests/link_rates``
+measures them (``make link-rates``). Inside the engine a spill queue never
+holds more than 3 beats, since each outbox passes a bank at most two
+credits per destination, and no bank reads the echoed line, so only this
+bench reaches either.
 
 Beside the bench, the project's own checks run the utilization, hold-cell
 and SLVT shares per level, the CI floorplan check of pin sides and spans,

@@ -37,14 +37,17 @@ if Path("tb/files.f").exists():
     words = [word for line in Path("tb/files.f").read_text().splitlines()
              for word in line.split("//")[0].split("#")[0].split() if not word.startswith(("+", "-"))]
     bench_own = [word for word in words if not word.startswith("rtl/")]
-# A partition's bench lists the rest of the RTL, then the bench's own files.
+# A partition tested through the engine's bench ("instance" names it there)
+# lists the rest of the RTL, then that bench's own files. A partition with a
+# bench of its own (the overflow store's) keeps that bench's files.
 for path, top in LEVELS.items():
     design = json.loads(Path(path).read_text())
     own = below(top)
     bench = design["bench"]
-    if bench_own is None:
-        bench_own = [name for name in bench["files"] if not name.startswith("rtl/")]
     design["files"] = own
-    bench["files"] = ([name for name in everything if name not in own] if top != "l2p_engine" else []) + bench_own
+    if top == "l2p_engine" or "instance" in bench:
+        if bench_own is None:
+            bench_own = [name for name in bench["files"] if not name.startswith("rtl/")]
+        bench["files"] = ([name for name in everything if name not in own] if top != "l2p_engine" else []) + bench_own
     Path(path).write_text(json.dumps(design, indent=2) + "\n")
     print(f"{path}: {len(own)} RTL files, {len(bench['files'])} bench files")

@@ -4,7 +4,7 @@
 module l2p_overflow_tb;
   import l2p_pkg::*;
 
-  localparam realtime PERIOD = 0.937;
+  localparam realtime NOMINAL_PERIOD = 0.937;
   localparam int OWNED_LIMIT = 48;
   localparam int GRANT_CYCLES = 24;
 
@@ -13,9 +13,17 @@ module l2p_overflow_tb;
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
 
+  // The clock runs at +period_ns (sign-off adds the design's period to every
+  // run), split into whole picoseconds so that the period is kept exactly
+  realtime core_period = NOMINAL_PERIOD;
+  realtime core_high;
+
   initial begin
+    real period;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "traffic";
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     void'($urandom(seed));
   end
 
@@ -23,9 +31,9 @@ module l2p_overflow_tb;
     #0.2;
     forever begin
       core_clk = 1'b1;
-      #(PERIOD / 2);
+      #(core_high);
       core_clk = 1'b0;
-      #(PERIOD / 2);
+      #(core_period - core_high);
     end
   end
 
@@ -219,15 +227,23 @@ module l2p_overflow_tb;
 
   bit sending = 1'b1;
   int idle_percent = 10;
+  bit quiet_idle = 1'b0;
 
   initial begin : driver
     forever begin
       @(negedge core_clk);
 
-      // Fields between beats carry noise, which the store must ignore
+      // Fields between beats carry noise, which the store must ignore. The
+      // workload holds them at zero, so that its activity, which gives the
+      // store's power, comes from the beats
       in_valid = 1'b0;
-      {in_bank, in_kind, in_line, in_block, in_entry, in_last} = 28'($urandom());
-      in_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+      if (quiet_idle) begin
+        {in_bank, in_kind, in_line, in_block, in_entry, in_last} = '0;
+        in_data = '0;
+      end else begin
+        {in_bank, in_kind, in_line, in_block, in_entry, in_last} = 28'($urandom());
+        in_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+      end
       if (core_rst_n && sending && $urandom_range(0, 99) >= idle_percent) begin
         int ready [$];
         ready.delete();
@@ -314,6 +330,39 @@ module l2p_overflow_tb;
       end
     endcase
   endtask
+
+  // Handshakes on the links by kind in every cycle out of reset, counted as
+  // the harness of tests/link_rates counts them
+  longint link_cycles = 0;
+  longint sent_beats [8];
+  longint sent_messages [8];
+  longint answer_beats [8];
+  longint answer_count [8];
+  longint credit_pulses = 0;
+
+  initial begin
+    for (int k = 0; k < 8; k++) begin
+      sent_beats[k] = 0;
+      sent_messages[k] = 0;
+      answer_beats[k] = 0;
+      answer_count[k] = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin : counter
+    if (core_rst_n === 1'b1) begin
+      link_cycles++;
+      if (in_valid === 1'b1) begin
+        sent_beats[in_kind]++;
+        if (in_last === 1'b1) sent_messages[in_kind]++;
+      end
+      credit_pulses += $countones(in_credit);
+      if (out_valid === 1'b1) begin
+        answer_beats[out_kind]++;
+        if (out_last === 1'b1) answer_count[out_kind]++;
+      end
+    end
+  end
 
   always @(posedge core_clk) begin : monitor
     if (core_rst_n) begin
@@ -481,11 +530,147 @@ module l2p_overflow_tb;
     drain();
   endtask
 
+  // Every block taken one at a time with the store idle between takes, so
+  // that each block in turn is the one the allocator holds ready while it
+  // waits; the refusals once all are held; then each block in turn freed and
+  // taken again while every other block is held, so that each must come back
+  // from its own release, and read back once rewritten
+  task automatic alloc_sweep();
+    int held [$];
+    int bank;
+    while (owned_total < BLOCKS) begin
+      bank = $urandom_range(0, 3);
+      send_message(bank, $urandom_range(0, 3) == 0 ? MSG_SPARE : MSG_ALLOC_WRITE, -1, 0, random_block());
+      drain(400);
+      if (errors != 0) return;
+    end
+    for (int i = 0; i < 4; i++) send_message($urandom_range(0, 3), i % 2 ? MSG_SPARE : MSG_ALLOC_WRITE, -1, 0, random_block());
+    drain(400);
+    checks++;
+    if (full_answers != 4) fail($sformatf("%0d refusals of 4 with every block held", full_answers));
+    foreach (owner[b]) held.push_back(b);
+    held.shuffle();
+    foreach (held[i]) begin
+      int back;
+
+      // The take follows the release in the bank's own order, or in another
+      // bank's once the release has been served
+      bank = owner[held[i]];
+      send_message(bank, MSG_FREE, held[i]);
+      if ($urandom_range(0, 1)) begin
+        drain(400);
+        bank = $urandom_range(0, 3);
+      end
+      send_message(bank, $urandom_range(0, 3) == 0 ? MSG_SPARE : MSG_ALLOC_WRITE, -1, 0, random_block());
+      drain(400);
+      if (errors != 0) return;
+      checks++;
+      if (owned_total != BLOCKS || !owner.exists(held[i])) begin
+        fail($sformatf("block %0d not given again after its release (%0d blocks held)", held[i], owned_total));
+        return;
+      end
+      back = held[i];
+      if (owner_known[back]) begin
+        if (i % 2) send_message(owner[back], MSG_READ_BLOCK, back);
+        else send_message(owner[back], MSG_READ_ENTRY, back, $urandom_range(0, 7));
+      end else begin
+        send_message(owner[back], MSG_WRITE, back, 0, random_block());
+      end
+    end
+    drain(400);
+  endtask
+
+  // Link rates of the engine's workload (tb/l2p_tb.sv, +test=workload +seed=1)
+  // at the store's links, per core cycle out of reset, as the harness of
+  // tests/link_rates measured them (make link-rates): beats and messages by
+  // MSG_* kind, answer beats and answers by IN_* kind, and credit pulses. That
+  // run sends no ALLOC_WRITE or READ_ENTRY and gets no refusal. The
+  // workload run must put at least these rates on the links.
+  real engine_beats [8]    = '{0.04047, 0.0, 0.0, 0.01580, 0.01590, 0.02189, 0.0, 0.0};
+  real engine_messages [8] = '{0.02024, 0.0, 0.0, 0.01580, 0.01590, 0.02189, 0.0, 0.0};
+  real engine_answer_beats [8] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.03160, 0.02189, 0.0};
+  real engine_answers [8]      = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.01580, 0.02189, 0.0};
+  real engine_credits = 0.09737;
+  localparam int WORKLOAD_SET = 24;
+  localparam int WORKLOAD_ROUNDS = 36;
+  localparam int WORKLOAD_PERMILLE = 176;
+
+  function automatic real per_cycle(input longint count);
+    return link_cycles > 0 ? real'(count) / real'(link_cycles) : 0.0;
+  endfunction
+
+  // Steady traffic of every message kind at rates above the engine's. Each
+  // bank first writes a working set of blocks; then in each round every bank
+  // sends two WRITEs, an ALLOC_WRITE, two SPAREs, a READ_ENTRY, two
+  // READ_BLOCKs and three FREEs, so it frees as many blocks as it takes. A
+  // round's 44 messages go out in a random order, a message in a cycle with
+  // probability WORKLOAD_PERMILLE / 1000, about a round every 250 cycles.
+  task automatic workload();
+    logic [2:0] round_kinds [11] = '{MSG_WRITE, MSG_WRITE, MSG_ALLOC_WRITE, MSG_SPARE, MSG_SPARE, MSG_READ_ENTRY,
+                                     MSG_READ_BLOCK, MSG_READ_BLOCK, MSG_FREE, MSG_FREE, MSG_FREE};
+    int order [$];
+    for (int i = 0; i < WORKLOAD_SET; i++) begin
+      for (int bank = 0; bank < 4; bank++) send_message(bank, MSG_ALLOC_WRITE, -1, 0, random_block());
+    end
+    drain();
+    for (int round = 0; round < WORKLOAD_ROUNDS; round++) begin
+      order.delete();
+      for (int bank = 0; bank < 4; bank++) for (int k = 0; k < 11; k++) order.push_back(bank * 16 + k);
+      order.shuffle();
+      foreach (order[i]) begin
+        int bank;
+        logic [2:0] kind;
+        bank = order[i] / 16;
+        kind = round_kinds[order[i] % 16];
+        while ($urandom_range(0, 999) >= WORKLOAD_PERMILLE) @(negedge core_clk);
+        @(negedge core_clk);
+        case (kind)
+          MSG_WRITE:      send_message(bank, kind, pick_owned(bank, 1'b0), 0, random_block());
+          MSG_READ_ENTRY: send_message(bank, kind, pick_owned(bank, 1'b1), $urandom_range(0, 7));
+          MSG_READ_BLOCK: send_message(bank, kind, pick_owned(bank, 1'b1));
+          MSG_FREE:       if (owned_by(bank) > 4) send_message(bank, kind, pick_owned(bank, 1'b0));
+          default:        send_message(bank, kind, -1, 0, random_block());
+        endcase
+      end
+    end
+    drain();
+
+    // The rates against the engine's
+    $display("workload rates per core cycle over %0d cycles out of reset (engine's workload in brackets):", link_cycles);
+    for (int k = 0; k < 6; k++) begin
+      $display("  in  kind %0d: %0.5f beats (%0.5f), %0.5f messages (%0.5f)", k, per_cycle(sent_beats[k]), engine_beats[k],
+               per_cycle(sent_messages[k]), engine_messages[k]);
+      checks++;
+      if (per_cycle(sent_beats[k]) < engine_beats[k] || per_cycle(sent_messages[k]) < engine_messages[k]) begin
+        fail($sformatf("workload sends message kind %0d below the engine's rate", k));
+      end
+    end
+    for (int k = 2; k < 8; k++) begin
+      $display("  out kind %0d: %0.5f beats (%0.5f), %0.5f answers (%0.5f)", k, per_cycle(answer_beats[k]), engine_answer_beats[k],
+               per_cycle(answer_count[k]), engine_answers[k]);
+      checks++;
+      if (per_cycle(answer_beats[k]) < engine_answer_beats[k] || per_cycle(answer_count[k]) < engine_answers[k]) begin
+        fail($sformatf("workload gets answer kind %0d below the engine's rate", k));
+      end
+    end
+    $display("  credits: %0.5f pulses (%0.5f)", per_cycle(credit_pulses), engine_credits);
+    checks++;
+    if (per_cycle(credit_pulses) < engine_credits) fail("workload returns spill credits below the engine's rate");
+    $display("FIGURE cycles %0d", link_cycles);
+  endtask
+
   initial begin : main
     #0.05;
-    $display("test %s, seed %0d", test_name, seed);
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     reset_store(24);
     case (test_name)
+      "workload": begin
+        quiet_idle = 1'b1;
+        workload();
+      end
+      "alloc_sweep": begin
+        alloc_sweep();
+      end
       "traffic": begin
         traffic(3000, 4'b1111);
         drain();
@@ -528,9 +713,11 @@ module l2p_overflow_tb;
     $finish;
   end
 
+  // The longest run, alloc_sweep, takes about 28,000 core cycles
   initial begin : watchdog
-    #100000.0;
-    fail("watchdog: still running at 100 us");
+    #0.1;
+    #(core_period * 100000.0);
+    fail("watchdog: still running after 100,000 core cycles");
     finished = 1'b1;
     $finish;
   end
