@@ -61,8 +61,7 @@ l2p_engine_eco,strip_aspect_ratio,5.98616
 l2p_engine_eco,synth_cells,22208
 l2p_engine_eco,timed_endpoints,48300
 l2p_engine_eco,wire_length_um,695143
-l2p_overflow,bench_request_rate_mps,800
-l2p_overflow,bench_resident_lookup_cycles_max,22
+l2p_overflow,bench_cycles,9384
 l2p_overflow,cell_area_um2,3541.04
 l2p_overflow,core_area_um2,12549.2
 l2p_overflow,die_area_um2,12600
@@ -70,13 +69,12 @@ l2p_overflow,excepted_endpoints,0
 l2p_overflow,exceptions,2
 l2p_overflow,hold_slack_ns,0.010151
 l2p_overflow,period_ns,0.937
-l2p_overflow,power_mw,34.8538
+l2p_overflow,power_mw,36.059
 l2p_overflow,setup_slack_ns,0.115564
 l2p_overflow,synth_cells,14042
 l2p_overflow,timed_endpoints,26366
 l2p_overflow,wire_length_um,174074
-l2p_overflow_eco,bench_request_rate_mps,800
-l2p_overflow_eco,bench_resident_lookup_cycles_max,22
+l2p_overflow_eco,bench_cycles,9384
 l2p_overflow_eco,cell_area_um2,3570.44
 l2p_overflow_eco,core_area_um2,12549.2
 l2p_overflow_eco,die_area_um2,12600
@@ -84,7 +82,7 @@ l2p_overflow_eco,excepted_endpoints,0
 l2p_overflow_eco,exceptions,2
 l2p_overflow_eco,hold_slack_ns,0.010108
 l2p_overflow_eco,period_ns,0.937
-l2p_overflow_eco,power_mw,34.858
+l2p_overflow_eco,power_mw,36.0724
 l2p_overflow_eco,setup_slack_ns,0.116198
 l2p_overflow_eco,synth_cells,14042
 l2p_overflow_eco,timed_endpoints,26366
