@@ -495,3 +495,58 @@ Closure of the base design
      - minor
      - None. The timing is free, and no rule was added.
      - argument only (mutants 5 and 21 at the top)
+
+Release 1.0
+-----------
+
+These came from the first release runs and the checks made for the release
+after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - At a release the sign-off command counts only a level's bench of
+       record. For the overflow store that was the engine bench, which
+       cannot see the store's echoed answer line or a spill credit count
+       above 3, and it caught 25 of the store's 30 mutants (85% needed).
+     - moderate
+     - The store's own bench is the bench of record of both steppings'
+       configurations. A workload run drives every message kind at least
+       at the rate that the engine's workload puts on the store's links
+       (``make link-rates``) and gives the store's power, and an
+       alloc_sweep run takes, frees and takes again every block. The engine
+       bench tests the store inside the top through the engine's own
+       configuration.
+     - store bench alone: 29 of 30, control 20 of 20; power 36.1 mW against
+       34.9 mW from the engine's workload (run record "store bench")
+   * - A stream of spilling updates into one bank runs at 0.121 a core
+       cycle, against the one update every two cycles that the interface
+       gives a bank on its own. The outbox's cap of two owed beats holds a
+       bank to two spill beats in six cycles, and a spilling update sends
+       about 2.7 beats. The design plan's reasons for 8 spill credits (two
+       beats an update, an 8-cycle round trip) do not hold. A spill queue
+       held at most 3 beats in the engine bench and 4 in the spill-depth
+       harness, and 6 entries carry the measured rate.
+     - moderate
+     - None in this stepping, since the RTL is frozen. For a later
+       stepping, the interface should state that the single-bank rating
+       holds for updates that fit. Then either keep the cap and cut the
+       queues to 6 entries (1,232 flops fewer, same rate, every run passes
+       at 6), or raise the cap together with the outbox buffer and about 16
+       credits to go past 0.37, which the bank's out link allows.
+     - rate run: ``spill_updates_per_cycle`` 0.121 (bank 0 alone),
+       ``spill_updates_per_cycle_all_banks`` 0.065; ``make spill-depth``
+       with ``SPILL_DEPTH_CREDITS`` 4 to 8
+   * - The committed sign-off excerpts named report files by absolute
+       folders of the machine that built them, which a reader of the
+       hand-off cannot follow.
+     - minor
+     - ``scripts/signoff_excerpt.py`` names them relative to the run's build
+       folder, and stops on any other absolute path.
+     - excerpts in ``runs/signoff/``; an excerpt made against the wrong
+       build folder stops with "an absolute path outside the build folder"

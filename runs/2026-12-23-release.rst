@@ -1,7 +1,8 @@
-Release sign-off, release 1.0
-=============================
+Release candidate ddb6af6: failed the release bars
+===================================================
 
-After the clean sign-off of both steppings
+This candidate for release 1.0 failed the release bars and was not
+released. After the clean sign-off of both steppings
 (``runs/2026-12-23-signoff-both-steppings.rst``), ``signoff run
 signoff/NAME.toml -j 8 --release`` ran on each configuration, one at a
 time, on the same build folder and checkout, whose recorded figures are
