@@ -211,6 +211,23 @@ spill-depth: $(SPILL_DEPTH)/obj/bench
 	done < <(python3 scripts/design_field.py design.json bench.plusargs; echo '$(SPILL_DEPTH_MORE)' | tr ',' '\n' | grep .)
 	@echo "spill queues of $(SPILL_DEPTH_CREDITS) beats"; python3 tests/spill_depth/summary.py $(SPILL_DEPTH)/runs/*.log
 
+# Resident lookups at other seeds
+# The workload run at seeds other than the bench's own: at 17, 25, 26, 29 and
+# 31 resident lookups take 25 to 30 core cycles, over the interface's bound of
+# 24 (design review, "Release 1.0"). This target fails until the bank is
+# mended in a later stepping, so it stays out of CI.
+LOOKUP_SEEDS ?= 1 2 3 17 25 26 29 31 40
+
+.PHONY: bench-lookup-seeds
+bench-lookup-seeds: $(BUILD)/bench/obj/bench
+	@failed=""; for seed in $(LOOKUP_SEEDS); do \
+	  log=$(BUILD)/bench/lookup_seed_$$seed.log; \
+	  $(BUILD)/bench/obj/bench +test=workload +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  verdict=$$(grep -v '^- ' $$log | tail -1); \
+	  echo "workload seed $$seed: $$verdict, $$(grep 'FIGURE resident_lookup_cycles_max' $$log || echo 'no latency figure')"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed="$$failed $$seed"; fi; \
+	done; if [ -n "$$failed" ]; then echo "workload seeds that failed:$$failed"; exit 1; fi
+
 # Protocol models
 -include model/murphi/model.mk
 

@@ -550,3 +550,22 @@ after them.
        folder, and stops on any other absolute path.
      - excerpts in ``runs/signoff/``; an excerpt made against the wrong
        build folder stops with "an absolute path outside the build folder"
+   * - At the full request rate with the banks in turn, refitting updates
+       can hold all four pending-update buffer entries of a bank while they
+       wait for their blocks. The next update of that bank then waits at
+       stage 0 for an entry, the bank's later requests wait behind it, and
+       their responses leave the bank late. At one request per fabric cycle
+       the response port never makes up the lost cycles, so resident
+       lookups take 25 to 30 core cycles, over the interface's bound of 24.
+       The workload run passes at its own seed (22 cycles) and fails at 9
+       of 50 seeds. The design plan's latency budget ("Latency of a resident
+       lookup") leaves out the wait for an entry.
+     - serious
+     - None in this stepping: the RTL is frozen, and the ECO must stay
+       equal to it. For a later stepping, an update that finds no free entry
+       parks and is answered on the waited class, so stage 0 never waits on
+       entries for a new request (a few tens of cells, no flops). A deeper
+       buffer only makes it rarer.
+     - ``make bench-lookup-seeds`` fails: seeds 17, 25, 26, 29 and 31 give
+       25, 30, 25, 26 and 26 cycles, and of seeds 1 to 50 the nine 17, 25,
+       26, 29, 31, 35, 46, 48 and 49 fail
