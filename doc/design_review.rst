@@ -556,7 +556,7 @@ after them.
        stage 0 for an entry, the bank's later requests wait behind it, and
        their responses leave the bank late. At one request per fabric cycle
        the response port never makes up the lost cycles, so resident
-       lookups take 25 to 30 core cycles, over the interface's bound of 24.
+       lookups take 25 to 33 core cycles, over the interface's bound of 24.
        The workload run passes at its own seed (22 cycles) and fails at 9
        of 50 seeds. The design plan's latency budget ("Latency of a resident
        lookup") leaves out the wait for an entry.
