@@ -2150,6 +2150,7 @@ module l2p_tb;
 
   task automatic test_rate();
     item_t item;
+    test_bank_update_rate(0, 300, 256);
     for (int bank = 0; bank < 4; bank++) begin
       for (int line = 0; line < 64; line++) map_tight(slot_of(bank, line));
     end
@@ -2321,6 +2322,115 @@ module l2p_tb;
       wait_idle();
     end
     check_fill_status();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // A stream of updates into one bank at its rated rate
+
+  // Updates that keep their lines compressed, to distinct slots of one bank,
+  // queued at once and offered every fabric cycle, more than the bank takes.
+  // Once the request FIFO has filled (req_ready fell and rose again), the
+  // engine accepts as fast as the bank drains its queue, and a bank on its own
+  // takes an update every two core cycles: 533 M/s at the rated core clock.
+  // The window ends with the last update accepted, while the bank still holds
+  // a full queue.
+  task automatic test_bank_update_rate(input int bank, input int first_line, input int count);
+    int first;
+    int seen;
+    int window;
+    realtime opened;
+    realtime last;
+    real rate;
+    real rated;
+    for (int line = 0; line < count; line++) map_tight(slot_of(bank, first_line + line));
+    settle_fills();
+    for (int line = 0; line < count; line++) begin
+      int slot;
+      int entry;
+      slot = slot_of(bank, first_line + line);
+      entry = 2 + line % 4;
+      shadow[slot][entry] = fit_value(shadow[slot]);
+      send_expect(UPDATE, slot, entry, shadow[slot][entry], OK);
+    end
+
+    // Transfers are counted at the posedge, so we look at the count between the edges
+    while (req_ready !== 1'b0) @(negedge fab_clk);
+    while (req_ready !== 1'b1) @(negedge fab_clk);
+    @(negedge fab_clk);
+    first = accepted_total;
+    seen = first;
+    opened = $realtime - FAB_PERIOD / 2;
+    last = opened;
+    while (send_queue.size() > 0 || req_valid) begin
+      @(negedge fab_clk);
+      if (accepted_total != seen) begin
+        seen = accepted_total;
+        last = $realtime - FAB_PERIOD / 2;
+      end
+    end
+    window = seen - first;
+    rate = real'(window) * 1000.0 / (last - opened);
+    rated = 1000.0 / (2.0 * core_period);
+    $display("update stream into bank %0d: %0d updates accepted at %0.1f M/s, rated %0.1f M/s", bank, window, rate, rated);
+    checks++;
+    if (window < count / 2) fail($sformatf("update stream into bank %0d: only %0d updates in the window", bank, window));
+    if (rate < 0.99 * rated) begin
+      fail($sformatf("update stream into bank %0d accepted at %0.1f M/s, below the rated %0.1f M/s", bank, rate, rated));
+    end
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Accesses of one slot parked behind updates that find no block, with the
+  // park queue full of overflow reads
+
+  // At the end of the exhaust run the slots hold every block, so a spilling
+  // update of a compressed slot finds no spare and no free block, is answered
+  // FULL and leaves the slot as it was. Two such updates of one slot go one
+  // behind the other: the second parks behind the first while that one waits
+  // for the allocator, and a lookup of the slot parks behind both. Lookups of
+  // overflowed slots of the bank wait for the store around them, so the park
+  // queue is full when the lookup parks and its places are reused while it
+  // waits. Every access must be answered, in acceptance order and as the
+  // model allows (the scoreboard takes FULL or, should a block be free,
+  // OK_OVERFLOW). We vary the number of reads ahead and the gap before the
+  // lookup, which moves each access to other places of the queue.
+  task automatic test_parked_full();
+    int lines [$];
+    int reads [$];
+    int pick;
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(slot_of(0, 920 + i));
+      map_tight(slot_of(0, 920 + i));
+    end
+    settle_fills();
+    for (int slot = 0; slot < 1024; slot += 4) begin
+      if (map_state[slot].size() == 1 && map_state[slot][0].kind == POINTER) reads.push_back(slot);
+    end
+    checks++;
+    if (reads.size() < 32) begin
+      fail($sformatf("only %0d overflowed slots in bank 0 for the parked reads", reads.size()));
+      return;
+    end
+    pick = 0;
+    for (int ahead = 3; ahead <= 7; ahead++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        int slot;
+        slot = lines[(ahead * 3 + gap) % 8];
+        for (int i = 0; i < ahead; i++) begin
+          send(LOOKUP, reads[pick % reads.size()], pick % 8);
+          pick += 7;
+        end
+        send(UPDATE, slot, 1, spill_value(shadow[slot]));
+        send(UPDATE, slot, 2, spill_value(shadow[slot]));
+        send(LOOKUP, slot, 1, 0, gap);
+        for (int i = 0; i < 8; i++) begin
+          send(LOOKUP, reads[pick % reads.size()], pick % 8);
+          pick += 7;
+        end
+        wait_idle(5000.0);
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -2856,6 +2966,7 @@ module l2p_tb;
     wait (started);
     if (test_name == "exhaust") begin
       test_exhaust();
+      test_parked_full();
       finish_run();
     end
   end
