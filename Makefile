@@ -228,6 +228,14 @@ bench-lookup-seeds: $(BUILD)/bench/obj/bench
 	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed="$$failed $$seed"; fi; \
 	done; if [ -n "$$failed" ]; then echo "workload seeds that failed:$$failed"; exit 1; fi
 
+# Stage 3 pointer proof
+# An induction that stage 3 sees a pointer line only on a read, so the kind
+# test in s3_reads adds nothing (design review, "Release 1.0"). The same
+# proof must find a counterexample to a false property.
+.PHONY: prove-stage3
+prove-stage3:
+	tests/stage3_pointer/prove.sh $(BUILD)/stage3_pointer
+
 # Protocol models
 -include model/murphi/model.mk
 
@@ -293,7 +301,7 @@ signoff: signoff-builds
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
 .PHONY: ci ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan
-ci: ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan
+ci: ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan prove-stage3
 
 ci-bench:
 	signoff run signoff/l2p_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
