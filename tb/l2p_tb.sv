@@ -2614,6 +2614,7 @@ module l2p_tb;
     check_free_blocks();
 
     test_parked_behind_update();
+    test_lookup_behind_fill_wait();
   endtask
 
   // A lookup parked behind a refitting update of its slot is answered soon after
@@ -2691,6 +2692,107 @@ module l2p_tb;
       end
     end
     $display("%0d lookups behind an update, worst %0d core cycles after it", measured, worst);
+    check_free_blocks();
+  endtask
+
+  // A lookup behind an update of its slot is answered soon after the update,
+  // while a fill of another slot of the bank waits for a spilled update of its
+  // own slot. The fill follows that update's answer, so it must wait until the
+  // update's block has been sent, which takes long while the other banks keep
+  // the overflow store busy with spills. The update and the lookup go in right
+  // after the fill, ahead of the other banks' spills still to be sent.
+  bit background_spills = 1'b0;
+
+  task automatic spill_elsewhere();
+    int slots [$];
+    int next;
+    for (int bank = 1; bank < 4; bank++) begin
+      for (int i = 0; i < 12; i++) begin
+        slots.push_back(slot_of(bank, 200 + i));
+        map_tight(slot_of(bank, 200 + i));
+      end
+    end
+    settle_fills();
+    background_spills = 1'b1;
+    next = 0;
+    while (background_spills) begin
+      if (send_queue.size() < 3) begin
+        int slot;
+        slot = slots[next % slots.size()];
+        next++;
+        shadow[slot][1] = spill_value(shadow[slot]);
+        send(UPDATE, slot, 1, shadow[slot][1]);
+      end
+      @(negedge fab_clk);
+    end
+  endtask
+
+  task automatic test_lookup_behind_fill_wait();
+    int spills [$];
+    int lookups [$];
+    int worst;
+    int measured;
+    for (int i = 0; i < 64; i++) begin
+      spills.push_back(slot_of(0, 200 + i));
+      map_tight(spills[i]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      lookups.push_back(slot_of(0, 300 + i));
+      map_tight(lookups[i]);
+    end
+    settle_fills();
+    fork
+      spill_elsewhere();
+    join_none
+    wait (background_spills);
+    repeat (100) @(negedge fab_clk);
+
+    worst = 0;
+    measured = 0;
+    for (int round = 0; round < 16; round++) begin
+      int slot;
+      int filled;
+      int cycles;
+      item_t item;
+
+      // Spills into bank 0, then a fill of the last one once it is answered
+      for (int i = 0; i < 4; i++) begin
+        filled = spills[4 * round + i];
+        shadow[filled][1] = spill_value(shadow[filled]);
+        send(UPDATE, filled, 1, shadow[filled][1]);
+      end
+      map_tight(filled);
+      while (fill_queue.size() > 0 || fill_active) @(negedge fab_clk);
+
+      // An update that keeps its line compressed, and a lookup of its slot
+      slot = lookups[round];
+      shadow[slot][1] = fit_value(shadow[slot]);
+      item = make_item(LOOKUP, slot, 1, 0);
+      send_queue.push_front(item);
+      item = make_item(UPDATE, slot, 1, shadow[slot][1]);
+      send_queue.push_front(item);
+      map_accept_at.delete(answer_key(slot, LOOKUP));
+      map_answer_at.delete(answer_key(slot, LOOKUP));
+      while (!(map_accept_at.exists(answer_key(slot, LOOKUP)) && map_answer_at.exists(answer_key(slot, LOOKUP))
+               && map_answer_at[answer_key(slot, LOOKUP)] > map_accept_at[answer_key(slot, LOOKUP)])) @(negedge fab_clk);
+
+      // Only a lookup accepted before the update was answered waited for it
+      if (map_accept_at[answer_key(slot, LOOKUP)] >= map_answer_at[answer_key(slot, UPDATE)]) continue;
+      cycles = int'($ceil((map_answer_at[answer_key(slot, LOOKUP)] - map_answer_at[answer_key(slot, UPDATE)]) / CORE_NOMINAL
+                          - 0.001));
+      if (cycles > worst) worst = cycles;
+      measured++;
+      checks++;
+      if (cycles > PARKED_LIMIT) begin
+        fail($sformatf("lookup of slot %0d answered %0d core cycles after the update it waited for, with a fill of slot %0d waiting",
+                       slot, cycles, filled));
+      end
+    end
+    background_spills = 1'b0;
+    wait_idle();
+    $display("%0d lookups behind an update with a fill of another slot waiting, worst %0d core cycles after it", measured, worst);
+    checks++;
+    if (measured < 8) fail($sformatf("only %0d lookups waited for their update behind a waiting fill", measured));
     check_free_blocks();
   endtask
 
