@@ -568,4 +568,78 @@ after them.
        buffer only makes it rarer.
      - ``make bench-lookup-seeds`` fails: seeds 17, 25, 26, 29 and 31 give
        25, 30, 25, 26 and 26 cycles, and of seeds 1 to 50 the nine 17, 25,
-       26, 29, 31, 35, 46, 48 and 49 fail
+       26, 29, 31, 35, 46, 48 and 49 fail. Traffic with the banks in turn in
+       which bank 0's share is mostly updates of overflowed slots gave
+       resident lookups of up to 127 cycles, again from stage 0 waiting for
+       a free entry (an exploration not kept as a test)
+   * - The bank's bench of record caught 26 of its 30 mutants and 17 of 20
+       control mutants, one above each bar. Two survivors had a reachable
+       input: updates at the bank's rated rate (mutant 14) and an access
+       parked behind a FULL update while the park queue is full (control
+       mutant 101).
+     - moderate
+     - The rate run drives a stream of updates into one bank at its rated
+       rate and prints it (535.1 M/s against 533.6), and the exhaust run parks
+       accesses behind FULL updates with the park queue full.
+     - both mutants caught at c731581: the bank's mutants 27 of 30 and 18 of
+       20 control
+   * - Bank survivor 92 (control): the kind test in ``s3_reads`` stuck at 1.
+       A line kind other than compressed enters stage 3 only through
+       ``s2_reads``, because every op starts with kind 0 and nothing before
+       stage 2 sets it. So a pointer line at stage 3 always belongs to a
+       valid, unmarked, unforwarded read, and ``s3_pointer`` is the same
+       with the test stuck.
+     - minor
+     - None. The test is redundant logic that the frozen RTL keeps.
+     - ``make prove-stage3``: induction proof, and a counterexample to the
+       false property that pointer lines never reach stage 3
+   * - Bank survivor 9: ``in_kind_q != IN_BLOCK_DATA`` stuck at 0 in
+       ``answer_pop``. The partition links give every single-beat answer
+       (BLOCK_NUM, FULL, ENTRY_DATA, SPARE, SPARE_NONE) last set, so the
+       term adds nothing for any answer that keeps to them.
+     - minor
+     - None. No input that keeps to the links reaches it.
+     - argument only; the store's bench checks last on every answer beat
+       against the links' table
+   * - Bank survivor 5: the clock of the clock gate of pending-buffer entry
+       3's low half inverted. Its flops then load at the falling edge of the
+       cycle in which they are written, half a cycle early, with the same
+       data. That shows only to a read of that half in its write cycle, and
+       the bank never reads an entry then. An access that hits an entry
+       not yet written waits at stage 0 or parks, so it forwards at stage 3
+       at least three cycles after the write, a WRITE message leaves from
+       stage 7 on, and an entry is copied to a holding register when it is
+       freed. A monitor on a copy of the RTL, not kept, counted 125 writes
+       of that half over the twelve bench runs and no read in a write
+       cycle.
+     - minor
+     - None. A zero-delay simulation cannot show the fault.
+     - argument and the monitor run
+   * - Bank survivor 12: the compare of a buffer entry's line with the fill
+       queue's head stuck at 0 in ``fill_clear``. Stage 0 still bounces the
+       fill, so no fill overtakes an older update, but the fill is picked
+       again every cycle ahead of queued requests while a spilled update of
+       its slot waits to send its block. A lookup of another slot, waiting
+       behind an update of its own, was then answered 29 to 63 core cycles
+       after the update, where the interface allows 28 whatever a fill of
+       another slot waits for.
+     - moderate
+     - None in the RTL, which is right as it stands. The fill_race run now
+       sends such a fill behind four spills into bank 0 while the other
+       banks keep the store busy, then an update and a lookup of another
+       slot, and bounds the lookup.
+     - fill_race run: worst 3 cycles, the mutant 29 to 63 (caught at
+       fill_race seeds 1 to 9)
+   * - Bank survivor 108 (control): ``s0_needs_msg`` stuck at 1 in the wait
+       for message room. It changes only the re-issue of a parked lookup of
+       an overflowed slot after the store's answer, which then also waits
+       while eight messages are committed. That lookup is answered
+       OK_OVERFLOW, so it is not a resident lookup, and the interface bounds
+       no other latency of it. Traffic with the banks in turn and bank 0's
+       share mixed from overflow lookups and updates gave the same results
+       with and without the mutant in 12 mixes, and the bank reached eight
+       committed messages there only where the lookups already missed their
+       bound.
+     - minor
+     - None. The timing is unspecified.
+     - argument and a sampled search; no test, the mutant survives
