@@ -1,6 +1,8 @@
 name,figure,value
 l2p_bank,bench_request_rate_mps,800
 l2p_bank,bench_resident_lookup_cycles_max,22
+l2p_bank,bench_spill_updates_per_cycle,0.121
+l2p_bank,bench_spill_updates_per_cycle_all_banks,0.064
 l2p_bank,cell_area_um2,6238.64
 l2p_bank,core_area_um2,18920.5
 l2p_bank,die_area_um2,19001.2
@@ -15,6 +17,8 @@ l2p_bank,timed_endpoints,30242
 l2p_bank,wire_length_um,292834
 l2p_bank_eco,bench_request_rate_mps,800
 l2p_bank_eco,bench_resident_lookup_cycles_max,22
+l2p_bank_eco,bench_spill_updates_per_cycle,0.121
+l2p_bank_eco,bench_spill_updates_per_cycle_all_banks,0.064
 l2p_bank_eco,cell_area_um2,6280.04
 l2p_bank_eco,core_area_um2,18920.5
 l2p_bank_eco,die_area_um2,19001.2
@@ -29,6 +33,8 @@ l2p_bank_eco,timed_endpoints,30242
 l2p_bank_eco,wire_length_um,293469
 l2p_engine,bench_request_rate_mps,800
 l2p_engine,bench_resident_lookup_cycles_max,22
+l2p_engine,bench_spill_updates_per_cycle,0.121
+l2p_engine,bench_spill_updates_per_cycle_all_banks,0.064
 l2p_engine,cell_area_um2,7269.25
 l2p_engine,core_area_um2,124712
 l2p_engine,die_area_um2,124992
@@ -37,7 +43,7 @@ l2p_engine,exceptions,14
 l2p_engine,hold_slack_ns,0.002337
 l2p_engine,max_delays_ns,0.9
 l2p_engine,period_ns,0.937
-l2p_engine,power_mw,202.373
+l2p_engine,power_mw,203.578
 l2p_engine,setup_slack_ns,0.046715
 l2p_engine,strip_aspect_ratio,5.98616
 l2p_engine,synth_cells,22208
@@ -45,6 +51,8 @@ l2p_engine,timed_endpoints,48300
 l2p_engine,wire_length_um,693471
 l2p_engine_eco,bench_request_rate_mps,800
 l2p_engine_eco,bench_resident_lookup_cycles_max,22
+l2p_engine_eco,bench_spill_updates_per_cycle,0.121
+l2p_engine_eco,bench_spill_updates_per_cycle_all_banks,0.064
 l2p_engine_eco,cell_area_um2,7343.17
 l2p_engine_eco,cells_added_pct,2.99893
 l2p_engine_eco,cells_moved_pct,0.00236883
@@ -55,7 +63,7 @@ l2p_engine_eco,exceptions,14
 l2p_engine_eco,hold_slack_ns,0.003516
 l2p_engine_eco,max_delays_ns,0.9
 l2p_engine_eco,period_ns,0.937
-l2p_engine_eco,power_mw,202.452
+l2p_engine_eco,power_mw,203.667
 l2p_engine_eco,setup_slack_ns,0.046393
 l2p_engine_eco,strip_aspect_ratio,5.98616
 l2p_engine_eco,synth_cells,22208
