@@ -540,7 +540,7 @@ after them.
        at 6), or raise the cap together with the outbox buffer and about 16
        credits to go past 0.37, which the bank's out link allows.
      - rate run: ``spill_updates_per_cycle`` 0.121 (bank 0 alone),
-       ``spill_updates_per_cycle_all_banks`` 0.065; ``make spill-depth``
+       ``spill_updates_per_cycle_all_banks`` 0.064; ``make spill-depth``
        with ``SPILL_DEPTH_CREDITS`` 4 to 8
    * - The committed sign-off excerpts named report files by absolute
        folders of the machine that built them, which a reader of the

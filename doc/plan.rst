@@ -484,9 +484,10 @@ quarter of the rated one update every two cycles. In 714 of those cycles a
 message waited in the bank for a credit that its outbox held back because two
 beats were owed, and in 843 an update waited at stage 0 for a buffer entry,
 since a spilling update keeps its entry until its WRITE has left the bank.
-With all four banks spilling at once each takes 0.065 a cycle (160 in 619
-cycles): each chain then carries 568 beats of spill messages and the store's
-answers in those 619 cycles, nearly one a cycle, and the cap decides little.
+With all four banks spilling at once each takes 0.064 a cycle (160 in 627
+cycles, and 160 in 619 before the rate run began with its stream into bank
+0). In the run of 619 cycles each chain carried 568 beats of spill messages
+and the store's answers, nearly one a cycle, so the cap decides little.
 With the cap taken out of a copy of the outbox, all four banks took 0.072
 each, and bank 0 alone 0.172, which the 8 credits then limited (0.46 beats a
 cycle over a round trip of about 17 cycles on average). No count of credits
@@ -1048,7 +1049,7 @@ the bench:
        alone, printed as ``FIGURE spill_updates_per_cycle``, and 160 into
        all four banks in turn, printed per bank as ``FIGURE
        spill_updates_per_cycle_all_banks``, neither above one update every
-       two cycles. FREE_BLOCKS at the end. Result: 0.121 and 0.065, against
+       two cycles. FREE_BLOCKS at the end. Result: 0.121 and 0.064, against
        the rated 0.5 of a bank on its own
    * - exhaust, seed 5
      - 600 plain fills that do not fit, so the last ones find no block and
