@@ -79,3 +79,9 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-24-release-1.0,7701bf6,bank,ECO sign-off (PASS),0.037,0,0.011,,0,6280.0
 2026-12-24-release-1.0,7701bf6,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
 2026-12-24-release-1.0,7701bf6,top,ECO sign-off (PASS),0.046,0,0.004,,0,7343.2
+2026-12-24-release-1.0,7701bf6,bank,release sign-off (PASS),0.037,0,0.008,,0,6238.6
+2026-12-24-release-1.0,7701bf6,overflow,release sign-off (PASS),0.116,0,0.010,,0,3541.0
+2026-12-24-release-1.0,7701bf6,top,release sign-off (PASS),0.047,0,0.002,,0,7269.3
+2026-12-24-release-1.0,7701bf6,bank,ECO release sign-off (PASS),0.037,0,0.011,,0,6280.0
+2026-12-24-release-1.0,7701bf6,overflow,ECO release sign-off (PASS),0.116,0,0.010,,0,3570.4
+2026-12-24-release-1.0,7701bf6,top,ECO release sign-off (PASS),0.046,0,0.004,,0,7343.2
