@@ -71,6 +71,6 @@ Not checked or still open
   The bench of record passes at its own seed (22).
 * Bank survivors 5, 9 and 108, and top and store survivors 5, 12, 21, 26
   and 4, have reasons in the design review but no test.
-* ``.ci/run`` passed on a clone of d64bb7a with an empty HOME and
-  THREADS=4 (18 min 54 s). Its later commits change only documents and
-  recorded figures.
+* ``.ci/run`` passed on a clean clone of cc3486d with an empty HOME and the
+  default 8 threads, in 12 min 29 s. The CI's lock check had nothing to
+  compare in that clone's folder.
