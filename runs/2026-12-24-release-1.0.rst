@@ -72,5 +72,4 @@ Not checked or still open
 * Bank survivors 5, 9 and 108, and top and store survivors 5, 12, 21, 26
   and 4, have reasons in the design review but no test.
 * ``.ci/run`` passed on a clean clone of cc3486d with an empty HOME and the
-  default 8 threads, in 12 min 29 s. The CI's lock check had nothing to
-  compare in that clone's folder.
+  default 8 threads, in 12 min 29 s.
