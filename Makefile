@@ -212,21 +212,65 @@ spill-depth: $(SPILL_DEPTH)/obj/bench
 	@echo "spill queues of $(SPILL_DEPTH_CREDITS) beats"; python3 tests/spill_depth/summary.py $(SPILL_DEPTH)/runs/*.log
 
 # Resident lookups at other seeds
-# The workload run at seeds other than the bench's own: at 17, 25, 26, 29 and
-# 31 resident lookups take 25 to 30 core cycles, over the interface's bound of
-# 24 (design review, "Release 1.0"). This target fails until the bank is
-# mended in a later stepping, so it stays out of CI.
-LOOKUP_SEEDS ?= 1 2 3 17 25 26 29 31 40
+# The workload run at one seed each, by default seeds 1 to 200, each seed's
+# traffic alone (no +more_seeds): prints each seed's worst resident lookup
+# and fails if any seed misses the interface's bound of 24 core cycles or
+# fails otherwise. LOOKUP_SEEDS may be given with spaces or newlines, e.g.
+# LOOKUP_SEEDS="$$(seq 1 50)". Release 1.0 fails at 38 of the 200 seeds (9
+# of seeds 1 to 50, worst 33 at seed 49; worst 34 at seed 149), which the
+# bench of record's workload run repeats at the nine of 1 to 50; the sweep
+# takes about 90 s. It stays out of CI until the bank is mended.
+LOOKUP_SEEDS ?= $(shell seq 1 200)
 
 .PHONY: bench-lookup-seeds
 bench-lookup-seeds: $(BUILD)/bench/obj/bench
-	@failed=""; for seed in $(LOOKUP_SEEDS); do \
+	@failed=""; start=$$SECONDS; for seed in $(strip $(LOOKUP_SEEDS)); do \
 	  log=$(BUILD)/bench/lookup_seed_$$seed.log; \
 	  $(BUILD)/bench/obj/bench +test=workload +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
 	  verdict=$$(grep -v '^- ' $$log | tail -1); \
 	  echo "workload seed $$seed: $$verdict, $$(grep 'FIGURE resident_lookup_cycles_max' $$log || echo 'no latency figure')"; \
 	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed="$$failed $$seed"; fi; \
-	done; if [ -n "$$failed" ]; then echo "workload seeds that failed:$$failed"; exit 1; fi
+	done; echo "$(words $(LOOKUP_SEEDS)) workload seeds in $$((SECONDS - start)) s"; \
+	if [ -n "$$failed" ]; then echo "workload seeds that failed:$$failed"; exit 1; fi
+
+# Other buffer depths
+# The bench built with PUB_DEPTH 6 and 8 (copies of the package, as the bench
+# may not override parameters), each in its own folder, and run with the runs
+# of the bench of record whose tests are in BENCH_DEPTH_TESTS: the rate run,
+# the workload and the other runs with bounded traffic, and the ordering run
+# that fills the pending-update buffer. +expect_pub_depth makes each run check
+# that PARAMS reads the depth built. Fails on any failed run.
+BENCH_DEPTHS ?= 6 8
+BENCH_DEPTH_TESTS ?= rate workload overflow_mix ordering
+
+define bench_depth
+$(BUILD)/bench_depth_$(1)/files.f: always
+	@mkdir -p $$(@D)
+	python3 scripts/bench_files.py design.json tb/files.f --pub-depth $(1) --copies $$(@D)/rtl > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/bench_depth_$(1)/inputs.stamp: always $(BUILD)/bench_depth_$(1)/files.f
+	$$(call stamp,$(BUILD)/bench_depth_$(1)/files.f $$$$(cat $(BUILD)/bench_depth_$(1)/files.f),'$$(call SIM_BUILD,$(BUILD)/bench_depth_$(1)/obj)')
+
+$(BUILD)/bench_depth_$(1)/inputs.stamp $(BUILD)/bench_depth_$(1)/obj/bench: BENCH_FILES := $(BUILD)/bench_depth_$(1)/files.f
+$(BUILD)/bench_depth_$(1)/obj/bench: $(BUILD)/bench_depth_$(1)/inputs.stamp
+	$$(call SIM_BUILD,$(BUILD)/bench_depth_$(1)/obj) > $(BUILD)/bench_depth_$(1)/build.log 2>&1 || { tail -30 $(BUILD)/bench_depth_$(1)/build.log; exit 1; }
+endef
+$(foreach depth,$(BENCH_DEPTHS),$(eval $(call bench_depth,$(depth))))
+
+.PHONY: bench-depths
+bench-depths: $(foreach depth,$(BENCH_DEPTHS),$(BUILD)/bench_depth_$(depth)/obj/bench)
+	@failed=0; start=$$SECONDS; for depth in $(BENCH_DEPTHS); do \
+	  while read -r plusargs; do \
+	    test=$$(echo "$$plusargs" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p'); \
+	    case " $(BENCH_DEPTH_TESTS) " in *" $$test "*) ;; *) continue ;; esac; \
+	    log=$(BUILD)/bench_depth_$$depth/$$(echo $$plusargs | tr -d '+' | tr ' ' ',').log; \
+	    $(BUILD)/bench_depth_$$depth/obj/bench $$plusargs +expect_pub_depth=$$depth +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	    verdict=$$(grep -v '^- ' $$log | tail -1); \
+	    echo "PUB_DEPTH $$depth, $$plusargs: $$verdict $$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | tr '\n' ' ')"; \
+	    if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; fi; \
+	  done < <(python3 scripts/design_field.py design.json bench.plusargs); \
+	done; echo "bench at PUB_DEPTH $(BENCH_DEPTHS): runs took $$((SECONDS - start)) s"; exit $$failed
 
 # Stage 3 pointer proof
 # An induction that stage 3 sees a pointer line only on a read, so the kind

@@ -67,18 +67,18 @@
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +more_seeds=17,25,26,29,31,35,46,48,49,112,149,191",
       "+test=codec +seed=2",
       "+test=spill +seed=3",
       "+test=rate +seed=4",
       "+test=exhaust +seed=5",
       "+test=fill_race +seed=6",
-      "+test=core_reset +seed=7",
+      "+test=core_reset +seed=7 +more_seeds=12",
       "+test=fab_reset +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=random +seed=10",
-      "+test=random +seed=11",
-      "+test=core_reset +seed=12"
+      "+test=random +seed=10 +more_seeds=11",
+      "+test=overflow_mix +seed=13",
+      "+test=ordering +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

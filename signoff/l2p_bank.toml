@@ -55,3 +55,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched after the floorplan and global placement"
+
+# Power
+# The workload run repeats its traffic at 13 seeds for the latency bound;
+# power is taken from the first, the sustained workload alone, as before.
+[power]
+workload = "test=workload +segments=1"

@@ -70,3 +70,9 @@ max = 1663
 [[goal]]
 figure = "cells_moved"
 max = 831
+
+# Power
+# The workload run repeats its traffic at 13 seeds for the latency bound;
+# power is taken from the first, the sustained workload alone, as before.
+[power]
+workload = "test=workload +segments=1"

@@ -104,3 +104,9 @@ max = 4.0
 figure = "cells_moved_pct"
 value = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"
 max = 2.0
+
+# Power
+# The workload run repeats its traffic at 13 seeds for the latency bound;
+# power is taken from the first, the sustained workload alone, as before.
+[power]
+workload = "test=workload +segments=1"

@@ -17,6 +17,14 @@ module l2p_tb;
   string test_name;
   int seed = 1;
 
+  // A run may repeat its test in segments, each from its own seed: the run's
+  // seed, then those of +more_seeds (comma separated). +segments=N keeps the
+  // first N, which the power estimate uses to stay with the first workload.
+  // +expect_pub_depth makes the run check that PARAMS reads the depth that
+  // was built.
+  int segment_seeds [$];
+  int expect_pub_depth = 0;
+
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -24,8 +32,31 @@ module l2p_tb;
 
   initial begin
     real period;
+    string more;
+    int kept;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    segment_seeds.push_back(seed);
+    if ($value$plusargs("more_seeds=%s", more)) begin
+      int value;
+      bit digits;
+      value = 0;
+      digits = 1'b0;
+      for (int i = 0; i <= more.len(); i++) begin
+        if (i < more.len() && more[i] >= "0" && more[i] <= "9") begin
+          value = value * 10 + int'(more[i] - "0");
+          digits = 1'b1;
+        end else begin
+          if (digits) segment_seeds.push_back(value);
+          value = 0;
+          digits = 1'b0;
+        end
+      end
+    end
+    if ($value$plusargs("segments=%d", kept)) begin
+      while (segment_seeds.size() > kept && segment_seeds.size() > 1) void'(segment_seeds.pop_back());
+    end
+    void'($value$plusargs("expect_pub_depth=%d", expect_pub_depth));
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     void'($urandom(seed));
@@ -124,6 +155,12 @@ module l2p_tb;
     if (errors <= 40) $display("ERROR at %0.3f ns: %s", $realtime, message);
   endtask
 
+  // A failure that is shown however many came before it
+  task automatic fail_shown(input string message);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endtask
+
   final begin
     if (!finished) fail("run ended before its last check");
     $display("checks %0d, errors %0d", checks, errors);
@@ -168,6 +205,7 @@ module l2p_tb;
     logic [2:0]  race_status;
     logic [31:0] race_data;
     int          force_tag;
+    bit          watch;
   } item_t;
 
   typedef struct {
@@ -179,6 +217,7 @@ module l2p_tb;
     bit          resident;
     bit          bounded;
     int          fill_beats;
+    int          evict_beats;
   } request_t;
 
   typedef int tag_list_t[$];
@@ -198,6 +237,11 @@ module l2p_tb;
   evict_expect_list_t evict_expected [int];
   evict_seq_list_t evict_observed [int];
   outcome_t   outcomes [$];
+  logic [127:0] float_line [int];
+  tag_list_t  float_tags [int];
+  int         floated_fills = 0;
+  int         overtaking_fills = 0;
+  int         watched_cycles [$];
 
   int owned_min = 0;
   int owned_max = 0;
@@ -226,6 +270,12 @@ module l2p_tb;
   int resident_count = 0;
   int resident_max = 0;
   int unbounded_max = 0;
+  bit bounded_seen = 1'b0;
+  int phase_resident_count = 0;
+  int phase_resident_max = 0;
+  int phase_over = 0;
+  string phase_name = "";
+  int evict_beat_count = 0;
   realtime resp_ready_low_at = 0.0;
   realtime evict_ready_low_at = 0.0;
   realtime last_reset_at = 0.0;
@@ -356,6 +406,17 @@ module l2p_tb;
     outcomes.push_back(o);
   endfunction
 
+  // Slot state once a one-beat fill of a compressed line has reached it
+  function automatic slot_t filled_state(input slot_t s, input logic [127:0] line);
+    slot_t next;
+    next.kind = COMPRESSED;
+    next.line = line;
+    next.pa = decode(line);
+    next.pending_count = s.pending_count;
+    next.floated = 1'b0;
+    return next;
+  endfunction
+
   // Every outcome that the specification allows for one map request on one slot state
   function automatic void map_outcomes(input slot_t s, input logic [2:0] opcode, input logic [2:0] entry,
                                        input logic [31:0] addr);
@@ -386,6 +447,7 @@ module l2p_tb;
           line = encode(pa, fits);
           next = stored_slot(pa, fits);
           next.pending_count = s.pending_count;
+          next.floated = s.floated;
           if (fits || s.kind == POINTER) begin
             add_outcome(fits ? OK : OK_OVERFLOW, 0, next, 0, none);
           end else begin
@@ -397,6 +459,7 @@ module l2p_tb;
       EVICT: begin
         next = empty_slot();
         next.pending_count = s.pending_count;
+        next.floated = s.floated;
         case (s.kind)
           COMPRESSED: add_outcome(OK, 0, next, 1, seq_of(s));
           POINTER: add_outcome(OK_OVERFLOW, 0, next, 1, seq_of(s));
@@ -613,8 +676,19 @@ module l2p_tb;
     evict_expect_t expectation;
     string expected;
     int slot;
+    bit floating;
+    bit before_fill;
     slot = r.item.slot;
+    before_fill = 1'b0;
     prior = live ? map_state[slot] : old_state[slot];
+
+    // A fill racing this request may come before it
+    floating = live && float_line.exists(slot);
+    if (floating) begin
+      slot_list_t reached;
+      foreach (prior[i]) if (prior[i].floated) reached.push_back(filled_state(prior[i], float_line[slot]));
+      foreach (reached[i]) prior.push_back(reached[i]);
+    end
     expectation.alts = 0;
     expectation.optional = 1'b0;
     expectation.any = 1'b0;
@@ -627,6 +701,7 @@ module l2p_tb;
         if (r.item.expect_status >= 0 && outcomes[k].status != r.item.expect_status) agrees = 1'b0;
         if (expected == "") expected = $sformatf("%s %08h", status_name(outcomes[k].status), outcomes[k].data);
         if (agrees) begin
+          if (prior[i].floated) before_fill = 1'b1;
           next_states.push_back(outcomes[k].next);
           if (outcomes[k].evicts && expectation.alts < 4) begin
             bit seen;
@@ -648,15 +723,32 @@ module l2p_tb;
                      r.item.opcode, slot, r.item.entry, r.item.addr, status_name(status), data, expected));
       return;
     end
+    if (floating && !before_fill) overtaking_fills++;
     if (live) begin
       if (r.item.opcode == UPDATE || r.item.opcode == EVICT) begin
         if (slot_blocks_max(prior) == 1 && slot_blocks_min(next_states) == 0) free_times.push_back($realtime);
       end
       set_slot(slot, next_states);
       if (expectation.alts > 0) expect_evict(slot, expectation);
+      settle_float(slot);
     end else begin
       old_state[slot] = next_states;
     end
+  endtask
+
+  // Once every request that a racing fill may follow is answered, the fill has been applied
+  task automatic settle_float(input int slot);
+    slot_list_t list;
+    if (!float_line.exists(slot)) return;
+    foreach (float_tags[slot][i]) begin
+      if (slot_order.exists(slot)) foreach (slot_order[slot][j]) if (slot_order[slot][j] == float_tags[slot][i]) return;
+    end
+    list = map_state[slot];
+    foreach (list[i]) if (list[i].floated) list[i] = filled_state(list[i], float_line[slot]);
+    if (slot_blocks_max(map_state[slot]) == 1 && slot_blocks_min(list) == 0) free_times.push_back($realtime);
+    float_line.delete(slot);
+    float_tags.delete(slot);
+    set_slot(slot, list);
   endtask
 
   task automatic remove_order(input request_t r);
@@ -670,6 +762,36 @@ module l2p_tb;
       end
     end
   endtask
+
+  function automatic string phase_suffix();
+    if (phase_name == "") return "";
+    return $sformatf(" (%s)", phase_name);
+  endfunction
+
+  // A phase of traffic under the bound, and its summary
+  task automatic begin_phase(input string name);
+    phase_name = name;
+    phase_resident_count = 0;
+    phase_resident_max = 0;
+    phase_over = 0;
+  endtask
+
+  task automatic end_phase();
+    checks++;
+    if (phase_over > 0) begin
+      fail_shown($sformatf("%s: %0d of %0d resident lookups over %0d core cycles, worst %0d", phase_name, phase_over,
+                           phase_resident_count, RESIDENT_LIMIT, phase_resident_max));
+    end
+    phase_name = "";
+  endtask
+
+  // One resident lookup measured under the bound
+  function automatic void note_resident(input int cycles);
+    resident_count++;
+    phase_resident_count++;
+    if (cycles > resident_max) resident_max = cycles;
+    if (cycles > phase_resident_max) phase_resident_max = cycles;
+  endfunction
 
   task automatic on_response(input logic [2:0] status, input logic [7:0] tag, input logic [31:0] data);
     request_t r;
@@ -693,6 +815,7 @@ module l2p_tb;
     end
     key = order_key(r.item);
     live = (r.core_epoch == core_epoch);
+    if (r.item.watch) watched_cycles.push_back(int'($ceil(($realtime - r.accepted) / CORE_NOMINAL - 0.001)));
 
     // RESET only for a request that a core reset overtook
     if (status == RESET) begin
@@ -743,18 +866,23 @@ module l2p_tb;
       end
     end
 
-    // Resident lookup latency
+    // Resident lookup latency. Under the bound, fill and evict traffic below one beat
+    // in four core cycles while the lookup is outstanding; elsewhere no evict_ready
+    // low in the 500 ns before it.
     if (r.resident && (status == OK || status == UNMAPPED) && resp_ready_low_at < r.accepted - 500.0
-        && evict_ready_low_at < r.accepted - 500.0 && last_reset_at < r.accepted - 2000.0
-        && real'(fill_beat_count - r.fill_beats) * 4.0 * CORE_NOMINAL < $realtime - r.accepted) begin
+        && last_reset_at < r.accepted - 2000.0
+        && real'(fill_beat_count - r.fill_beats) * 4.0 * CORE_NOMINAL < $realtime - r.accepted
+        && (r.bounded ? real'(evict_beat_count - r.evict_beats) * 4.0 * CORE_NOMINAL < $realtime - r.accepted
+                      : evict_ready_low_at < r.accepted - 500.0)) begin
       int cycles;
       cycles = int'($ceil(($realtime - r.accepted) / CORE_NOMINAL - 0.001));
       if (r.bounded) begin
-        resident_count++;
-        if (cycles > resident_max) resident_max = cycles;
+        note_resident(cycles);
         checks++;
         if (cycles > RESIDENT_LIMIT) begin
-          fail($sformatf("resident lookup tag %0d slot %0d took %0d core cycles", tag, r.item.slot, cycles));
+          phase_over++;
+          fail($sformatf("resident lookup tag %0d slot %0d took %0d core cycles%s", tag, r.item.slot, cycles,
+                         phase_suffix()));
         end
       end else if (cycles > unbounded_max) begin
         unbounded_max = cycles;
@@ -765,11 +893,31 @@ module l2p_tb;
   // ---------------------------------------------------------------------
   // Fills
 
-  task automatic apply_fill(input int slot, input logic plain, input logic [127:0] data0, input logic [127:0] data1);
+  task automatic apply_fill(input int slot, input logic plain, input logic [127:0] data0, input logic [127:0] data1,
+                            input bit race = 1'b0);
     slot_list_t next_states;
     bit counted;
     bit maybe;
     if (slot == trace_slot) $display("%0.3f ns: slot %0d filled, plain %0d, %032h %032h", $realtime, slot, plain, data0, data1);
+
+    // A fill sent while requests of its slot are unanswered may be applied before or
+    // after each of them (request, then fill), and every later request sees it
+    if (race && slot_order.exists(slot) && slot_order[slot].size() > 0) begin
+      checks++;
+      if (plain || classify(data0) != COMPRESSED || float_line.exists(slot)) begin
+        fail($sformatf("racing fill of slot %0d is not a single compressed line", slot));
+      end else begin
+        next_states = map_state[slot];
+        foreach (next_states[i]) next_states[i].floated = 1'b1;
+        float_line[slot] = data0;
+        float_tags[slot] = slot_order[slot];
+        floated_fills++;
+        if (slot_blocks_max(map_state[slot]) == 1) free_times.push_back($realtime);
+        fill_times.push_back($realtime);
+        set_slot(slot, next_states);
+        return;
+      end
+    end
     foreach (map_state[slot][i]) begin
       slot_t s;
       slot_t next;
@@ -782,6 +930,7 @@ module l2p_tb;
           next.line = data0;
           next.pa = decode(data0);
           next.pending_count = s.pending_count;
+          next.floated = 1'b0;
         end else begin
           next = empty_slot();
           next.pending_count = s.pending_count;
@@ -827,7 +976,9 @@ module l2p_tb;
     if (counted || maybe) begin
       latch_slots.push_back(slot);
       latch_times.push_back($realtime);
-      while (latch_times.size() > 1 && latch_times[0] < $realtime - FILL_INTERVAL) begin
+      // Only a fill that is surely counted ends the chance of an older one
+      // being the last counted
+      while (counted && latch_times.size() > 1 && latch_times[0] < $realtime - FILL_INTERVAL) begin
         void'(latch_times.pop_front());
         void'(latch_slots.pop_front());
       end
@@ -899,6 +1050,7 @@ module l2p_tb;
     logic [127:0] data0;
     logic [127:0] data1;
     int           gap;
+    bit           race;
   } fill_item_t;
 
   fill_item_t fill_queue [$];
@@ -941,8 +1093,8 @@ module l2p_tb;
       end else if (!fill_active && fill_queue.size() > 0) begin
         if (fill_gap_left > 0) begin
           fill_gap_left--;
-        end else if (!(slot_order.exists(fill_queue[0].slot) && slot_order[fill_queue[0].slot].size() > 0)
-                     && !queued_request(fill_queue[0].slot)) begin
+        end else if (fill_queue[0].race || (!(slot_order.exists(fill_queue[0].slot) && slot_order[fill_queue[0].slot].size() > 0)
+                     && !queued_request(fill_queue[0].slot))) begin
           fill_current = fill_queue.pop_front();
           fill_active = 1'b1;
           fill_second = 1'b0;
@@ -1041,7 +1193,9 @@ module l2p_tb;
       r.resident = (req_item.opcode == LOOKUP) && !(slot_order.exists(key) && slot_order[key].size() > 0)
                    && !(last_answer_at.exists(key) && last_answer_at[key] >= $realtime);
       r.fill_beats = fill_beat_count;
+      r.evict_beats = evict_beat_count;
       r.bounded = latency_bound;
+      if (latency_bound) bounded_seen = 1'b1;
       if (pending.exists(req_tag)) fail($sformatf("tag %0d accepted twice", req_tag));
       if (int'(req_item.slot) == trace_slot && is_map_opcode(req_item.opcode)) begin
         $display("%0.3f ns: slot %0d tag %0d opcode %0d entry %0d addr %08h accepted", $realtime, trace_slot, req_tag,
@@ -1103,7 +1257,7 @@ module l2p_tb;
       if (fill_plain && !fill_last) fill_head_epoch = core_rst_n ? core_epoch : core_epoch - 1;
       if (fill_last) begin
         if (fill_active && core_rst_n && (!fill_plain || fill_head_epoch == core_epoch)) begin
-          apply_fill(fill_slot, fill_plain, fill_plain ? fill_current.data0 : fill_data, fill_data);
+          apply_fill(fill_slot, fill_plain, fill_plain ? fill_current.data0 : fill_data, fill_data, fill_current.race);
         end else if (int'(fill_slot) == trace_slot) begin
           $display("%0.3f ns: slot %0d fill cut off by a core reset", $realtime, trace_slot);
         end
@@ -1117,6 +1271,7 @@ module l2p_tb;
       int slot;
       slot = evict_slot;
       seq = '0;
+      evict_beat_count++;
       checks++;
       if (evict_half) begin
         if (!evict_plain || !evict_last || evict_slot != evict_half_slot) begin
@@ -1217,6 +1372,8 @@ module l2p_tb;
     evict_expected.delete();
     evict_observed.delete();
     fill_done_at.delete();
+    float_line.delete();
+    float_tags.delete();
   endtask
 
   // Ports open again within 1,100 core cycles of the release
@@ -1328,6 +1485,7 @@ module l2p_tb;
     item.race_status = 0;
     item.race_data = 0;
     item.force_tag = -1;
+    item.watch = 1'b0;
     return item;
   endfunction
 
@@ -1361,6 +1519,19 @@ module l2p_tb;
     item.data0 = line;
     item.data1 = line;
     item.gap = gap;
+    item.race = 1'b0;
+    fill_queue.push_back(item);
+  endtask
+
+  // A one-beat fill sent at once, while requests of its slot may still be unanswered
+  task automatic fill_line_racing(input int slot, input logic [127:0] line);
+    fill_item_t item;
+    item.slot = slot[11:0];
+    item.plain = 1'b0;
+    item.data0 = line;
+    item.data1 = line;
+    item.gap = 0;
+    item.race = 1'b1;
     fill_queue.push_back(item);
   endtask
 
@@ -1371,6 +1542,7 @@ module l2p_tb;
     item.data0 = pa[3:0];
     item.data1 = pa[7:4];
     item.gap = gap;
+    item.race = 1'b0;
     fill_queue.push_back(item);
   endtask
 
@@ -1490,6 +1662,10 @@ module l2p_tb;
     send(CFG_READ, REG_ID);
     wait_idle();
     if (!pub_depth_known) fail("PARAMS was not read");
+    checks++;
+    if (expect_pub_depth > 0 && pub_depth != expect_pub_depth) begin
+      fail_shown($sformatf("PARAMS reads PUB_DEPTH %0d, built %0d", pub_depth, expect_pub_depth));
+    end
   endtask
 
   task automatic abort_run(input string message);
@@ -1521,18 +1697,36 @@ module l2p_tb;
              evict_seqs_seen, fill_beat_count);
     $display("resident lookups under the rated load %0d, worst %0d core cycles; other resident lookups worst %0d",
              resident_count, resident_max, unbounded_max);
+    if (bounded_seen) $display("FIGURE resident_lookup_cycles_max %0d", resident_max);
     finished = 1'b1;
     $finish;
   endtask
 
-  // Watchdog
+  // Watchdog, renewed at the start of each segment
+  realtime watchdog_limit = 60000.0;
+  realtime watchdog_deadline = 60000.0;
+
   initial begin : watchdog
-    realtime limit;
     #1.0;
-    limit = test_name == "reset_sweep" ? 150000.0 : 60000.0;
-    #(limit);
-    abort_run($sformatf("watchdog: test %s still running at %0.0f ns", test_name, limit));
+    watchdog_limit = test_name == "reset_sweep" ? 150000.0 : 60000.0;
+    watchdog_deadline = watchdog_limit;
+    while ($realtime < watchdog_deadline) #(watchdog_deadline - $realtime);
+    abort_run($sformatf("watchdog: test %s still running at %0.0f ns, %0.0f ns into its segment", test_name,
+                        watchdog_deadline, watchdog_limit));
   end
+
+  // Segment k of a run reseeds the random numbers with its own seed
+  int segment_seed = 0;
+
+  task automatic begin_segment(input int index);
+    watchdog_deadline = $realtime + watchdog_limit;
+    segment_seed = segment_seeds[index];
+    void'($urandom(segment_seeds[index]));
+    if (segment_seeds.size() > 1) begin
+      phase_name = $sformatf("seed %0d", segment_seeds[index]);
+      $display("%0.3f ns: segment %0d of %0d, seed %0d", $realtime, index + 1, segment_seeds.size(), segment_seeds[index]);
+    end
+  endtask
 
   // ---------------------------------------------------------------------
   // Line makers
@@ -1655,11 +1849,13 @@ module l2p_tb;
   // ---------------------------------------------------------------------
   // Sustained workload
 
-  task automatic test_workload();
+  // One segment: 1,024 slots mapped by fills, a fifth of them plain, then
+  // 4,000 requests offered every fabric cycle, banks in turn, at most one in
+  // eight needing the overflow store. Gives the rate accepted.
+  task automatic workload_segment(output real shown);
     int overflow;
     int total;
     real rate;
-    real shown;
 
     // Map 1,024 slots, a fifth of them by plain fills
     for (int slot = 0; slot < 1024; slot++) map_tight(slot, (slot % 5) == 0);
@@ -1668,6 +1864,7 @@ module l2p_tb;
     // One request every fabric cycle, banks in turn
     total = 4000;
     overflow = 0;
+    begin_phase(segment_seeds.size() > 1 ? $sformatf("workload seed %0d", segment_seed) : "workload");
     counting = 1'b1;
     latency_bound = 1'b1;
     counted_accepts = 0;
@@ -1703,15 +1900,28 @@ module l2p_tb;
     counting = 1'b0;
     rate = real'(counted_accepts) * 1000.0 / (last_accept - first_accept + FAB_PERIOD);
     shown = $floor(rate * 10.0 + 0.5) / 10.0;
-    $display("FIGURE request_rate_mps %0.1f", shown);
     wait_idle();
     latency_bound = 1'b0;
-    $display("FIGURE resident_lookup_cycles_max %0d", resident_max);
-    $display("workload: %0d requests, %0d needing the overflow store, %0d resident lookups", counted_accepts, overflow,
-             resident_count);
+    $display("%s: %0d requests at %0.1f M/s, %0d needing the overflow store, %0d resident lookups, worst %0d core cycles",
+             phase_name, counted_accepts, shown, overflow, phase_resident_count, phase_resident_max);
     checks++;
-    if (shown < 800.0) fail($sformatf("request rate %0.1f M/s below 800", shown));
-    if (resident_count < 100) fail($sformatf("only %0d resident lookups measured", resident_count));
+    if (shown < 800.0) fail_shown($sformatf("%s: request rate %0.1f M/s below 800", phase_name, shown));
+    if (phase_resident_count < 100) fail_shown($sformatf("%s: only %0d resident lookups measured", phase_name, phase_resident_count));
+    end_phase();
+  endtask
+
+  // The workload at each seed of the run in turn. The rate figure is the
+  // slowest segment's.
+  task automatic test_workload();
+    real shown;
+    real slowest;
+    slowest = 0.0;
+    foreach (segment_seeds[k]) begin
+      begin_segment(k);
+      workload_segment(shown);
+      if (k == 0 || shown < slowest) slowest = shown;
+    end
+    $display("FIGURE request_rate_mps %0.1f", slowest);
     check_free_blocks();
   endtask
 
@@ -2194,6 +2404,7 @@ module l2p_tb;
     begin
       int resident_before;
       resident_before = resident_count;
+      begin_phase("lookups behind overflow reads");
       latency_bound = 1'b1;
       for (int i = 0; i < 6; i++) send(LOOKUP, slot_of(2, i), 1);
       for (int n = 0; n < 240; n++) send(LOOKUP, slot_of(n % 2 == 0 ? 2 : n % 4, 8 + $urandom_range(0, 55)), n % 8);
@@ -2202,6 +2413,7 @@ module l2p_tb;
       checks++;
       if (resident_count - resident_before < 200) fail($sformatf("only %0d resident lookups behind the overflow lookups",
                                                         resident_count - resident_before));
+      end_phase();
     end
     check_free_blocks();
   endtask
@@ -2797,6 +3009,397 @@ module l2p_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Banks in turn at the full request rate, bank 0's share mostly updates of
+  // overflowed slots
+
+  // Bank 0's share: updates that spill or refit entry 1 of a tight line,
+  // updates that leave a slot held as a block (the spilled tight lines, and
+  // lines with three 32-bit deltas), lookups of those, and a few lookups of
+  // compressed slots. The other banks carry lookups and a few updates that
+  // fit. The engine may take this traffic more slowly than a request every
+  // fabric cycle, so the rate is printed and not judged, but every resident
+  // lookup that it accepts is held to the bound.
+  task automatic test_overflow_mix();
+    int churn [$];
+    int held [$];
+    int calm [$];
+    int others [4][$];
+    int total;
+    int overflow;
+    real rate;
+    real shown;
+    // Slots are listed first and mapped in loops over the lists, which the
+    // simulator does not unroll
+    for (int i = 0; i < 48; i++) churn.push_back(slot_of(0, 100 + i));
+    for (int i = 0; i < 16; i++) begin
+      held.push_back(slot_of(0, 200 + i));
+      calm.push_back(slot_of(0, 300 + i));
+    end
+    for (int i = 0; i < 192; i++) others[1 + i / 64].push_back(slot_of(1 + i / 64, 100 + i % 64));
+    foreach (churn[i]) map_tight(churn[i]);
+    foreach (held[i]) map_wide(held[i]);
+    foreach (calm[i]) map_tight(calm[i], i % 2);
+    for (int i = 0; i < 192; i++) map_tight(others[1 + i / 64][i % 64], i % 3 == 0);
+    settle_fills();
+    for (int i = 0; i < 24; i++) set_spilled(churn[i], 1'b1);
+    quiesce();
+
+    total = 2000;
+    overflow = 0;
+    begin_phase("overflow mix");
+    counting = 1'b1;
+    latency_bound = 1'b1;
+    counted_accepts = 0;
+    for (int n = 0; n < total; n++) begin
+      int slot;
+      int choice;
+      int entry;
+      choice = $urandom_range(0, 99);
+      while (send_queue.size() > 16) @(negedge fab_clk);
+      if (n % 4 != 0) begin
+        slot = others[n % 4][$urandom_range(0, 63)];
+        if (choice < 88) begin
+          send(LOOKUP, slot, $urandom_range(0, 7));
+        end else begin
+          entry = $urandom_range(2, 5);
+          shadow[slot][entry] = fit_value(shadow[slot]);
+          send(UPDATE, slot, entry, shadow[slot][entry]);
+        end
+      end else if (choice < 40) begin
+        // Spill or refit
+        slot = churn[$urandom_range(0, churn.size() - 1)];
+        shadow[slot][1] = spilled[slot] ? fit_value(shadow[slot]) : spill_value(shadow[slot]);
+        spilled[slot] = !spilled[slot];
+        send(UPDATE, slot, 1, shadow[slot][1]);
+        overflow++;
+      end else if (choice < 75) begin
+        // An update of a slot held as a block that keeps it so
+        bit spilled_churn;
+        slot = held[$urandom_range(0, held.size() - 1)];
+        spilled_churn = 1'b0;
+        for (int k = 0; k < 8 && choice >= 58; k++) begin
+          int pick;
+          pick = churn[$urandom_range(0, churn.size() - 1)];
+          if (spilled[pick]) begin
+            slot = pick;
+            spilled_churn = 1'b1;
+            break;
+          end
+        end
+        if (spilled_churn) begin
+          entry = $urandom_range(2, 5);
+          shadow[slot][entry] = fit_value(shadow[slot]);
+        end else begin
+          entry = $urandom_range(4, 7);
+          shadow[slot][entry] = shadow[slot][0] + $urandom_range(0, 1000);
+        end
+        send(UPDATE, slot, entry, shadow[slot][entry]);
+        overflow++;
+      end else if (choice < 88) begin
+        send(LOOKUP, held[$urandom_range(0, held.size() - 1)], $urandom_range(0, 7));
+        overflow++;
+      end else begin
+        send(LOOKUP, calm[$urandom_range(0, calm.size() - 1)], $urandom_range(0, 7));
+      end
+    end
+    while (send_queue.size() > 0 || req_valid) @(posedge fab_clk);
+    counting = 1'b0;
+    rate = real'(counted_accepts) * 1000.0 / (last_accept - first_accept + FAB_PERIOD);
+    shown = $floor(rate * 10.0 + 0.5) / 10.0;
+    wait_idle();
+    latency_bound = 1'b0;
+    $display("FIGURE overflow_mix_rate_mps %0.1f", shown);
+    $display("overflow mix: %0d requests at %0.1f M/s, %0d of bank 0's needing the overflow store, %0d resident lookups, worst %0d core cycles",
+             counted_accepts, shown, overflow, phase_resident_count, phase_resident_max);
+    checks++;
+    if (phase_resident_count < 500) fail_shown($sformatf("only %0d resident lookups in the overflow mix", phase_resident_count));
+    end_phase();
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // A bank whose park queue is full, then a resident lookup of another slot
+  // of the bank, banks in turn
+
+  // With evict_ready low, plain evicts of bank 1 go one at a time until one
+  // is left unanswered: its slot X waits for its evict. Then traffic with the
+  // banks in turn: bank 1's first fourteen requests access X, more than the
+  // park queue's 12 entries, with an evict of X among them; its fifteenth is
+  // a resident lookup of slot Y; the rest and the other banks' share are
+  // resident lookups. evict_ready returns 400 core cycles after the traffic
+  // starts. The lookup of Y must be answered within 24 core cycles of its
+  // acceptance, whenever the engine accepts it, and every access of X in
+  // acceptance order.
+  task automatic test_park_full();
+    int evicts [$];
+    int calm [4][$];
+    int x;
+    int y;
+    int x_sent;
+    int cycles;
+    realtime released;
+    realtime accepted;
+    for (int i = 0; i < 12; i++) evicts.push_back(slot_of(1, 400 + i));
+    foreach (evicts[i]) map_wide(evicts[i]);
+    for (int i = 0; i < 160; i++) begin
+      calm[i % 4].push_back(slot_of(i % 4, 500 + i / 4));
+      map_tight(slot_of(i % 4, 500 + i / 4), i % 16 < 4);
+    end
+    settle_fills();
+    y = calm[1][0];
+
+    set_evict_ready(1'b0);
+    x = -1;
+    foreach (evicts[i]) begin
+      send(EVICT, evicts[i]);
+      while (send_queue.size() > 0 || req_valid) @(posedge fab_clk);
+      repeat (100) @(posedge core_clk);
+      if (slot_order.exists(evicts[i]) && slot_order[evicts[i]].size() > 0) begin
+        x = evicts[i];
+        break;
+      end
+    end
+    checks++;
+    if (x < 0) begin
+      fail_shown("no evict waited with evict_ready low after 12 plain evicts of bank 1");
+      set_evict_ready(1'b1);
+      wait_idle();
+      return;
+    end
+    $display("%0.3f ns: the evict of slot %0d waits for evict_ready", $realtime, x);
+
+    begin_phase("park queue full");
+    latency_bound = 1'b1;
+    x_sent = 0;
+    for (int n = 0; n < 240; n++) begin
+      if (n % 4 != 1 || x_sent > 14) begin
+        send(LOOKUP, calm[n % 4][1 + $urandom_range(0, 38)], $urandom_range(0, 7));
+      end else if (x_sent == 14) begin
+        send_expect(LOOKUP, y, 3, 0, OK);
+        x_sent++;
+      end else begin
+        case (x_sent)
+          1, 6, 8, 11: send(UPDATE, x, x_sent % 8, $urandom());
+          4: send(EVICT, x);
+          default: send(LOOKUP, x, x_sent % 8);
+        endcase
+        x_sent++;
+      end
+    end
+    repeat (400) @(posedge core_clk);
+    released = $realtime;
+    set_evict_ready(1'b1);
+    wait_idle();
+    latency_bound = 1'b0;
+
+    // The lookup of Y, whatever the evict traffic around it
+    checks++;
+    if (!map_accept_at.exists(answer_key(y, LOOKUP)) || !map_answer_at.exists(answer_key(y, LOOKUP))) begin
+      fail_shown($sformatf("lookup of slot %0d behind the full park queue not seen", y));
+    end else begin
+      accepted = map_accept_at[answer_key(y, LOOKUP)];
+      cycles = int'($ceil((map_answer_at[answer_key(y, LOOKUP)] - accepted) / CORE_NOMINAL - 0.001));
+      if (cycles > resident_max) resident_max = cycles;
+      if (cycles > phase_resident_max) phase_resident_max = cycles;
+      $display("park queue full: lookup of slot %0d accepted %0.1f ns %s evict_ready rose, answered after %0d core cycles",
+               y, accepted > released ? accepted - released : released - accepted, accepted > released ? "after" : "before", cycles);
+      if (cycles > RESIDENT_LIMIT) begin
+        fail_shown($sformatf("lookup of slot %0d behind the full park queue of bank 1 took %0d core cycles", y, cycles));
+      end
+    end
+    $display("park queue full: %0d resident lookups, worst %0d core cycles", phase_resident_count, phase_resident_max);
+    end_phase();
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Ordering behind an update that finds every pending-update buffer entry busy
+
+  // PUB_DEPTH + 2 updates of other slots of one bank go back to back, each
+  // needing a block or the overflow store (spills, refits, or updates of
+  // slots held as blocks), so that the buffer's entries are all busy when an
+  // update U of slot S follows. Straight behind U come requests of S: a
+  // lookup, a second update, another lookup and an evict (pattern 0), an
+  // evict (1), nothing (2) or the two lookups and the update alone (3). All
+  // but pattern 3 end with a one-beat fill of S, sent once every request of S
+  // is answered (the requests apply first) or at once (racing: each request
+  // wholly before or after the fill, in any consistent order). Kinds of U: 0
+  // fits in a compressed line, 1 spills it, 2 refits an overflowed line, 3
+  // keeps it overflowed. Where the order is fixed, the statuses of U and of
+  // the lookup behind it are given, and the scoreboard checks the data, the
+  // evicted line and the order of the answers.
+  int order_pool [4][$];
+
+  task automatic ordering_case(input int bank, input int s, input int kind, input int blocker, input int pattern,
+                               input bit race, input bit full);
+    int e1;
+    int e2;
+    logic [31:0] value;
+    logic [2:0] left;
+    logic [2:0] seen;
+    bit fixed;
+    fixed = !(race && pattern <= 2) && !full;
+
+    // Blockers in the state their updates need, S as the kind needs
+    for (int i = 0; i < pub_depth + 2; i++) set_spilled(order_pool[bank][i], blocker != 0);
+    if (kind >= 2) set_spilled(s, 1'b1);
+    wait_idle();
+    #200.0;
+
+    for (int i = 0; i < pub_depth + 2; i++) begin
+      int slot;
+      int entry;
+      slot = order_pool[bank][i];
+      case (blocker)
+        0: begin
+          value = spill_value(shadow[slot]);
+          if (!full) begin
+            shadow[slot][1] = value;
+            spilled[slot] = 1'b1;
+          end
+          send(UPDATE, slot, 1, value);
+        end
+        1: begin
+          shadow[slot][1] = fit_value(shadow[slot]);
+          spilled[slot] = 1'b0;
+          send(UPDATE, slot, 1, shadow[slot][1]);
+        end
+        default: begin
+          entry = 2 + i % 4;
+          shadow[slot][entry] = fit_value(shadow[slot]);
+          send(UPDATE, slot, entry, shadow[slot][entry]);
+        end
+      endcase
+    end
+
+    case (kind)
+      0: begin
+        e1 = $urandom_range(2, 5);
+        value = fit_value(shadow[s]);
+        left = OK;
+      end
+      1: begin
+        e1 = 1;
+        value = spill_value(shadow[s]);
+        left = OK_OVERFLOW;
+      end
+      2: begin
+        e1 = 1;
+        value = fit_value(shadow[s]);
+        left = OK;
+      end
+      default: begin
+        e1 = $urandom_range(2, 5);
+        value = fit_value(shadow[s]);
+        left = OK_OVERFLOW;
+      end
+    endcase
+    shadow[s][e1] = value;
+    e2 = e1 == 5 ? 2 : (e1 == 1 ? 3 : e1 + 1);
+    seen = left == OK_OVERFLOW ? OK_OVERFLOW : OK;
+    begin
+      item_t item;
+      item = make_item(UPDATE, s, e1, value);
+      if (fixed) item.expect_status = left;
+      item.watch = 1'b1;
+      send_queue.push_back(item);
+    end
+    if (pattern == 0 || pattern == 3) begin
+      if (fixed) send_expect(LOOKUP, s, e1, 0, seen);
+      else send(LOOKUP, s, e1);
+      shadow[s][e2] = fit_value(shadow[s]);
+      send(UPDATE, s, e2, shadow[s][e2]);
+      if (fixed) send_expect(LOOKUP, s, e2, 0, seen);
+      else send(LOOKUP, s, e2);
+    end
+    if (pattern <= 1) send(EVICT, s);
+    if (pattern <= 2) begin
+      if (race) begin
+        while (send_queue.size() > 0 || req_valid) @(posedge fab_clk);
+        fill_line_racing(s, line_of(tight(random_base())));
+      end else begin
+        fill_line(s, line_of(tight(random_base())));
+      end
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_ordering();
+    int batch [$];
+    int cases [$];
+    int full_before;
+    int floated_before;
+    for (int i = 0; i < 4 * (pub_depth + 2); i++) begin
+      order_pool[i % 4].push_back(slot_of(i % 4, i / 4));
+      map_tight(slot_of(i % 4, i / 4));
+    end
+    for (int c = 0; c < 48; c++) cases.push_back(c);
+    foreach (cases[c]) map_tight(slot_of((c + c / 4) % 4, 100 + c));
+    settle_fills();
+
+    // The latency of an update that fits, alone in an idle engine, for comparison
+    begin
+      item_t item;
+      int slot;
+      slot = order_pool[0][0];
+      shadow[slot][2] = fit_value(shadow[slot]);
+      item = make_item(UPDATE, slot, 2, shadow[slot][2]);
+      item.watch = 1'b1;
+      send_queue.push_back(item);
+      wait_idle();
+      $display("ordering: an update alone is answered after %0d core cycles", watched_cycles[0]);
+      watched_cycles = {};
+    end
+
+    // 48 cases: each kind with each blocker and pattern, in all four banks,
+    // racing fills in every other group of four
+    floated_before = floated_fills;
+    foreach (cases[c]) begin
+      int bank;
+      bank = (c + c / 4) % 4;
+      ordering_case(bank, slot_of(bank, 100 + c), c % 4, (c / 4) % 3, c / 12, (c / 4) % 2, 1'b0);
+      batch.push_back(slot_of(bank, 100 + c));
+      if (batch.size() == 4) begin
+        settle_fills();
+        foreach (batch[i]) for (int e = 0; e < 8; e++) send(LOOKUP, batch[i], e);
+        wait_idle();
+        batch = {};
+      end
+    end
+    $display("ordering: %0d racing fills met unanswered requests of their slot; %0d requests were answered as after the fill",
+             floated_fills - floated_before, overtaking_fills);
+    watched_cycles.sort();
+    $display("ordering: updates behind the busy buffer answered after %0d to %0d core cycles, median %0d",
+             watched_cycles[0], watched_cycles[watched_cycles.size() - 1], watched_cycles[watched_cycles.size() / 2]);
+    checks++;
+    if (floated_fills - floated_before < 6) fail_shown($sformatf("only %0d racing fills met unanswered requests", floated_fills - floated_before));
+    check_free_blocks();
+
+    // With every block held, U spills and is answered FULL after the blockers,
+    // which are spilling updates that find no block either
+    for (int i = 0; i < 600; i++) map_wide(slot_of(i % 4, 700 + i / 4));
+    for (int bank = 0; bank < 4; bank++) order_pool[bank] = {};
+    for (int i = 0; i < 4 * (pub_depth + 3); i++) begin
+      if (i < 4 * (pub_depth + 2)) order_pool[i % 4].push_back(slot_of(i % 4, 20 + i / 4));
+      map_tight(i < 4 * (pub_depth + 2) ? slot_of(i % 4, 20 + i / 4) : slot_of(i % 4, 200 + i % 4));
+    end
+    settle_fills();
+    full_before = status_seen[FULL];
+    cases = {0, 1, 2, 3};
+    foreach (cases[c]) begin
+      ordering_case(c, slot_of(c, 200 + c), 1, 0, c % 2, c / 2, 1'b1);
+      batch.push_back(slot_of(c, 200 + c));
+    end
+    settle_fills();
+    foreach (batch[i]) for (int e = 0; e < 8; e++) send(LOOKUP, batch[i], e);
+    wait_idle();
+    $display("ordering with the store full: %0d answers FULL", status_seen[FULL] - full_before);
+    checks++;
+    if (status_seen[FULL] - full_before < 4) fail_shown($sformatf("only %0d FULL answers with every block held", status_seen[FULL] - full_before));
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Core reset alone in mid-traffic, and a held response across it
 
   task automatic test_core_reset();
@@ -2824,6 +3427,7 @@ module l2p_tb;
                 item.data0 = item.plain ? shadow[slot][3:0] : line_of(shadow[slot]);
                 item.data1 = item.plain ? shadow[slot][7:4] : line_of(shadow[slot]);
                 item.gap = 0;
+                item.race = 1'b0;
                 fill_queue.push_front(item);
               end
             end
@@ -3071,7 +3675,8 @@ module l2p_tb;
 
   function automatic bit known_test(input string name);
     case (name)
-      "workload", "codec", "spill", "models", "rate", "exhaust", "fill_race", "core_reset", "fab_reset", "reset_sweep", "random":
+      "workload", "codec", "spill", "models", "rate", "exhaust", "fill_race", "core_reset", "fab_reset", "reset_sweep", "random",
+      "overflow_mix", "ordering":
         return 1'b1;
       default: return 1'b0;
     endcase
@@ -3147,7 +3752,13 @@ module l2p_tb;
   initial begin : run_core_reset
     wait (started);
     if (test_name == "core_reset") begin
-      test_core_reset();
+      foreach (segment_seeds[k]) begin
+        begin_segment(k);
+        held_delivered = 0;
+        first_cycle_requests = 0;
+        first_cycle_fills = 0;
+        test_core_reset();
+      end
       finish_run();
     end
   end
@@ -3168,10 +3779,30 @@ module l2p_tb;
     end
   end
 
+  initial begin : run_overflow_mix
+    wait (started);
+    if (test_name == "overflow_mix") begin
+      test_overflow_mix();
+      test_park_full();
+      finish_run();
+    end
+  end
+
+  initial begin : run_ordering
+    wait (started);
+    if (test_name == "ordering") begin
+      test_ordering();
+      finish_run();
+    end
+  end
+
   initial begin : run_random
     wait (started);
     if (test_name == "random") begin
-      test_random();
+      foreach (segment_seeds[k]) begin
+        begin_segment(k);
+        test_random();
+      end
       finish_run();
     end
   end

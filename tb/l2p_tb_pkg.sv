@@ -37,12 +37,15 @@ package l2p_tb_pkg;
   typedef logic [7:0][31:0] block_t;
 
   // One possible state of a slot. pending_count marks a counted fill that
-  // is only known once the candidates of the slot agree.
+  // is only known once the candidates of the slot agree. floated marks a
+  // state that a fill racing the slot's outstanding requests has not yet
+  // reached (request, then fill: free order unless answered first).
   typedef struct packed {
     logic [1:0]   kind;
     logic [127:0] line;
     block_t       pa;
     logic         pending_count;
+    logic         floated;
   } slot_t;
 
   function automatic int width_of(input logic [2:0] code);
@@ -142,6 +145,7 @@ package l2p_tb_pkg;
     s.line = UNMAPPED_LINE;
     s.pa = '0;
     s.pending_count = 1'b0;
+    s.floated = 1'b0;
     return s;
   endfunction
 
@@ -153,11 +157,12 @@ package l2p_tb_pkg;
     s.pa = pa;
     s.kind = fits ? COMPRESSED : POINTER;
     s.pending_count = 1'b0;
+    s.floated = 1'b0;
     return s;
   endfunction
 
   function automatic logic same_slot(input slot_t a, input slot_t b);
-    if (a.kind != b.kind || a.pending_count != b.pending_count) return 1'b0;
+    if (a.kind != b.kind || a.pending_count != b.pending_count || a.floated != b.floated) return 1'b0;
     if (a.kind == COMPRESSED || a.kind == MALFORMED) return a.line == b.line;
     if (a.kind == POINTER) return a.pa == b.pa;
     return 1'b1;
