@@ -107,6 +107,7 @@ max = 2.0
 
 # Power
 # The workload run repeats its traffic at 13 seeds for the latency bound;
-# power is taken from the first, the sustained workload alone, as before.
+# power is taken from the sustained workload at its first seed alone, as
+# before.
 [power]
-workload = "test=workload +segments=1"
+workload = "+test=workload +seed=1"

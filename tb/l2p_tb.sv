@@ -18,10 +18,8 @@ module l2p_tb;
   int seed = 1;
 
   // A run may repeat its test in segments, each from its own seed: the run's
-  // seed, then those of +more_seeds (comma separated). +segments=N keeps the
-  // first N, which the power estimate uses to stay with the first workload.
-  // +expect_pub_depth makes the run check that PARAMS reads the depth that
-  // was built.
+  // seed, then those of +more_seeds (comma separated). +expect_pub_depth makes
+  // the run check that PARAMS reads the depth that was built.
   int segment_seeds [$];
   int expect_pub_depth = 0;
 
@@ -33,7 +31,6 @@ module l2p_tb;
   initial begin
     real period;
     string more;
-    int kept;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     segment_seeds.push_back(seed);
@@ -52,9 +49,6 @@ module l2p_tb;
           digits = 1'b0;
         end
       end
-    end
-    if ($value$plusargs("segments=%d", kept)) begin
-      while (segment_seeds.size() > kept && segment_seeds.size() > 1) void'(segment_seeds.pop_back());
     end
     void'($value$plusargs("expect_pub_depth=%d", expect_pub_depth));
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
