@@ -213,13 +213,11 @@ spill-depth: $(SPILL_DEPTH)/obj/bench
 
 # Resident lookups at other seeds
 # The workload run at one seed each, by default seeds 1 to 200, each seed's
-# traffic alone (no +more_seeds): prints each seed's worst resident lookup
-# and fails if any seed misses the interface's bound of 24 core cycles or
-# fails otherwise. LOOKUP_SEEDS may be given with spaces or newlines, e.g.
-# LOOKUP_SEEDS="$$(seq 1 50)". Release 1.0 fails at 38 of the 200 seeds (9
-# of seeds 1 to 50, worst 33 at seed 49; worst 34 at seed 149), which the
-# bench of record's workload run repeats at the nine of 1 to 50; the sweep
-# takes about 90 s. It stays out of CI until the bank is mended.
+# traffic alone: prints each seed's worst resident lookup and fails if any
+# seed misses the interface's bound of 24 core cycles or fails otherwise.
+# LOOKUP_SEEDS may be given with spaces or newlines, e.g.
+# LOOKUP_SEEDS="$$(seq 1 50)". Release 1.0 failed at 38 of the 200 seeds
+# (worst 34, seed 149); revision 1.1 passes all at 22. About 90 s, in CI.
 LOOKUP_SEEDS ?= $(shell seq 1 200)
 
 .PHONY: bench-lookup-seeds
@@ -345,7 +343,7 @@ signoff: signoff-builds
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
 .PHONY: ci ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan
-ci: ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan prove-stage3
+ci: ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan prove-stage3 bench-lookup-seeds bench-depths
 
 ci-bench:
 	signoff run signoff/l2p_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff

@@ -33,7 +33,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set inputs [get_ports {core_rst_n bank_id* rq_valid rq_opcode* rq_line* rq_entry* rq_addr* rq_tag* rs_credit* in_valid in_kind* in_line* in_block* in_last in_data* out_credit* scan_in*}]
-set outputs [get_ports {rq_credit rs_valid rs_class rs_status* rs_tag* rs_data* in_credit out_valid out_dest out_kind* out_line* out_block* out_entry* out_last out_data* scan_out*}]
+set outputs [get_ports {rq_credit rq_hold rs_valid rs_class rs_status* rs_tag* rs_data* in_credit out_valid out_dest out_kind* out_line* out_block* out_entry* out_last out_data* scan_out*}]
 set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 4000 $outputs

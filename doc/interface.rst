@@ -72,6 +72,10 @@ and the map manager may hold ``evict_ready`` low for as long as it likes. The
 engine then stops taking requests once its buffers are full (see
 `Response backlog`_), but it never loses a response.
 
+``req_ready`` also falls while any bank is short of room for accesses that
+wait on the overflow store or on a busy slot (see `Request port hold`_). It
+rises again once the bank has caught up, with no request lost or reordered.
+
 ``fill_ready`` can also fall in normal operation, for instance while the
 fill buffer of any one bank is full.
 
@@ -364,6 +368,21 @@ them, so they only take port cycles that the pipeline leaves free. Traffic
 that sends several updates in a row to one bank at the full rate has no
 bound, because the bank takes an update only every two core cycles.
 
+Request port hold
+~~~~~~~~~~~~~~~~~
+
+A bank keeps accesses that wait on the overflow store, on an evict or fill
+of their slot, or on an earlier access of their slot in a park queue of 12
+entries. Updates and evicts that find the bank's pending-update buffer or
+message places in use wait there too, so an accepted request never holds up
+the bank's other slots. While any bank has fewer than three entries free,
+``req_ready`` is low: it falls within five fabric cycles of the bank's
+shortage, and requests accepted before it falls still find room. Traffic
+that needs the overflow store more often than the sustained-rate conditions
+allow, or that waits on an evict held by ``evict_ready``, is therefore taken
+more slowly than 800 M/s, and every request that is accepted is answered
+within the bounds above. The sustained workload does not raise the hold.
+
 A lookup accepted within the fill interval (below) after a fill of its slot
 waits for that fill and is not resident.
 
@@ -433,9 +452,11 @@ taken at the request port.
      - applied in acceptance order. Each block ends with exactly one owner
        or free, and none is lost
    * - many accesses to a slot whose evict or overflow read is waiting
-     - they are parked in the bank. Once the bank's park queue (8 entries)
-       is full, the bank takes no more requests until an entry leaves it,
-       and ``req_ready`` can fall
+     - they are parked in the bank, and ``req_ready`` falls while the park
+       queue is short of room, as under `Request port hold`_. Traffic whose
+       slots do not take the banks in turn can still fill the park queue
+       (12 entries); the bank then takes no more requests until an entry
+       leaves it
    * - response backlog
      - see `Response backlog`_
    * - counted fill and CFG_WRITE of FILL_STATUS in one cycle

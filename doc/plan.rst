@@ -83,11 +83,12 @@ and picks the youngest entry of the slot. The forwarded storage state, never
 the access's own SRAM read, decides an update's ALLOC_WRITE, WRITE or FREE.
 
 A new entry is addresses-pending until stage 2 shows its line compressed, or
-until its block has arrived from the overflow store. An access that matches
-an unclassified entry waits at stage 0, at most two cycles, because the
-earliest next access is one cycle behind and classification is registered at
-the end of stage 2. So a matching access is always at least three cycles
-behind its entry's update.
+until its block has arrived from the overflow store. A re-issued access or
+fill that matches an unclassified entry waits at stage 0, at most two
+cycles, because the earliest next access is one cycle behind and
+classification is registered at the end of stage 2; a new request parks
+behind it instead (revision 1.1). So a matching access is always at least
+three cycles behind its entry's update.
 
 An update of an unmapped or malformed line writes nothing and frees its
 entry at stage 2, as soon as the class is known. An access that waited on
@@ -132,14 +133,18 @@ out of turn.
 Stalls, parking and locks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Besides the two-cycle wait above, an access waits at stage 0 only for
-resources of the bank itself: a write cycle, the two-cycle spacing of
-writers, a free buffer entry (updates), a park place and a pipeline credit
-within the late-queue allowance (new requests), a waited-class credit
-(re-issued accesses and fills) and a place in the outbound message queue.
-Anything that would have to wait on a slot leaves the pipeline for the park
-queue (8 entries) and is issued again at stage 0 when its cause is gone, so
-the bank keeps serving other slots. A parked access is answered as a
+Re-issued accesses wait for the unclassified entry as above. A new request
+waits at stage 0 only for a write cycle or the two-cycle spacing of writers, which the pad cycle of the
+fixed latency absorbs, and, outside the traffic that the interface bounds,
+for a park place or a pipeline credit within the late-queue allowance.
+Re-issued accesses and fills also wait for a free buffer entry, a
+waited-class credit and a place in the outbound message queue. A new update
+or evict that finds no free buffer entry or no message place parks instead
+(revision 1.1), and a new lookup without a message place goes on without
+one and, if its line turns out to be a pointer, parks at stage 3 to be read
+again (`Waits of a new request`_). Anything that would have to wait on a
+slot leaves the pipeline for the park queue (12 entries) and is issued again
+at stage 0 when its cause is gone, so the bank keeps serving other slots. A parked access is answered as a
 waited-class response (``rs_class`` 1). An access parks when:
 
 * its line is a pointer, or it matches an entry that waits for a block or
@@ -194,9 +199,11 @@ the fill. Writers leave stage 0 at least two cycles apart, and a re-issued
 writer holds back for a cycle when a fresh update has just reached an empty
 request queue, so that the update still finds its write cycle on time.
 
-The park queue holds 8 entries, as many as the request link has credits, so a
-full request buffer of accesses to parked slots can always leave stage 0.
-Beyond that the bank stops taking requests until an entry leaves the queue.
+The park queue holds 12 entries. While fewer than three are free the bank
+raises ``rq_hold``, and the request port stops taking requests before they
+can reach a full queue (`Request port hold`_). Traffic that does not take
+the banks in turn can still fill it, and the bank then stops taking requests
+until an entry leaves the queue.
 
 Overflow protocol
 -----------------
@@ -398,8 +405,10 @@ bank's own harness a fitting update still ran every 2.02 cycles at depth 4.
 
 At depth 4 there is no slack. Every update that spills, waits for the
 allocator or waits for a holding register keeps its entry longer, and new
-updates of the bank then wait at stage 0 for a free entry, so the update
-rate drops while such updates are in flight. The interface's sustained rate
+updates of the bank then park until an entry is free, so the update rate
+drops while such updates are in flight. Release 1.0 let them wait at stage
+0 instead, which held up every later request of the bank and made resident
+lookups late (`Waits of a new request`_). The interface's sustained rate
 allows at most one request in eight that needs the overflow store, which the
 sustained workload exercises.
 
@@ -513,8 +522,100 @@ exhaust seeds. At depth 5 the exhaust run fails its FILL_STATUS check, so a
 shallower queue needs the whole bench again. A depth cut this way holds only
 while the cap does: an outbox that owed more would need the credits back.
 
-Latency of a resident lookup
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Waits of a new request
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every pipeline-class response must leave its bank at the fixed time, because
+at the full rate a response that misses its turn delays every later one
+(`Latency of a resident lookup`_). In release 1.0 a new update waited at
+stage 0 for a free pending-update buffer entry. Updates that spill or refit
+hold all ``PUB_DEPTH`` entries while they wait for the store, the next update
+then waited, every later request of the bank waited behind it, and the
+response port never made up the lost cycles: resident lookups took up to 33
+core cycles in the sustained workload at 9 of seeds 1 to 50, and 127 in
+banks-in-turn traffic whose share of one bank was mostly updates of
+overflowed slots. Release 1.1 lets no request that reaches stage 0 on time
+wait there for a resource of the bank:
+
+=====================================  ======================================================
+wait at stage 0                        new request in release 1.1
+=====================================  ======================================================
+write cycle, writer spacing            at most one cycle, the pad cycle of the fixed latency
+unclassified entry of its slot         none: the access parks behind the update, which is at
+                                       most two cycles ahead of it (in banks-in-turn traffic
+                                       only a re-issued update can be)
+free buffer entry (updates)            none: the update parks and is re-issued when an entry
+                                       is free
+message place (updates, evicts)        none: the access parks and is re-issued when a place
+                                       is free
+message place (lookups)                none: the lookup goes on without one. Only a lookup
+                                       of a pointer line needs one, at stage 3; it then parks
+                                       behind and is read again, and later accesses of its
+                                       slot that follow within three cycles park behind it
+park place                             none in banks-in-turn traffic (`Request port hold`_)
+pipeline credit                        none while ``resp_ready`` is high: a bank gets at most
+                                       one request a cycle and the 8 credits cover the
+                                       7-cycle round trip
+=====================================  ======================================================
+
+Parked updates and re-issued accesses still wait at stage 0 for these
+resources, behind every on-time request, and a parked access is eligible for
+re-issue only while a message place is free, so that it cannot take stage 0
+from a waiting fill cycle after cycle. The re-issued access is answered in
+the waited class, so its latency has no bound, as for every access of a
+parked slot.
+
+Request port hold
+~~~~~~~~~~~~~~~~~
+
+Parking updates that find no buffer entry moves the backlog of an
+overflow-heavy mix into the park queue. At the full rate with the banks in
+turn a bank gets 0.19 requests a core cycle, and a bank takes spilling
+updates at 0.12 a cycle alone and 0.06 with all four banks spilling (rate
+run), so the backlog grows for as long as such a mix lasts. It must be held
+back before it is accepted, at the request port, because any wait after
+acceptance falls on requests already accepted.
+
+A new request reserves a park place at stage 0 and gives it back at stage 3
+unless it parks (or, for an update without a promised spare, at stage 7),
+so ``park_committed`` counts the places in use and those that requests in
+stages 1 to 7 may still need. The bank registers ``rq_hold`` while fewer
+than three places are free after this cycle's reservations (10 or more of
+12 committed); the spine carries it, through the boundary stage for banks 2
+and 3, to steering, which registers the OR of the four, and the fabric side
+synchronizes it in two stages and drops ``req_ready`` with its next
+register update.
+
+The margin of three places covers every request that can still reach the
+bank's stage 0 once the place that raised the hold is taken. That
+reservation belongs to a request r that was accepted at most 7.5 ns earlier:
+the request FIFO is written at the accepting edge, its write pointer takes
+two core synchronizer stages and up to a core cycle of phase (2.8 ns),
+steering reads it into the link register, and the north spine stage, the
+bank's input register, stage 0 and the reservation's register take a cycle
+each (4 x 0.94 ns). After the reservation the hold needs the spine's boundary
+stage and the steering register (1.9 ns), up to a fabric cycle of phase and
+two synchronizer stages (3.75 ns) and the ``req_ready`` register, so the last
+request is accepted at most 5.6 ns after it, 13.1 ns after r, which is ten
+fabric cycles. With the banks in turn the requests accepted in those ten
+cycles after r include at most two of r's bank, the fourth and the eighth
+after it; the twelfth would need 15 ns. The bank therefore reaches at most
+12 committed places, and no new request meets a full park queue. The same
+count holds at every request rate up to one a fabric cycle, since a slower
+stream puts fewer requests into the same 13.1 ns. Traffic that does not take
+the banks in turn can send more than two requests of one bank in that
+window; the hold still stops the port, but a request can then wait at stage
+0 for a place, as in release 1.0.
+
+The queue needs the depth that the hold leaves to genuine waits. In the
+sustained workload a bank holds up to 7 committed places (seeds 1 to 200 at
+depth 4: 4 or 5 in most runs, 6 in 40 of 800 bank runs, 7 in two), nearly
+all of them updates waiting for a block or for the allocator. A first
+version kept 8 places and held the port at 5 committed: the hold rose in 36
+of those 200 seeds, for 2 to 10 cycles a run, and the workload's rate fell to
+794.4 to 799.8 M/s. Holding at 6 would still rise wherever a bank reached 6.
+With 12 places and the hold at 10 it never rises in the workload.
+
 
 The path of a lookup to the far bank, at the worst clock phase, was first
 planned with the response sent at stage 4:
@@ -589,6 +690,14 @@ one bank queue for two cycles in its request buffer, since the bank takes an
 update every two core cycles. The interface specification therefore states
 the full-rate bound for traffic whose slots take the banks in turn, which is
 how the sustained workload spreads its requests.
+
+The budget above holds only while no accepted request waits beyond it. In
+release 1.1 the only waits that an on-time request can meet inside the bank
+are the write cycle and the writer spacing, which the pad cycle covers;
+every other shortage parks the access, and the request port
+stops before the park queue can fill (`Waits of a new request`_, `Request
+port hold`_). Before acceptance a request waits only at the pins, where the
+latency is not counted.
 
 Floorplan
 ---------

@@ -21,6 +21,7 @@ module l2p_bank
   input  logic [31:0]  rq_addr,
   input  logic [7:0]   rq_tag,
   output logic         rq_credit,
+  output logic         rq_hold,
 
   // response link
   output logic         rs_valid,
@@ -56,13 +57,18 @@ module l2p_bank
   output logic [7:0]   scan_out
 );
 
-  localparam int PARK_DEPTH   = 8;
+  localparam int PARK_DEPTH   = 12;
+  localparam int PARK_BITS    = 4;
   localparam int MSG_DEPTH    = 8;
   localparam int ANSWER_DEPTH = 32;
   localparam int WAITED       = RS_WAITED_CREDITS;
 
   // Pipeline-class responses that may wait here for a credit of the merge
   localparam int LATE_DEPTH   = 4;
+
+  // Park places kept free for requests already on their way here when the
+  // request port stops; below this many the bank holds the port
+  localparam int HOLD_ROOM    = 3;
 
   // Entry and spare numbers travel as 3 bits and index PUB_DEPTH places
   localparam int ENTRY_BITS   = $clog2(PUB_DEPTH);
@@ -284,7 +290,7 @@ module l2p_bank
 
   op_t        s0;
   logic [1:0] s0_source;
-  logic [2:0] s0_park_index;
+  logic [PARK_BITS-1:0] s0_park_index;
   logic       s0_behind;
   op_t        s1;
   op_t        s2;
@@ -554,6 +560,9 @@ module l2p_bank
   logic                 s0_bounce;
   logic                 s0_wait;
   logic                 s0_needs_msg;
+  logic                 msg_ok;
+  logic                 s0_take_msg;
+  logic                 s0_short;
   logic                 evict_start;
   logic                 update_start;
   logic                 promise_ok;
@@ -591,7 +600,7 @@ module l2p_bank
       if (pq_valid[i] && pq_line[i] == s0.line) begin
         if (s0_source != SRC_PARK) begin
           park_same = 1'b1;
-        end else if (s0_park_index != 3'(i) && pq_older[i][s0_park_index]) begin
+        end else if (s0_park_index != PARK_BITS'(i) && pq_older[i][s0_park_index]) begin
           park_same = 1'b1;
         end
       end
@@ -604,15 +613,28 @@ module l2p_bank
     end
   end
 
-  assign flight_park = s0_source != SRC_PARK && ((s1.valid && s1.park_mark && s1.line == s0.line) || (s2.valid && s2.park_mark && s2.line == s0.line) || (s3.valid && s3.park_mark && s3.line == s0.line));
+  // A lookup that went on without a message place parks at stage 3 if its
+  // line is a pointer, so later accesses of its slot park behind it too.
+  function automatic logic parks_ahead(input op_t op, input logic [9:0] line);
+    parks_ahead = op.valid && op.line == line && (op.park_mark || (op.kind == OPK_LOOKUP && !op.msg_hold));
+  endfunction
+
+  assign flight_park = s0_source != SRC_PARK && (parks_ahead(s1, s0.line) || parks_ahead(s2, s0.line) || parks_ahead(s3, s0.line));
   assign lock_same = (evict_busy && evict_line == s0.line) || (fill_busy && fill_line == s0.line) || (s0_source == SRC_REQUEST && s0.after_fill && fill_waits);
   assign normal_access = s0.kind == OPK_LOOKUP || s0.kind == OPK_EVICT || (s0.kind == OPK_UPDATE && !s0.has_entry);
+
+  // A request never waits at stage 0 for a buffer entry, a message place or
+  // an unclassified entry of its slot. An update or evict that finds no
+  // entry or place parks, as does any request behind an unclassified entry,
+  // and a lookup goes on without a message place.
+  assign msg_ok = 32'(msg_committed) < MSG_DEPTH;
+  assign s0_short = s0_source == SRC_REQUEST && (s0.kind == OPK_UPDATE || s0.kind == OPK_EVICT) && (!msg_ok || (s0.kind == OPK_UPDATE && !free_entry_ok));
 
   always_comb begin
     s0_blocked = 1'b0;
     s0_bounce = 1'b0;
     if (normal_access) begin
-      s0_blocked = park_same || flight_park || waited_same || lock_same || hit_parks;
+      s0_blocked = park_same || flight_park || waited_same || lock_same || hit_parks || s0_short || (s0_source == SRC_REQUEST && hit_pending);
       if (s0.kind == OPK_EVICT && ((|slot_any) || evict_busy || evict_credits < 3'd2)) begin
         s0_blocked = 1'b1;
       end
@@ -627,6 +649,7 @@ module l2p_bank
   // access may therefore wait a cycle or two before it parks, and it holds a
   // message place that it gives back at stage 3.
   assign s0_needs_msg = s0.kind != OPK_ANSWER;
+  assign s0_take_msg = s0_needs_msg && msg_ok;
 
   // Accesses that write at stage 7 leave stage 0 at least two cycles apart,
   // so their writes fall into every other cycle and the reads in between.
@@ -656,10 +679,10 @@ module l2p_bank
     if (s0_source != SRC_REQUEST && s0_writer && request_due_writer) begin
       s0_wait = 1'b1;
     end
-    if (normal_access && hit_pending) begin
+    if (normal_access && hit_pending && s0_source != SRC_REQUEST) begin
       s0_wait = 1'b1;
     end
-    if (normal_access && s0.kind == OPK_UPDATE && !free_entry_ok) begin
+    if (normal_access && s0.kind == OPK_UPDATE && !free_entry_ok && s0_source != SRC_REQUEST) begin
       s0_wait = 1'b1;
     end
     if (s0_source == SRC_REQUEST && (32'(park_committed) >= PARK_DEPTH || 32'(pipe_owed) >= 32'(rs0_credits) + LATE_DEPTH)) begin
@@ -671,7 +694,7 @@ module l2p_bank
     if (s0_source == SRC_PARK && !wt_free_ok) begin
       s0_wait = 1'b1;
     end
-    if (s0_needs_msg && 32'(msg_committed) >= MSG_DEPTH) begin
+    if (s0_needs_msg && !msg_ok && s0_source != SRC_REQUEST) begin
       s0_wait = 1'b1;
     end
   end
@@ -724,7 +747,7 @@ module l2p_bank
     s1_next.valid = s0_proceed;
     s1_next.park_mark = s0_blocked;
     s1_next.park_hold = s0_source == SRC_REQUEST || (s0_source == SRC_PARK && s0_behind);
-    s1_next.msg_hold = s0_needs_msg;
+    s1_next.msg_hold = s0_take_msg;
     if (s0_source == SRC_PARK) begin
       s1_next.waited = 1'b1;
       s1_next.waited_index = wt_free_index;
@@ -786,6 +809,10 @@ module l2p_bank
             park_eligible[i] = 1'b0;
           end
         end
+        // Every re-issue but a lookup's answer needs a message place
+        if (!msg_ok && !(pq_state[i] == PQ_ANSWERED && pq_kind[i] == OPK_LOOKUP)) begin
+          park_eligible[i] = 1'b0;
+        end
       end
     end
   end
@@ -823,7 +850,7 @@ module l2p_bank
   typedef struct packed {
     op_t        op;
     logic [1:0] source;
-    logic [2:0] park_index;
+    logic [PARK_BITS-1:0] park_index;
     logic       behind;
   } pick_t;
 
@@ -849,7 +876,7 @@ module l2p_bank
     logic                  taken;
     logic [PARK_DEPTH-1:0] choices;
     logic                  park_found;
-    logic [2:0]            park_pick;
+    logic [PARK_BITS-1:0]  park_pick;
     logic                  finish_ok;
     logic                  fill_ok;
     logic                  leaving;
@@ -875,7 +902,7 @@ module l2p_bank
       for (int i = PARK_DEPTH - 1; i >= 0; i--) begin
         if (choices[i]) begin
           park_found = 1'b1;
-          park_pick = 3'(i);
+          park_pick = PARK_BITS'(i);
         end
       end
     end
@@ -1102,6 +1129,7 @@ module l2p_bank
   logic s3_reads;
   logic s3_pointer;
   logic s3_park_wait;
+  logic s3_park_again;
   logic s3_park;
   logic s3_keep_park;
   logic s3_keep_msg;
@@ -1111,8 +1139,9 @@ module l2p_bank
 
   assign s3_reads = s3.valid && !s3.park_mark && !s3.forward && (s3.kind == OPK_LOOKUP || s3.kind == OPK_UPDATE || s3.kind == OPK_EVICT || s3.kind == OPK_FILL);
   assign s3_pointer = s3_reads && s3.line_kind == LINE_POINTER;
-  assign s3_park_wait = s3_pointer && s3.kind != OPK_FILL;
-  assign s3_park = (s3.valid && s3.park_mark) || s3_park_wait;
+  assign s3_park_wait = s3_pointer && s3.kind != OPK_FILL && s3.msg_hold;
+  assign s3_park_again = s3_pointer && s3.kind == OPK_LOOKUP && !s3.msg_hold;
+  assign s3_park = (s3.valid && s3.park_mark) || s3_park_wait || s3_park_again;
 
   // Only an unpromised update can still park at stage 7, so only it keeps
   // its park queue place beyond stage 3.
@@ -1526,8 +1555,8 @@ module l2p_bank
 
   logic                  insert_late;
   logic                  insert_early;
-  logic [2:0]            late_index;
-  logic [2:0]            early_index;
+  logic [PARK_BITS-1:0]  late_index;
+  logic [PARK_BITS-1:0]  early_index;
   logic                  late_found;
   logic                  early_found;
   logic [PARK_DEPTH-1:0] older_next [PARK_DEPTH];
@@ -1544,13 +1573,13 @@ module l2p_bank
     for (int i = PARK_DEPTH - 1; i >= 0; i--) begin
       if (!pq_valid[i]) begin
         late_found = 1'b1;
-        late_index = 3'(i);
+        late_index = PARK_BITS'(i);
       end
     end
     for (int i = PARK_DEPTH - 1; i >= 0; i--) begin
-      if (!pq_valid[i] && !(insert_late && late_index == 3'(i))) begin
+      if (!pq_valid[i] && !(insert_late && late_index == PARK_BITS'(i))) begin
         early_found = 1'b1;
-        early_index = 3'(i);
+        early_index = PARK_BITS'(i);
       end
     end
   end
@@ -1655,23 +1684,23 @@ module l2p_bank
   // Answers expected, in the order the messages were queued
   logic       answer_push_late;
   logic       answer_push_early;
-  logic [4:0] answer_late;
-  logic [4:0] answer_early;
-  logic [4:0] answer_head;
-  logic [4:0] answer_next;
+  logic [PARK_BITS+1:0] answer_late;
+  logic [PARK_BITS+1:0] answer_early;
+  logic [PARK_BITS+1:0] answer_head;
+  logic [PARK_BITS+1:0] answer_next;
   logic [5:0] answer_count;
   logic [31:0] answer_occupied;
-  logic [159:0] answer_contents;
+  logic [ANSWER_DEPTH*(PARK_BITS+2)-1:0] answer_contents;
   logic       answer_in;
   logic       answer_pop;
 
   assign answer_push_late = (msg_push_late && d7.message_kind == MSG_ALLOC_WRITE) || msg_push_spare;
   assign answer_push_early = msg_push_early;
-  assign answer_late = msg_push_spare ? {ANS_SPARE, 3'd0} : d7.message_fill ? {ANS_FILL, 3'd0} : {ANS_PARK, late_index};
+  assign answer_late = msg_push_spare ? {ANS_SPARE, PARK_BITS'(0)} : d7.message_fill ? {ANS_FILL, PARK_BITS'(0)} : {ANS_PARK, late_index};
   assign answer_early = {ANS_PARK, early_index};
 
   l2p_bank_fifo #(
-    .WIDTH (5),
+    .WIDTH (PARK_BITS + 2),
     .DEPTH (ANSWER_DEPTH)
   ) u_answer_queue (
     .clk         (core_clk),
@@ -1695,17 +1724,17 @@ module l2p_bank
   // ------------------------------------------------------------------
   // Answers from the overflow store
 
-  logic [2:0] answer_park;
+  logic [PARK_BITS-1:0] answer_park;
   logic       answer_to_park;
   logic       relay_beat;
 
-  assign answer_park = answer_head[2:0];
-  assign answer_to_park = answer_in && answer_head[4:3] == ANS_PARK;
+  assign answer_park = answer_head[PARK_BITS-1:0];
+  assign answer_to_park = answer_in && answer_head[PARK_BITS+1:PARK_BITS] == ANS_PARK;
   assign relay_beat = answer_to_park && in_kind_q == IN_BLOCK_DATA && pq_kind[answer_park] == OPK_EVICT;
   assign beat_write = answer_to_park && in_kind_q == IN_BLOCK_DATA && pq_kind[answer_park] == OPK_UPDATE;
   assign beat_index = pq_entry_index[answer_park];
-  assign spare_granted = answer_in && answer_head[4:3] == ANS_SPARE && in_kind_q == IN_SPARE;
-  assign spare_refused = answer_in && answer_head[4:3] == ANS_SPARE && in_kind_q == IN_SPARE_NONE;
+  assign spare_granted = answer_in && answer_head[PARK_BITS+1:PARK_BITS] == ANS_SPARE && in_kind_q == IN_SPARE;
+  assign spare_refused = answer_in && answer_head[PARK_BITS+1:PARK_BITS] == ANS_SPARE && in_kind_q == IN_SPARE_NONE;
 
   // ------------------------------------------------------------------
   // Outbound link
@@ -2210,7 +2239,7 @@ module l2p_bank
       if (insert_early) begin
         pq_valid[early_index] <= 1'b1;
         pq_after_fill[early_index] <= s3.after_fill;
-        pq_state[early_index] <= s3.park_mark ? PQ_BEHIND : PQ_WAIT;
+        pq_state[early_index] <= s3.park_mark || s3_park_again ? PQ_BEHIND : PQ_WAIT;
       end
       if (answer_to_park && (in_kind_q != IN_BLOCK_DATA || in_last_q)) begin
         pq_state[answer_park] <= PQ_ANSWERED;
@@ -2267,7 +2296,7 @@ module l2p_bank
   assign fill_busy = fill_state != FS_IDLE;
   assign fill_message_sent = msg_pop && msg_head.kind == MSG_WRITE && msg_head.from_fill;
   assign fill_finished = (s7.valid && d7.fill_done) || fill_message_sent;
-  assign fill_answer = answer_in && answer_head[4:3] == ANS_FILL;
+  assign fill_answer = answer_in && answer_head[PARK_BITS+1:PARK_BITS] == ANS_FILL;
   assign fill_reported = s7.valid && d7.report;
   assign fill_pop = fill_finished ? (fill_head_plain ? 2'd2 : 2'd1) : 2'd0;
 
@@ -2340,11 +2369,12 @@ module l2p_bank
   logic refund0_late;
   logic refund1_late;
   logic fill_refund;
+  logic [3:0] park_next;
 
   assign park_reserve = s0_proceed && s0_source == SRC_REQUEST;
   assign park_leave = park_remove && !s0_behind;
   assign park_release_late = s7.valid && s7.park_hold && !d7.park;
-  assign msg_reserve = s0_proceed && s0_needs_msg;
+  assign msg_reserve = s0_proceed && s0_take_msg;
   assign msg_release_late = s7.valid && s7.msg_hold && !d7.message;
   assign refund0_early = s3_park && !s3.waited;
   assign refund1_early = s3_park && s3.waited;
@@ -2353,6 +2383,19 @@ module l2p_bank
 
   // A fill holds one waited-class credit for its report until it is done
   assign fill_refund = fill_finished && !fill_reported;
+
+  assign park_next = park_committed + {3'd0, park_reserve} - {3'd0, park_leave} - {3'd0, s3_release_park} - {3'd0, park_release_late};
+
+  // Park room
+  // The request port stops while fewer than HOLD_ROOM places are free, so
+  // that every request still on its way here can park.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rq_hold <= 1'b0;
+    end else begin
+      rq_hold <= 32'(park_next) > PARK_DEPTH - HOLD_ROOM;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -2364,7 +2407,7 @@ module l2p_bank
       evict_credits <= '0;
       spill_credits <= '0;
     end else begin
-      park_committed <= park_committed + {3'd0, park_reserve} - {3'd0, park_leave} - {3'd0, s3_release_park} - {3'd0, park_release_late};
+      park_committed <= park_next;
       msg_committed <= msg_committed + {3'd0, msg_reserve} + {3'd0, msg_push_spare} - {3'd0, s3_release_msg} - {3'd0, msg_release_late} - {3'd0, msg_pop};
       rs0_credits <= rs0_credits + {3'd0, rs_credit_q[0]} - {3'd0, pipe_emit};
       pipe_owed <= pipe_owed + {3'd0, request_pop} - {3'd0, pipe_emit} - {3'd0, refund0_early} - {3'd0, refund0_late};
@@ -2423,6 +2466,7 @@ module l2p_bank
       assert (!answer_in || answer_count != '0);
       assert (!(waited_return && credit_order_count == '0));
       assert (!(update_start && !free_entry_ok));
+      assert (!(s3_pointer && s3.kind != OPK_FILL && s3.kind != OPK_LOOKUP && !s3.msg_hold));
     end
   end
 

@@ -130,6 +130,7 @@ module l2p_engine
 
   // Fabric side
   logic core_open;
+  logic core_hold;
 
   l2p_fabric_side #(
     .INDEX_BITS (INDEX_BITS)
@@ -141,6 +142,7 @@ module l2p_engine
     .fab_stopped        (fab_stopped),
     .fab_core_reset     (fab_core_reset),
     .core_open          (core_open),
+    .core_hold          (core_hold),
     .req_valid          (req_valid),
     .req_ready          (req_ready),
     .req_opcode         (req_opcode),
@@ -169,6 +171,7 @@ module l2p_engine
   logic [31:0] rq_addr;
   logic [7:0]  rq_tag;
   logic [3:0]  rq_credit;
+  logic [3:0]  rq_hold;
   logic        rq_granted;
   logic        config_valid;
   logic [2:0]  config_opcode;
@@ -200,7 +203,9 @@ module l2p_engine
     .rq_addr           (rq_addr),
     .rq_tag            (rq_tag),
     .rq_credit         (rq_credit),
+    .rq_hold           (rq_hold),
     .rq_granted        (rq_granted),
+    .hold              (core_hold),
     .config_valid      (config_valid),
     .config_opcode     (config_opcode),
     .config_address    (config_address),
@@ -351,6 +356,7 @@ module l2p_engine
   logic [3:0][31:0]  bank_rq_addr;
   logic [3:0][7:0]   bank_rq_tag;
   logic [3:0]        bank_rq_credit;
+  logic [3:0]        bank_rq_hold;
   logic [3:0]        bank_rs_valid;
   logic [3:0]        bank_rs_class;
   logic [3:0][2:0]   bank_rs_status;
@@ -406,6 +412,7 @@ module l2p_engine
     .rq_addr              (rq_addr),
     .rq_tag               (rq_tag),
     .rq_credit            (rq_credit),
+    .rq_hold              (rq_hold),
     .bank_rq_valid        (bank_rq_valid),
     .bank_rq_opcode       (bank_rq_opcode),
     .bank_rq_line         (bank_rq_line),
@@ -413,6 +420,7 @@ module l2p_engine
     .bank_rq_addr         (bank_rq_addr),
     .bank_rq_tag          (bank_rq_tag),
     .bank_rq_credit       (bank_rq_credit),
+    .bank_rq_hold         (bank_rq_hold),
     .bank_rs_valid        (bank_rs_valid),
     .bank_rs_class        (bank_rs_class),
     .bank_rs_status       (bank_rs_status),
@@ -504,6 +512,7 @@ module l2p_engine
       .rq_addr    (bank_rq_addr[b]),
       .rq_tag     (bank_rq_tag[b]),
       .rq_credit  (bank_rq_credit[b]),
+      .rq_hold    (bank_rq_hold[b]),
       .rs_valid   (bank_rs_valid[b]),
       .rs_class   (bank_rs_class[b]),
       .rs_status  (bank_rs_status[b]),

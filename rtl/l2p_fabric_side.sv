@@ -16,6 +16,7 @@ module l2p_fabric_side
   input  logic         fab_stopped,
   input  logic         fab_core_reset,
   input  logic         core_open,
+  input  logic         core_hold,
 
   // request port
   input  logic         req_valid,
@@ -47,6 +48,7 @@ module l2p_fabric_side
   localparam int DEPTH = 1 << INDEX_BITS;
 
   logic         open_synced;
+  logic         hold_synced;
   logic         accept;
   logic         pin_valid;
   logic [7:0]   pin_tag;
@@ -77,6 +79,14 @@ module l2p_fabric_side
     .rst_n (1'b1),
     .d     (core_open),
     .q     (open_synced)
+  );
+
+  // A bank short of park room stops the port before acceptance
+  l2p_sync u_hold_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (core_hold),
+    .q     (hold_synced)
   );
 
   // Tag register
@@ -116,7 +126,7 @@ module l2p_fabric_side
     if (!fab_rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= fab_run && open_synced && !answers_pending && (reserved < (INDEX_BITS+2)'(DEPTH));
+      req_ready <= fab_run && open_synced && !hold_synced && !answers_pending && (reserved < (INDEX_BITS+2)'(DEPTH));
     end
   end
 

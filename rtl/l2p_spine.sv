@@ -32,6 +32,7 @@ module l2p_spine
   input  logic [31:0]  rq_addr,
   input  logic [7:0]   rq_tag,
   output logic [3:0]   rq_credit,
+  output logic [3:0]   rq_hold,
 
   // request links at the banks
   output logic [3:0]        bank_rq_valid,
@@ -41,6 +42,7 @@ module l2p_spine
   output logic [3:0][31:0]  bank_rq_addr,
   output logic [3:0][7:0]   bank_rq_tag,
   input  logic [3:0]        bank_rq_credit,
+  input  logic [3:0]        bank_rq_hold,
 
   // response links at the banks
   input  logic [3:0]        bank_rs_valid,
@@ -143,6 +145,7 @@ module l2p_spine
   logic             rq_mid_clk;
 
   logic [3:2]       rq_credit_mid;
+  logic [3:2]       rq_hold_mid;
   logic [3:2]       in_credit_mid;
   logic [3:2][1:0]  rs_credit_mid;
   logic [3:2]       evict_credit_mid;
@@ -323,12 +326,14 @@ module l2p_spine
   always_ff @(posedge clk) begin
     if (!mid_rst_n) begin
       rq_credit_mid    <= '0;
+      rq_hold_mid      <= '0;
       in_credit_mid    <= '0;
       rs_credit_mid    <= '0;
       evict_credit_mid <= '0;
       spill_credit_mid <= '0;
     end else begin
       rq_credit_mid    <= bank_rq_credit[3:2];
+      rq_hold_mid      <= bank_rq_hold[3:2];
       in_credit_mid    <= bank_in_credit[3:2];
       rs_credit_mid    <= rs_credit[3:2];
       evict_credit_mid <= evict_credit[3:2];
@@ -337,6 +342,7 @@ module l2p_spine
   end
 
   assign rq_credit      = {rq_credit_mid, bank_rq_credit[1:0]};
+  assign rq_hold        = {rq_hold_mid, bank_rq_hold[1:0]};
   assign fill_credit    = {in_credit_mid, bank_in_credit[1:0]};
   assign bank_rs_credit = {rs_credit_mid, rs_credit[1:0]};
 

@@ -20,7 +20,9 @@ module l2p_steer
   output logic [31:0]  rq_addr,
   output logic [7:0]   rq_tag,
   input  logic [3:0]   rq_credit,
+  input  logic [3:0]   rq_hold,
   output logic         rq_granted,
+  output logic         hold,
 
   // configuration packets
   output logic         config_valid,
@@ -105,6 +107,15 @@ module l2p_steer
   end
 
   assign rq_granted = &credit_granted;
+
+  // Park room of the banks, to the request port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= |rq_hold;
+    end
+  end
 
   // Configuration packets and reserved opcodes
   assign config_valid   = send && !bank_request;
