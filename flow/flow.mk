@@ -4,7 +4,7 @@
 # A stage also reruns when the shared procedures, the level's settings or a
 # script that the stage sources change, not only its own stage script.
 flow_scripts = flow/lib.tcl flow/scan.tcl flow/$(1)/setup.tcl
-sourced.floorplan = flow/$(1)/pdn.tcl
+sourced.floorplan = flow/$(1)/pdn.tcl $(wildcard flow/$(1)/pins.txt)
 partition_stage = $(if $(filter bank overflow,$(1)),flow/partition/$(2).tcl)
 sourced.place = $(call partition_stage,$(1),place)
 sourced.clock = $(call partition_stage,$(1),clock)

@@ -979,7 +979,23 @@ proc place_registers_at_partition_pins {pin gap} {
     set site [[$row getSite] getWidth]
     set origin [[$row getBBox] xMin]
     $register setOrient [$row getOrient]
-    $register setLocation [expr {$origin + (($x - $origin) / $site) * $site}] [[$row getBBox] yMin]
+    set left [expr {$origin + (($x - $origin) / $site) * $site}]
+    set bottom [[$row getBBox] yMin]
+    set width [[$register getMaster] getWidth]
+    # Step east past any fixed cell, such as a tap, that the spot overlaps
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach other [$block getInsts] {
+        if {$other eq $register || !([$other getPlacementStatus] in {FIRM LOCKED FIXED COVER})} continue
+        set box [$other getBBox]
+        if {[$box yMin] > $bottom || [$box yMax] <= $bottom} continue
+        if {[$box xMax] <= $left || [$box xMin] >= $left + $width} continue
+        set left [expr {$origin + (([$box xMax] - $origin + $site - 1) / $site) * $site}]
+        set moved 1
+      }
+    }
+    $register setLocation $left $bottom
     $register setPlacementStatus FIRM
     puts [format "register %s placed at %.1f %.1f for %d partition pins %s" $name \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $points] $pin]
@@ -997,18 +1013,22 @@ proc advance_register_clock {name advance reach} {
   set leaf [$clock getNet]
   set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
   lassign [centre_of $register] x y
-  set feed $leaf
-  set feed_arrival $arrival
-  while {$arrival - $feed_arrival < $advance} {
-    set driver [driver_of $feed]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set input [[$driver getInst] findITerm A]
-    set upstream [driver_of [$input getNet]]
-    if {$upstream eq ""} break
-    lassign [centre_of [$upstream getInst]] upstream_x upstream_y
-    if {abs($upstream_x - $x) + abs($upstream_y - $y) > [ord::microns_to_dbu $reach]} break
-    set feed [$input getNet]
-    set feed_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+  # Where no driver up the tree lies within reach, twice the reach is allowed
+  foreach limit [list $reach [expr {2 * $reach}]] {
+    set feed $leaf
+    set feed_arrival $arrival
+    while {$arrival - $feed_arrival < $advance} {
+      set driver [driver_of $feed]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set input [[$driver getInst] findITerm A]
+      set upstream [driver_of [$input getNet]]
+      if {$upstream eq ""} break
+      lassign [centre_of [$upstream getInst]] upstream_x upstream_y
+      if {abs($upstream_x - $x) + abs($upstream_y - $y) > [ord::microns_to_dbu $limit]} break
+      set feed [$input getNet]
+      set feed_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+    }
+    if {$feed ne $leaf} break
   }
   set leaf_buffer [[driver_of $leaf] getInst]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "early_clock_buffer_[$register getId]"]
@@ -1023,4 +1043,53 @@ proc advance_register_clock {name advance reach} {
   $buffer setPlacementStatus PLACED
   puts [format "register %s clocked from %s (%.1f ps) in place of %s (%.1f ps)" $name [$feed getName] \
     $feed_arrival [$leaf getName] $arrival]
+}
+
+# Long clock wires
+# The tree builder prices clock wires as M7 and may put a buffer in a channel
+# between partitions that drives leaves in both spines. Where global routing
+# leaves such a net's clock pins over the limit, the pins north and the pins
+# south of the driver each get a buffer at the driver's x and the mean y of
+# their group, which splits the star at the mouths of the channel.
+proc buffer_long_clock_wires {limit master} {
+  global clock_wire_count
+  if {![info exists clock_wire_count]} {
+    set clock_wire_count 0
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $limit} continue
+    lassign [centre_of [$driver getInst]] x0 y0
+    set groups [dict create north {} south {}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [centre_of [$iterm getInst]] x y
+      dict lappend groups [expr {$y > $y0 ? "north" : "south"}] $iterm
+    }
+    dict for {side members} $groups {
+      if {[llength $members] == 0} continue
+      set ys 0
+      foreach iterm $members {
+        lassign [centre_of [$iterm getInst]] x y
+        set ys [expr {$ys + $y}]
+      }
+      set y [expr {$ys / [llength $members]}]
+      set pins [lmap iterm $members { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+      incr clock_wire_count
+      insert_buffer -load_pins $pins -buffer_cell $master -buffer_name clock_wire_buffer_$clock_wire_count \
+        -net_name clock_wire_net_$clock_wire_count -location [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y]]
+      incr count
+    }
+  }
+  puts "clock wire buffers: $count"
 }

@@ -30,6 +30,17 @@ source flow/bank/pdn.tcl
 # Request and response links leave north and the inbound and outbound links
 # south, both over the datapath column. Clock, reset, bank number and scan
 # sit in the middle of the north edge.
+# Release 1.0's pins keep their places (flow/bank/pins.txt), so that the top
+# sees the same partition edges; only pins new since then are placed here.
+set table [open flow/bank/pins.txt]
+set lines [split [read $table] "\n"]
+close $table
+foreach line $lines {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign $line name layer x y width height
+  if {[get_ports -quiet $name] eq ""} continue
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
 lassign $datapath_column west east
 set middle [expr {($west + $east) / 2}]
 set control_ports [get_ports {core_clk core_rst_n bank_id* scan_en scan_in* scan_out*}]

@@ -111,7 +111,8 @@ report_partition_clocks
 # trails the partition's own registers. These registers launch 100 ps early,
 # which their hold at the partitions can spare. The earlier clock is taken
 # only from a driver within 40 um, since a feed from the trunk across the
-# strip drove the register's buffer at 86 ps.
+# strip drove the register's buffer at 86 ps, or within 80 um where none is
+# that near (two banks' reset paths missed by 26 and 29 ps without one).
 foreach register [registers_at_partition_pins core_rst_n] {
   advance_register_clock $register 100 40
 }

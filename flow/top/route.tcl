@@ -12,6 +12,15 @@ global_route -congestion_report_file $::env(RESULT_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_timing
 
+# Clock wires across the channels
+# 100 ps at global route ended near 185 ps once routed (clock limit 80 ps);
+# up to about 95 ps came down under the limit.
+global_route -start_incremental
+buffer_long_clock_wires 100 BUFx12f_ASAP7_75t_L
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Repair on global routes
 # Long late nets, such as the beat chains between the spine stages, get wider
 # wires with free tracks beside them where that gains time.
@@ -80,5 +89,11 @@ foreach inst $held {
 global_route -end_incremental
 detailed_route -output_drc $::env(RESULT_DIR)/route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer $top_layer -verbose 1
+
+# Repair on the routed wires
+# A hold buffer of the repair on global routes drove a net that the router
+# took round a partition, at 272 ps against the 160 ps limit.
+repair_routed_timing -rounds 2 -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 check_antennas -report_file $::env(RESULT_DIR)/antenna.rpt
 save_stage
