@@ -561,17 +561,23 @@ after them.
        of 50 seeds. The design plan's latency budget ("Latency of a resident
        lookup") leaves out the wait for an entry.
      - serious
-     - None in this stepping: the RTL is frozen, and the ECO must stay
-       equal to it. For a later stepping, an update that finds no free entry
-       parks and is answered on the waited class, so stage 0 never waits on
-       entries for a new request (a few tens of cells, no flops). A deeper
-       buffer only makes it rarer.
+     - Release 1.0 shipped with it as an erratum (the RTL was frozen and the
+       ECO must stay equal to it). Fixed in revision 1.1: no request that
+       reaches stage 0 on time waits there for a buffer entry, a message
+       place or an unclassified entry of its slot; it parks instead, and the
+       request port stops before a bank's park queue can fill (design plan,
+       "Waits of a new request" and "Request port hold"; rows under
+       "Revision 1.1").
      - ``make bench-lookup-seeds`` fails: seeds 17, 25, 26, 29 and 31 give
        25, 30, 25, 26 and 26 cycles, and of seeds 1 to 50 the nine 17, 25,
        26, 29, 31, 35, 46, 48 and 49 fail. Traffic with the banks in turn in
        which bank 0's share is mostly updates of overflowed slots gave
        resident lookups of up to 127 cycles, again from stage 0 waiting for
-       a free entry (an exploration not kept as a test)
+       a free entry (an exploration not kept as a test). The bench of
+       revision 1.1 keeps both: its workload run at those nine seeds and
+       four more (34 on release 1.0) and its overflow_mix run (111, and 509
+       behind a full park queue) pass at 22 on the revision, and so do
+       workload seeds 1 to 200 (``make bench-lookup-seeds``, in CI)
    * - The bank's bench of record caught 26 of its 30 mutants and 17 of 20
        control mutants, one above each bar. Two survivors had a reachable
        input: updates at the bank's rated rate (mutant 14) and an access
@@ -643,3 +649,110 @@ after them.
      - minor
      - None. The timing is unspecified.
      - argument and a sampled search; no test, the mutant survives
+
+Revision 1.1
+------------
+
+These came from the revision that mends release 1.0's resident-lookup miss,
+from the bench's new bounded runs, from probes on copies of the RTL and from
+the layout of the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Parking an update that finds no buffer entry moves its wait into the
+       park queue, whose 8 places were sized for accesses of parked slots.
+       With the banks in turn at the full rate a bank gets 0.19 requests a
+       core cycle and takes spilling updates at 0.06 to 0.12, so in a mix
+       that keeps needing the store the backlog grows until the bank stops
+       at stage 0 again, for every later request.
+     - serious
+     - The bank raises ``rq_hold`` while fewer than three park places are
+       free, and the request port drops ``req_ready`` until it falls. The
+       requests already accepted reach at most two more places of that bank
+       (design plan, "Request port hold"). The interface states the hold
+       ("Request port hold").
+     - overflow_mix run: 558.9 M/s taken, every resident lookup within 22;
+       the lookup behind a full park queue 22 cycles after its acceptance
+       (release 1.0: 111 and 509). A probe on a copy of the RTL counted no
+       new request meeting a full park queue in the bounded phases at
+       PUB_DEPTH 4, 6 and 8
+   * - A new request also waited at stage 0 for a message place, which every
+       access reserved there. In an overflow-heavy mix the message queue
+       stays full while spill beats wait for the outbox, so resident lookups
+       waited too.
+     - serious
+     - A new update or evict without a message place parks. A new lookup
+       goes on without one; if its line is a pointer it parks at stage 3 to
+       be read again, and accesses of its slot that follow it within three
+       cycles park behind it. A parked access is eligible for re-issue only
+       while a place is free.
+     - overflow_mix and ordering runs; stage 3 proof (``make
+       prove-stage3``) still proves its three properties and refuses the
+       false one
+   * - A new request behind an unclassified buffer entry of its own slot
+       waited up to two cycles, one beyond the pad cycle of the fixed
+       latency. In banks-in-turn traffic only a re-issued update can be that
+       close ahead of it.
+     - moderate
+     - The request parks behind the update instead.
+     - the twelve runs and the lookup bound of the fill_race run (28
+       cycles after the update) pass
+   * - With 8 park places and the hold at 5 committed, the sustained workload
+       raised the hold in 36 of seeds 1 to 200, for 2 to 10 cycles, and was
+       taken at 794.4 to 799.8 M/s. Updates waiting for a block or the
+       allocator commit up to 6 places of a bank there.
+     - moderate
+     - 12 places and the hold at 10.
+     - ``make bench-lookup-seeds``: seeds 1 to 200 at 800.0 M/s, worst
+       resident lookup 22; a probe saw no hold in any of them
+   * - The exhaust run's FILL_STATUS check expected the latched slot among
+       the fills counted or possibly counted in the 200 ns before the last
+       of them. A possibly counted fill that is not counted leaves an older
+       counted fill latched; the revision showed it at seed 5 (slot 0x017,
+       the 22 later fills each possibly counted and none counted).
+     - minor (bench)
+     - The window closes only at a fill that is surely counted.
+     - exhaust runs at seeds 5, 15 and 29
+   * - The spill run at PUB_DEPTH 8 runs into the bench's 60 us watchdog
+       while its cases, which scale with the buffer, are still being sent, on
+       release 1.0 as on the revision.
+     - minor (bench)
+     - None; ``make bench-depths`` runs the rate, workload, overflow_mix and
+       ordering runs at 6 and 8, not the spill run.
+     - a run of the spill test at PUB_DEPTH 8 on both RTLs (not kept)
+   * - Placed again from the new netlist, every pin of the bank moved, and
+       the top's eastbound beat paths into bank 2 missed setup by 75 ps on
+       global routes.
+     - moderate
+     - The bank's floorplan places release 1.0's pins from a table of its
+       floorplan (``flow/bank/pins.txt``, written by
+       ``scripts/pin_table.py``, which stops on a pin it cannot read), and
+       only ``rq_hold`` anew.
+     - the revision's bank floorplan: none of release 1.0's 438 pins moved;
+       ``rq_hold`` on the north edge
+   * - A spine reset register placed beside a partition pin overlapped a tap
+       (DPL-0033 in placement), and two others found no earlier clock within
+       40 um, so their paths into banks 1 and 2 missed by 26 and 29 ps on
+       global routes.
+     - minor
+     - The register steps east past a fixed cell; the earlier clock may come
+       from up to 80 um where none is within 40.
+     - top placement and route logs of the revision
+   * - The tree builder left a buffer in the channel between banks 1 and 2
+       that drove leaves in both spines; once routed a clock pin saw 185 ps
+       against the 80 ps limit, and a register behind it launched late enough
+       to miss setup on global routes. A hold buffer of the global-route
+       repair drove a net that the router took round a partition, at 272 ps
+       against 160.
+     - serious
+     - On global routes each clock net with a pin over 100 ps gets a buffer
+       for its pins north and one for those south of its driver; after
+       detailed routing the top repairs on its extracted wires.
+     - top final stage: no pin over its limit, setup +53.8 ps, hold +26.4 /
+       +9.2 ps

@@ -608,13 +608,29 @@ window; the hold still stops the port, but a request can then wait at stage
 0 for a place, as in release 1.0.
 
 The queue needs the depth that the hold leaves to genuine waits. In the
-sustained workload a bank holds up to 7 committed places (seeds 1 to 200 at
-depth 4: 4 or 5 in most runs, 6 in 40 of 800 bank runs, 7 in two), nearly
-all of them updates waiting for a block or for the allocator. A first
-version kept 8 places and held the port at 5 committed: the hold rose in 36
-of those 200 seeds, for 2 to 10 cycles a run, and the workload's rate fell to
-794.4 to 799.8 M/s. Holding at 6 would still rise wherever a bank reached 6.
-With 12 places and the hold at 10 it never rises in the workload.
+sustained workload a bank commits up to 6 places (seeds 1 to 200 at depth
+4: 3 or 4 in most bank runs, 5 in 40 of 800, 6 in two), nearly all of them
+updates waiting for a block or for the allocator. A first version kept 8
+places and held the port at 5 committed: the hold rose in 36 of those 200
+seeds, for 2 to 10 cycles a run, and the workload's rate fell to 794.4 to
+799.8 M/s. Holding at 6 would still rise wherever a bank reached 6. With 12
+places and the hold at 10 it never rises in the workload.
+
+Deepest park queue commitment in the bench's bounded traffic, from a probe
+bound into a copy of the bank (the run's bounded phases only):
+
+===============================  =========  =========  =========
+run                              depth 4    depth 6    depth 8
+===============================  =========  =========  =========
+workload, 13 seeds               5          5          5
+rate, lookups behind the spills  8          8          8
+overflow_mix, both phases        12         12         12
+===============================  =========  =========  =========
+
+overflow_mix reaches the 12 places that the hold allows, and in none of
+these runs did a new request meet a full queue. The unbounded set-up traffic
+of the same runs (a stream of updates into one bank) also fills the queue
+and then waits at stage 0, as the interface allows for it.
 
 
 The path of a lookup to the far bank, at the worst clock phase, was first
