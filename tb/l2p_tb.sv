@@ -1702,7 +1702,7 @@ module l2p_tb;
 
   initial begin : watchdog
     #1.0;
-    watchdog_limit = test_name == "reset_sweep" ? 150000.0 : 60000.0;
+    watchdog_limit = test_name inside {"reset_sweep", "spill"} ? 150000.0 : 60000.0;
     watchdog_deadline = watchdog_limit;
     while ($realtime < watchdog_deadline) #(watchdog_deadline - $realtime);
     abort_run($sformatf("watchdog: test %s still running at %0.0f ns, %0.0f ns into its segment", test_name,
@@ -2094,6 +2094,50 @@ module l2p_tb;
       send(LOOKUP, slot, 7);
       wait_idle();
     end
+
+    // A second update that does not fit either, 1 to 12 cycles behind one
+    // that spills, so that it may take the slot's block from the first
+    // update's buffer entry; slots held as blocks around it, every entry read
+    // back, then the slots refit and others spill into the freed blocks
+    for (int i = 0; i < 24; i++) map_wide(slot_of(i % 4, 240 + i));
+    for (int spacing = 1; spacing <= 12; spacing++) map_tight(slot_of(spacing % 4, 280 + spacing));
+    settle_fills();
+    for (int spacing = 1; spacing <= 12; spacing++) begin
+      int slot;
+      slot = slot_of(spacing % 4, 280 + spacing);
+      shadow[slot][1] = spill_value(shadow[slot]);
+      send(UPDATE, slot, 1, shadow[slot][1]);
+      shadow[slot][2] = spill_value(shadow[slot]);
+      send(UPDATE, slot, 2, shadow[slot][2], spacing - 1);
+      wait_idle();
+    end
+    for (int i = 0; i < 24; i++) begin
+      for (int entry = 0; entry < 8; entry++) send(LOOKUP, slot_of(i % 4, 240 + i), entry);
+    end
+    for (int spacing = 1; spacing <= 12; spacing++) begin
+      int slot;
+      slot = slot_of(spacing % 4, 280 + spacing);
+      for (int entry = 0; entry < 8; entry++) send(LOOKUP, slot, entry);
+      shadow[slot] = tight(random_base());
+      for (int entry = 0; entry < 8; entry++) send(UPDATE, slot, entry, shadow[slot][entry]);
+    end
+    for (int i = 0; i < 12; i++) begin
+      int slot;
+      slot = slot_of(i % 4, 300 + i);
+      map_tight(slot);
+    end
+    settle_fills();
+    for (int i = 0; i < 12; i++) begin
+      int slot;
+      slot = slot_of(i % 4, 300 + i);
+      send(UPDATE, slot, 1, spill_value(shadow[slot]));
+    end
+    wait_idle();
+    for (int i = 0; i < 24; i++) begin
+      for (int entry = 0; entry < 8; entry++) send(LOOKUP, slot_of(i % 4, 240 + i), entry);
+    end
+    wait_idle();
+    check_free_blocks();
 
     // Lookups behind unresolved updates: more spills in one bank than it has spares
     for (int i = 0; i < 16; i++) map_tight(slot_of(2, 200 + i));
