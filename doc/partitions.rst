@@ -27,6 +27,8 @@ rq_entry           in    3      entry of the line
 rq_addr            in    32     new PA of an update
 rq_tag             in    8      tag, returned with the response
 rq_credit          out   1      one request buffer entry granted or freed (RQ_CREDITS)
+rq_hold            out   1      fewer than three park places free: the request port stops
+                                (a level, revision 1.1)
 rs_valid           out   1      response beat
 rs_class           out   1      0 answered from the pipeline, 1 answered after a wait
 rs_status          out   3      status code
