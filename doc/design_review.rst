@@ -719,13 +719,16 @@ the layout of the revision.
      - minor (bench)
      - The window closes only at a fill that is surely counted.
      - exhaust runs at seeds 5, 15 and 29
-   * - The spill run at PUB_DEPTH 8 runs into the bench's 60 us watchdog
-       while its cases, which scale with the buffer, are still being sent, on
-       release 1.0 as on the revision.
+   * - The spill run at PUB_DEPTH 8 ran into the bench's 60 us watchdog
+       while its cases, which scale with the buffer, were still being sent,
+       on release 1.0 as on the revision.
      - minor (bench)
-     - None; ``make bench-depths`` runs the rate, workload, overflow_mix and
-       ordering runs at 6 and 8, not the spill run.
-     - a run of the spill test at PUB_DEPTH 8 on both RTLs (not kept)
+     - The spill run's watchdog is 150 us, as the reset sweep's, since its
+       new phase takes it to 58 us at depth 4. ``make bench-depths`` runs
+       the rate, workload, overflow_mix and ordering runs at 6 and 8, not
+       the spill run.
+     - the spill run at PUB_DEPTH 8 on the revision: passes at 68 us (run
+       by hand, not in CI)
    * - Placed again from the new netlist, every pin of the bank moved, and
        the top's eastbound beat paths into bank 2 missed setup by 75 ps on
        global routes.
@@ -756,3 +759,48 @@ the layout of the revision.
        detailed routing the top repairs on its extracted wires.
      - top final stage: no pin over its limit, setup +53.8 ps, hold +26.4 /
        +9.2 ps
+   * - The bank's mutant sample of the revision caught 25 of 30 at first (85%
+       needed). Survivor 19 inverts bit 0 of the block number written into a
+       buffer entry at stage 6; a later update of the slot that takes the
+       storage state from that entry then writes its block into another
+       slot's.
+     - moderate
+     - The spill run sends a second update that does not fit either, 1 to 12
+       cycles behind one that spills, among 24 slots held as blocks, and
+       reads every entry back before and after the slots refit.
+     - with every bank so mutated the phase gives 42 errors. Sign-off
+       mutates bank 0 alone, which the phase reaches at three spacings, and
+       19 still survives there; the sample then catches 26 of 30 (the phase
+       caught survivor 27)
+   * - Bank survivor 13: the fill queue head's compare with a buffer entry
+       stuck at 0 in ``fill_clear`` (release 1.0's survivor 12). The fill is
+       picked and bounced at stage 0 every cycle while its slot's update
+       holds an entry. A lookup of another slot behind an update of its own
+       now parks, and parked accesses go ahead of fills, so the fill_race
+       run's bound no longer sees the lost cycles.
+     - minor
+     - None yet. Queued requests that lost their turn still wait behind
+       such a fill; a run that queues requests of other slots in a bank
+       behind one would show it.
+     - no test; the mutant survives
+   * - Top survivor 26: ``pq_valid[1]`` inverted in the park order of a late
+       insert (an unpromised update that parks at stage 7). With a later
+       access of the same slot already in park entry 1, each would count the
+       other as older.
+     - moderate
+     - None yet: no run parks an access of a slot in entry 1 while the
+       slot's unpromised update waits for the allocator.
+     - no test; the mutant survives
+   * - The revision's bank holds 3,730 more cells than release 1.0 (579 um2
+       more cell area), most of them in the park queue of 12 places, whose
+       every pair of entries compares lines. In release 1.0's outline its
+       utilization is 51.9%, against the specification's 48% (2 points
+       allowed).
+     - moderate
+     - None in this revision, which keeps release 1.0's outline. For a
+       later one: an age order kept per entry at insertion instead of the
+       pairwise compares, 10 places (the workload commits at most 6), area
+       recovery on the bank's setup slack, or a new outline, which the
+       locked die-area goals would have to follow.
+     - own target check: bank utilization 51.9% (fails); every other target
+       passes

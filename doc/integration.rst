@@ -8,6 +8,30 @@ once, but chip integration sees a single routed block with one abstract, one
 timing model per corner, one GDS and one netlist. The port behaviour is given
 in the interface specification.
 
+Revision 1.1
+------------
+
+Revision 1.1 mends release 1.0's miss of the resident-lookup bound (design
+review, "Release 1.0" and "Revision 1.1"). For integration:
+
+* The request port can now stop on its own: ``req_ready`` falls while any
+  bank has fewer than three of its twelve park places free, within five
+  fabric cycles of the shortage, and rises once the bank has caught up
+  (interface specification, "Request port hold"). Nothing accepted is lost
+  or reordered. The sustained workload never raises it and is taken at 800.0
+  M/s; traffic that needs the overflow store more often than the
+  sustained-rate conditions allow is taken more slowly (558.9 M/s in the
+  bench's overflow_mix run), and every resident lookup accepted is answered
+  within 24 core cycles (22 in every bench run).
+* Outline, pins, supply straps, clocks and scan ports are unchanged. The bank
+  partition gains one pin, ``rq_hold``, inside the block; its 438 other pins
+  keep release 1.0's places.
+* Cells by sign-off's count: bank 38,593 (release 1.0: 34,863), overflow
+  store 14,033 (unchanged; its layout is release 1.0's, the same final DEF),
+  top 22,415 own cells (release 1.0: 22,197).
+* The second stepping's ECO ran again on the new base databases, with the
+  counts below.
+
 Outline and pins
 ----------------
 
@@ -187,17 +211,15 @@ time in all four bank placements.
 
 Each level may add at most 4% and move at most 2% of the placed cells of its
 routed base database. The counts below are those of the ECO stage's own
-report on the base databases of commit 1caa82d and later (the top's base
-has 42,215 placed cells since its clock tree was rebuilt, so its caps are
-lower than at earlier commits):
+report on the base databases of revision 1.1 (release 1.0's in brackets):
 
-========  ============  ==============  =======  ==============
-level     placed cells  added (cap)     resized  moved (cap)
-========  ============  ==============  =======  ==============
-bank      41,580        706 (1,663)     21       13 (831)
-overflow  18,951        468 (758)       163      49 (379)
-top       42,215        1,266 (1,688)   11       1 (844)
-========  ============  ==============  =======  ==============
+========  ================  ======================  =========  =============
+level     placed cells      added (cap)             resized    moved (cap)
+========  ================  ======================  =========  =============
+bank      46,010 (41,580)   646 (1,840); (706)      13 (21)    10 (920); (13)
+overflow  18,951            468 (758)               163        49 (379)
+top       43,239 (42,215)   435 (1,729); (1,266)    11 (11)    0 (864); (1)
+========  ================  ======================  =========  =============
 
 Every added cell is a hold buffer or a buffer on a net over the 120 ps data
 transition; no flop and no clock-tree cell is added or resized. The

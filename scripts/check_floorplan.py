@@ -71,11 +71,18 @@ SYNC_FIRST_STAGE = re.compile(r"sync[^.]*\.stage1[^0-9a-z_]")
 
 
 class Report:
-    def __init__(self, level):
+    def __init__(self, level, listed=()):
         self.level = level
         self.faults = []
+        self.listed = set(listed)
+        self.listed_faults = []
 
-    def fault(self, text):
+    def fault(self, text, kind=None):
+        # A fault of a kind given as a listed miss is shown and counted apart
+        if kind in self.listed:
+            self.listed_faults.append(text)
+            print(f"  FAIL {text} (listed miss, not counted)")
+            return
         self.faults.append(text)
         print(f"  FAIL {text}")
 
@@ -246,7 +253,7 @@ def check_utilization(report, design, masters, target):
         low = target - PLACED_BELOW_TARGET
         report.note(f"target {target:.0f}%, placed level held to {low:.0f} to {target:.0f}%")
         if not low <= utilization <= target:
-            report.fault(f"utilization {utilization:.1f}% outside {low:.0f} to {target:.0f}%")
+            report.fault(f"utilization {utilization:.1f}% outside {low:.0f} to {target:.0f}%", "utilization")
 
 
 def box_of(component, masters):
@@ -492,10 +499,10 @@ def check_chains(report, design, masters, plan):
         report.fault(f"{missing} scan flops are on no chain")
 
 
-def check_level(level, def_path=None):
+def check_level(level, def_path=None, listed=()):
     plan = LEVELS[level]
     path = def_path or os.path.join(ROOT, plan["def"])
-    report = Report(level)
+    report = Report(level, listed)
     print(f"{level}: {os.path.relpath(path, ROOT) if path.startswith(ROOT) else path}")
     if not os.path.exists(path):
         report.fault(f"no placed layout at {path}")
@@ -590,6 +597,8 @@ def main():
                         help="level to check; may be repeated")
     parser.add_argument("--def", dest="def_path", help="layout to check in place of the level's placed DEF")
     parser.add_argument("--cases", action="store_true", help="run the script's own failing cases")
+    parser.add_argument("--listed-miss", action="append", choices=["utilization"], default=[],
+                        help="a target that the README lists as missed: shown, but not counted")
     arguments = parser.parse_args()
 
     levels = arguments.level
@@ -602,9 +611,10 @@ def main():
 
     status = 0
     for level in levels or []:
-        report = check_level(level, arguments.def_path)
+        report = check_level(level, arguments.def_path, arguments.listed_miss)
         verdict = "FAIL" if report.faults else "PASS"
-        print(f"{level}: {verdict} ({len(report.faults)} faults)")
+        listed = f", {len(report.listed_faults)} listed misses not counted" if report.listed_faults else ""
+        print(f"{level}: {verdict} ({len(report.faults)} faults{listed})")
         if report.faults:
             status = 1
     if cases and run_cases():

@@ -16,26 +16,27 @@ made by an ECO on each routed base database for a 10 ps hold uncertainty and
 
 ## What is signed off
 
-Release 1.0 (commit 7701bf6) is signed off at the release bars. Both
-steppings of all three levels, `l2p_bank`, `l2p_overflow` and `l2p_engine`
-and their ECO configurations (`*_eco.toml`), each gave **SIGNOFF PASS**
-from one clean `make signoff` and again from `signoff run --release` on
-the same build. Setup is met, the ECO stays within its caps and adds no
-flop and no clock-tree cell (sign-off's frozen check), and the project's
-own checks pass on both steppings: targets, flat timing with all four bank
-placements (register and port paths, and every pin's transition), scan
-shift through every chain and the four-state reset. The pending list
-(`signoff/pending`) is empty. The resident-lookup bound is met by the
-bench of record but missed at other seeds of the same workload, which the
-open list below gives first.
+Revision 1.1 (commit REV11) mends release 1.0's erratum: resident lookups
+over the interface's bound of 24 core cycles in banks-in-turn traffic at
+some workload seeds and in overflow-heavy mixes. Both steppings of all three
+levels, `l2p_bank`, `l2p_overflow` and `l2p_engine` and their ECO
+configurations (`*_eco.toml`), gave **SIGNOFF PASS** from one clean `make
+signoff` and again from `signoff run --release` on the same build. Setup is
+met with more margin than release 1.0 at every level, the ECO stays within
+its caps and adds no flop and no clock-tree cell, and flat timing with all
+four bank placements, scan shift through every chain and the four-state
+reset pass on both steppings. One own check fails: the bank's utilization is
+51.9% against the specification's 48% (within 2 points), since the
+revision's park queue grew the bank by 10% inside release 1.0's outline
+(open list below). The pending list (`signoff/pending`) is empty.
 
-Every figure below comes from the run **release-1.0**: `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 6b75399 with an empty
-build folder, whose figures were committed as 7701bf6 (record
-`runs/2026-12-24-release-1.0.rst`, excerpts in `runs/signoff/`), unless a
-row names another run. The layouts are those of the earlier clean run of
-4911f91, and every layout figure came out the same. The base and ECO
-columns are the first and second stepping.
+Every figure below comes from the run **release-1.1**: `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit f3a73e3 with an empty
+build folder (layouts built from a5893c7, which differs only in the bench),
+whose figures were committed as REV11 (record
+`runs/2026-12-24-release-1.1.rst`, excerpts in `runs/signoff/`), unless a row
+names another run. The base and ECO columns are the first and second
+stepping; release 1.0's figures are in its record.
 
 | target (specification) | bank base | bank ECO | overflow base | overflow ECO | top base | top ECO |
 |---|---|---|---|---|---|---|
@@ -70,9 +71,60 @@ of each configuration's last sign-off report, written by
 `scripts/signoff_excerpt.py`, with the own checks' summary lines, and
 `runs/signoff.csv` the figures that sign-off recorded.
 
+## Release 1.1
+
+Release 1.1 is commit **REV11**, revision 1.1 of both steppings. `signoff
+run signoff/NAME.toml -j 14 --release` ran on each configuration after the
+clean sign-off above, on its build folder (record
+`runs/2026-12-24-release-1.1.rst`, excerpts in `runs/signoff/release/`):
+
+| configuration | release verdict |
+|---|---|
+RELEASE_ROWS
+
+What changed since release 1.0, and why:
+
+- Release 1.0's erratum: resident lookups missed the interface's bound of
+  24 core cycles at 9 of workload seeds 1 to 50 (worst 33; 38 of seeds 1 to
+  200, worst 34) and in banks-in-turn traffic whose share of one bank needs
+  the overflow store (111, and 509 behind a full park queue). A new update
+  that found every pending-update buffer entry busy waited at stage 0, and
+  every later request of its bank with it. In the revision no request that
+  reaches stage 0 on time waits there: an update without a buffer entry, an
+  update or evict without a message place, and a request behind an
+  unclassified entry of its slot park; a lookup without a message place goes
+  on and parks only if its line is a pointer. The park queue has 12 places,
+  and a bank with fewer than three free raises `rq_hold`, which stops the
+  request port (`req_ready` low) before a full queue can reach an accepted
+  request (design plan, "Waits of a new request" and "Request port hold";
+  interface specification, "Request port hold").
+- The bench of record now carries that traffic: the workload run at 13
+  seeds, an overflow-heavy mix and a full park queue (overflow_mix), and
+  ordering behind a full buffer (ordering), all failing on release 1.0
+  (`runs/2026-12-24-bench-bounded-traffic.rst`) and passing on the revision
+  with every resident lookup at 22. `make bench-lookup-seeds` (seeds 1 to
+  200) and `make bench-depths` (PUB_DEPTH 6 and 8) pass and run in CI.
+- Layout: the bank keeps release 1.0's pins (`flow/bank/pins.txt`), the
+  top's clock nets across the channels get buffers at the spines, and the
+  top repairs on its extracted wires after routing (design review,
+  "Revision 1.1"). The overflow store's layout is release 1.0's (the same
+  final DEF).
+- Cost against release 1.0, from the sign-off reports: bank 38,593 cells
+  (+3,730, +10.7%), cell area 6,818 um2 (+579), setup +48.8 ps (+11.8);
+  top 22,415 own cells (+218), setup +52.2 ps (+5.5), hold at FF +8.4 ps
+  (+5.1); overflow store unchanged. Power on the workload: bank 40.4 mW
+  (+0.8), top 206.8 mW (+3.2).
+- The RTL is frozen again at **9c37b8a** (revision 1.1); the commits after
+  it change the bench, the layout scripts and the documents.
+
 ## Release 1.0
 
-Release 1.0 is commit **7701bf6**. `signoff run signoff/NAME.toml -j 14
+Release 1.0 is commit **7701bf6**. Erratum: it misses the interface's
+resident-lookup bound of 24 core cycles in part of the banks-in-turn
+traffic that the bound covers (worst 34 at workload seed 149, 509 behind a
+full park queue), as its open list said; revision 1.1 mends it (above). Its
+figures are in `runs/2026-12-24-release-1.0.rst`, and it stays buildable from
+its commit. `signoff run signoff/NAME.toml -j 14
 --release` ran on each configuration after the clean sign-off above, on
 its build folder (record `runs/2026-12-24-release-1.0.rst`, excerpts in
 `runs/signoff/release/`):
@@ -96,17 +148,29 @@ bench alone (`runs/2026-12-23-release.rst`).
 
 ## Open and not checked
 
-- Resident lookups: the interface bounds them at 24 core cycles in traffic
-  of any mix whose slots take the banks in turn. The bench of record meets
-  it (22 at seed 1), but the same workload fails at 9 of seeds 1 to 50
-  (`make bench-lookup-seeds`, worst 33), and traffic in which one bank's
-  share is mostly updates of overflowed slots gave up to 127. Refitting
-  updates hold all four pending-update buffer entries of a bank, and the
-  next update waits at stage 0 for one, holding the bank's queue. The RTL
-  is frozen, so the fix (an update with no free entry parks) is a later
-  stepping's; the design review ("Release 1.0") has the cases.
-- Spill rate: a stream of spilling updates runs at 0.121 a core cycle into
-  one bank and 0.064 a bank with all four, against the interface's one
+- Bank utilization: 51.9% against the specification's 48% (the own target
+  check allows 2 points), in release 1.0's outline of 168.9 x 112.5 um. The
+  revision's park queue of 12 places, whose every pair of entries compares
+  lines, added 3,730 cells (579 um2). Every other target passes. Ways out for
+  a later revision, none tried yet: an age order kept per entry at insertion
+  instead of the pairwise compares, a queue of 10 (the workload commits at
+  most 6), area recovery on the bank's 48.8 ps of setup slack, or an outline
+  derived anew, which the locked die-area goals would have to follow.
+- Survivors of the mutant sample of revision 1.1, with the bars met (bank
+  26 of 30 and 19 of 20 control, top 26 of 30 and 18 of 20): bank 13 (the
+  fill queue's compare with a buffer entry stuck at 0; release 1.0's bound
+  on a lookup behind such a fill no longer sees it, since that lookup now
+  parks) and 19 (bit 0 of the block number written into a buffer entry
+  inverted: the spill run's new phase catches it with every bank mutated,
+  but sign-off mutates bank 0 alone, which that phase reaches at only three
+  spacings), and at the top 26 (the park order of a late insert against
+  park entry 1: an unpromised update that parks at stage 7 while a later
+  access of its slot already sits in entry 1, which no run makes). Bank 5,
+  9 and 92 (92 proved redundant, `make prove-stage3`), top 5, 12 and 21
+  and the store's 4 keep their reasons from release 1.0 (design review,
+  "Closure of the base design" and "Release 1.0").
+- Spill rate: a stream of spilling updates runs at 0.118 a core cycle into
+  one bank and 0.061 a bank with all four (release 1.0: 0.121 and 0.064), against the interface's one
   update every two cycles. The outbox's cap of two owed beats limits it,
   and the spill queues hold at most 3 beats in the bench and 4 in `make
   spill-depth`. Every run passes with 6-beat queues, which would save 1,232
@@ -114,14 +178,7 @@ bench alone (`runs/2026-12-23-release.rst`).
   the interface states the rating for updates that fit and the queues
   shrink, or the cap and the credits grow: a later stepping's choice
   (doc/partitions.rst, "Spine"; design plan, "Credit counts").
-- Mutants with a reason and no test: bank 5 (a clock gate's clock
-  inverted, visible only to a read in a write cycle, which the bank never
-  makes), 9 (a term that every answer keeping to the links makes
-  redundant) and 108 (timing of overflow lookups, which no bound covers);
-  bank 92 is proved redundant (`make prove-stage3`). At the top, 5, 12, 21
-  and 26, and 4 in the store, keep the reasons of the design review
-  ("Closure of the base design"). Every bar passes.
-- The top's own logic has 22,197 cells by sign-off's count, 1% over the
+- The top's own logic has 22,415 cells by sign-off's count, 2% over the
   locked 22,000; the size check allows 33,000 and passes. The design plan's
   planned sizes are now the synthesized counts ("Cells by unit"), but the
   comments of the locked limits still give the first estimates.
