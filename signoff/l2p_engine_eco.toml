@@ -71,8 +71,8 @@ reason = "Gray pointers of the request and response FIFOs, each read through a t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_ctrl.fab_request", "u_reset_ctrl.command", "u_reset_ctrl.answer", "u_resp_merge.core_open"]
-reason = "reset handshake between the domains and the core side's open flag, each a level held until the other side answers"
+from = ["u_reset_ctrl.fab_request", "u_reset_ctrl.command", "u_reset_ctrl.answer", "u_resp_merge.core_open", "u_steer.hold"]
+reason = "reset handshake between the domains and the core side's open flag, each a level held until the other side answers, and the banks' park-room hold, a level that only stops the request port, whose margin covers the synchronizer's three fabric cycles"
 
 [[crossing]]
 scheme = "qualified"
