@@ -70,16 +70,17 @@ insertion delay below, measured from the clock pin to the block's registers.
 ========  ========  =======  =======  =======
 clock     stepping  SS       TT       FF
 ========  ========  =======  =======  =======
-core_clk  base      763 ps   595 ps   500 ps
-core_clk  ECO       763 ps   595 ps   500 ps
-fab_clk   base      153 ps   111 ps   89 ps
-fab_clk   ECO       153 ps   111 ps   89 ps
+core_clk  base      713 ps   556 ps   467 ps
+core_clk  ECO       713 ps   556 ps   467 ps
+fab_clk   base      159 ps   116 ps   93 ps
+fab_clk   ECO       159 ps   116 ps   93 ps
 ========  ========  =======  =======  =======
 
 These are the mean clock arrivals at the block's own registers that the
-top's sign-off reports, in both modes alike (run
-"signoff-both-steppings"). The clock tree is frozen for the ECO, so the
-two steppings differ by under 1 ps. The core figure is 0.81 of a core
+top's sign-off reports, in both modes alike (run "release-1.1"; release
+1.0 had 763, 595 and 500 ps for core_clk and 153, 111 and 89 ps for
+fab_clk). The clock tree is frozen for the ECO, so the
+two steppings differ by under 1 ps. The core figure is 0.76 of a core
 period at SS: the trunk, built for M7 wires from BUFx12f and BUFx16f buffers
 up to 100 um apart, reaches the overflow store's clock pin at the far end
 of the strip in about 550 ps, and each partition adds its own tree of about

@@ -976,7 +976,10 @@ The hub is 56 um wide, as derived under `Outline`_.
 Cells by unit
 ~~~~~~~~~~~~~
 
-The tables below divide each level's logic cells among its RTL units. The
+The tables below divide each level's logic cells among its RTL units, for
+release 1.0's RTL; they were not made again for revision 1.1, whose bank has
+38,593 logic cells (3,730 more, most of them in the park queue of 12
+entries) and whose top has 22,415. The
 flow's own netlists are flat, and only their flops keep the names of their
 units, so ``make cell-breakdown`` synthesizes each level once more into
 ``build/sizes``, exactly as in the flow but with the module hierarchy kept,
