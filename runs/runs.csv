@@ -91,3 +91,9 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-24-release-1.1,a9d4a98,bank,ECO sign-off (PASS),0.049,0,0.011,,0,6855.7
 2026-12-24-release-1.1,a9d4a98,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
 2026-12-24-release-1.1,a9d4a98,top,ECO sign-off (FAIL: crossings),0.052,0,0.007,,0,7383.2
+2026-12-24-release-1.1,a9d4a98,bank,release sign-off (PASS),0.049,0,0.011,,0,6817.8
+2026-12-24-release-1.1,a9d4a98,overflow,release sign-off (PASS),0.116,0,0.010,,0,3541.0
+2026-12-24-release-1.1,a9d4a98,top,release sign-off (PASS),0.052,0,0.008,,0,7357.8
+2026-12-24-release-1.1,a9d4a98,bank,ECO release sign-off (PASS),0.049,0,0.011,,0,6855.7
+2026-12-24-release-1.1,a9d4a98,overflow,ECO release sign-off (PASS),0.116,0,0.010,,0,3570.4
+2026-12-24-release-1.1,a9d4a98,top,ECO release sign-off (PASS),0.052,0,0.007,,0,7383.2

@@ -12,17 +12,20 @@ macros in all. Two steppings ship: the base layout, and a second stepping
 made by an ECO on each routed base database for a 10 ps hold uncertainty and
 120 ps data transitions.
 
-![Top level after routing (run signoff-both-steppings, 4911f91; the base that both steppings share): the hub at the west end, the four banks and the overflow store as blocks between the north and the south spine](doc/images/l2p_engine.png)
+![Top level after routing (run release-1.1, layouts of a5893c7; the base that both steppings share): the hub at the west end, the four banks and the overflow store as blocks between the north and the south spine](doc/images/l2p_engine.png)
 
 ## What is signed off
 
-Revision 1.1 (commit REV11) mends release 1.0's erratum: resident lookups
+Revision 1.1 (commit a9d4a98) mends release 1.0's erratum: resident lookups
 over the interface's bound of 24 core cycles in banks-in-turn traffic at
 some workload seeds and in overflow-heavy mixes. Both steppings of all three
 levels, `l2p_bank`, `l2p_overflow` and `l2p_engine` and their ECO
-configurations (`*_eco.toml`), gave **SIGNOFF PASS** from one clean `make
-signoff` and again from `signoff run --release` on the same build. Setup is
-met with more margin than release 1.0 at every level, the ECO stays within
+configurations (`*_eco.toml`), gave **SIGNOFF PASS** from `signoff run
+--release` on the build of one clean `make signoff`. In that clean run five
+configurations passed and the ECO top failed only on its crossing list,
+which lacked the new hold level that the base configuration lists; d5132a3
+added it, and the release run of the same build passed. Setup is met with
+more margin than release 1.0 at every level, the ECO stays within
 its caps and adds no flop and no clock-tree cell, and flat timing with all
 four bank placements, scan shift through every chain and the four-state
 reset pass on both steppings. One own check fails: the bank's utilization is
@@ -33,37 +36,38 @@ revision's park queue grew the bank by 10% inside release 1.0's outline
 Every figure below comes from the run **release-1.1**: `make signoff
 SIGNOFF_FLAGS=--record` on a clean clone of commit f3a73e3 with an empty
 build folder (layouts built from a5893c7, which differs only in the bench),
-whose figures were committed as REV11 (record
+whose figures were committed as a9d4a98 (record
 `runs/2026-12-24-release-1.1.rst`, excerpts in `runs/signoff/`), unless a row
 names another run. The base and ECO columns are the first and second
 stepping; release 1.0's figures are in its record.
 
 | target (specification) | bank base | bank ECO | overflow base | overflow ECO | top base | top ECO |
 |---|---|---|---|---|---|---|
-| sign-off verdict | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| setup at SS, core 1.067 GHz, fabric 800 MHz, 5% OCV (worst of both) | +37.0 ps | +37.0 ps | +115.6 ps | +116.2 ps | +46.7 ps | +46.4 ps |
-| hold at SS / FF, 5 ps base, 10 ps ECO uncertainty | +19.2 / +7.8 ps | +36.2 / +11.4 ps | +24.5 / +10.2 ps | +31.7 / +10.1 ps | +4.2 / +3.3 ps | +22.7 / +3.5 ps |
-| data transition, 160 ps base, 120 ps ECO (worst pin at SS) | 0 over, 120.7 ps | 0 over, 104.1 ps | 0 over, 132.6 ps | 0 over, 107.6 ps | 0 over | 0 over |
-| clock transition 80 ps (clock-pin slew) | 32.8 ps | 32.8 ps | 27.6 ps | 27.6 ps | 32.8 ps | 32.8 ps |
-| flat timing, four bank placements, register and port paths, both modes (`make checks`) | | | | | setup +30.8 ps SS; hold +2.2 ps FF; 0 pins over 160 ps | setup +30.8 ps SS; hold +4.7 ps FF; 0 pins over 120 ps |
-| core clock insertion at SS / FF (mean, own registers) | 230 / 131 ps | 230 / 131 ps | 220 / 126 ps | 220 / 126 ps | 763 / 500 ps | 763 / 500 ps |
-| request rate at least 800 M/s (workload run) | 800.0 M/s | 800.0 M/s | | | 800.0 M/s | 800.0 M/s |
-| resident lookup at most 24 core cycles (workload, seed 1; other seeds in the open list) | 22 | 22 | | | 22 | 22 |
-| spilling updates a core cycle, rate run (interface rates a bank at 0.5 updates) | 0.121 alone, 0.064 all banks | 0.121, 0.064 | | | 0.121, 0.064 | 0.121, 0.064 |
-| utilization: bank 48%, overflow 52% (`make checks`) | 47.5% | 47.8% | 52.1% | 52.5% | | |
+| sign-off verdict of the record run | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | SIGNOFF FAIL on one unlisted crossing (listed by d5132a3; SIGNOFF PASS at release) |
+| setup at SS, core 1.067 GHz, fabric 800 MHz, 5% OCV (worst of both) | +48.8 ps | +48.8 ps | +115.6 ps | +116.2 ps | +52.2 ps | +52.1 ps |
+| hold at SS / FF, 5 ps base, 10 ps ECO uncertainty | +27.6 / +11.0 ps | +35.9 / +11.2 ps | +24.5 / +10.2 ps | +31.7 / +10.1 ps | +26.0 / +8.4 ps | +26.2 / +7.2 ps |
+| data transition, 160 ps base, 120 ps ECO (worst pin at SS) | 0 over, 122.3 ps | 0 over, 108.4 ps | 0 over, 132.6 ps | 0 over, 107.6 ps | 0 over | 0 over |
+| clock transition 80 ps (clock-pin slew) | 33.4 ps | 33.4 ps | 27.6 ps | 27.6 ps | 27.4 ps | 27.6 ps |
+| flat timing, four bank placements, register and port paths, both modes (`make checks`) |  |  |  |  | setup +41.7 ps SS; hold +9.2 ps FF; 0 pins over 160 ps | setup +41.7 ps SS; hold +7.8 ps FF; 0 pins over 120 ps |
+| core clock insertion at SS / FF (mean, own registers) | 213 / 128 ps | 213 / 128 ps | 220 / 126 ps | 220 / 126 ps | 713 / 467 ps | 713 / 467 ps |
+| request rate at least 800 M/s (workload run) | 800.0 M/s | 800.0 M/s |  |  | 800.0 M/s | 800.0 M/s |
+| resident lookup at most 24 core cycles (worst of every bench run; workload at 13 seeds, overflow_mix, rate) | 22 | 22 |  |  | 22 | 22 |
+| overflow-heavy banks-in-turn mix, taken (not judged; `overflow_mix`) | 558.9 M/s | 558.9 M/s |  |  | 558.9 M/s | 558.9 M/s |
+| spilling updates a core cycle, rate run (interface rates a bank at 0.5 updates) | 0.118 alone, 0.061 all banks | 0.118, 0.061 |  |  | 0.118, 0.061 | 0.118, 0.061 |
+| utilization: bank 48%, overflow 52% (`make checks`, 2 points allowed) | **51.9% (fails)** | **52.2% (fails)** | 52.1% | 52.5% |  |  |
 | outline goals: die area (um2), strip aspect ratio 5.9 to 6.1 | 19,001 | 19,001 | 12,600 | 12,600 | 124,993, ratio 5.986 | 124,993, ratio 5.986 |
-| channels between partitions at most 12 um | | | | | 3.996 um, all four | 3.996 um, all four |
+| channels between partitions at most 12 um |  |  |  |  | 3.996 um, all four | 3.996 um, all four |
 | static IR drop per rail (share 1.0% per partition, 1.5% top) | 0.17% | 0.17% | 0.17% | 0.17% | 0.94% | 0.94% |
-| SLVT at most 32% of cells | 6.8% | 6.7% | 0.1% | 0.2% | 23.0% | 22.3% |
-| hold cells, under 6% of cell area base, 8% ECO | 1.15% | 1.79% | 3.73% | 4.41% | 1.25% | 2.22% |
-| ECO cells added (cap 4%) / resized / moved (cap 2%) | | 706 (1,663) / 21 / 13 (831) | | 468 (758) / 163 / 49 (379) | | 1,266 (1,688) / 11 / 1 (844) |
+| SLVT at most 32% of cells | 11.1% | 10.9% | 0.1% | 0.2% | 15.8% | 15.6% |
+| hold cells, under 6% of cell area base, 8% ECO | 1.05% | 1.59% | 3.73% | 4.41% | 2.88% | 3.20% |
+| ECO cells added (cap 4%) / resized / moved (cap 2%) |  | 646 (1,840) / 13 / 10 (920) |  | 468 (758) / 163 / 49 (379) |  | 435 (1,729) / 11 / 0 (864) |
 | routing layers M1-M6, top M1-M7; router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | scan: eight core chains and one fabric chain, shift simulated (`make checks`) | 8 pass | 8 pass | 8 pass | 8 pass | 9 pass | 9 pass |
-| no control output unknown after reset, four-state (`make checks`) | | | | | RTL and netlist pass | RTL and netlist pass |
-| line / branch coverage at least 90% | 98.2 / 98.5% | 98.2 / 98.5% | 99.4 / 99.0% (the store's bench) | 99.4 / 99.0% | 98.9 / 98.9% | 98.9 / 98.9% |
-| mutants at least 85%, control at least 70% | 28/30, 18/20 | 28/30, 18/20 | 29/30, 20/20 (the store's bench) | 29/30, 20/20 | 26/30, 19/20 | 26/30, 19/20 |
-| cells by sign-off's count (locked 50,000 / 36,000 / 22,000; design plan sizes 34,900 / 14,100 / 22,200) | 34,863 | 34,863 | 14,033 | 14,033 | 22,197 own | 22,197 own |
-| power on the workload at TT | 39.7 mW | 39.7 mW | 36.1 mW (the store's workload) | 36.1 mW | 203.6 mW (engine) | 203.7 mW (engine) |
+| no control output unknown after reset, four-state (`make checks`) |  |  |  |  | RTL and netlist pass | RTL and netlist pass |
+| line / branch coverage at least 90% | 98.0 / 98.1% | 98.0 / 98.1% | 99.4 / 99.0% (the store's bench) | 99.4 / 99.0% | 98.8 / 98.6% | 98.8 / 98.6% |
+| mutants at least 85%, control at least 70% | 26/30, 19/20 | 26/30, 19/20 | 29/30, 20/20 (the store's bench) | 29/30, 20/20 | 26/30, 18/20 | 26/30, 18/20 |
+| cells by sign-off's count (locked 50,000 / 36,000 / 22,000) | 38,593 | 38,593 | 14,033 | 14,033 | 22,415 own | 22,415 own |
+| power on the workload at TT | 40.4 mW | 40.5 mW | 36.1 mW (the store's workload) | 36.1 mW | 206.8 mW (engine) | 206.8 mW (engine) |
 
 Run names are records in `runs/` (`runs/DATE-NAME.rst`), and
 `runs/runs.csv` is the table of all runs. `runs/signoff/` holds an excerpt
@@ -73,14 +77,19 @@ of each configuration's last sign-off report, written by
 
 ## Release 1.1
 
-Release 1.1 is commit **REV11**, revision 1.1 of both steppings. `signoff
+Release 1.1 is commit **a9d4a98**, revision 1.1 of both steppings. `signoff
 run signoff/NAME.toml -j 14 --release` ran on each configuration after the
 clean sign-off above, on its build folder (record
 `runs/2026-12-24-release-1.1.rst`, excerpts in `runs/signoff/release/`):
 
 | configuration | release verdict |
 |---|---|
-RELEASE_ROWS
+| l2p_bank | SIGNOFF PASS, 29 passed |
+| l2p_overflow | SIGNOFF PASS, 29 passed |
+| l2p_engine | SIGNOFF PASS, 30 passed |
+| l2p_bank_eco | SIGNOFF PASS, 30 passed |
+| l2p_overflow_eco | SIGNOFF PASS, 30 passed |
+| l2p_engine_eco | SIGNOFF PASS, 31 passed |
 
 What changed since release 1.0, and why:
 
@@ -115,7 +124,8 @@ What changed since release 1.0, and why:
   (+5.1); overflow store unchanged. Power on the workload: bank 40.4 mW
   (+0.8), top 206.8 mW (+3.2).
 - The RTL is frozen again at **9c37b8a** (revision 1.1); the commits after
-  it change the bench, the layout scripts and the documents.
+  it change the bench, the layout scripts, the sign-off configurations (the
+  ECO top's crossing list), the CI floorplan check and the documents.
 
 ## Release 1.0
 
@@ -182,9 +192,9 @@ bench alone (`runs/2026-12-23-release.rst`).
   locked 22,000; the size check allows 33,000 and passes. The design plan's
   planned sizes are now the synthesized counts ("Cells by unit"), but the
   comments of the locked limits still give the first estimates.
-- Hold margins are small at the top: +3.3 ps at FF and +2.3 ps at TT in
-  the base, +3.5 ps at FF in the ECO (10 ps uncertainty), by sign-off, and
-  +2.2 ps on register paths by flat timing of the base.
+- Hold margins at the top are +8.4 ps at FF in the base and +7.2 ps in the
+  ECO (10 ps uncertainty) by sign-off, and +9.2 and +7.8 ps on register
+  paths by flat timing (release 1.0: +3.3, +3.5, +2.2 and +4.7 ps).
 - The three SPEF files of a level are one extraction under each corner's
   name, since the kit has one set of extraction rules.
 
@@ -204,9 +214,15 @@ The test command, which `.ci/run` calls on every landing, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
 checks on the top, synthesizes and places the bank partition, proves the
-placed bank netlist equal to its RTL, runs early sign-off on every level, and
+placed bank netlist equal to its RTL, runs early sign-off on every level,
 holds the placed bank to the floorplan and scan targets
-(`scripts/check_floorplan.py`), and runs the bank's stage 3 proof. Other targets:
+(`scripts/check_floorplan.py`), runs the bank's stage 3 proof, the workload
+at seeds 1 to 200 (`make bench-lookup-seeds`) and the bounded runs at
+PUB_DEPTH 6 and 8 (`make bench-depths`). The bank's utilization (50.8%
+placed, target 48%) is a listed miss there: CI shows it and does not count
+it (open list), and `make check-floorplan-bank` fails on it. A clean CI
+run of 21b5136 took 27 minutes at 6 threads (it failed only on that
+utilization, before it was listed). Other targets:
 
 | target | what it does |
 |---|---|
@@ -227,7 +243,8 @@ holds the placed bank to the floorplan and scan targets
 | `make prove-stage3` | the bank's stage 3 proof (design review, "Release 1.0"), with the false property it must refuse |
 | `make link-rates` | the message rates that the engine's workload puts on the overflow store's links, against the store bench's workload |
 | `make spill-depth` | the bench's runs with smaller spill queues (`SPILL_DEPTH_CREDITS`), and the deepest occupancy reached |
-| `make bench-lookup-seeds` | the workload run at other seeds (`LOOKUP_SEEDS`); it fails at 17, 25, 26, 29 and 31, a listed miss kept out of CI |
+| `make bench-lookup-seeds` | the workload run at seeds 1 to 200 (`LOOKUP_SEEDS`), each alone; in CI, about 90 s |
+| `make bench-depths` | the rate, workload, overflow_mix and ordering runs with PUB_DEPTH 6 and 8; in CI, about 3 minutes |
 
 Thread counts are pinned: the layout stages' stamps hold `THREADS` (8), and
 a run at another count lays the design out again, differently.
@@ -241,7 +258,7 @@ and the step each runs. All commands that name a tool live in `tools/`.
 
 | bank | overflow store |
 |---|---|
-| ![Bank partition after routing (run signoff-both-steppings, 4911f91; the layout is unchanged since ca276e9): four SRAMs in a row, the datapath column between them](doc/images/l2p_bank.png) | ![Overflow partition after routing (run signoff-both-steppings, 4911f91; unchanged since ca276e9)](doc/images/l2p_overflow.png) |
+| ![Bank partition after routing (run release-1.1, layouts of a5893c7): four SRAMs in a row, the datapath column between them](doc/images/l2p_bank.png) | ![Overflow partition after routing (run release-1.1; the same layout as release 1.0)](doc/images/l2p_overflow.png) |
 
 The pictures are drawn by `make pictures` (`scripts/layout_picture.py`) from
 each level's final DEF.
