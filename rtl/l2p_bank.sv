@@ -57,7 +57,10 @@ module l2p_bank
   output logic [7:0]   scan_out
 );
 
-  localparam int PARK_DEPTH   = 12;
+  // Park places: the deepest commitment of the sustained workload (6), one
+  // more before the request port holds, and HOLD_ROOM for the requests that
+  // still arrive once it holds (design plan, "Request port hold")
+  localparam int PARK_DEPTH   = 9;
   localparam int PARK_BITS    = 4;
   localparam int MSG_DEPTH    = 8;
   localparam int ANSWER_DEPTH = 32;
