@@ -35,3 +35,9 @@ set chain_count 8
 
 # Placement
 set placement_density 0.82
+
+# Routing
+# Setup slack that repair on global routes aims for. At 10 ps a bank with a
+# park queue of 10 places finished at +26.4 ps in the final stage's report,
+# under release 1.0's +37 ps; at 35 ps it finished at +48.5 ps for 26 um2.
+set route_setup_margin 35

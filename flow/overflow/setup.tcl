@@ -38,3 +38,7 @@ set chain_count 8
 
 # Placement
 set placement_density 0.7
+
+# Routing
+# Setup slack that repair on global routes aims for
+set route_setup_margin 10

@@ -14,7 +14,7 @@ report_corner_timing
 # Repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $route_setup_margin
 repair_hold 3
 detailed_placement
 global_route -end_incremental
