@@ -357,11 +357,8 @@ ci-early-bank: early-bank
 ci-early-rest:
 	$(MAKE) early-overflow early-top EARLY_FROM=synth
 
-# The bank's utilization is a listed miss of revision 1.1 (README, open
-# list): CI shows it and counts every other floorplan fault, while
-# make check-floorplan-bank still fails on it.
 ci-floorplan: $(if $(wildcard $(FLOORPLAN_CHECK)),$(BUILD)/bank/place/place.def)
-	$(if $(wildcard $(FLOORPLAN_CHECK)),python3 $(FLOORPLAN_CHECK) --level bank --listed-miss utilization,@echo "ci: $(FLOORPLAN_CHECK) is not written yet, so the floorplan was not checked")
+	$(if $(wildcard $(FLOORPLAN_CHECK)),python3 $(FLOORPLAN_CHECK) --level bank,@echo "ci: $(FLOORPLAN_CHECK) is not written yet, so the floorplan was not checked")
 
 # Cells by unit
 # Each level is synthesized again with its modules kept, into a folder of its
