@@ -797,10 +797,20 @@ the layout of the revision.
        utilization is 51.9%, against the specification's 48% (2 points
        allowed).
      - moderate
-     - None in this revision, which keeps release 1.0's outline. For a
-       later one: an age order kept per entry at insertion instead of the
-       pairwise compares, 10 places (the workload commits at most 6), area
-       recovery on the bank's setup slack, or a new outline, which the
-       locked die-area goals would have to follow.
-     - own target check: bank utilization 51.9% (fails); every other target
-       passes
+     - Fixed after release 1.1 (024492f, c790c9d): the park queue has 9
+       places and the hold rises at 7 committed, one above the workload's
+       deepest commitment (design plan, "Request port hold"). Tried first,
+       in the layout of the bank alone: the router's slack-for-area and
+       few-cell repair settings (with 12 places 50.6% placed against 50.8%,
+       with 10 places 50.2% final either way), clock gates inferred
+       by synthesis (149 um2 less at synthesis, but gates outside the
+       wrapper that the specification asks for), clock gates on the park
+       entries through the wrapper (20 um2 less at synthesis) and 10
+       places (48.7% placed, over the target). The bank's repair on global
+       routes now aims for 35 ps, since the smaller netlist finished at
+       +26.4 ps with the 10 ps aim.
+     - trial layout of the bank with 9 places at 8 threads: 47.6% placed,
+       49.2% final, setup +54.2 ps and fast hold +10.7 ps in the final
+       stage's report; the workload at seeds 1 to 200 and the bench pass.
+       The clean sign-off of this revision is still to run
+       (runs/2026-12-24-park-queue-9.rst)

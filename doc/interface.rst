@@ -372,7 +372,7 @@ Request port hold
 ~~~~~~~~~~~~~~~~~
 
 A bank keeps accesses that wait on the overflow store, on an evict or fill
-of their slot, or on an earlier access of their slot in a park queue of 12
+of their slot, or on an earlier access of their slot in a park queue of 9
 entries. Updates and evicts that find the bank's pending-update buffer or
 message places in use wait there too, so an accepted request never holds up
 the bank's other slots. While any bank has fewer than three entries free,

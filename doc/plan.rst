@@ -143,7 +143,7 @@ or evict that finds no free buffer entry or no message place parks instead
 (revision 1.1), and a new lookup without a message place goes on without
 one and, if its line turns out to be a pointer, parks at stage 3 to be read
 again (`Waits of a new request`_). Anything that would have to wait on a
-slot leaves the pipeline for the park queue (12 entries) and is issued again
+slot leaves the pipeline for the park queue (9 entries) and is issued again
 at stage 0 when its cause is gone, so the bank keeps serving other slots. A parked access is answered as a
 waited-class response (``rs_class`` 1). An access parks when:
 
@@ -199,7 +199,7 @@ the fill. Writers leave stage 0 at least two cycles apart, and a re-issued
 writer holds back for a cycle when a fresh update has just reached an empty
 request queue, so that the update still finds its write cycle on time.
 
-The park queue holds 12 entries. While fewer than three are free the bank
+The park queue holds 9 entries. While fewer than three are free the bank
 raises ``rq_hold``, and the request port stops taking requests before they
 can reach a full queue (`Request port hold`_). Traffic that does not take
 the banks in turn can still fill it, and the bank then stops taking requests
@@ -580,8 +580,8 @@ A new request reserves a park place at stage 0 and gives it back at stage 3
 unless it parks (or, for an update without a promised spare, at stage 7),
 so ``park_committed`` counts the places in use and those that requests in
 stages 1 to 7 may still need. The bank registers ``rq_hold`` while fewer
-than three places are free after this cycle's reservations (10 or more of
-12 committed); the spine carries it, through the boundary stage for banks 2
+than three places are free after this cycle's reservations (7 or more of
+9 committed); the spine carries it, through the boundary stage for banks 2
 and 3, to steering, which registers the OR of the four, and the fabric side
 synchronizes it in two stages and drops ``req_ready`` with its next
 register update.
@@ -600,7 +600,7 @@ request is accepted at most 5.6 ns after it, 13.1 ns after r, which is ten
 fabric cycles. With the banks in turn the requests accepted in those ten
 cycles after r include at most two of r's bank, the fourth and the eighth
 after it; the twelfth would need 15 ns. The bank therefore reaches at most
-12 committed places, and no new request meets a full park queue. The same
+9 committed places, and no new request meets a full park queue. The same
 count holds at every request rate up to one a fabric cycle, since a slower
 stream puts fewer requests into the same 13.1 ns. Traffic that does not take
 the banks in turn can send more than two requests of one bank in that
@@ -613,21 +613,27 @@ sustained workload a bank commits up to 6 places (seeds 1 to 200 at depth
 updates waiting for a block or for the allocator. A first version kept 8
 places and held the port at 5 committed: the hold rose in 36 of those 200
 seeds, for 2 to 10 cycles a run, and the workload's rate fell to 794.4 to
-799.8 M/s. Holding at 6 would still rise wherever a bank reached 6. With 12
-places and the hold at 10 it never rises in the workload.
+799.8 M/s. Holding at 6 would still rise wherever a bank reached 6.
+Revision 1.1 was released with 12 places and the hold at 10, which put the
+bank at 51.9% utilization in release 1.0's outline against its 48% target.
+The queue now has 9 places, so the hold rises at 7 committed, one place
+above the workload's deepest commitment: at seeds 1 to 200 it never rises
+and every seed runs at 800.0 M/s. Ten places (hold at 8) took the bank to
+48.7% at placement, over the target, and 9 to 47.6%.
 
 Deepest park queue commitment in the bench's bounded traffic, from a probe
-bound into a copy of the bank (the run's bounded phases only):
+bound into a copy of the bank (the run's bounded phases only). The first
+three columns are for 12 places, the last for 9 places at depth 4:
 
-===============================  =========  =========  =========
-run                              depth 4    depth 6    depth 8
-===============================  =========  =========  =========
-workload, 13 seeds               5          5          5
-rate, lookups behind the spills  8          8          8
-overflow_mix, both phases        12         12         12
-===============================  =========  =========  =========
+===============================  =========  =========  =========  ==========
+run                              depth 4    depth 6    depth 8    9 places
+===============================  =========  =========  =========  ==========
+workload, 13 seeds               5          5          5          5
+rate, lookups behind the spills  8          8          8          8
+overflow_mix, both phases        12         12         12         9
+===============================  =========  =========  =========  ==========
 
-overflow_mix reaches the 12 places that the hold allows, and in none of
+overflow_mix reaches the places that the hold allows, and in none of
 these runs did a new request meet a full queue. The unbounded set-up traffic
 of the same runs (a stream of updates into one bank) also fills the queue
 and then waits at stage 0, as the interface allows for it.
@@ -977,9 +983,10 @@ Cells by unit
 ~~~~~~~~~~~~~
 
 The tables below divide each level's logic cells among its RTL units, for
-release 1.0's RTL; they were not made again for revision 1.1, whose bank has
-38,593 logic cells (3,730 more, most of them in the park queue of 12
-entries) and whose top has 22,415. The
+release 1.0's RTL; they were not made again for revision 1.1, whose bank
+had 38,593 logic cells at its release (3,730 more, most of them in the park
+queue of 12 entries) and whose top has 22,415. The park queue now has 9
+entries. The
 flow's own netlists are flat, and only their flops keep the names of their
 units, so ``make cell-breakdown`` synthesizes each level once more into
 ``build/sizes``, exactly as in the flow but with the module hierarchy kept,

@@ -97,3 +97,6 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-24-release-1.1,a9d4a98,bank,ECO release sign-off (PASS),0.049,0,0.011,,0,6855.7
 2026-12-24-release-1.1,a9d4a98,overflow,ECO release sign-off (PASS),0.116,0,0.010,,0,3570.4
 2026-12-24-release-1.1,a9d4a98,top,ECO release sign-off (PASS),0.052,0,0.007,,0,7383.2
+2026-12-24-park-queue-9 (trial 4),5dff45f+,bank,final (10 places),0.026,0,0.012,,,6639
+2026-12-24-park-queue-9 (trial 5),5dff45f+,bank,final (10 places; route aim 35 ps),0.049,0,0.012,,,6665
+2026-12-24-park-queue-9 (trial 8),c6f3b7a,bank,final (9 places; route aim 35 ps),0.054,0,0.011,,,6544

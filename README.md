@@ -30,8 +30,10 @@ its caps and adds no flop and no clock-tree cell, and flat timing with all
 four bank placements, scan shift through every chain and the four-state
 reset pass on both steppings. One own check fails: the bank's utilization is
 51.9% against the specification's 48% (within 2 points), since the
-revision's park queue grew the bank by 10% inside release 1.0's outline
-(open list below). The pending list (`signoff/pending`) is empty.
+revision's park queue grew the bank by 10% inside release 1.0's outline.
+The commits after the release shrink the park queue to 9 places for that
+target ("After release 1.1" below); their clean sign-off is still to run.
+The pending list (`signoff/pending`) is empty.
 
 Every figure below comes from the run **release-1.1**: `make signoff
 SIGNOFF_FLAGS=--record` on a clean clone of commit f3a73e3 with an empty
@@ -74,6 +76,30 @@ Run names are records in `runs/` (`runs/DATE-NAME.rst`), and
 of each configuration's last sign-off report, written by
 `scripts/signoff_excerpt.py`, with the own checks' summary lines, and
 `runs/signoff.csv` the figures that sign-off recorded.
+
+## After release 1.1
+
+The RTL changed once more after release 1.1, for the bank's utilization
+target (48%, within 2 points), which the release missed at 51.9%:
+
+- 024492f: the bank's park queue has 9 places instead of 12, so the request
+  port holds at 7 committed places, one above the deepest commitment of the
+  sustained workload (6). The workload at seeds 1 to 200 never raises the
+  hold and runs at 800.0 M/s in every seed, and the bench's bounded traffic
+  fills the queue to 9 without a new request finding it full (park probe in
+  a copy of the bank; design plan, "Request port hold").
+- c790c9d: the bank's repair on global routes aims for 35 ps of setup slack
+  (10 ps before); the overflow store keeps 10 ps and its layout.
+- c6f3b7a: CI holds the placed bank to its target again.
+
+In a trial layout of the bank alone at 8 threads the bank placed at 47.6%
+and finished at 49.2%, with setup +54.2 ps and fast hold +10.7 ps in the
+final stage's report. The bench of record, `make bench-lookup-seeds` and
+`make bench-depths` pass on c6f3b7a. Still open: the clean `make signoff
+SIGNOFF_FLAGS=--record` of this revision on both steppings and its release
+runs; until they pass, release 1.1 (a9d4a98) is the signed-off design, and
+the figures in the table below are its own. Record:
+`runs/2026-12-24-park-queue-9.rst`.
 
 ## Release 1.1
 
@@ -158,14 +184,11 @@ bench alone (`runs/2026-12-23-release.rst`).
 
 ## Open and not checked
 
-- Bank utilization: 51.9% against the specification's 48% (the own target
-  check allows 2 points), in release 1.0's outline of 168.9 x 112.5 um. The
-  revision's park queue of 12 places, whose every pair of entries compares
-  lines, added 3,730 cells (579 um2). Every other target passes. Ways out for
-  a later revision, none tried yet: an age order kept per entry at insertion
-  instead of the pairwise compares, a queue of 10 (the workload commits at
-  most 6), area recovery on the bank's 48.8 ps of setup slack, or an outline
-  derived anew, which the locked die-area goals would have to follow.
+- Bank utilization: release 1.1 has 51.9% against the specification's 48%
+  (the own target check allows 2 points). The park queue of 9 places after
+  the release (above) gave 49.2% in a trial layout of the bank; the clean
+  sign-off of both steppings with it is still to run, so the top's and the
+  ECO's figures with the new bank are not measured yet.
 - Survivors of the mutant sample of revision 1.1, with the bars met (bank
   26 of 30 and 19 of 20 control, top 26 of 30 and 18 of 20): bank 13 (the
   fill queue's compare with a buffer entry stuck at 0; release 1.0's bound
