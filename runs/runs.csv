@@ -23,7 +23,7 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-23-placement (overflow),cf57f18+,overflow,place,0.191,0,,,,
 2026-12-23-placement (top first),cf57f18+,top,place,-0.142,,,,,
 2026-12-23-placement (top hub region),cf57f18+,top,place,0.043,0,,,,
-2026-12-23-top-outline-trial,1fdeb88+,top,global route (scratch, derived outline),-0.020,-0.227,0.003,83,,
+2026-12-23-top-outline-trial,1fdeb88+,top,"global route (scratch, derived outline)",-0.020,-0.227,0.003,83,,
 2026-12-23-derived-outline (bank),ca276e9,bank,final,0.031,0,0.010,0,0,6323
 2026-12-23-derived-outline (overflow),ca276e9,overflow,final,0.115,0,0.011,0,0,3613
 2026-12-23-derived-outline (top A),ca276e9,top,final,0.056,0,0.008,2480,0,7319
