@@ -32,6 +32,16 @@ review, "Release 1.0" and "Revision 1.1"). For integration:
 * The second stepping's ECO ran again on the new base databases, with the
   counts below.
 
+After release 1.1 the bank's park queue has nine places instead of twelve
+(commit 024492f), for the bank's utilization target, so ``req_ready`` falls
+while a bank has fewer than three of nine places free. The port behaviour
+that the interface specification gives is unchanged, the sustained workload
+still never raises the hold, and the bench's overflow_mix run is taken at
+551.9 M/s in a probe copy of the bank (run record "Bank utilization after
+release 1.1").
+The figures above are release 1.1's; this change's clean sign-off is still
+to run.
+
 Outline and pins
 ----------------
 
