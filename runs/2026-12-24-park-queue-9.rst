@@ -88,7 +88,11 @@ probe runs used a period of 0.937 ns in overflow_mix, rate, ordering and
 the seeds, and 0.9375 ns in the four runs with 10 places.
 
 On c6f3b7a the bench of record (12 runs), ``make bench-lookup-seeds`` (200
-seeds, 106 s) and ``make bench-depths`` were run.
+seeds, 106 s) and ``make bench-depths`` were run, and all pass. The request
+rate is 800.0 M/s and the update stream into one bank 535.1 M/s at PUB_DEPTH
+4, and 800.0 and 534.2 M/s at 6 and 8 (rated 533.6); the worst resident
+lookup is 22 core cycles in every bounded run at 6 and 8, where overflow_mix
+is taken at 584.4 and 591.7 M/s.
 
 Not run yet
 -----------
