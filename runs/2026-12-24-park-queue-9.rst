@@ -94,10 +94,43 @@ rate is 800.0 M/s and the update stream into one bank 535.1 M/s at PUB_DEPTH
 lookup is 22 core cycles in every bounded run at 6 and 8, where overflow_mix
 is taken at 584.4 and 591.7 M/s.
 
+Clean sign-off of c6f3b7a
+-------------------------
+
+A clean clone of c6f3b7a with an empty build folder ran ``make
+signoff-builds THREADS=12`` (14:38 to 14:46 on 2026-12-24) and then ``make
+signoff THREADS=12 SIGNOFF_FLAGS=--record`` from 14:46. The bank's stages
+gave the same figures as trial 8 at 8 threads (47.6% placed, 49.2% final,
++54.2 ps), the ECO bank reads 49.4% (515 cells added, cap 1,717, none
+moved), and the overflow store's final DEF is byte for byte release 1.1's.
+The top's final stage read setup +60.4 ps and fast hold +6.6 ps in its own
+report.
+
+==================  ==========================  ===========================================
+configuration       verdict                     figures (release 1.1)
+==================  ==========================  ===========================================
+l2p_bank            SIGNOFF PASS, 28 passed     35,981 cells (38,593), 6,459.7 um2 (6,817.8),
+                                                setup +61.4 ps (+48.8), hold FF +10.5 ps
+                                                (+11.0), 40.0 mW (40.4), mutants 90% and 95%
+l2p_overflow        SIGNOFF PASS, 28 passed     unchanged layout
+l2p_engine          SIGNOFF PASS, 29 passed     22,415 own cells (22,415), setup +75.7 ps
+                                                (+52.2), hold FF +7.6 ps (+8.4), 204.4 mW
+                                                (206.8)
+==================  ==========================  ===========================================
+
+The bank's sample caught 27 of 30 (survivors 5, 9 and 12; 12 is the
+``fill_clear`` compare that release 1.1 listed as survivor 13) and 19 of 20
+(survivor 92). A separate
+``signoff run signoff/l2p_engine.toml --only mutants`` of c6f3b7a caught 26
+of 30 and 18 of 20, with release 1.1's survivors (5, 12, 21, 26; 93, 106).
+Excerpts: ``runs/signoff/park-queue-9/``.
+
 Not run yet
 -----------
 
-The clean ``make signoff SIGNOFF_FLAGS=--record`` of c6f3b7a on both
-steppings, and the release runs after it. Until then release 1.1 stays the
-signed-off design, and the top's and the ECO's figures with this bank are
-not measured.
+The second stepping's three sign-off runs and the own checks
+(``checks-base``, ``checks-eco``) of the clean run, which stopped with the
+session, and the six release runs after it. The recorded figures that the
+run wrote into ``runs/signoff.csv`` are not committed, so that file still
+holds release 1.1's. Until the runs pass, release 1.1 stays the signed-off
+design.

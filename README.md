@@ -92,14 +92,28 @@ target (48%, within 2 points), which the release missed at 51.9%:
   (10 ps before); the overflow store keeps 10 ps and its layout.
 - c6f3b7a: CI holds the placed bank to its target again.
 
-In a trial layout of the bank alone at 8 threads the bank placed at 47.6%
-and finished at 49.2%, with setup +54.2 ps and fast hold +10.7 ps in the
-final stage's report. The bench of record, `make bench-lookup-seeds` and
-`make bench-depths` pass on c6f3b7a. Still open: the clean `make signoff
-SIGNOFF_FLAGS=--record` of this revision on both steppings and its release
-runs; until they pass, release 1.1 (a9d4a98) is the signed-off design, and
-the figures in the table below are its own. Record:
-`runs/2026-12-24-park-queue-9.rst`.
+A clean `make signoff SIGNOFF_FLAGS=--record` of c6f3b7a (12 threads,
+empty build folder) built both steppings of every level; the bank came out
+as in the 8-thread trial, and the overflow store's final DEF is release
+1.1's. Its own targets check reads the bank at 47.6% placed, 49.2% final
+and 49.4% after the ECO (515 cells added, cap 1,717). In that run:
+
+| configuration | verdict | bank figures (release 1.1) |
+|---|---|---|
+| l2p_bank | SIGNOFF PASS, 28 passed | 35,981 cells (38,593), 6,459.7 um2 of cells (6,817.8), setup +61.4 ps (+48.8), FF hold +10.5 ps (+11.0), 40.0 mW (40.4), mutants 27 of 30 and 19 of 20 |
+| l2p_overflow | SIGNOFF PASS, 28 passed | |
+| l2p_engine | SIGNOFF PASS, 29 passed | top: 22,415 own cells (22,415), setup +75.7 ps (+52.2), FF hold +7.6 ps (+8.4), 204.4 mW (206.8) |
+
+The bench of record, `make bench-lookup-seeds`, `make bench-depths` and
+`make prove-stage3` pass on c6f3b7a, and the engine's mutant sample catches
+26 of 30 and 18 of 20 (survivors as in release 1.1). Still open: the rest
+of that clean run (the second stepping's three configurations
+and the own checks of both steppings), which was stopped with the session,
+and the six release runs. Until they pass, release 1.1 (a9d4a98) is the
+signed-off design, `runs/signoff.csv` keeps its recorded figures, and the
+figures in the table below are its own. Record:
+`runs/2026-12-24-park-queue-9.rst`, excerpts in
+`runs/signoff/park-queue-9/`.
 
 ## Release 1.1
 
