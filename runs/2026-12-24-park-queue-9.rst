@@ -123,13 +123,17 @@ The bank's sample caught 27 of 30 (survivors 5, 9 and 12; 12 is the
 (survivor 92). A separate
 ``signoff run signoff/l2p_engine.toml --only mutants`` of c6f3b7a caught 26
 of 30 and 18 of 20, with release 1.1's survivors (5, 12, 21, 26; 93, 106).
+``checks-base`` then passed: the targets check on every level (bank
+49.2%, overflow store 52.1%), flat timing with every bank placement (slow
+func setup +54.3 ps and hold +24.5 ps, fast func hold +9.3 ps on
+registers), scan shift through 8, 8 and 9 chains and the four-state reset.
 Excerpts: ``runs/signoff/park-queue-9/``.
 
 Not run yet
 -----------
 
-The second stepping's three sign-off runs and the own checks
-(``checks-base``, ``checks-eco``) of the clean run, which stopped with the
+The second stepping's three sign-off runs and its own checks
+(``checks-eco``) of the clean run, which stopped with the
 session, and the six release runs after it. The recorded figures that the
 run wrote into ``runs/signoff.csv`` are not committed, so that file still
 holds release 1.1's. Until the runs pass, release 1.1 stays the signed-off

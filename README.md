@@ -104,11 +104,14 @@ and 49.4% after the ECO (515 cells added, cap 1,717). In that run:
 | l2p_overflow | SIGNOFF PASS, 28 passed | |
 | l2p_engine | SIGNOFF PASS, 29 passed | top: 22,415 own cells (22,415), setup +75.7 ps (+52.2), FF hold +7.6 ps (+8.4), 204.4 mW (206.8) |
 
-The bench of record, `make bench-lookup-seeds`, `make bench-depths` and
-`make prove-stage3` pass on c6f3b7a, and the engine's mutant sample catches
+The base stepping's own checks in that run pass: targets on every level
+(bank 49.2%), flat timing with all four bank placements (slow setup +54.3
+ps, fast hold +9.3 ps on registers), scan shift through 8, 8 and 9 chains
+and the four-state reset. The bench of record, `make bench-lookup-seeds`,
+`make bench-depths` and `make prove-stage3` pass on c6f3b7a, and the engine's mutant sample catches
 26 of 30 and 18 of 20 (survivors as in release 1.1). Still open: the rest
-of that clean run (the second stepping's three configurations
-and the own checks of both steppings), which was stopped with the session,
+of that clean run (the second stepping's three configurations and its own
+checks), which was stopped with the session,
 and the six release runs. Until they pass, release 1.1 (a9d4a98) is the
 signed-off design, `runs/signoff.csv` keeps its recorded figures, and the
 figures in the table below are its own. Record:
