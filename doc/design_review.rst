@@ -812,5 +812,6 @@ the layout of the revision.
      - trial layout of the bank with 9 places at 8 threads: 47.6% placed,
        49.2% final, setup +54.2 ps and fast hold +10.7 ps in the final
        stage's report; the workload at seeds 1 to 200 and the bench pass.
-       The clean sign-off of this revision is still to run
-       (runs/2026-12-24-park-queue-9.rst)
+       In the clean sign-off of c6f3b7a the base stepping passes (bank
+       49.2%); the ECO stepping and the release runs are still to run
+       (run record "Bank utilization after release 1.1")

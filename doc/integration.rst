@@ -39,8 +39,8 @@ that the interface specification gives is unchanged, the sustained workload
 still never raises the hold, and the bench's overflow_mix run is taken at
 551.9 M/s in a probe copy of the bank (run record "Bank utilization after
 release 1.1").
-The figures above are release 1.1's; this change's clean sign-off is still
-to run.
+The figures above are release 1.1's; this change's clean sign-off passed
+on the base stepping (bank 35,981 cells) and is still to run on the second.
 
 Outline and pins
 ----------------

@@ -32,7 +32,9 @@ reset pass on both steppings. One own check fails: the bank's utilization is
 51.9% against the specification's 48% (within 2 points), since the
 revision's park queue grew the bank by 10% inside release 1.0's outline.
 The commits after the release shrink the park queue to 9 places for that
-target ("After release 1.1" below); their clean sign-off is still to run.
+target ("After release 1.1" below); their clean sign-off passed on the base
+stepping, and the ECO stepping's sign-off and the release runs are still to
+run.
 The pending list (`signoff/pending`) is empty.
 
 Every figure below comes from the run **release-1.1**: `make signoff
