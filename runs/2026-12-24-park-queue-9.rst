@@ -129,12 +129,10 @@ func setup +54.3 ps and hold +24.5 ps, fast func hold +9.3 ps on
 registers), scan shift through 8, 8 and 9 chains and the four-state reset.
 Excerpts: ``runs/signoff/park-queue-9/``.
 
-Not run yet
------------
+The rest of that run
+--------------------
 
-The second stepping's three sign-off runs and its own checks
-(``checks-eco``) of the clean run, which stopped with the
-session, and the six release runs after it. The recorded figures that the
-run wrote into ``runs/signoff.csv`` are not committed, so that file still
-holds release 1.1's. Until the runs pass, release 1.1 stays the signed-off
-design.
+The second stepping's three sign-off runs and its own checks of this
+clean run stopped with the session and were not run. A second clean run,
+of 0cb3d74, ran both steppings to the end, and release 1.2 was signed off
+on its build (run record "Release 1.2").

@@ -100,3 +100,15 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-24-park-queue-9 (trial 4),5dff45f+,bank,final (10 places),0.026,0,0.012,,,6639
 2026-12-24-park-queue-9 (trial 5),5dff45f+,bank,final (10 places; route aim 35 ps),0.049,0,0.012,,,6665
 2026-12-24-park-queue-9 (trial 8),c6f3b7a,bank,final (9 places; route aim 35 ps),0.054,0,0.011,,,6544
+2026-12-24-release-1.2,96ffbe0,bank,sign-off (PASS),0.061,0,0.010,,0,6459.7
+2026-12-24-release-1.2,96ffbe0,overflow,sign-off (PASS),0.116,0,0.010,,0,3541.0
+2026-12-24-release-1.2,96ffbe0,top,sign-off (PASS),0.076,0,0.008,,0,7251.5
+2026-12-24-release-1.2,96ffbe0,bank,ECO sign-off (PASS),0.061,0,0.011,,0,6489.9
+2026-12-24-release-1.2,96ffbe0,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
+2026-12-24-release-1.2,96ffbe0,top,ECO sign-off (PASS),0.075,0,0.009,,0,7278.7
+2026-12-24-release-1.2,96ffbe0,bank,release sign-off (PASS),0.061,0,0.010,,0,6459.7
+2026-12-24-release-1.2,96ffbe0,overflow,release sign-off (PASS),0.116,0,0.010,,0,3541.0
+2026-12-24-release-1.2,96ffbe0,top,release sign-off (PASS),0.076,0,0.008,,0,7251.5
+2026-12-24-release-1.2,96ffbe0,bank,ECO release sign-off (PASS),0.061,0,0.011,,0,6489.9
+2026-12-24-release-1.2,96ffbe0,overflow,ECO release sign-off (PASS),0.116,0,0.010,,0,3570.4
+2026-12-24-release-1.2,96ffbe0,top,ECO release sign-off (PASS),0.075,0,0.009,,0,7278.7
