@@ -797,7 +797,7 @@ the layout of the revision.
        utilization is 51.9%, against the specification's 48% (2 points
        allowed).
      - moderate
-     - Fixed after release 1.1 (024492f, c790c9d): the park queue has 9
+     - Fixed in revision 1.2 (024492f, c790c9d): the park queue has 9
        places and the hold rises at 7 committed, one above the workload's
        deepest commitment (design plan, "Request port hold"). Tried first,
        in the layout of the bank alone: the router's slack-for-area and
@@ -812,6 +812,7 @@ the layout of the revision.
      - trial layout of the bank with 9 places at 8 threads: 47.6% placed,
        49.2% final, setup +54.2 ps and fast hold +10.7 ps in the final
        stage's report; the workload at seeds 1 to 200 and the bench pass.
-       In the clean sign-off of c6f3b7a the base stepping passes (bank
-       49.2%); the ECO stepping and the release runs are still to run
-       (run record "Bank utilization after release 1.1")
+       Release 1.2 (96ffbe0): the clean sign-off of 0cb3d74 and the
+       release runs pass on both steppings, bank 49.2% base and 49.4% ECO
+       (run records "Bank utilization after release 1.1" and "Release
+       1.2")

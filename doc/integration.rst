@@ -8,39 +8,31 @@ once, but chip integration sees a single routed block with one abstract, one
 timing model per corner, one GDS and one netlist. The port behaviour is given
 in the interface specification.
 
-Revision 1.1
+Revision 1.2
 ------------
 
 Revision 1.1 mends release 1.0's miss of the resident-lookup bound (design
-review, "Release 1.0" and "Revision 1.1"). For integration:
+review, "Release 1.0" and "Revision 1.1"), and revision 1.2 cuts the bank's
+park queue from twelve places to nine for the bank's utilization target.
+For integration:
 
-* The request port can now stop on its own: ``req_ready`` falls while any
-  bank has fewer than three of its twelve park places free, within five
-  fabric cycles of the shortage, and rises once the bank has caught up
-  (interface specification, "Request port hold"). Nothing accepted is lost
-  or reordered. The sustained workload never raises it and is taken at 800.0
-  M/s; traffic that needs the overflow store more often than the
-  sustained-rate conditions allow is taken more slowly (558.9 M/s in the
+* The request port can stop on its own: ``req_ready`` falls while any bank
+  has fewer than three of its nine park places free, within five fabric
+  cycles of the shortage, and rises once the bank has caught up (interface
+  specification, "Request port hold"). Nothing accepted is lost or
+  reordered. The sustained workload never raises it and is taken at 800.0
+  M/s. Traffic that needs the overflow store more often than the
+  sustained-rate conditions allow is taken more slowly (551.9 M/s in the
   bench's overflow_mix run), and every resident lookup accepted is answered
-  within 24 core cycles (22 in every bench run).
-* Outline, pins, supply straps, clocks and scan ports are unchanged. The bank
-  partition gains one pin, ``rq_hold``, inside the block; its 438 other pins
-  keep release 1.0's places.
-* Cells by sign-off's count: bank 38,593 (release 1.0: 34,863), overflow
-  store 14,033 (unchanged; its layout is release 1.0's, the same final DEF),
-  top 22,415 own cells (release 1.0: 22,197).
+  within 24 core cycles (23 at most in the bench).
+* Outline, pins, supply straps, clocks and scan ports are release 1.0's. The
+  bank partition has one pin more than in release 1.0, ``rq_hold``, inside
+  the block, and its 438 other pins keep their places.
+* Cells by sign-off's count: bank 35,981 (release 1.1: 38,593, release 1.0:
+  34,863), overflow store 14,033 (unchanged; its final DEF is release
+  1.0's), top 22,415 own cells (release 1.1 the same, release 1.0: 22,197).
 * The second stepping's ECO ran again on the new base databases, with the
   counts below.
-
-After release 1.1 the bank's park queue has nine places instead of twelve
-(commit 024492f), for the bank's utilization target, so ``req_ready`` falls
-while a bank has fewer than three of nine places free. The port behaviour
-that the interface specification gives is unchanged, the sustained workload
-still never raises the hold, and the bench's overflow_mix run is taken at
-551.9 M/s in a probe copy of the bank (run record "Bank utilization after
-release 1.1").
-The figures above are release 1.1's; this change's clean sign-off passed
-on the base stepping (bank 35,981 cells) and is still to run on the second.
 
 Outline and pins
 ----------------
@@ -80,24 +72,25 @@ insertion delay below, measured from the clock pin to the block's registers.
 ========  ========  =======  =======  =======
 clock     stepping  SS       TT       FF
 ========  ========  =======  =======  =======
-core_clk  base      713 ps   556 ps   467 ps
-core_clk  ECO       713 ps   556 ps   467 ps
-fab_clk   base      159 ps   116 ps   93 ps
-fab_clk   ECO       159 ps   116 ps   93 ps
+core_clk  base      645 ps   500 ps   418 ps
+core_clk  ECO       645 ps   500 ps   418 ps
+fab_clk   base      154 ps   112 ps   90 ps
+fab_clk   ECO       154 ps   112 ps   90 ps
 ========  ========  =======  =======  =======
 
 These are the mean clock arrivals at the block's own registers that the
-top's sign-off reports, in both modes alike (run "release-1.1"; release
-1.0 had 763, 595 and 500 ps for core_clk and 153, 111 and 89 ps for
-fab_clk). The clock tree is frozen for the ECO, so the
-two steppings differ by under 1 ps. The core figure is 0.76 of a core
-period at SS: the trunk, built for M7 wires from BUFx12f and BUFx16f buffers
-up to 100 um apart, reaches the overflow store's clock pin at the far end
-of the strip in about 550 ps, and each partition adds its own tree of about
-220 ps (SS) behind its clock pin. The trunk is balanced so that the spine's
+top's sign-off reports, in both modes alike (run "release-1.2"; release
+1.1 had 713, 556 and 467 ps for core_clk and 159, 116 and 93 ps for
+fab_clk, release 1.0 763, 595 and 500 ps and 153, 111 and 89 ps). The clock
+tree is frozen for the ECO, so the two steppings differ by under 1 ps. The
+core figure is 0.69 of a core period at SS: the trunk, built for M7 wires
+from BUFx12f and BUFx16f buffers up to 100 um apart, spans the strip, and
+each partition adds its own tree of about 220 ps (SS) behind its clock
+pin. The trunk is balanced so that the spine's
 stage registers and the partitions' port registers see one clock (design
-plan, "Clock plan"). Sign-off reports a clock skew of 109 ps at SS among
-the block's registers and a port skew of 10 to 11 ps.
+plan, "Clock plan"). Sign-off reports a clock skew of 140 ps at SS among
+the block's registers and a port skew of 13 ps (release 1.1: 109 ps and
+10 to 11 ps).
 
 Port budgets
 ------------
@@ -222,14 +215,14 @@ time in all four bank placements.
 
 Each level may add at most 4% and move at most 2% of the placed cells of its
 routed base database. The counts below are those of the ECO stage's own
-report on the base databases of revision 1.1 (release 1.0's in brackets):
+report on the base databases of revision 1.2 (release 1.1's in brackets):
 
 ========  ================  ======================  =========  =============
 level     placed cells      added (cap)             resized    moved (cap)
 ========  ================  ======================  =========  =============
-bank      46,010 (41,580)   646 (1,840); (706)      13 (21)    10 (920); (13)
+bank      42,943 (46,010)   515 (1,717); (646)      4 (13)     0 (858); (10)
 overflow  18,951            468 (758)               163        49 (379)
-top       43,239 (42,215)   435 (1,729); (1,266)    11 (11)    0 (864); (1)
+top       42,549 (43,239)   465 (1,701); (435)      6 (11)     1 (850); (0)
 ========  ================  ======================  =========  =============
 
 Every added cell is a hold buffer or a buffer on a net over the 120 ps data

@@ -12,66 +12,59 @@ macros in all. Two steppings ship: the base layout, and a second stepping
 made by an ECO on each routed base database for a 10 ps hold uncertainty and
 120 ps data transitions.
 
-![Top level after routing (run release-1.1, layouts of a5893c7; the base that both steppings share): the hub at the west end, the four banks and the overflow store as blocks between the north and the south spine](doc/images/l2p_engine.png)
+![Top level after routing (run release-1.2, layouts of 0cb3d74; the base that both steppings share): the hub at the west end, the four banks and the overflow store as blocks between the north and the south spine](doc/images/l2p_engine.png)
 
 ## What is signed off
 
-Revision 1.1 (commit a9d4a98) mends release 1.0's erratum: resident lookups
-over the interface's bound of 24 core cycles in banks-in-turn traffic at
-some workload seeds and in overflow-heavy mixes. Both steppings of all three
-levels, `l2p_bank`, `l2p_overflow` and `l2p_engine` and their ECO
-configurations (`*_eco.toml`), gave **SIGNOFF PASS** from `signoff run
---release` on the build of one clean `make signoff`. In that clean run five
-configurations passed and the ECO top failed only on its crossing list,
-which lacked the new hold level that the base configuration lists; d5132a3
-added it, and the release run of the same build passed. Setup is met with
-more margin than release 1.0 at every level, the ECO stays within
-its caps and adds no flop and no clock-tree cell, and flat timing with all
-four bank placements, scan shift through every chain and the four-state
-reset pass on both steppings. One own check fails: the bank's utilization is
-51.9% against the specification's 48% (within 2 points), since the
-revision's park queue grew the bank by 10% inside release 1.0's outline.
-The commits after the release shrink the park queue to 9 places for that
-target ("After release 1.1" below); their clean sign-off passed on the base
-stepping, and the ECO stepping's sign-off and the release runs are still to
-run.
-The pending list (`signoff/pending`) is empty.
+Revision 1.2 (commit 96ffbe0) is revision 1.1 with the bank's park queue cut
+from 12 places to 9, which brings the bank to its utilization target of 48%
+(49.2% base, 49.4% after the ECO, 2 points allowed). Revision 1.1 had mended
+release 1.0's erratum, resident lookups over the interface's bound of 24
+core cycles in banks-in-turn traffic, at the cost of 10% more bank logic
+(51.9%). Both steppings of all three levels, `l2p_bank`, `l2p_overflow`
+and `l2p_engine` and their ECO configurations (`*_eco.toml`), gave
+**SIGNOFF PASS** in one clean `make signoff` and again from `signoff run
+--release` on its build. Setup is met with more margin than in release 1.1
+at the bank and the top, the ECO stays within its caps and adds no flop and
+no clock-tree cell, and flat timing with all four bank placements, scan
+shift through every chain, the four-state reset and every target of the
+own targets check pass on both steppings. The pending list
+(`signoff/pending`) is empty.
 
-Every figure below comes from the run **release-1.1**: `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit f3a73e3 with an empty
-build folder (layouts built from a5893c7, which differs only in the bench),
-whose figures were committed as a9d4a98 (record
-`runs/2026-12-24-release-1.1.rst`, excerpts in `runs/signoff/`), unless a row
-names another run. The base and ECO columns are the first and second
-stepping; release 1.0's figures are in its record.
+Every figure below comes from the run **release-1.2**: `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` on a clean clone of commit 0cb3d74 with
+an empty build folder, whose figures were committed as 96ffbe0 (record
+`runs/2026-12-24-release-1.2.rst`, excerpts in `runs/signoff/`), unless a
+row names another run. The base and ECO columns are the first and second
+stepping; earlier releases' figures are in their records.
 
 | target (specification) | bank base | bank ECO | overflow base | overflow ECO | top base | top ECO |
 |---|---|---|---|---|---|---|
-| sign-off verdict of the record run | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | SIGNOFF FAIL on one unlisted crossing (listed by d5132a3; SIGNOFF PASS at release) |
-| setup at SS, core 1.067 GHz, fabric 800 MHz, 5% OCV (worst of both) | +48.8 ps | +48.8 ps | +115.6 ps | +116.2 ps | +52.2 ps | +52.1 ps |
-| hold at SS / FF, 5 ps base, 10 ps ECO uncertainty | +27.6 / +11.0 ps | +35.9 / +11.2 ps | +24.5 / +10.2 ps | +31.7 / +10.1 ps | +26.0 / +8.4 ps | +26.2 / +7.2 ps |
-| data transition, 160 ps base, 120 ps ECO (worst pin at SS) | 0 over, 122.3 ps | 0 over, 108.4 ps | 0 over, 132.6 ps | 0 over, 107.6 ps | 0 over | 0 over |
-| clock transition 80 ps (clock-pin slew) | 33.4 ps | 33.4 ps | 27.6 ps | 27.6 ps | 27.4 ps | 27.6 ps |
-| flat timing, four bank placements, register and port paths, both modes (`make checks`) |  |  |  |  | setup +41.7 ps SS; hold +9.2 ps FF; 0 pins over 160 ps | setup +41.7 ps SS; hold +7.8 ps FF; 0 pins over 120 ps |
-| core clock insertion at SS / FF (mean, own registers) | 213 / 128 ps | 213 / 128 ps | 220 / 126 ps | 220 / 126 ps | 713 / 467 ps | 713 / 467 ps |
+| sign-off verdict of the record run | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| setup at SS, core 1.067 GHz, fabric 800 MHz, 5% OCV (worst of both) | +61.4 ps | +61.4 ps | +115.6 ps | +116.2 ps | +75.7 ps | +75.3 ps |
+| hold at SS / FF, 5 ps base, 10 ps ECO uncertainty | +26.9 / +10.5 ps | +35.5 / +11.3 ps | +24.5 / +10.2 ps | +31.7 / +10.1 ps | +26.4 / +7.6 ps | +31.1 / +9.3 ps |
+| data transition, 160 ps base, 120 ps ECO (worst pin at SS) | 0 over, 125.0 ps | 0 over, 105.5 ps | 0 over, 132.6 ps | 0 over, 107.6 ps | 0 over | 0 over |
+| clock transition 80 ps (clock-pin slew) | 31.9 ps | 31.9 ps | 27.6 ps | 27.6 ps | 33.9 ps | 33.9 ps |
+| flat timing, four bank placements, register and port paths, both modes (`make checks`) |  |  |  |  | setup +54.3 ps SS; hold +8.0 ps FF (ports; registers +9.3); 0 pins over 160 ps | setup +54.3 ps SS; hold +9.4 ps FF; 0 pins over 120 ps |
+| core clock insertion at SS / FF (mean, own registers) | 216 / 125 ps | 216 / 125 ps | 220 / 126 ps | 220 / 126 ps | 645 / 418 ps | 645 / 418 ps |
 | request rate at least 800 M/s (workload run) | 800.0 M/s | 800.0 M/s |  |  | 800.0 M/s | 800.0 M/s |
-| resident lookup at most 24 core cycles (worst of every bench run; workload at 13 seeds, overflow_mix, rate) | 22 | 22 |  |  | 22 | 22 |
-| overflow-heavy banks-in-turn mix, taken (not judged; `overflow_mix`) | 558.9 M/s | 558.9 M/s |  |  | 558.9 M/s | 558.9 M/s |
-| spilling updates a core cycle, rate run (interface rates a bank at 0.5 updates) | 0.118 alone, 0.061 all banks | 0.118, 0.061 |  |  | 0.118, 0.061 | 0.118, 0.061 |
-| utilization: bank 48%, overflow 52% (`make checks`, 2 points allowed) | **51.9% (fails)** | **52.2% (fails)** | 52.1% | 52.5% |  |  |
+| resident lookup at most 24 core cycles (worst of every bench run; workload at 13 seeds, overflow_mix, rate) | 23 | 23 |  |  | 23 | 23 |
+| overflow-heavy banks-in-turn mix, taken (not judged; `overflow_mix`) | 551.9 M/s | 551.9 M/s |  |  | 551.9 M/s | 551.9 M/s |
+| spilling updates a core cycle, rate run (interface rates a bank at 0.5 updates) | 0.125 alone, 0.055 all banks | 0.125, 0.055 |  |  | 0.125, 0.055 | 0.125, 0.055 |
+| utilization: bank 48%, overflow 52% (`make checks`, 2 points allowed) | 49.2% | 49.4% | 52.1% | 52.5% |  |  |
 | outline goals: die area (um2), strip aspect ratio 5.9 to 6.1 | 19,001 | 19,001 | 12,600 | 12,600 | 124,993, ratio 5.986 | 124,993, ratio 5.986 |
 | channels between partitions at most 12 um |  |  |  |  | 3.996 um, all four | 3.996 um, all four |
 | static IR drop per rail (share 1.0% per partition, 1.5% top) | 0.17% | 0.17% | 0.17% | 0.17% | 0.94% | 0.94% |
-| SLVT at most 32% of cells | 11.1% | 10.9% | 0.1% | 0.2% | 15.8% | 15.6% |
-| hold cells, under 6% of cell area base, 8% ECO | 1.05% | 1.59% | 3.73% | 4.41% | 2.88% | 3.20% |
-| ECO cells added (cap 4%) / resized / moved (cap 2%) |  | 646 (1,840) / 13 / 10 (920) |  | 468 (758) / 163 / 49 (379) |  | 435 (1,729) / 11 / 0 (864) |
+| SLVT at most 32% of cells | 5.5% | 5.4% | 0.1% | 0.2% | 16.6% | 16.4% |
+| hold cells, under 6% of cell area base, 8% ECO | 1.10% | 1.54% | 3.73% | 4.41% | 2.05% | 2.40% |
+| ECO cells added (cap 4%) / resized / moved (cap 2%), from the ECO stage's report |  | 515 (1,717) / 4 / 0 (858) |  | 468 (758) / 163 / 49 (379) |  | 465 (1,701) / 6 / 1 (850) |
 | routing layers M1-M6, top M1-M7; router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | scan: eight core chains and one fabric chain, shift simulated (`make checks`) | 8 pass | 8 pass | 8 pass | 8 pass | 9 pass | 9 pass |
 | no control output unknown after reset, four-state (`make checks`) |  |  |  |  | RTL and netlist pass | RTL and netlist pass |
 | line / branch coverage at least 90% | 98.0 / 98.1% | 98.0 / 98.1% | 99.4 / 99.0% (the store's bench) | 99.4 / 99.0% | 98.8 / 98.6% | 98.8 / 98.6% |
-| mutants at least 85%, control at least 70% | 26/30, 19/20 | 26/30, 19/20 | 29/30, 20/20 (the store's bench) | 29/30, 20/20 | 26/30, 18/20 | 26/30, 18/20 |
-| cells by sign-off's count (locked 50,000 / 36,000 / 22,000) | 38,593 | 38,593 | 14,033 | 14,033 | 22,415 own | 22,415 own |
-| power on the workload at TT | 40.4 mW | 40.5 mW | 36.1 mW (the store's workload) | 36.1 mW | 206.8 mW (engine) | 206.8 mW (engine) |
+| mutants at least 85%, control at least 70% | 27/30 (one more proved equivalent), 19/20 | 27/30, 19/20 | 29/30, 20/20 (the store's bench) | 29/30, 20/20 | 26/30, 18/20 | 26/30, 18/20 |
+| cells by sign-off's count (locked 50,000 / 36,000 / 22,000) | 35,981 | 35,981 | 14,033 | 14,033 | 22,415 own | 22,415 own |
+| power on the workload at TT | 40.0 mW | 40.0 mW | 36.1 mW (the store's workload) | 36.1 mW | 204.4 mW (engine) | 204.4 mW (engine) |
 
 Run names are records in `runs/` (`runs/DATE-NAME.rst`), and
 `runs/runs.csv` is the table of all runs. `runs/signoff/` holds an excerpt
@@ -79,53 +72,63 @@ of each configuration's last sign-off report, written by
 `scripts/signoff_excerpt.py`, with the own checks' summary lines, and
 `runs/signoff.csv` the figures that sign-off recorded.
 
-## After release 1.1
+## Release 1.2
 
-The RTL changed once more after release 1.1, for the bank's utilization
-target (48%, within 2 points), which the release missed at 51.9%:
+Release 1.2 is commit **96ffbe0**, revision 1.2 of both steppings. `signoff
+run signoff/NAME.toml -j 14 --release` ran on each configuration after the
+clean sign-off above, on its build folder (record
+`runs/2026-12-24-release-1.2.rst`, excerpts in `runs/signoff/release/`):
 
-- 024492f: the bank's park queue has 9 places instead of 12, so the request
-  port holds at 7 committed places, one above the deepest commitment of the
-  sustained workload (6). The workload at seeds 1 to 200 never raises the
-  hold and runs at 800.0 M/s in every seed, and the bench's bounded traffic
-  fills the queue to 9 without a new request finding it full (park probe in
-  a copy of the bank; design plan, "Request port hold").
-- c790c9d: the bank's repair on global routes aims for 35 ps of setup slack
-  (10 ps before); the overflow store keeps 10 ps and its layout.
-- c6f3b7a: CI holds the placed bank to its target again.
+| configuration | release verdict |
+|---|---|
+| l2p_bank | SIGNOFF PASS, 29 passed |
+| l2p_overflow | SIGNOFF PASS, 29 passed |
+| l2p_engine | SIGNOFF PASS, 30 passed |
+| l2p_bank_eco | SIGNOFF PASS, 30 passed |
+| l2p_overflow_eco | SIGNOFF PASS, 30 passed |
+| l2p_engine_eco | SIGNOFF PASS, 31 passed |
 
-A clean `make signoff SIGNOFF_FLAGS=--record` of c6f3b7a (12 threads,
-empty build folder) built both steppings of every level; the bank came out
-as in the 8-thread trial, and the overflow store's final DEF is release
-1.1's. Its own targets check reads the bank at 47.6% placed, 49.2% final
-and 49.4% after the ECO (515 cells added, cap 1,717). In that run:
+What changed since release 1.1, and why:
 
-| configuration | verdict | bank figures (release 1.1) |
-|---|---|---|
-| l2p_bank | SIGNOFF PASS, 28 passed | 35,981 cells (38,593), 6,459.7 um2 of cells (6,817.8), setup +61.4 ps (+48.8), FF hold +10.5 ps (+11.0), 40.0 mW (40.4), mutants 27 of 30 and 19 of 20 |
-| l2p_overflow | SIGNOFF PASS, 28 passed | |
-| l2p_engine | SIGNOFF PASS, 29 passed | top: 22,415 own cells (22,415), setup +75.7 ps (+52.2), FF hold +7.6 ps (+8.4), 204.4 mW (206.8) |
-
-The base stepping's own checks in that run pass: targets on every level
-(bank 49.2%), flat timing with all four bank placements (slow setup +54.3
-ps, fast hold +9.3 ps on registers), scan shift through 8, 8 and 9 chains
-and the four-state reset. The bench of record, `make bench-lookup-seeds`,
-`make bench-depths` and `make prove-stage3` pass on c6f3b7a, and the engine's mutant sample catches
-26 of 30 and 18 of 20 (survivors as in release 1.1). Still open: the rest
-of that clean run (the second stepping's three configurations and its own
-checks), which was stopped with the session,
-and the six release runs. Until they pass, release 1.1 (a9d4a98) is the
-signed-off design, `runs/signoff.csv` keeps its recorded figures, and the
-figures in the table below are its own. Record:
-`runs/2026-12-24-park-queue-9.rst`, excerpts in
-`runs/signoff/park-queue-9/`.
+- Release 1.1 missed the bank's utilization target: 51.9% against 48%
+  with 2 points allowed, since its park queue of 12 places grew the bank
+  by 10% inside release 1.0's outline. 024492f gives the park queue 9
+  places, and the request port holds at 7 committed places, one above the
+  deepest commitment of the sustained workload (6). The workload at seeds 1
+  to 200 never raises the hold and runs at 800.0 M/s in every seed, and the
+  bench's bounded traffic fills the queue to 9 without a new request
+  finding it full (design plan, "Request port hold"). The router's
+  settings, inferred clock gates and 10 places were tried first (run record
+  "Bank utilization after release 1.1"). On c6f3b7a the bench of record,
+  `make bench-lookup-seeds` (seeds 1 to 200), `make bench-depths` (the
+  update stream into one bank at 534.2 to 535.1 M/s at PUB_DEPTH 4, 6 and
+  8, rated 533.6) and `make prove-stage3` pass.
+- c790c9d: the bank's repair on global routes aims for 35 ps of setup
+  slack (10 ps before), since the smaller netlist finished at +26.4 ps
+  with the old aim. The overflow store keeps 10 ps, and its final DEF is
+  release 1.1's. c6f3b7a: CI holds the placed bank to its target again
+  (47.6%).
+- Cost against release 1.1, from the record runs: bank 35,981 cells
+  (-2,612), cell area 6,459.7 um2 (-358), setup +61.4 ps (+12.6), fast hold
+  +10.5 ps (-0.5); top 22,415 own cells (unchanged), setup +75.7 ps
+  (+23.5), fast hold +7.6 ps (-0.8), core clock insertion 645 ps at SS (713
+  before). Power on the workload: bank 40.0 mW (-0.4), top 204.4 mW
+  (-2.4). The bounded overflow_mix is taken at 551.9 M/s (558.9), with
+  its worst resident lookup at 23 core cycles (22), and spilling updates
+  run at 0.125 a core cycle into one bank and 0.055 a bank with all four
+  (0.118 and 0.061).
+- The RTL is frozen again at **024492f** (revision 1.2); the commits after
+  it change the layout scripts, the CI floorplan check, the documents and
+  the recorded figures.
 
 ## Release 1.1
 
-Release 1.1 is commit **a9d4a98**, revision 1.1 of both steppings. `signoff
-run signoff/NAME.toml -j 14 --release` ran on each configuration after the
-clean sign-off above, on its build folder (record
-`runs/2026-12-24-release-1.1.rst`, excerpts in `runs/signoff/release/`):
+Release 1.1 is commit **a9d4a98**, revision 1.1 of both steppings. It
+misses the bank's utilization target (51.9%), which release 1.2 meets. Its
+figures are in `runs/2026-12-24-release-1.1.rst`, and it stays buildable
+from its commit. `signoff run signoff/NAME.toml -j 14 --release` ran on
+each configuration after a clean sign-off, on its build folder (excerpts
+in `runs/signoff/release/` at 5dff45f):
 
 | configuration | release verdict |
 |---|---|
@@ -180,9 +183,8 @@ traffic that the bound covers (worst 34 at workload seed 149, 509 behind a
 full park queue), as its open list said; revision 1.1 mends it (above). Its
 figures are in `runs/2026-12-24-release-1.0.rst`, and it stays buildable from
 its commit. `signoff run signoff/NAME.toml -j 14
---release` ran on each configuration after the clean sign-off above, on
-its build folder (record `runs/2026-12-24-release-1.0.rst`, excerpts in
-`runs/signoff/release/`):
+--release` ran on each configuration after a clean sign-off, on
+its build folder (excerpts in `runs/signoff/release/` at cc3486d):
 
 | configuration | release verdict |
 |---|---|
@@ -203,40 +205,38 @@ bench alone (`runs/2026-12-23-release.rst`).
 
 ## Open and not checked
 
-- Bank utilization: release 1.1 has 51.9% against the specification's 48%
-  (the own target check allows 2 points). The park queue of 9 places after
-  the release (above) gave 49.2% in a trial layout of the bank; the clean
-  sign-off of both steppings with it is still to run, so the top's and the
-  ECO's figures with the new bank are not measured yet.
-- Survivors of the mutant sample of revision 1.1, with the bars met (bank
-  26 of 30 and 19 of 20 control, top 26 of 30 and 18 of 20): bank 13 (the
-  fill queue's compare with a buffer entry stuck at 0; release 1.0's bound
-  on a lookup behind such a fill no longer sees it, since that lookup now
-  parks) and 19 (bit 0 of the block number written into a buffer entry
-  inverted: the spill run's new phase catches it with every bank mutated,
-  but sign-off mutates bank 0 alone, which that phase reaches at only three
-  spacings), and at the top 26 (the park order of a late insert against
-  park entry 1: an unpromised update that parks at stage 7 while a later
-  access of its slot already sits in entry 1, which no run makes). Bank 5,
-  9 and 92 (92 proved redundant, `make prove-stage3`), top 5, 12 and 21
-  and the store's 4 keep their reasons from release 1.0 (design review,
-  "Closure of the base design" and "Release 1.0").
-- Spill rate: a stream of spilling updates runs at 0.118 a core cycle into
-  one bank and 0.061 a bank with all four (release 1.0: 0.121 and 0.064), against the interface's one
-  update every two cycles. The outbox's cap of two owed beats limits it,
-  and the spill queues hold at most 3 beats in the bench and 4 in `make
-  spill-depth`. Every run passes with 6-beat queues, which would save 1,232
-  of the queues' 5,008 flops. Either
-  the interface states the rating for updates that fit and the queues
-  shrink, or the cap and the credits grow: a later stepping's choice
+- Survivors of the mutant sample of revision 1.2, with the bars met (bank
+  27 of 30 and 19 of 20 control, top 26 of 30 and 18 of 20): bank 12 (the
+  fill queue's compare with a buffer entry stuck at 0, release 1.1's
+  survivor 13; release 1.0's bound on a lookup behind such a fill no
+  longer sees it, since that lookup now parks) and at the top 26 (the park
+  order of a late insert against park entry 1: an unpromised update that
+  parks at stage 7 while a later access of its slot already sits in entry
+  1, which no run makes). Bank 5, 9 and 92 (92 proved redundant, `make
+  prove-stage3`), top 5, 12 and 21 and the store's 4 keep their reasons
+  from release 1.0 (design review, "Closure of the base design" and
+  "Release 1.0"). The top's control survivors 93 and 106 have no written
+  analysis yet. Release 1.1's bank survivor 19 (bit 0 of the block number
+  written into a buffer entry) is mutant 18 of revision 1.2's sample, and
+  the random run catches it there.
+- Spill rate: a stream of spilling updates runs at 0.125 a core cycle into
+  one bank and 0.055 a bank with all four (release 1.1: 0.118 and 0.061),
+  against the interface's one update every two cycles. The outbox's cap
+  of two owed beats limits it. On revision 1.1 the spill queues held at
+  most 3 beats in the bench and 4 in `make spill-depth`, and every run
+  passed with 6-beat queues, which would save 1,232 of the queues' 5,008
+  flops; `make spill-depth` was not run on revision 1.2. Either the
+  interface states the rating for updates that fit and the queues shrink,
+  or the cap and the credits grow: a later stepping's choice
   (doc/partitions.rst, "Spine"; design plan, "Credit counts").
 - The top's own logic has 22,415 cells by sign-off's count, 2% over the
   locked 22,000; the size check allows 33,000 and passes. The design plan's
   planned sizes are now the synthesized counts ("Cells by unit"), but the
   comments of the locked limits still give the first estimates.
-- Hold margins at the top are +8.4 ps at FF in the base and +7.2 ps in the
-  ECO (10 ps uncertainty) by sign-off, and +9.2 and +7.8 ps on register
-  paths by flat timing (release 1.0: +3.3, +3.5, +2.2 and +4.7 ps).
+- Hold margins at the top are +7.6 ps at FF in the base and +9.3 ps in the
+  ECO (10 ps uncertainty) by sign-off, and +8.0 ps (port paths; +9.3 on
+  registers) and +9.4 ps by flat timing (release 1.1: +8.4, +7.2, +9.2 and
+  +7.8 ps).
 - The three SPEF files of a level are one extraction under each corner's
   name, since the kit has one set of extraction rules.
 
@@ -260,11 +260,9 @@ placed bank netlist equal to its RTL, runs early sign-off on every level,
 holds the placed bank to the floorplan and scan targets
 (`scripts/check_floorplan.py`), runs the bank's stage 3 proof, the workload
 at seeds 1 to 200 (`make bench-lookup-seeds`) and the bounded runs at
-PUB_DEPTH 6 and 8 (`make bench-depths`). The bank's utilization (50.8%
-placed, target 48%) is a listed miss there: CI shows it and does not count
-it (open list), and `make check-floorplan-bank` fails on it. A clean CI
-run of 21b5136 took 27 minutes at 6 threads (it failed only on that
-utilization, before it was listed). Other targets:
+PUB_DEPTH 6 and 8 (`make bench-depths`). The placed bank stands at 47.6%
+there (target 48%). The landing run of `.ci/run` on 0cb3d74 passed in 23
+minutes. Other targets:
 
 | target | what it does |
 |---|---|
@@ -288,8 +286,11 @@ utilization, before it was listed). Other targets:
 | `make bench-lookup-seeds` | the workload run at seeds 1 to 200 (`LOOKUP_SEEDS`), each alone; in CI, about 90 s |
 | `make bench-depths` | the rate, workload, overflow_mix and ordering runs with PUB_DEPTH 6 and 8; in CI, about 3 minutes |
 
-Thread counts are pinned: the layout stages' stamps hold `THREADS` (8), and
-a run at another count lays the design out again, differently.
+Thread counts are pinned: the layout stages' stamps hold `THREADS` (8 by
+default), and a run at another count lays the design out again, possibly
+differently. Release 1.2 was built at `THREADS=12`; the bank's layout at 8
+threads gave the same figures (run record "Bank utilization after release
+1.1").
 
 The project needs the `signoff` command installed on the machine (the
 sign-off of record; the project does not wrap or copy its checks), the
@@ -300,7 +301,7 @@ and the step each runs. All commands that name a tool live in `tools/`.
 
 | bank | overflow store |
 |---|---|
-| ![Bank partition after routing (run release-1.1, layouts of a5893c7): four SRAMs in a row, the datapath column between them](doc/images/l2p_bank.png) | ![Overflow partition after routing (run release-1.1; the same layout as release 1.0)](doc/images/l2p_overflow.png) |
+| ![Bank partition after routing (run release-1.2, layouts of 0cb3d74): four SRAMs in pairs at the west and east edges, the datapath between them](doc/images/l2p_bank.png) | ![Overflow partition after routing (run release-1.2; the same layout as releases 1.0 and 1.1)](doc/images/l2p_overflow.png) |
 
 The pictures are drawn by `make pictures` (`scripts/layout_picture.py`) from
 each level's final DEF.
