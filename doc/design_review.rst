@@ -816,3 +816,82 @@ the layout of the revision.
        release runs pass on both steppings, bank 49.2% base and 49.4% ECO
        (run records "Bank utilization after release 1.1" and "Release
        1.2")
+
+Release 1.2
+-----------
+
+These came from probes on copies of the RTL of revision 1.2 after its release,
+with scratch harnesses that are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Top survivor 93 (control): ``mid_rst_n`` inverted in the reset of
+       ``west_starving_mid``. Out of reset the register then stays 0, so
+       ``hold[2]`` is always low and ``hold[3]`` follows only
+       ``starving[2]``. Outboxes 2 and 3 no longer hold back for a starving
+       outbox 0 or 1 or for a fill beat waiting in the hub, while outboxes 0
+       and 1 still hold for the fill. A port would only see it if banks 2 and
+       3 and the store's answers kept every westbound cycle at the hub busy
+       with turned beats for about 200 core cycles, so that a fill missed the
+       fill interval. Each of those outboxes passes at most two message beats
+       in six cycles and the answers are bounded by the accesses that the
+       park queues hold, so the chain stays near 80% busy and gaps come
+       within a few dozen cycles. No rule of the interface bounds how long an
+       outbox waits.
+     - minor
+     - None. The hold stays the starvation guard of the design plan ("Chain
+       entry"), and no run at the ports can catch the mutant with the traffic
+       that the request port takes.
+     - argument, and a search on copies of the RTL with a harness not kept:
+       banks 2 and 3, 1 to 3 or all four loaded with lookups and updates of
+       overflowed slots and spilling updates, fills into banks 0 and 1 and a
+       lookup of each one fill interval later, 96 runs per design. Worst
+       fill wait in the hub 34 core cycles unmutated and 52 mutated, worst
+       starvation flag of outbox 0 or 1 22 and 46 cycles, every run passes.
+       The mutant survives
+   * - Top survivor 106 (control): ``scanning`` stuck at 1 in
+       ``scan_advance``. The walk of RESET answers then also steps over clear
+       tags while it is not scanning. During ``fab_core_reset`` the reset
+       branch wins, and with ``answers_pending`` low or ``scan_done`` set the
+       index is reloaded at the next core reset before it is used. What is
+       left are the two to four fabric cycles after the core reset ends and
+       before the fabric side leaves STOP (``fab_stopped``). The table cannot
+       gain a tag then: ``req_ready`` is low from the second cycle of the
+       reset, the last tag accepted reaches the table two cycles later, and
+       the reset lasts at least 16 fabric cycles. ``scan_load`` still waits
+       for ``scanning`` and the walk still stops at every set tag, so the
+       RESET answers are the same and in the same order. The walk and the
+       rise of ``req_ready`` come up to four cycles sooner when the lowest
+       tags are clear.
+     - minor
+     - None. The interface bounds the rise of ``req_ready`` only from above
+       (1,100 core cycles) and behind the last RESET answer, and both hold.
+     - argument, and a monitor on a copy of the mutated RTL in the
+       core_reset (seeds 7, 12, 21 to 24), reset_sweep and random runs: 136
+       early steps, all in the STOP window and none over a set tag, and no
+       tag set after a core reset ended. The first 28 walks of the reset
+       sweep each ended 2 to 4 fabric cycles sooner, the length of the
+       window. The mutant survives
+   * - A lookup parked behind a refitting update of its slot in bank 0, with
+       two evicts of other slots of bank 0 behind it, was answered 29 or 30
+       core cycles after the update at four of six seeds while banks 2 and 3
+       took lookups, updates and spilling updates of overflowed slots as fast
+       as the request port allowed (30 for slot 0xAFC at seed 15). Bank 0
+       answered it 19 cycles after the update, as without the load, but the
+       merge pushed it into the response FIFO 12 cycles late, behind
+       waited-class answers of the other banks, while the FIFO sat at its
+       threshold. The interface gives 28 cycles whatever the other banks are
+       sent.
+     - moderate
+     - Open. Either the interface's wording of the bound or the merge's
+       order must change. The second is an RTL change and would make a new
+       revision, and neither is made in revision 1.2.
+     - harness not kept, unmutated RTL: 30, 29, 30, 29, 27 and 23 cycles at
+       seeds 15 to 20, 19 at every seed without the load. The fill_race run
+       has no other traffic and sees 22

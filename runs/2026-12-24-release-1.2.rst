@@ -82,9 +82,13 @@ Not checked or still open
 -------------------------
 
 * Mutant survivors without a test: bank 12 (release 1.1's 13), top 26
-  (design review, "Revision 1.1"), the top's control survivors 93 and 106,
-  which have no written analysis, and those of release 1.0 with their
-  reasons.
+  (design review, "Revision 1.1"), the top's control survivors 93 and 106
+  (argued to reach no port, design review "Release 1.2"), and those of
+  release 1.0 with their reasons.
+* A probe after the release found a lookup parked behind an update of its
+  slot answered 30 core cycles after the update when other banks load the
+  response merge, against the interface's 28 (design review, "Release
+  1.2"). It is open.
 * The spill rate against the interface's one update every two cycles, the
   top's own logic against the locked 22,000 cells and the one extraction
   under each corner's name, as in the README's open list.

@@ -29,7 +29,11 @@ at the bank and the top, the ECO stays within its caps and adds no flop and
 no clock-tree cell, and flat timing with all four bank placements, scan
 shift through every chain, the four-state reset and every target of the
 own targets check pass on both steppings. The pending list
-(`signoff/pending`) is empty.
+(`signoff/pending`) is empty. A probe after the release found one miss of
+the interface specification's own bounds, which the bench of record does
+not cover: a lookup parked behind an update of its slot, answered up to 30
+core cycles after the update (28 allowed) while other banks load the
+response merge (open list).
 
 Every figure below comes from the run **release-1.2**: `make signoff
 THREADS=12 SIGNOFF_FLAGS=--record` on a clean clone of commit 0cb3d74 with
@@ -215,10 +219,20 @@ bench alone (`runs/2026-12-23-release.rst`).
   1, which no run makes). Bank 5, 9 and 92 (92 proved redundant, `make
   prove-stage3`), top 5, 12 and 21 and the store's 4 keep their reasons
   from release 1.0 (design review, "Closure of the base design" and
-  "Release 1.0"). The top's control survivors 93 and 106 have no written
-  analysis yet. Release 1.1's bank survivor 19 (bit 0 of the block number
+  "Release 1.0"). The top's control survivors 93 and 106 reach no port
+  with traffic that keeps to the interface (93 by argument and a search of
+  96 mixes, 106 by argument and a monitor; design review, "Release 1.2"). Release 1.1's bank survivor 19 (bit 0 of the block number
   written into a buffer entry) is mutant 18 of revision 1.2's sample, and
   the random run catches it there.
+- A lookup parked behind a refitting update of its slot is answered up to
+  30 core cycles after the update when other banks load the response
+  merge with answers of overflowed slots, where the interface specification
+  ("Sustained rate and latency") gives 28 whatever other banks are sent. Bank 0 itself answers in 19 cycles; the merge queues the response
+  behind other banks' answers. A probe on a copy of release 1.2's RTL found
+  it (seeds 15 to 20: 30, 29, 30, 29, 27 and 23 cycles), and no run of the
+  bench of record makes that traffic. Either the interface's wording or
+  the merge's order must change (design review, "Release 1.2"); neither is
+  done.
 - Spill rate: a stream of spilling updates runs at 0.125 a core cycle into
   one bank and 0.055 a bank with all four (release 1.1: 0.118 and 0.061),
   against the interface's one update every two cycles. The outbox's cap
