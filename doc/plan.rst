@@ -1205,7 +1205,14 @@ the bench:
        lookup of its slot and an evict of a slot whose line differs in that
        bit, once with the lookup straight behind the update and three times
        with the lookup parked in the first park entry. Each such lookup
-       must be answered within 28 core cycles of the update (22 measured)
+       must be answered within 28 core cycles of the update (22 measured).
+       Last, 16 rounds in bank 0 while the other banks spill: four spilling
+       updates and a fill of the last of their slots, then a refitting
+       update, three or four evicts of other slots and a lookup of the
+       updated slot, sent back to back. The evicts leave stage 0 two cycles
+       apart, so the lookup waits in the request queue behind them while
+       the fill waits for its slot, and it must be answered within the same
+       28 cycles (10 measured, with at least 8 lookups that waited)
    * - core_reset, seeds 7 and 12
      - a core reset of 20 ns, then of 20 to 50 ns, in mid-traffic with fills,
        evicts and configuration requests, with requests and fills presented

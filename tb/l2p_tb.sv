@@ -2865,6 +2865,7 @@ module l2p_tb;
 
     test_parked_behind_update();
     test_lookup_behind_fill_wait();
+    test_queued_behind_fill_wait();
   endtask
 
   // A lookup parked behind a refitting update of its slot is answered soon after
@@ -3043,6 +3044,89 @@ module l2p_tb;
     $display("%0d lookups behind an update with a fill of another slot waiting, worst %0d core cycles after it", measured, worst);
     checks++;
     if (measured < 8) fail($sformatf("only %0d lookups waited for their update behind a waiting fill", measured));
+    check_free_blocks();
+  endtask
+
+  // As above, but with evicts of other slots of bank 0 between the update and
+  // the lookup. Evicts leave stage 0 two cycles apart while they reach the bank
+  // faster, so the later ones and the lookup behind them wait in the request
+  // queue and not in the park queue. A fill whose slot is not clear must not
+  // take their turn at stage 0.
+  task automatic test_queued_behind_fill_wait();
+    int spills [$];
+    int lookups [$];
+    int evicts [$];
+    int worst;
+    int measured;
+    for (int i = 0; i < 64; i++) begin
+      spills.push_back(slot_of(0, 600 + i));
+      map_tight(spills[i]);
+      evicts.push_back(slot_of(0, 700 + i));
+      map_tight(evicts[i]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      lookups.push_back(slot_of(0, 800 + i));
+      map_tight(lookups[i]);
+    end
+    settle_fills();
+    fork
+      spill_elsewhere();
+    join_none
+    wait (background_spills);
+    repeat (100) @(negedge fab_clk);
+
+    worst = 0;
+    measured = 0;
+    for (int round = 0; round < 16; round++) begin
+      int slot;
+      int filled;
+      int cycles;
+      int count;
+      item_t item;
+
+      // Spills into bank 0, then a fill of the last one
+      for (int i = 0; i < 4; i++) begin
+        filled = spills[4 * round + i];
+        shadow[filled][1] = spill_value(shadow[filled]);
+        send(UPDATE, filled, 1, shadow[filled][1]);
+      end
+      map_tight(filled);
+      while (fill_queue.size() > 0 || fill_active) @(negedge fab_clk);
+
+      // Update, three or four evicts of other slots, then a lookup of the updated slot
+      slot = lookups[round];
+      shadow[slot][1] = fit_value(shadow[slot]);
+      count = 3 + round % 2;
+      item = make_item(LOOKUP, slot, 1, 0);
+      send_queue.push_front(item);
+      for (int i = count - 1; i >= 0; i--) begin
+        item = make_item(EVICT, evicts[4 * round + i], 0, 0);
+        send_queue.push_front(item);
+      end
+      item = make_item(UPDATE, slot, 1, shadow[slot][1]);
+      send_queue.push_front(item);
+      map_accept_at.delete(answer_key(slot, LOOKUP));
+      map_answer_at.delete(answer_key(slot, LOOKUP));
+      while (!(map_accept_at.exists(answer_key(slot, LOOKUP)) && map_answer_at.exists(answer_key(slot, LOOKUP))
+               && map_answer_at[answer_key(slot, LOOKUP)] > map_accept_at[answer_key(slot, LOOKUP)])) @(negedge fab_clk);
+
+      if (map_accept_at[answer_key(slot, LOOKUP)] >= map_answer_at[answer_key(slot, UPDATE)]) continue;
+      cycles = int'($ceil((map_answer_at[answer_key(slot, LOOKUP)] - map_answer_at[answer_key(slot, UPDATE)]) / CORE_NOMINAL
+                          - 0.001));
+      if (cycles > worst) worst = cycles;
+      measured++;
+      checks++;
+      if (cycles > PARKED_LIMIT) begin
+        fail($sformatf("lookup of slot %0d answered %0d core cycles after the update it waited for, behind %0d evicts and with a fill of slot %0d waiting",
+                       slot, cycles, count, filled));
+      end
+    end
+    background_spills = 1'b0;
+    wait_idle();
+    $display("%0d lookups behind an update and evicts with a fill of another slot waiting, worst %0d core cycles after it",
+             measured, worst);
+    checks++;
+    if (measured < 8) fail($sformatf("only %0d lookups waited for their update behind evicts and a waiting fill", measured));
     check_free_blocks();
   endtask
 
