@@ -779,18 +779,32 @@ the layout of the revision.
        now parks, and parked accesses go ahead of fills, so the fill_race
        run's bound no longer sees the lost cycles.
      - minor
-     - None yet. Queued requests that lost their turn still wait behind
-       such a fill; a run that queues requests of other slots in a bank
-       behind one would show it.
-     - no test; the mutant survives
+     - The fill_race run ends with 16 rounds in bank 0 in which a fill
+       waits for its slot's spilled update while a refitting update, three
+       or four evicts of other slots and a lookup of the updated slot arrive
+       back to back. The evicts leave stage 0 two cycles apart, so the
+       lookup waits in the request queue, and it must be answered within
+       28 core cycles of the update (added after release 1.2).
+     - fill_race run: worst 10 cycles, the mutant (bank 0 only) 35 to 73 at
+       seed 6 and 55 to 105 at seeds 1 to 9. Sign-off's bank sample then
+       catches 28 of 30
    * - Top survivor 26: ``pq_valid[1]`` inverted in the park order of a late
-       insert (an unpromised update that parks at stage 7). With a later
-       access of the same slot already in park entry 1, each would count the
-       other as older.
-     - moderate
-     - None yet: no run parks an access of a slot in entry 1 while the
-       slot's unpromised update waits for the allocator.
-     - no test; the mutant survives
+       insert (an unpromised update that parks at stage 7), in
+       ``older_next[1][late_index]``. With a same-slot access in entry 1 both
+       versions give 0, since the line compare is false. They differ only
+       where entry 1 holds another slot or is free, and the order matrix is
+       read (``park_same``, ``older_same``) only between two live entries of
+       one slot. Every insert rewrites its entry's row and column, so the
+       changed bit is rewritten before it can be read. The mutant is
+       equivalent, although sign-off's prover does not settle it.
+     - minor
+     - None. No input reaches it.
+     - argument, and a shadow of the order matrix on a copy of the mutated
+       RTL (bank 2) checked every cycle at both reads over the twelve runs:
+       the mutated bit written differently 21 to 24 times a run, no read
+       differs, and every log line matches the real RTL's. The ordering
+       run's store-full phase does park an evict in entry 1 beside a late
+       update of its slot. The mutant survives
    * - The revision's bank holds 3,730 more cells than release 1.0 (579 um2
        more cell area), most of them in the park queue of 12 places, whose
        every pair of entries compares lines. In release 1.0's outline its

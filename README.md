@@ -123,7 +123,8 @@ What changed since release 1.1, and why:
   (0.118 and 0.061).
 - The RTL is frozen again at **024492f** (revision 1.2); the commits after
   it change the layout scripts, the CI floorplan check, the documents and
-  the recorded figures.
+  the recorded figures, and after the release the bench (a last phase of
+  the fill_race run, which release 1.2's sign-off did not run).
 
 ## Release 1.1
 
@@ -210,20 +211,19 @@ bench alone (`runs/2026-12-23-release.rst`).
 ## Open and not checked
 
 - Survivors of the mutant sample of revision 1.2, with the bars met (bank
-  27 of 30 and 19 of 20 control, top 26 of 30 and 18 of 20): bank 12 (the
-  fill queue's compare with a buffer entry stuck at 0, release 1.1's
-  survivor 13; release 1.0's bound on a lookup behind such a fill no
-  longer sees it, since that lookup now parks) and at the top 26 (the park
-  order of a late insert against park entry 1: an unpromised update that
-  parks at stage 7 while a later access of its slot already sits in entry
-  1, which no run makes). Bank 5, 9 and 92 (92 proved redundant, `make
-  prove-stage3`), top 5, 12 and 21 and the store's 4 keep their reasons
-  from release 1.0 (design review, "Closure of the base design" and
-  "Release 1.0"). The top's control survivors 93 and 106 reach no port
-  with traffic that keeps to the interface (93 by argument and a search of
-  96 mixes, 106 by argument and a monitor; design review, "Release 1.2"). Release 1.1's bank survivor 19 (bit 0 of the block number
-  written into a buffer entry) is mutant 18 of revision 1.2's sample, and
-  the random run catches it there.
+  27 of 30 and 19 of 20 control, top 26 of 30 and 18 of 20). After the
+  release the fill_race run gained a phase that catches bank 12 (the fill
+  queue's compare with a buffer entry stuck at 0), and the bank's sample
+  then catches 28 of 30 (`--only bench,coverage,mutants`, run record
+  "Mutant survivors after release 1.2"). Top 26 is equivalent by argument
+  and a shadow check, though sign-off's prover does not settle it, and the
+  top's control survivors 93 and 106 reach no port with traffic that keeps
+  to the interface (design review, "Revision 1.1" and "Release 1.2"). Bank
+  5, 9 and 92 (92 proved redundant, `make prove-stage3`), top 5, 12 and 21
+  and the store's 4 keep their reasons from release 1.0 (design review,
+  "Closure of the base design" and "Release 1.0"). Release 1.1's bank
+  survivor 19 (bit 0 of the block number written into a buffer entry) is
+  mutant 18 of revision 1.2's sample, and the random run catches it there.
 - A lookup parked behind a refitting update of its slot is answered up to
   30 core cycles after the update when other banks load the response
   merge with answers of overflowed slots, where the interface specification
