@@ -11,6 +11,11 @@ module l2p_tb;
   localparam int RESIDENT_LIMIT = 24;
   localparam int PARKED_LIMIT = 28;
 
+  // Answers after a wait: core cycles beyond the same request's latency in an
+  // idle engine, and for a parked lookup after its update's answer
+  localparam int WAIT_BOUND = 1995;
+  localparam int PARKED_BOUND = PARKED_LIMIT + WAIT_BOUND;
+
   realtime core_period = CORE_NOMINAL;
   realtime core_high;
   realtime fab_offset;
@@ -200,6 +205,7 @@ module l2p_tb;
     logic [31:0] race_data;
     int          force_tag;
     bit          watch;
+    int          probe;
   } item_t;
 
   typedef struct {
@@ -209,7 +215,9 @@ module l2p_tb;
     longint      serial;
     int          core_epoch;
     bit          resident;
+    bit          parked;
     bit          bounded;
+    bit          waited_bounded;
     int          fill_beats;
     int          evict_beats;
   } request_t;
@@ -287,6 +295,41 @@ module l2p_tb;
   realtime map_answer_at [int];
   realtime map_accept_at [int];
   bit latency_bound = 1'b0;
+
+  // Answers after a wait, by kind and bank. A phase with waited_bound set records the worst latency from acceptance of each
+  // kind, and for a parked access the worst time after the slot's previous
+  // answer; the run ends with an idle calibration of each kind seen.
+  localparam int KINDS = 6;
+  localparam int KIND_LOOKUP_BLOCK = 0;
+  localparam int KIND_UPDATE_BLOCK = 1;
+  localparam int KIND_SPILL = 2;
+  localparam int KIND_REFIT = 3;
+  localparam int KIND_EVICT_BLOCK = 4;
+  localparam int KIND_EVICT_LINE = 5;
+  localparam int KIND_NONE = KINDS;
+
+  bit waited_bound = 1'b0;
+  bit waited_seen = 1'b0;
+  int waited_max = 0;
+  bit answer_from_block;
+  int kind_worst [KINDS][4];
+  string kind_worst_text [KINDS][4];
+  int parked_worst [KINDS + 1][4];
+  string parked_worst_text [KINDS + 1][4];
+  int idle_cycles [KINDS][4];
+
+  // Requests whose answers a test follows, by probe number
+  int probe_next = 0;
+  realtime probe_accepted [int];
+  realtime probe_answered [int];
+  logic [2:0] probe_status [int];
+  logic [31:0] probe_data [int];
+
+  initial begin
+    foreach (kind_worst[k, b]) kind_worst[k][b] = -1;
+    foreach (parked_worst[k, b]) parked_worst[k][b] = -1;
+    foreach (idle_cycles[k, b]) idle_cycles[k][b] = -1;
+  end
 
   function automatic int slot_blocks_min(input slot_list_t list);
     int result;
@@ -674,6 +717,7 @@ module l2p_tb;
     bit before_fill;
     slot = r.item.slot;
     before_fill = 1'b0;
+    answer_from_block = 1'b0;
     prior = live ? map_state[slot] : old_state[slot];
 
     // A fill racing this request may come before it
@@ -696,6 +740,7 @@ module l2p_tb;
         if (expected == "") expected = $sformatf("%s %08h", status_name(outcomes[k].status), outcomes[k].data);
         if (agrees) begin
           if (prior[i].floated) before_fill = 1'b1;
+          if (prior[i].kind == POINTER) answer_from_block = 1'b1;
           next_states.push_back(outcomes[k].next);
           if (outcomes[k].evicts && expectation.alts < 4) begin
             bit seen;
@@ -787,10 +832,74 @@ module l2p_tb;
     if (cycles > phase_resident_max) phase_resident_max = cycles;
   endfunction
 
+  function automatic int cycles_between(input realtime start, input realtime stop);
+    return int'($ceil((stop - start) / CORE_NOMINAL - 0.001));
+  endfunction
+
+  // Kind of an answer after a wait, or KIND_NONE for one that the pipeline gives
+  function automatic int waited_kind(input logic [2:0] opcode, input logic [2:0] status, input bit from_block);
+    case (opcode)
+      LOOKUP: return status == OK_OVERFLOW ? KIND_LOOKUP_BLOCK : KIND_NONE;
+      UPDATE: begin
+        if (status == FULL) return KIND_SPILL;
+        if (status == OK_OVERFLOW) return from_block ? KIND_UPDATE_BLOCK : KIND_SPILL;
+        if (status == OK && from_block) return KIND_REFIT;
+        return KIND_NONE;
+      end
+      EVICT: return status == OK_OVERFLOW ? KIND_EVICT_BLOCK : KIND_EVICT_LINE;
+      default: return KIND_NONE;
+    endcase
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_LOOKUP_BLOCK: return "lookup of an overflowed slot";
+      KIND_UPDATE_BLOCK: return "update of an overflowed slot";
+      KIND_SPILL: return "spilling update";
+      KIND_REFIT: return "refitting update";
+      KIND_EVICT_BLOCK: return "evict of an overflowed slot";
+      KIND_EVICT_LINE: return "evict of a line";
+      default: return "pipeline access";
+    endcase
+  endfunction
+
+  function automatic void note_waited(input int cycles);
+    waited_seen = 1'b1;
+    if (cycles > waited_max) waited_max = cycles;
+  endfunction
+
+  // Only answers with resp_ready and evict_ready high and no reset since acceptance count
+  task automatic note_waited_answer(input request_t r, input logic [2:0] status, input realtime previous_answer);
+    int kind;
+    int bank;
+    int cycles;
+    string text;
+    kind = waited_kind(r.item.opcode, status, answer_from_block);
+    if (kind == KIND_NONE && !r.parked) return;
+    if (resp_ready_low_at >= r.accepted || evict_ready_low_at >= r.accepted || last_reset_at >= r.accepted - 2000.0) return;
+    bank = r.item.slot[1:0];
+    cycles = cycles_between(r.accepted, $realtime);
+    note_waited(cycles);
+    text = $sformatf("tag %0d slot %0d answered %s at %0.1f ns%s", r.tag, r.item.slot, status_name(status), $realtime,
+                     phase_suffix());
+    if (r.parked) begin
+      int after;
+      after = cycles_between(previous_answer, $realtime);
+      if (after > parked_worst[kind][bank]) begin
+        parked_worst[kind][bank] = after;
+        parked_worst_text[kind][bank] = text;
+      end
+    end else if (cycles > kind_worst[kind][bank]) begin
+      kind_worst[kind][bank] = cycles;
+      kind_worst_text[kind][bank] = text;
+    end
+  endtask
+
   task automatic on_response(input logic [2:0] status, input logic [7:0] tag, input logic [31:0] data);
     request_t r;
     int key;
     bit live;
+    realtime previous_answer;
     if (!pending.exists(tag)) begin
       fail($sformatf("response %s %08h for tag %0d, which has no outstanding request", status_name(status), data, tag));
       return;
@@ -803,6 +912,11 @@ module l2p_tb;
     end
     pending.delete(tag);
     tag_busy[tag] = 1'b0;
+    if (r.item.probe >= 0) begin
+      probe_answered[r.item.probe] = $realtime;
+      probe_status[r.item.probe] = status;
+      probe_data[r.item.probe] = data;
+    end
     if (r.item.opcode == UPDATE) begin
       update_outstanding--;
       update_latency = $realtime - r.accepted;
@@ -831,6 +945,7 @@ module l2p_tb;
       end
     end
 
+    previous_answer = (key >= 0 && last_answer_at.exists(key)) ? last_answer_at[key] : 0.0;
     if (key >= 0) last_answer_at[key] = $realtime;
     if (is_map_opcode(r.item.opcode)) map_answer_at[answer_key(r.item.slot, r.item.opcode)] = $realtime;
 
@@ -851,6 +966,7 @@ module l2p_tb;
     if (!live) return;
     if (is_map_opcode(r.item.opcode)) begin
       check_map(r, status, data, 1'b1);
+      if (r.waited_bounded) note_waited_answer(r, status, previous_answer);
     end else if (key == SLOTS) begin
       check_cfg(r, status, data);
     end else begin
@@ -1186,6 +1302,9 @@ module l2p_tb;
       key = order_key(req_item);
       r.resident = (req_item.opcode == LOOKUP) && !(slot_order.exists(key) && slot_order[key].size() > 0)
                    && !(last_answer_at.exists(key) && last_answer_at[key] >= $realtime);
+      r.parked = is_map_opcode(req_item.opcode) && slot_order.exists(key) && slot_order[key].size() > 0;
+      r.waited_bounded = waited_bound;
+      if (req_item.probe >= 0) probe_accepted[req_item.probe] = $realtime;
       r.fill_beats = fill_beat_count;
       r.evict_beats = evict_beat_count;
       r.bounded = latency_bound;
@@ -1480,6 +1599,7 @@ module l2p_tb;
     item.race_data = 0;
     item.force_tag = -1;
     item.watch = 1'b0;
+    item.probe = -1;
     return item;
   endfunction
 
@@ -1673,6 +1793,7 @@ module l2p_tb;
     set_evict_ready(1'b1);
     set_resp_ready(1'b1);
     wait_idle();
+    check_waited_bounds();
     start = $realtime;
     while (evicts_waiting() > 0 && $realtime - start < 20000.0) @(posedge core_clk);
     repeat (50) @(posedge core_clk);
@@ -1692,6 +1813,7 @@ module l2p_tb;
     $display("resident lookups under the rated load %0d, worst %0d core cycles; other resident lookups worst %0d",
              resident_count, resident_max, unbounded_max);
     if (bounded_seen) $display("FIGURE resident_lookup_cycles_max %0d", resident_max);
+    if (waited_seen) $display("FIGURE waited_answer_cycles_max %0d", waited_max);
     finished = 1'b1;
     $finish;
   endtask
@@ -1841,6 +1963,142 @@ module l2p_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Idle calibration of answers after a wait
+
+  // Lines 1008 to 1013 of each bank, one a kind, with lines that need no random numbers
+  localparam int CALIBRATION_LINE = 1008;
+
+  bit calibration_wanted [KINDS][4];
+
+  function automatic block_t fixed_tight(input logic [31:0] base);
+    block_t pa;
+    pa[0] = base;
+    for (int i = 1; i < 6; i++) pa[i] = base + 128 + 17 * i;
+    pa[6] = base + 1256;
+    pa[7] = base + 40256;
+    return pa;
+  endfunction
+
+  function automatic block_t fixed_wide(input logic [31:0] base);
+    block_t pa;
+    pa = sequential(base);
+    pa[1] = base + 32'h8000_0000;
+    pa[2] = base + 32'h4000_0005;
+    pa[3] = base + 32'h2000_0009;
+    return pa;
+  endfunction
+
+  // A request whose answer is followed by its probe number
+  function automatic item_t probe_item(input logic [2:0] opcode, input int slot, input int entry, input logic [31:0] addr,
+                                       input int gap = 0);
+    item_t item;
+    item = make_item(opcode, slot, entry, addr);
+    item.gap = gap;
+    item.probe = probe_next++;
+    return item;
+  endfunction
+
+  function automatic bit probe_done(input int id);
+    return probe_answered.exists(id) && probe_accepted.exists(id) && probe_answered[id] > probe_accepted[id];
+  endfunction
+
+  function automatic int probe_cycles(input int id);
+    return cycles_between(probe_accepted[id], probe_answered[id]);
+  endfunction
+
+  // The request of a kind, on a slot prepared for it
+  function automatic item_t kind_item(input int kind, input int slot);
+    item_t item;
+    case (kind)
+      KIND_LOOKUP_BLOCK: item = probe_item(LOOKUP, slot, 3, 0);
+      KIND_UPDATE_BLOCK: item = probe_item(UPDATE, slot, 5, shadow[slot][0] + 7);
+      KIND_SPILL: item = probe_item(UPDATE, slot, 1, shadow[slot][0] + 300);
+      KIND_REFIT: item = probe_item(UPDATE, slot, 1, shadow[slot][0] + 140);
+      default: item = probe_item(EVICT, slot, 0, 0);
+    endcase
+    item.expect_status = (kind == KIND_REFIT || kind == KIND_EVICT_LINE) ? OK : OK_OVERFLOW;
+    if (item.opcode == UPDATE) shadow[slot][item.entry] = item.addr;
+    return item;
+  endfunction
+
+  // Each wanted kind in its bank, one request at a time in an idle engine.
+  // Spilling updates go last, after every bank has had 1 us to take its spares.
+  task automatic calibrate_kinds();
+    wait_idle();
+    foreach (calibration_wanted[kind, bank]) begin
+      int slot;
+      logic [31:0] base;
+      if (!calibration_wanted[kind][bank]) continue;
+      slot = slot_of(bank, CALIBRATION_LINE + kind);
+      base = 32'h0100_0000 * (bank + 1) + 32'h0001_0000 * kind;
+      case (kind)
+        KIND_LOOKUP_BLOCK, KIND_UPDATE_BLOCK, KIND_EVICT_BLOCK: shadow[slot] = fixed_wide(base);
+        KIND_REFIT: begin
+          shadow[slot] = fixed_tight(base);
+          shadow[slot][1] = base + 300;
+        end
+        default: shadow[slot] = fixed_tight(base);
+      endcase
+      spilled[slot] = !(kind inside {KIND_SPILL, KIND_EVICT_LINE});
+      if (spilled[slot]) fill_block(slot, shadow[slot]);
+      else fill_line(slot, line_of(shadow[slot]));
+    end
+    settle_fills();
+    quiesce();
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (calibration_wanted[kind, bank]) begin
+        item_t item;
+        if (!calibration_wanted[kind][bank] || (kind == KIND_SPILL) != (pass == 1)) continue;
+        item = kind_item(kind, slot_of(bank, CALIBRATION_LINE + kind));
+        send_queue.push_back(item);
+        wait_idle();
+        #50.0;
+        if (probe_done(item.probe)) idle_cycles[kind][bank] = probe_cycles(item.probe);
+        calibration_wanted[kind][bank] = 1'b0;
+      end
+    end
+  endtask
+
+  // Every kind recorded under a bound against its idle calibration
+  task automatic check_waited_bounds();
+    bit any;
+    any = 1'b0;
+    foreach (kind_worst[kind, bank]) begin
+      calibration_wanted[kind][bank] = (kind_worst[kind][bank] >= 0 || parked_worst[kind][bank] >= 0)
+                                       && idle_cycles[kind][bank] < 0;
+      any |= calibration_wanted[kind][bank];
+    end
+    if (any) calibrate_kinds();
+    foreach (kind_worst[kind, bank]) begin
+      if (kind_worst[kind][bank] < 0) continue;
+      checks++;
+      $display("waited answers: %s in bank %0d, worst %0d core cycles, idle %0d", kind_name(kind), bank,
+               kind_worst[kind][bank], idle_cycles[kind][bank]);
+      if (idle_cycles[kind][bank] < 0) begin
+        fail_shown($sformatf("no idle calibration of a %s in bank %0d", kind_name(kind), bank));
+      end else if (kind_worst[kind][bank] - idle_cycles[kind][bank] > WAIT_BOUND) begin
+        fail_shown($sformatf("%s in bank %0d answered %0d core cycles after acceptance, idle %0d, more than %0d later (%s)",
+                             kind_name(kind), bank, kind_worst[kind][bank], idle_cycles[kind][bank], WAIT_BOUND,
+                             kind_worst_text[kind][bank]));
+      end
+    end
+    foreach (parked_worst[kind, bank]) begin
+      int limit;
+      if (parked_worst[kind][bank] < 0) continue;
+      checks++;
+      limit = PARKED_BOUND + (kind == KIND_NONE ? 0 : idle_cycles[kind][bank]);
+      $display("waited answers: parked %s in bank %0d, worst %0d core cycles after the slot's previous answer", kind_name(kind),
+               bank, parked_worst[kind][bank]);
+      if (kind != KIND_NONE && idle_cycles[kind][bank] < 0) begin
+        fail_shown($sformatf("no idle calibration of a %s in bank %0d", kind_name(kind), bank));
+      end else if (parked_worst[kind][bank] > limit) begin
+        fail_shown($sformatf("parked %s in bank %0d answered %0d core cycles after the slot's previous answer, over %0d (%s)",
+                             kind_name(kind), bank, parked_worst[kind][bank], limit, parked_worst_text[kind][bank]));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // Sustained workload
 
   // One segment: 1,024 slots mapped by fills, a fifth of them plain, then
@@ -1861,6 +2119,7 @@ module l2p_tb;
     begin_phase(segment_seeds.size() > 1 ? $sformatf("workload seed %0d", segment_seed) : "workload");
     counting = 1'b1;
     latency_bound = 1'b1;
+    waited_bound = 1'b1;
     counted_accepts = 0;
     for (int n = 0; n < total; n++) begin
       int slot;
@@ -1896,6 +2155,7 @@ module l2p_tb;
     shown = $floor(rate * 10.0 + 0.5) / 10.0;
     wait_idle();
     latency_bound = 1'b0;
+    waited_bound = 1'b0;
     $display("%s: %0d requests at %0.1f M/s, %0d needing the overflow store, %0d resident lookups, worst %0d core cycles",
              phase_name, counted_accepts, shown, overflow, phase_resident_count, phase_resident_max);
     checks++;
@@ -2444,10 +2704,12 @@ module l2p_tb;
       resident_before = resident_count;
       begin_phase("lookups behind overflow reads");
       latency_bound = 1'b1;
+      waited_bound = 1'b1;
       for (int i = 0; i < 6; i++) send(LOOKUP, slot_of(2, i), 1);
       for (int n = 0; n < 240; n++) send(LOOKUP, slot_of(n % 2 == 0 ? 2 : n % 4, 8 + $urandom_range(0, 55)), n % 8);
       wait_idle();
       latency_bound = 1'b0;
+      waited_bound = 1'b0;
       checks++;
       if (resident_count - resident_before < 200) fail($sformatf("only %0d resident lookups behind the overflow lookups",
                                                         resident_count - resident_before));
@@ -2863,9 +3125,11 @@ module l2p_tb;
     wait_idle();
     check_free_blocks();
 
+    waited_bound = 1'b1;
     test_parked_behind_update();
     test_lookup_behind_fill_wait();
     test_queued_behind_fill_wait();
+    waited_bound = 1'b0;
   endtask
 
   // A lookup parked behind a refitting update of its slot is answered soon after
@@ -3171,6 +3435,7 @@ module l2p_tb;
     begin_phase("overflow mix");
     counting = 1'b1;
     latency_bound = 1'b1;
+    waited_bound = 1'b1;
     counted_accepts = 0;
     for (int n = 0; n < total; n++) begin
       int slot;
@@ -3230,6 +3495,7 @@ module l2p_tb;
     shown = $floor(rate * 10.0 + 0.5) / 10.0;
     wait_idle();
     latency_bound = 1'b0;
+    waited_bound = 1'b0;
     $display("FIGURE overflow_mix_rate_mps %0.1f", shown);
     $display("overflow mix: %0d requests at %0.1f M/s, %0d of bank 0's needing the overflow store, %0d resident lookups, worst %0d core cycles",
              counted_accepts, shown, overflow, phase_resident_count, phase_resident_max);
@@ -3292,6 +3558,7 @@ module l2p_tb;
 
     begin_phase("park queue full");
     latency_bound = 1'b1;
+    waited_bound = 1'b1;
     x_sent = 0;
     for (int n = 0; n < 240; n++) begin
       if (n % 4 != 1 || x_sent > 14) begin
@@ -3313,6 +3580,7 @@ module l2p_tb;
     set_evict_ready(1'b1);
     wait_idle();
     latency_bound = 1'b0;
+    waited_bound = 1'b0;
 
     // The lookup of Y, whatever the evict traffic around it
     checks++;
