@@ -235,11 +235,11 @@ bench-lookup-seeds: $(BUILD)/bench/obj/bench
 # The bench built with PUB_DEPTH 6 and 8 (copies of the package, as the bench
 # may not override parameters), each in its own folder, and run with the runs
 # of the bench of record whose tests are in BENCH_DEPTH_TESTS: the rate run,
-# the workload and the other runs with bounded traffic, and the ordering run
-# that fills the pending-update buffer. +expect_pub_depth makes each run check
+# the workload and the other runs with bounded traffic, the ordering run
+# that fills the pending-update buffer, and the runs of answers after a wait. +expect_pub_depth makes each run check
 # that PARAMS reads the depth built. Fails on any failed run.
 BENCH_DEPTHS ?= 6 8
-BENCH_DEPTH_TESTS ?= rate workload overflow_mix ordering
+BENCH_DEPTH_TESTS ?= rate workload overflow_mix ordering waited_stream
 
 define bench_depth
 $(BUILD)/bench_depth_$(1)/files.f: always

@@ -78,7 +78,8 @@
       "+test=reset_sweep +seed=9",
       "+test=random +seed=10 +more_seeds=11",
       "+test=overflow_mix +seed=13",
-      "+test=ordering +seed=14"
+      "+test=ordering +seed=14",
+      "+test=waited_stream +seed=15"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1248,6 +1248,9 @@ module l2p_tb;
   realtime      last_accept = 0.0;
   bit           counting = 1'b0;
   int           counted_accepts = 0;
+  int           fill_low_run = 0;
+  int           fill_low_max = 0;
+  bit           fill_watch = 1'b0;
 
   always @(posedge fab_clk) begin : fabric_monitor
     bit fab_in_reset;
@@ -1349,6 +1352,9 @@ module l2p_tb;
     core_in_reset = !core_rst_n && core_edges_after_core > 3;
     if (!evict_ready) evict_ready_low_at = $realtime;
     if (fill_ready === 1'b1) fill_ready_seen = 1'b1;
+    if (fill_valid && fill_ready !== 1'b1) fill_low_run++;
+    else fill_low_run = 0;
+    if (fill_watch && fill_low_run > fill_low_max) fill_low_max = fill_low_run;
     if (initialized && ($isunknown(fill_ready) || $isunknown(evict_valid))) fail("fill_ready or evict_valid unknown");
     if (evict_valid === 1'b1 && $isunknown({evict_slot, evict_plain, evict_last, evict_data})) fail("evict payload unknown while valid");
     if (core_in_reset && fill_ready !== 1'b0) fail($sformatf("fill_ready high during the core reset asserted at %0.3f ns", core_asserted_at));
@@ -4059,6 +4065,342 @@ module l2p_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Answers after a wait behind a stream that the bank pipelines answer
+
+  // Each stream lasts STREAM_CYCLES fabric cycles (3,469 core cycles), so an
+  // answer still missing at its end is over WAIT_BOUND.
+  localparam int STREAM_CYCLES = 2600;
+  localparam int PROBE_REFIT = 0;
+  localparam int PROBE_SPILL = 1;
+  localparam int PROBE_SPILL_SHORT = 2;
+  localparam int PROBE_LOOKUP = 3;
+  localparam int PROBE_EVICT_BLOCK = 4;
+  localparam int PROBE_EVICT_LINE = 5;
+  localparam int PROBES = 6;
+
+  int stream_slots [3][$];
+  int probe_slots [PROBES];
+  int spare_takers [$];
+  bit probe_reported [int];
+  realtime stream_end;
+
+  function automatic string probe_name(input int probe);
+    case (probe)
+      PROBE_REFIT: return "refitting update";
+      PROBE_SPILL: return "spilling update";
+      PROBE_SPILL_SHORT: return "spilling update with the spares taken";
+      PROBE_LOOKUP: return "lookup of an overflowed slot";
+      PROBE_EVICT_BLOCK: return "evict of an overflowed slot";
+      default: return "evict of a line";
+    endcase
+  endfunction
+
+  task automatic renew_watchdog();
+    watchdog_deadline = $realtime + watchdog_limit;
+  endtask
+
+  // Lookups of compressed slots of banks 1 to 3 in turn, at one request a
+  // fabric cycle or two in three
+  task automatic push_stream(input bit two_in_three, input int cycles = STREAM_CYCLES);
+    int requests;
+    requests = two_in_three ? cycles * 2 / 3 : cycles;
+    for (int n = 0; n < requests; n++) begin
+      int bank;
+      bank = n % 3;
+      send(LOOKUP, stream_slots[bank][$urandom_range(0, stream_slots[bank].size() - 1)], $urandom_range(0, 7), 0,
+           (two_in_three && n > 0 && n % 2 == 0) ? 1 : 0);
+    end
+  endtask
+
+  task automatic wait_stream_sent();
+    while (send_queue.size() > 0 || req_valid) @(posedge fab_clk);
+    stream_end = $realtime;
+  endtask
+
+  // Slot states before each probe, then 1 us idle so that bank 0 holds its spares
+  task automatic prepare_probe(input int probe);
+    int slot;
+    slot = probe_slots[probe];
+    case (probe)
+      PROBE_REFIT: set_spilled(slot, 1'b1);
+      PROBE_SPILL, PROBE_SPILL_SHORT: begin
+        set_spilled(slot, 1'b0);
+        if (probe == PROBE_SPILL_SHORT) foreach (spare_takers[i]) set_spilled(spare_takers[i], 1'b0);
+      end
+      PROBE_EVICT_BLOCK: fill_block(slot, shadow[slot]);
+      PROBE_EVICT_LINE: fill_line(slot, line_of(shadow[slot]));
+      default: ;
+    endcase
+    settle_fills();
+    quiesce();
+  endtask
+
+  // The probe's requests, queued; gives the probe number of the one judged
+  // and, behind a refitting update, of the lookup parked behind it
+  task automatic queue_probe(input int probe, output int judged, output int parked);
+    int slot;
+    item_t item;
+    slot = probe_slots[probe];
+    parked = -1;
+    if (probe == PROBE_SPILL_SHORT) begin
+      foreach (spare_takers[i]) begin
+        shadow[spare_takers[i]][1] = spill_value(shadow[spare_takers[i]]);
+        spilled[spare_takers[i]] = 1'b1;
+        send(UPDATE, spare_takers[i], 1, shadow[spare_takers[i]][1]);
+      end
+    end
+    case (probe)
+      PROBE_REFIT: begin
+        shadow[slot][1] = fit_value(shadow[slot]);
+        spilled[slot] = 1'b0;
+        item = probe_item(UPDATE, slot, 1, shadow[slot][1]);
+        item.expect_status = OK;
+      end
+      PROBE_SPILL, PROBE_SPILL_SHORT: begin
+        shadow[slot][1] = spill_value(shadow[slot]);
+        spilled[slot] = 1'b1;
+        item = probe_item(UPDATE, slot, 1, shadow[slot][1]);
+      end
+      PROBE_LOOKUP: item = probe_item(LOOKUP, slot, $urandom_range(0, 7), 0);
+      default: item = probe_item(EVICT, slot, 0, 0);
+    endcase
+    judged = item.probe;
+    send_queue.push_back(item);
+    if (probe == PROBE_REFIT) begin
+      item = probe_item(LOOKUP, slot, 1, 0);
+      parked = item.probe;
+      send_queue.push_back(item);
+    end
+  endtask
+
+  // At the stream's end an answer still missing must already be over the
+  // bound, or the stream was too short to tell
+  task automatic judge_missing(input int id, input int idle, input string what);
+    int elapsed;
+    if (probe_done(id)) return;
+    checks++;
+    probe_reported[id] = 1'b1;
+    elapsed = cycles_between(probe_accepted[id], $realtime);
+    if (elapsed - idle > WAIT_BOUND) begin
+      fail_shown($sformatf("%s: no answer at the stream's end, %0d core cycles after acceptance (idle %0d, bound %0d later)",
+                           what, elapsed, idle, WAIT_BOUND));
+    end else begin
+      fail_shown($sformatf("%s: no answer at the stream's end, only %0d core cycles after acceptance, so the run cannot judge it",
+                           what, elapsed));
+    end
+  endtask
+
+  task automatic judge_wait(input int id, input int idle, input string what);
+    int cycles;
+    checks++;
+    if (!probe_done(id)) begin
+      fail_shown($sformatf("%s: never answered", what));
+      return;
+    end
+    cycles = probe_cycles(id);
+    note_waited(cycles);
+    $display("%s: answered after %0d core cycles, idle %0d", what, cycles, idle);
+    if (cycles - idle > WAIT_BOUND && !probe_reported.exists(id)) begin
+      fail_shown($sformatf("%s: answered %0d core cycles after acceptance, idle %0d, more than %0d later", what, cycles, idle,
+                           WAIT_BOUND));
+    end
+  endtask
+
+  // A lookup accepted before its update was answered, against PARKED_BOUND
+  // after that answer. At the stream's end a missing lookup must already be
+  // over the bound.
+  task automatic judge_parked(input int update, input int lookup, input string what, input bit at_end);
+    int after;
+    if (at_end) begin
+      if (probe_done(lookup) || !probe_done(update)) return;
+      after = cycles_between(probe_answered[update], $realtime);
+      if (after > PARKED_BOUND) begin
+        checks++;
+        probe_reported[lookup] = 1'b1;
+        fail_shown($sformatf("%s: parked lookup not answered at the stream's end, %0d core cycles after its update (bound %0d)",
+                             what, after, PARKED_BOUND));
+      end
+      return;
+    end
+    checks++;
+    if (!probe_done(lookup) || !probe_done(update)) begin
+      fail_shown($sformatf("%s: update or parked lookup never answered", what));
+      return;
+    end
+    if (probe_accepted[lookup] >= probe_answered[update]) begin
+      fail_shown($sformatf("%s: the lookup was accepted after its update's answer, so it did not park", what));
+      return;
+    end
+    after = cycles_between(probe_answered[update], probe_answered[lookup]);
+    note_waited(probe_cycles(lookup));
+    $display("%s: parked lookup answered %0d core cycles after its update", what, after);
+    if (after > PARKED_BOUND && !probe_reported.exists(lookup)) begin
+      fail_shown($sformatf("%s: parked lookup answered %0d core cycles after its update, over %0d", what, after,
+                           PARKED_BOUND));
+    end
+  endtask
+
+  // R14: each probe in bank 0, alone in an idle engine, then at the head of a
+  // stream at 800 M/s and one at 533 M/s
+  task automatic test_waited_stream();
+    for (int bank = 1; bank < 4; bank++) begin
+      for (int line = 0; line < 64; line++) begin
+        stream_slots[bank - 1].push_back(slot_of(bank, line));
+        map_tight(slot_of(bank, line), line % 4 == 0);
+      end
+    end
+    for (int probe = 0; probe < PROBES; probe++) begin
+      probe_slots[probe] = slot_of(0, 40 + probe);
+      if (probe inside {PROBE_LOOKUP, PROBE_EVICT_BLOCK}) map_wide(probe_slots[probe]);
+      else map_tight(probe_slots[probe]);
+    end
+    for (int i = 0; i < pub_depth; i++) begin
+      spare_takers.push_back(slot_of(0, 50 + i));
+      map_tight(spare_takers[i]);
+    end
+    settle_fills();
+
+    for (int probe = 0; probe < PROBES; probe++) begin
+      int idle;
+      int judged;
+      int parked;
+      renew_watchdog();
+      prepare_probe(probe);
+      queue_probe(probe, judged, parked);
+      wait_idle();
+      idle = probe_done(judged) ? probe_cycles(judged) : 0;
+      $display("%s in an idle engine: answered after %0d core cycles%s", probe_name(probe), idle,
+               parked >= 0 && probe_done(parked) ? $sformatf(", parked lookup %0d after it",
+               cycles_between(probe_answered[judged], probe_answered[parked])) : "");
+      for (int rate = 0; rate < 2; rate++) begin
+        string what;
+        what = $sformatf("%s behind a stream at %s M/s", probe_name(probe), rate == 0 ? "800" : "533");
+        renew_watchdog();
+        prepare_probe(probe);
+        begin_phase(what);
+        latency_bound = 1'b1;
+        waited_bound = 1'b1;
+        queue_probe(probe, judged, parked);
+        push_stream(rate == 1);
+        wait_stream_sent();
+        judge_missing(judged, idle, what);
+        if (parked >= 0) judge_parked(judged, parked, what, 1'b1);
+        wait_idle();
+        latency_bound = 1'b0;
+        waited_bound = 1'b0;
+        judge_wait(judged, idle, what);
+        if (parked >= 0) judge_parked(judged, parked, what, 1'b0);
+        end_phase();
+      end
+    end
+    check_free_blocks();
+  endtask
+
+  // R16: counted fills of bank 0 during a stream at 800 M/s. In an idle
+  // engine, FILL_STATUS is read every other fabric cycle around one counted
+  // fill to find how soon a read sees it. In the stream, each fill is followed
+  // by a single read accepted that long plus WAIT_BOUND after it, so that the
+  // reads leave the stream's response slots alone until then.
+  localparam logic [127:0] POINTER_LINE = {32'h0, 24'hFFFFFF, 72'h1A5};
+  localparam int COUNTED_FILLS = 12;
+
+  int fill_poll [COUNTED_FILLS];
+
+  task automatic poll_deadlines(input int slots [$], input int idle, input realtime start);
+    for (int k = 0; k < COUNTED_FILLS; k++) begin
+      realtime deadline;
+      item_t item;
+      while (!fill_done_at.exists(slots[k]) || fill_done_at[slots[k]] < start) @(negedge fab_clk);
+      deadline = fill_done_at[slots[k]] + (idle + WAIT_BOUND) * CORE_NOMINAL - 10 * FAB_PERIOD;
+      while ($realtime < deadline) @(negedge fab_clk);
+      item = probe_item(CFG_READ, REG_FILL_STATUS, 0, 0);
+      fill_poll[k] = item.probe;
+      send_queue.push_front(item);
+    end
+  endtask
+
+  task automatic test_counted_fill_stream();
+    int slots [$];
+    int polls [$];
+    int idle;
+    int base;
+    realtime filled;
+    for (int i = 0; i <= COUNTED_FILLS; i++) slots.push_back(slot_of(0, 60 + i));
+    quiesce();
+
+    // Idle calibration
+    base = fill_count;
+    for (int i = 0; i < 150; i++) begin
+      item_t item;
+      item = probe_item(CFG_READ, REG_FILL_STATUS, 0, 0, 1);
+      polls.push_back(item.probe);
+      send_queue.push_back(item);
+    end
+    repeat (20) @(negedge fab_clk);
+    fill_line(slots[COUNTED_FILLS], POINTER_LINE);
+    wait_idle();
+    filled = fill_done_at[slots[COUNTED_FILLS]];
+    idle = -1;
+    foreach (polls[i]) begin
+      if (probe_done(polls[i]) && probe_accepted[polls[i]] > filled && probe_data[polls[i]][31:16] > base) begin
+        idle = cycles_between(filled, probe_accepted[polls[i]]);
+        break;
+      end
+    end
+    checks++;
+    if (idle < 0) begin
+      fail_shown("counted fill in an idle engine: no FILL_STATUS read saw it");
+      return;
+    end
+    $display("counted fill in an idle engine: FILL_STATUS read %0d core cycles later sees it", idle);
+
+    // Twelve counted fills 40 core cycles apart, in the stream
+    quiesce();
+    renew_watchdog();
+    base = fill_count;
+    begin_phase("counted fills behind a stream at 800 M/s");
+    latency_bound = 1'b1;
+    fill_watch = 1'b1;
+    fill_low_max = 0;
+    foreach (fill_poll[k]) fill_poll[k] = -1;
+    filled = $realtime;
+    push_stream(1'b0);
+    for (int k = 0; k < COUNTED_FILLS; k++) fill_line(slots[k], POINTER_LINE, 40);
+    fork
+      poll_deadlines(slots, idle, filled);
+    join_none
+    while (fill_queue.size() > 0 || fill_active || fill_poll[COUNTED_FILLS - 1] < 0 || send_queue.size() > 0 || req_valid) begin
+      @(posedge fab_clk);
+    end
+    wait_idle();
+    latency_bound = 1'b0;
+    fill_watch = 1'b0;
+    for (int k = 0; k < COUNTED_FILLS; k++) begin
+      int id;
+      int after;
+      id = fill_poll[k];
+      after = cycles_between(fill_done_at[slots[k]], probe_accepted[id]);
+      $display("counted fill %0d behind a stream at 800 M/s: FILL_STATUS read %0d core cycles after it shows count %0d, %0d expected",
+               k, after, probe_data[id][31:16], base + k + 1);
+      checks++;
+      if (after > idle + WAIT_BOUND) begin
+        fail_shown($sformatf("counted fill %0d: the FILL_STATUS read was accepted %0d core cycles after it, past idle %0d plus %0d",
+                             k, after, idle, WAIT_BOUND));
+      end else if (probe_data[id][31:16] < base + k + 1) begin
+        fail_shown($sformatf("counted fill %0d of slot %0d not in FILL_STATUS (%08h) read %0d core cycles after it (idle %0d, bound %0d later)",
+                             k, slots[k], probe_data[id], after, idle, WAIT_BOUND));
+      end
+    end
+    $display("FIGURE fill_ready_low_cycles_max %0d", fill_low_max);
+    checks++;
+    if (fill_low_max > WAIT_BOUND) begin
+      fail_shown($sformatf("fill_ready stayed low for %0d core cycles with a counted fill offered", fill_low_max));
+    end
+    end_phase();
+    check_fill_status();
+  endtask
+
+  // ---------------------------------------------------------------------
 
   // Each test runs in its own process once the engine is up
   bit started = 1'b0;
@@ -4066,7 +4408,7 @@ module l2p_tb;
   function automatic bit known_test(input string name);
     case (name)
       "workload", "codec", "spill", "models", "rate", "exhaust", "fill_race", "core_reset", "fab_reset", "reset_sweep", "random",
-      "overflow_mix", "ordering":
+      "overflow_mix", "ordering", "waited_stream":
         return 1'b1;
       default: return 1'b0;
     endcase
@@ -4174,6 +4516,15 @@ module l2p_tb;
     if (test_name == "overflow_mix") begin
       test_overflow_mix();
       test_park_full();
+      finish_run();
+    end
+  end
+
+  initial begin : run_waited_stream
+    wait (started);
+    if (test_name == "waited_stream") begin
+      test_waited_stream();
+      test_counted_fill_stream();
       finish_run();
     end
   end
