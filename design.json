@@ -79,7 +79,8 @@
       "+test=random +seed=10 +more_seeds=11",
       "+test=overflow_mix +seed=13",
       "+test=ordering +seed=14",
-      "+test=waited_stream +seed=15"
+      "+test=waited_stream +seed=15",
+      "+test=parked_probe +seed=16 +more_seeds=17,18,19,20,21"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4401,6 +4401,112 @@ module l2p_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // A lookup parked behind a refitting update while other banks load the
+  // overflow store and the response merge
+
+  // Bank 0 takes an update that refits slot P, a lookup of P and two or three
+  // evicts of other slots of the bank, and nothing else. Two or three other
+  // banks take lookups, fitting updates, spills and refits, and updates and
+  // lookups of slots held as blocks, as fast as the request port allows.
+  task automatic parked_probe_segment();
+    int banks [$];
+    int tight_slots [4][$];
+    int wide_slots [4][$];
+    int evicts [$];
+    int parked_slot;
+    int update;
+    int lookup;
+    int evict_count;
+    string what;
+
+    banks = {1, 2, 3};
+    if ($urandom_range(0, 1)) banks.delete($urandom_range(0, 2));
+    evict_count = $urandom_range(2, 3);
+    what = "parked lookup behind a refit, evicts";
+    foreach (evicts[i]) what = {what, $sformatf(" %0d", slot_of(0, 101 + i))};
+    what = {what, ", busy banks"};
+    foreach (banks[b]) what = {what, $sformatf(" %0d", banks[b])};
+    what = {what, phase_suffix()};
+    parked_slot = slot_of(0, 100);
+    map_tight(parked_slot);
+    for (int i = 0; i < evict_count; i++) begin
+      evicts.push_back(slot_of(0, 101 + i));
+      if ($urandom_range(0, 1)) map_wide(evicts[i]);
+      else map_tight(evicts[i]);
+    end
+    foreach (banks[b]) begin
+      for (int i = 0; i < 48; i++) begin
+        tight_slots[banks[b]].push_back(slot_of(banks[b], 200 + i));
+        map_tight(tight_slots[banks[b]][i], i % 4 == 0);
+      end
+      for (int i = 0; i < 16; i++) begin
+        wide_slots[banks[b]].push_back(slot_of(banks[b], 300 + i));
+        map_wide(wide_slots[banks[b]][i]);
+      end
+    end
+    settle_fills();
+    set_spilled(parked_slot, 1'b1);
+    quiesce();
+
+    for (int n = 0; n < 2400; n++) begin
+      int bank;
+      int slot;
+      int choice;
+      while (send_queue.size() > 16) @(negedge fab_clk);
+      if (n == 300) begin
+        item_t item;
+        shadow[parked_slot][1] = fit_value(shadow[parked_slot]);
+        spilled[parked_slot] = 1'b0;
+        item = probe_item(UPDATE, parked_slot, 1, shadow[parked_slot][1]);
+        item.expect_status = OK;
+        update = item.probe;
+        send_queue.push_back(item);
+        item = probe_item(LOOKUP, parked_slot, 1, 0);
+        lookup = item.probe;
+        send_queue.push_back(item);
+        foreach (evicts[i]) send(EVICT, evicts[i]);
+      end
+      bank = banks[n % banks.size()];
+      choice = $urandom_range(0, 99);
+      if (choice < 40) begin
+        send(LOOKUP, tight_slots[bank][$urandom_range(0, 47)], $urandom_range(0, 7));
+      end else if (choice < 55) begin
+        int entry;
+        slot = tight_slots[bank][$urandom_range(0, 47)];
+        entry = $urandom_range(2, 5);
+        shadow[slot][entry] = fit_value(shadow[slot]);
+        send(UPDATE, slot, entry, shadow[slot][entry]);
+      end else if (choice < 70) begin
+        slot = tight_slots[bank][$urandom_range(0, 47)];
+        shadow[slot][1] = spilled[slot] ? fit_value(shadow[slot]) : spill_value(shadow[slot]);
+        spilled[slot] = !spilled[slot];
+        send(UPDATE, slot, 1, shadow[slot][1]);
+      end else if (choice < 85) begin
+        int entry;
+        slot = wide_slots[bank][$urandom_range(0, 15)];
+        entry = $urandom_range(4, 7);
+        shadow[slot][entry] = shadow[slot][0] + $urandom_range(0, 1000);
+        send(UPDATE, slot, entry, shadow[slot][entry]);
+      end else begin
+        send(LOOKUP, wide_slots[bank][$urandom_range(0, 15)], $urandom_range(0, 7));
+      end
+    end
+    wait_stream_sent();
+    judge_parked(update, lookup, what, 1'b1);
+    wait_idle();
+    judge_parked(update, lookup, what, 1'b0);
+    if (probe_done(update)) note_waited(probe_cycles(update));
+  endtask
+
+  task automatic test_parked_probe();
+    foreach (segment_seeds[k]) begin
+      begin_segment(k);
+      parked_probe_segment();
+    end
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
 
   // Each test runs in its own process once the engine is up
   bit started = 1'b0;
@@ -4408,7 +4514,7 @@ module l2p_tb;
   function automatic bit known_test(input string name);
     case (name)
       "workload", "codec", "spill", "models", "rate", "exhaust", "fill_race", "core_reset", "fab_reset", "reset_sweep", "random",
-      "overflow_mix", "ordering", "waited_stream":
+      "overflow_mix", "ordering", "waited_stream", "parked_probe":
         return 1'b1;
       default: return 1'b0;
     endcase
@@ -4525,6 +4631,14 @@ module l2p_tb;
     if (test_name == "waited_stream") begin
       test_waited_stream();
       test_counted_fill_stream();
+      finish_run();
+    end
+  end
+
+  initial begin : run_parked_probe
+    wait (started);
+    if (test_name == "parked_probe") begin
+      test_parked_probe();
       finish_run();
     end
   end
