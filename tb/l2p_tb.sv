@@ -19,6 +19,7 @@ module l2p_tb;
   realtime core_period = CORE_NOMINAL;
   realtime core_high;
   realtime fab_offset;
+  realtime fab_stretch = 0.0;
   string test_name;
   int seed = 1;
 
@@ -80,6 +81,12 @@ module l2p_tb;
       #(FAB_PERIOD / 2);
       fab_clk = 1'b0;
       #(FAB_PERIOD / 2);
+
+      // A stretched low phase moves the fabric clock against the core clock
+      if (fab_stretch > 0.0) begin
+        #(fab_stretch);
+        fab_stretch = 0.0;
+      end
     end
   end
 
@@ -4507,6 +4514,80 @@ module l2p_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // R15: banks in turn at one request in 2, 3, 4 and 5 fabric cycles
+
+  // Bank 0's share mostly waits on the overflow store, so that its answers
+  // reach the response merge close to the resident lookups of the other
+  // banks that follow. Each rate runs eight times, the fabric clock moved by
+  // an eighth of a core cycle each time.
+  task automatic test_low_rate();
+    int tight_slots [4][$];
+    int wide_slots [$];
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int i = 0; i < 32; i++) begin
+        tight_slots[bank].push_back(slot_of(bank, 900 + i));
+        map_tight(tight_slots[bank][i], i % 4 == 0);
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      wide_slots.push_back(slot_of(0, 940 + i));
+      map_wide(wide_slots[i]);
+    end
+    settle_fills();
+    quiesce();
+    renew_watchdog();
+
+    begin_phase("low rates");
+    latency_bound = 1'b1;
+    waited_bound = 1'b1;
+    for (int rate = 2; rate <= 5; rate++) begin
+      int counted;
+      int worst;
+      counted = phase_resident_count;
+      worst = phase_resident_max;
+      phase_resident_max = 0;
+      for (int step = 0; step < 8; step++) begin
+        wait_idle();
+        fab_stretch = core_period / 8.0;
+        repeat (4) @(negedge fab_clk);
+        for (int n = 0; n < 160; n++) begin
+          int slot;
+          int choice;
+          choice = $urandom_range(0, 99);
+          if (n % 4 != 0) begin
+            send(LOOKUP, tight_slots[n % 4][$urandom_range(0, 31)], $urandom_range(0, 7), 0, rate - 1);
+          end else if (choice < 40) begin
+            send(LOOKUP, wide_slots[$urandom_range(0, 15)], $urandom_range(0, 7), 0, rate - 1);
+          end else if (choice < 70) begin
+            slot = tight_slots[0][$urandom_range(0, 31)];
+            shadow[slot][1] = spilled[slot] ? fit_value(shadow[slot]) : spill_value(shadow[slot]);
+            spilled[slot] = !spilled[slot];
+            send(UPDATE, slot, 1, shadow[slot][1], rate - 1);
+          end else if (choice < 85) begin
+            int entry;
+            slot = wide_slots[$urandom_range(0, 15)];
+            entry = $urandom_range(4, 7);
+            shadow[slot][entry] = shadow[slot][0] + $urandom_range(0, 1000);
+            send(UPDATE, slot, entry, shadow[slot][entry], rate - 1);
+          end else begin
+            send(LOOKUP, tight_slots[0][$urandom_range(0, 31)], $urandom_range(0, 7), 0, rate - 1);
+          end
+        end
+      end
+      wait_idle();
+      $display("low rates: one request in %0d fabric cycles, %0d resident lookups, worst %0d core cycles", rate,
+               phase_resident_count - counted, phase_resident_max);
+      if (worst > phase_resident_max) phase_resident_max = worst;
+    end
+    latency_bound = 1'b0;
+    waited_bound = 1'b0;
+    checks++;
+    if (phase_resident_count < 2000) fail_shown($sformatf("low rates: only %0d resident lookups measured", phase_resident_count));
+    end_phase();
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
 
   // Each test runs in its own process once the engine is up
   bit started = 1'b0;
@@ -4566,6 +4647,7 @@ module l2p_tb;
     if (test_name == "rate") begin
       test_rate();
       test_spill_rate();
+      test_low_rate();
       finish_run();
     end
   end
