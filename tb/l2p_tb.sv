@@ -4588,6 +4588,64 @@ module l2p_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // R17: every request to bank 2, as fast as the request port takes them
+
+  // Lookups and updates of slots held as blocks among lookups of compressed
+  // slots. Every answer is checked against the model, and all must be
+  // answered within WAIT_BOUND core cycles of the last acceptance.
+  task automatic test_one_bank();
+    int tight_slots [$];
+    int wide_slots [$];
+    realtime last;
+    real rate;
+    int drained;
+    for (int i = 0; i < 32; i++) begin
+      wide_slots.push_back(slot_of(2, 600 + i));
+      map_wide(wide_slots[i]);
+      tight_slots.push_back(slot_of(2, 650 + i));
+      map_tight(tight_slots[i]);
+    end
+    settle_fills();
+    quiesce();
+    renew_watchdog();
+
+    counting = 1'b1;
+    counted_accepts = 0;
+    for (int n = 0; n < 800; n++) begin
+      int choice;
+      while (send_queue.size() > 16) @(negedge fab_clk);
+      choice = $urandom_range(0, 99);
+      if (choice < 35) begin
+        send(LOOKUP, wide_slots[$urandom_range(0, 31)], $urandom_range(0, 7));
+      end else if (choice < 60) begin
+        int slot;
+        int entry;
+        slot = wide_slots[$urandom_range(0, 31)];
+        entry = $urandom_range(4, 7);
+        shadow[slot][entry] = shadow[slot][0] + $urandom_range(0, 1000);
+        send(UPDATE, slot, entry, shadow[slot][entry]);
+      end else begin
+        send(LOOKUP, tight_slots[$urandom_range(0, 31)], $urandom_range(0, 7));
+      end
+    end
+    while (send_queue.size() > 0 || req_valid) @(posedge fab_clk);
+    counting = 0;
+    last = last_accept;
+    rate = real'(counted_accepts) * 1000.0 / (last_accept - first_accept + FAB_PERIOD);
+    while (outstanding_live() > 0 && cycles_between(last, $realtime) <= WAIT_BOUND) @(posedge fab_clk);
+    drained = cycles_between(last, $realtime);
+    checks++;
+    if (outstanding_live() > 0) begin
+      fail_shown($sformatf("one bank: %0d requests still unanswered %0d core cycles after the last acceptance",
+                           outstanding_live(), drained));
+    end
+    wait_idle();
+    $display("one bank: %0d requests at %0.1f M/s, the last answered %0d core cycles after the last acceptance",
+             counted_accepts, rate, drained);
+    check_free_blocks();
+  endtask
+
+  // ---------------------------------------------------------------------
 
   // Each test runs in its own process once the engine is up
   bit started = 1'b0;
@@ -4704,6 +4762,7 @@ module l2p_tb;
     if (test_name == "overflow_mix") begin
       test_overflow_mix();
       test_park_full();
+      test_one_bank();
       finish_run();
     end
   end
