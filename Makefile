@@ -211,25 +211,27 @@ spill-depth: $(SPILL_DEPTH)/obj/bench
 	done < <(python3 scripts/design_field.py design.json bench.plusargs; echo '$(SPILL_DEPTH_MORE)' | tr ',' '\n' | grep .)
 	@echo "spill queues of $(SPILL_DEPTH_CREDITS) beats"; python3 tests/spill_depth/summary.py $(SPILL_DEPTH)/runs/*.log
 
-# Resident lookups at other seeds
-# The workload run at one seed each, by default seeds 1 to 200, each seed's
-# traffic alone: prints each seed's worst resident lookup and fails if any
-# seed misses the interface's bound of 24 core cycles or fails otherwise.
-# LOOKUP_SEEDS may be given with spaces or newlines, e.g.
-# LOOKUP_SEEDS="$$(seq 1 50)". Release 1.0 failed at 38 of the 200 seeds
-# (worst 34, seed 149); revision 1.1 passes all at 22. About 90 s, in CI.
+# Resident lookups and answers after a wait at other seeds
+# The workload run and the waited_stream run at one seed each, by default
+# seeds 1 to 200, each seed's traffic alone: prints each seed's worst
+# resident lookup and worst answer after a wait, and fails if any seed
+# misses the interface's bounds or fails otherwise. LOOKUP_SEEDS may be
+# given with spaces or newlines, e.g. LOOKUP_SEEDS="$$(seq 1 50)". Release
+# 1.0 failed the workload at 38 of the 200 seeds (worst 34, seed 149), and
+# release 1.2 fails waited_stream at every seed. About 11 minutes, in CI.
 LOOKUP_SEEDS ?= $(shell seq 1 200)
+LOOKUP_TESTS := workload waited_stream
 
 .PHONY: bench-lookup-seeds
 bench-lookup-seeds: $(BUILD)/bench/obj/bench
-	@failed=""; start=$$SECONDS; for seed in $(strip $(LOOKUP_SEEDS)); do \
-	  log=$(BUILD)/bench/lookup_seed_$$seed.log; \
-	  $(BUILD)/bench/obj/bench +test=workload +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	@failed=""; start=$$SECONDS; for seed in $(strip $(LOOKUP_SEEDS)); do for test in $(LOOKUP_TESTS); do \
+	  log=$(BUILD)/bench/lookup_seed_$${test}_$$seed.log; \
+	  $(BUILD)/bench/obj/bench +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
 	  verdict=$$(grep -v '^- ' $$log | tail -1); \
-	  echo "workload seed $$seed: $$verdict, $$(grep 'FIGURE resident_lookup_cycles_max' $$log || echo 'no latency figure')"; \
-	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed="$$failed $$seed"; fi; \
-	done; echo "$(words $(LOOKUP_SEEDS)) workload seeds in $$((SECONDS - start)) s"; \
-	if [ -n "$$failed" ]; then echo "workload seeds that failed:$$failed"; exit 1; fi
+	  echo "$$test seed $$seed: $$verdict, $$(grep 'FIGURE resident_lookup_cycles_max' $$log || echo 'no latency figure'), $$(grep 'FIGURE waited_answer_cycles_max' $$log || echo 'no waited figure')"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed="$$failed $$test:$$seed"; fi; \
+	done; done; echo "$(words $(LOOKUP_SEEDS)) seeds of $(LOOKUP_TESTS) in $$((SECONDS - start)) s"; \
+	if [ -n "$$failed" ]; then echo "runs that failed:$$failed"; exit 1; fi
 
 # Other buffer depths
 # The bench built with PUB_DEPTH 6 and 8 (copies of the package, as the bench
