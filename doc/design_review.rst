@@ -909,3 +909,61 @@ with scratch harnesses that are not kept in the repository.
      - harness not kept, unmutated RTL: 30, 29, 30, 29, 27 and 23 cycles at
        seeds 15 to 20, 19 at every seed without the load. The fill_race run
        has no other traffic and sees 22
+
+Revision 1.3
+------------
+
+A reading of the response merge and the request port hold against the
+interface after release 1.2 found these. Revision 1.3 changes the top only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14. An answer after a wait had no bound while the fabric sent
+       requests that the pipeline answers. The merge wrote it only into a
+       cycle left free by another request answered otherwise, or while the
+       response FIFO looked nearly dry, which at two requests in three fabric
+       cycles or more it never does. After a refitting update and a lookup
+       of its slot, a stream of lookups into the other banks left both
+       unanswered for as long as it lasted.
+     - serious
+     - Slot tokens (design plan, "Answers after a wait"). The fabric side
+       writes a token into the request FIFO in a cycle without a request, or
+       keeps ``req_ready`` low for one cycle when the merge has waited past
+       1,024 counted cycles, and the token's own response cycle is free for
+       the answer. The interface states the bound, 2,660 core cycles after
+       the bank's answer for map traffic.
+     - waited_stream run: on revision 1.2 the refitting update is still
+       unanswered at the end of a stream of 3,470 core cycles, at 800 and
+       533 M/s; on revision 1.3 within its bound
+   * - R15. A write through the port-idle path ignored the slots that were
+       due, so two answers written just ahead of a pipeline response at a
+       low rate could push it one fabric cycle later.
+     - moderate
+     - A port-idle write now needs no request due in the next two cycles,
+       derived in the design plan. Below the full rate the soft tokens serve
+       instead.
+     - the low-rate sweep of the waited_stream run (resident lookups at one
+       request in 2 to 5 fabric cycles over the clock phase)
+   * - R16. A counted-fill report (a waited-class beat with status RESET)
+       popped only where an answer could be written, so under R14's stream
+       FILL_STATUS was not updated and the beat held its bank's waited
+       credit.
+     - moderate
+     - Such beats pop in any cycle in which no waited-class answer is
+       written, in a round robin of their own.
+     - waited_stream run, a one-beat pointer fill during the stream
+   * - R17. The request port hold's "requests accepted before it falls
+       still find room" holds only for traffic whose slots take the banks in
+       turn, and the interface still gave 12 park places in one row.
+     - minor
+     - The interface qualifies the claim, says what other traffic sees (a
+       request may wait in the bank for a place, nothing is lost), and gives
+       9 places throughout.
+     - interface text, and a one-bank run at the full rate that checks
+       every answer

@@ -8,6 +8,36 @@ once, but chip integration sees a single routed block with one abstract, one
 timing model per corner, one GDS and one netlist. The port behaviour is given
 in the interface specification.
 
+Revision 1.3
+------------
+
+Revision 1.3 changes the top only, so that every answer after a wait (an
+access of an overflowed slot, a spilling or refitting update, a parked
+access, an evict) reaches the response port within a bound under any
+traffic that the request port takes (interface specification, "Answers
+after a wait"; design review, "Revision 1.3"). For integration:
+
+* ``req_ready`` can now also fall for single fabric cycles: once an answer
+  after a wait has waited long while every request cycle brings a request,
+  the engine keeps one request cycle free for it, at most one cycle in six
+  and only until no answer waits. Below the full rate it uses cycles that
+  bring no request and ``req_ready`` does not fall for it. The sustained
+  workload never triggers it in the bench (800.0 M/s at seeds 1 to 200).
+* Bounds with ``resp_ready`` and ``evict_ready`` high: an answer after a
+  wait is taken within 2,660 core cycles of its bank's answer during map
+  traffic (58 more for each configuration packet), and a lookup parked
+  behind an update of its slot within 2,688 core cycles of the update's
+  answer, whatever the other banks are sent. The 28 cycles that releases
+  1.0 to 1.2 gave for the parked lookup hold only with the other banks
+  idle; that is their erratum.
+* Traffic that sends more than two requests of one bank in ten fabric
+  cycles can fill that bank's park queue of 9 places before the hold takes
+  effect. A request then waits in the bank, holding up those behind it, and
+  nothing is lost.
+* Outline, pins, supply straps, clocks, scan ports and the partitions'
+  databases are release 1.2's. Cells and the ECO counts are under
+  `Steppings`_, clock arrivals under `Clocks`_.
+
 Revision 1.2
 ------------
 

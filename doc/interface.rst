@@ -362,11 +362,12 @@ back for as long as the full rate lasts. Two rules keep that from reaching
 resident lookups. Every bank sends a response answered from its pipeline a
 fixed number of cycles after the request reached it, and the spine delays the
 near banks' responses to match the far banks', so such responses reach the
-port in their turn. Responses answered after a wait (an access of the
-overflow store, a parked access, an evict) queue on the core side behind
-them, so they only take port cycles that the pipeline leaves free. Traffic
-that sends several updates in a row to one bank at the full rate has no
-bound, because the bank takes an update only every two core cycles.
+port in their turn. Answers after a wait (an access of the overflow store, a
+parked access, an evict) queue on the core side behind them and take only
+port cycles that the pipeline leaves free, or that the engine keeps free at
+the request port (`Answers after a wait`_). Traffic that sends several
+updates in a row to one bank at the full rate has no bound, because the bank
+takes an update only every two core cycles.
 
 Request port hold
 ~~~~~~~~~~~~~~~~~
@@ -377,25 +378,61 @@ entries. Updates and evicts that find the bank's pending-update buffer or
 message places in use wait there too, so an accepted request never holds up
 the bank's other slots. While any bank has fewer than three entries free,
 ``req_ready`` is low: it falls within five fabric cycles of the bank's
-shortage, and requests accepted before it falls still find room. Traffic
-that needs the overflow store more often than the sustained-rate conditions
-allow, or that waits on an evict held by ``evict_ready``, is therefore taken
-more slowly than 800 M/s, and every request that is accepted is answered
-within the bounds above. The sustained workload does not raise the hold.
+shortage. In traffic whose slots take the banks in turn, requests accepted
+before it falls still find room. Traffic that sends more than two requests
+of one bank in ten fabric cycles can fill the park queue before the hold
+takes effect, and a request of that bank then waits in the bank for a place,
+holding up the requests behind it until an entry leaves the queue. Nothing
+is lost, and every request is answered. Traffic that needs the overflow
+store more often than the sustained-rate conditions allow, or that waits on
+an evict held by ``evict_ready``, is therefore taken more slowly than 800
+M/s. The sustained workload does not raise the hold.
 
 A lookup accepted within the fill interval (below) after a fill of its slot
 waits for that fill and is not resident.
 
-A lookup accepted while an update of its slot is still unanswered waits for
-that update. If the update leaves the line compressed and ``resp_ready`` is
-held high, the lookup is answered at most 28 core cycles after the update,
-counted between the two ``fab_clk`` edges at which their responses are
-taken, as long as its bank is sent nothing meanwhile but evicts of other
-slots. An evict or fill of another slot never holds it back, even one whose
-block is still on its way from the overflow store. For example, after an
-update of slot 0x183 (line 0x60 of bank 3) that refits the line, a lookup of
-the slot is answered within the 28 cycles while an evict of slot 0x103 (line
-0x40) waits for its block.
+Answers after a wait
+~~~~~~~~~~~~~~~~~~~~
+
+An answer after a wait is the response to an access of an overflowed slot,
+an update that spills or refits, an access parked behind an earlier access,
+evict or fill of its slot, or an evict. Configuration answers and the
+FILL_STATUS count of a counted fill travel the same way. Such an answer
+takes a response port cycle that no response of the pipeline needs. At one
+request per fabric cycle there is such a cycle only where a request was
+answered otherwise, so an answer that has waited long makes one: the engine
+then keeps ``req_ready`` low for single fabric cycles, at most one in six,
+until no answer waits. In traffic below the full rate the engine uses the
+fabric cycles that bring no request instead, and ``req_ready`` does not
+fall for it. In the sustained workload ``req_ready`` does not fall for it
+either (`Sustained rate and latency`_).
+
+With ``resp_ready`` and ``evict_ready`` held high, and while no bank waits
+for a park place as described under `Request port hold`_:
+
+* Once its bank has given an answer after a wait, it is taken at the
+  response port within 2,660 core cycles, whatever lookups, updates and
+  evicts the request port takes meanwhile, and 58 core cycles later for
+  each configuration packet that it takes. An answer after a wait that
+  waits only on the overflow store or on an evict, and the FILL_STATUS
+  count of a counted fill, therefore come at most that much later than in
+  an otherwise idle engine, as long as the request's own bank and the
+  overflow store are sent nothing else meanwhile. An access parked behind
+  an earlier access of its slot waits for that access's answer first, so
+  each link of such a chain can add as much.
+* A lookup accepted while an update of its slot is still unanswered waits
+  for that update. If the update leaves the line compressed, the lookup is
+  answered at most 2,688 core cycles after the update, counted between the
+  two ``fab_clk`` edges at which their responses are taken, as long as its
+  bank is sent nothing meanwhile but evicts of other slots, whatever the
+  other banks are sent. With the other banks idle, it is answered within
+  28 core cycles. An evict or fill of another slot never holds it back,
+  even one whose block is still on its way from the overflow store. For
+  example, after an update of slot 0x183 (line 0x60 of bank 3) that refits
+  the line, a lookup of the slot is answered within these bounds while an
+  evict of slot 0x103 (line 0x40) waits for its block.
+
+Latencies are counted as for resident lookups, in core cycles rounded up.
 
 Meeting cases
 -------------
@@ -455,7 +492,7 @@ taken at the request port.
      - they are parked in the bank, and ``req_ready`` falls while the park
        queue is short of room, as under `Request port hold`_. Traffic whose
        slots do not take the banks in turn can still fill the park queue
-       (12 entries); the bank then takes no more requests until an entry
+       (9 entries). The bank then takes no more requests until an entry
        leaves it
    * - response backlog
      - see `Response backlog`_

@@ -440,8 +440,10 @@ still pass waited-class ones.
 Every request that steering sends to a bank owns one cycle at the merge, 14
 core cycles after it left, when its pipeline-class response arrives. The
 merge writes a waited-class response or a configuration answer only in such
-a cycle left empty (because that request was answered otherwise), or while
-the response FIFO holds fewer than 2 entries as the core side sees it.
+a cycle left empty (because that request was answered otherwise, or because
+it belongs to a slot token), or while the response FIFO holds fewer than 2
+entries as the core side sees it and no request is due in the next two
+cycles (`Answers after a wait`_).
 
 Credit counts
 ~~~~~~~~~~~~~
@@ -638,6 +640,8 @@ these runs did a new request meet a full queue. The unbounded set-up traffic
 of the same runs (a stream of updates into one bank) also fills the queue
 and then waits at stage 0, as the interface allows for it.
 
+Latency of a resident lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The path of a lookup to the far bank, at the worst clock phase, was first
 planned with the response sent at stage 4:
@@ -720,6 +724,133 @@ every other shortage parks the access, and the request port
 stops before the park queue can fill (`Waits of a new request`_, `Request
 port hold`_). Before acceptance a request waits only at the pins, where the
 latency is not counted.
+
+Answers after a wait
+~~~~~~~~~~~~~~~~~~~~
+
+A request answered after a wait owns its response cycle 14 core cycles after
+steering sent it, but its answer comes later: an overflow access needs the
+store's read, a parked access waits for the access ahead of it. So the merge
+writes it into a later cycle that some other request leaves free. Up to
+release 1.2 it had two sources of such cycles: the slot of another request
+answered otherwise, and the moment the response FIFO ran nearly dry (fewer
+than 2 entries as the core side counts them). Neither comes while the fabric
+sends requests that the pipeline answers. The core side counts each FIFO
+entry for at least five core cycles (both pointer synchronizers), so at two
+requests in three fabric cycles or more the FIFO never looks dry, and a
+stream of resident lookups into the other banks left a refitting update and
+the lookup parked behind it unanswered for as long as it lasted. With four
+such answers a bank's waited credits are spent, and its parked accesses and
+counted fills stop too.
+
+At the full rate the response port has exactly one cycle for each request,
+so the only way to get a cycle for such an answer is to take one request
+fewer. Revision 1.3 does it with slot tokens. A token is a word with bit 58
+set that the fabric side writes into the request FIFO in a cycle in which it
+accepts no request. Steering passes it on at once without a bank, and the
+merge counts it like a request sent on, so 14 cycles later it owns a free
+cycle at exactly the place in the response stream that the missing request
+would have had. Nothing that the pipeline answers moves. The fabric side
+writes tokens in two ways:
+
+* soft tokens, in every cycle without a request while the merge's
+  ``slot_soft`` level is high, which costs the requester nothing, and
+* forced tokens, one for each toggle of the merge's ``slot_request``, for
+  which the fabric side drops ``req_ready`` for one cycle.
+
+The merge keeps a count of how long answers have waited (``wait_count``).
+It rises by one in each cycle in which a waited-class answer or a
+configuration answer waits, the FIFO takes writes (``write_allowed``) and no
+waited-class answer is written, falls by ``SLOT_CREDIT`` = 64 with each
+waited-class answer written, and is cleared when none waits. ``slot_soft``
+is high from a count of ``SLOT_SOFT`` = 8. At ``SLOT_FORCE`` = 1,024 the merge
+becomes starved, stays so until nothing waits, and asks for one forced token
+at a time, the next one once steering has passed a token on. The credit
+keeps a stream of answers that are each written after a short wait from
+adding up to a long one, and a single long gap still triggers.
+
+The port-idle path stays for an idle engine, but a write through it must not
+push back a pipeline-class response. An answer written at core cycle c is
+visible at the fabric side two or three fabric cycles later, as is a
+response written at c + d. With the FIFO nearly empty, the two can meet at
+one fabric edge only for d of 2 or less (1.87 ns is under two fabric
+cycles, 2.81 ns is not), so the port-idle write now also needs no request
+due in the next two cycles. Below the full rate the soft tokens take over
+where this closes the path.
+
+Counted-fill reports (a waited-class beat with status RESET) need no port
+cycle. They used to pop only where an answer could be written, so under the
+same stream FILL_STATUS was not updated and the beat held its bank's waited
+credit. They now pop in any cycle in which no waited-class answer is
+written, in a round robin of their own.
+
+The bound on an answer after a wait follows from the count. Take an answer
+A that reaches the merge while the fabric sends lookups, updates and evicts,
+with ``resp_ready`` held high (so the FIFO takes writes) and steering not
+held by a bank that waits at stage 0 for a park place.
+
+==========================================================  ==============
+step                                                        core cycles
+==========================================================  ==============
+waits before the merge is starved: 1,024 counted cycles,    1,999
+plus 64 for each of at most 15 answers written ahead of A
+(three ahead in its bank's queue and one from each other
+bank before each of A's bank's turns), and those 15 writes
+starved register and first toggle                           2
+15 further tokens for the answers ahead of A, each at most  600
+10 cycles after the last, plus 30 while it waits in the
+request FIFO behind up to 15 requests that steering sends
+one per two cycles
+last toggle to the token's write into the request FIFO      6
+(5 ns: two synchronizer stages, phase, the token register,
+the write)
+token's write to its cycle at the response port, as a       53
+resident lookup's 17 fabric cycles plus the 30 cycles in
+the request FIFO (49.4 ns)
+total                                                       2,660
+==========================================================  ==============
+
+A token's round trip, from one toggle to the next, is two synchronizer
+stages and a fabric cycle of phase, the token register and the write
+(5 ns), the write pointer's synchronizer and steering's read (2.81 ns), and
+two core registers (1.87 ns), 9.7 ns or 10 core cycles. It is at least 7.5
+ns, six fabric cycles, so forced tokens take at most one request port cycle
+in six, and only while an answer has waited past ``SLOT_FORCE``.
+
+Configuration packets add to the bound. A configuration answer is written
+ahead of waited-class answers and leaves the count as it is in its cycle.
+The next packet is sent only once the answer is taken, and the answer is
+valid two cycles after that at the earliest, so such writes come at most one
+in three cycles. Each packet also brings its own free cycle, and holds
+steering until the answer ahead of it is taken, which its own cycle ensures
+within 17 cycles. One packet therefore costs A at most its write cycle, 17
+cycles of steering and one token's round trip of 40 for a cycle that its
+answer took early, 58 core cycles in all. For a lookup parked behind an
+update of its slot, the interface adds the 28 cycles that its bank takes
+after the update's answer when the merge is free, which the fill_race run
+checks.
+
+The sustained workload takes no forced token in the bench. Each of its
+requests that needs the overflow store leaves its own cycle free, and an
+answer waits only for the next such cycle, so the count rises only while no
+request of the overflow store passes, and falls by 64 with each answer
+written. A probe copy of the merge, not kept, printed at most 467 against
+1,024 for the workload at seeds 1 to 200, and every seed runs at 800.0 M/s
+(``make bench-lookup-seeds``), which a single forced token would lower to
+799.8. The interface puts no lower limit on the workload's share of overflow
+requests, and they come at random, so a longer stream than the bench's 4,000
+requests can still reach 1,024 now and then. Each time it costs one request
+port cycle for each answer that waits.
+
+The count first also rose in the cycles of configuration answers, which
+makes the bound simpler. That netlist missed setup on the top's global
+routes by 63.2 ps, where the clock tree came out differently and hold repair
+added 2,200 buffers, and was not kept (run record of revision 1.3).
+
+The cost in logic is a counter of 11 bits with its compare and subtract, a
+toggle and a level across the domains, one more bit in each request FIFO
+entry, a token path in steering and the counted-fill round robin: the top's
+synthesized cells went from 22,426 to 22,712.
 
 Floorplan
 ---------
@@ -1238,6 +1369,31 @@ the bench:
        configuration requests included, with ``resp_ready`` and
        ``evict_ready`` dropped at random and six resets of random kind at
        random times (joint resets up to 9 ns apart)
+   * - waited_stream, seed 15
+     - in bank 0 a refitting update with a lookup of its slot behind it, a
+       spilling update with the bank's spares used up, a lookup and an
+       evict of an overflowed slot, each at the head of a stream of lookups
+       of compressed slots of banks 1 to 3 lasting 2,600 fabric cycles, at
+       800 and at 533 M/s, with counted fills during the streams. Each
+       answer within its idle latency plus 2,660 core cycles, the parked
+       lookup within 2,688 of the update's answer, FILL_STATUS likewise, and
+       ``fill_ready`` never held low for a waited credit. Also run at seeds 1
+       to 200 by ``make bench-lookup-seeds``
+   * - parked_probe, seeds 16 to 21
+     - a lookup parked behind a refitting update in bank 0 with two or three
+       evicts of other bank-0 slots behind it, while two or three other
+       banks take lookups, updates and spilling updates of overflowed slots
+       as fast as the request port allows. The lookup within 2,688 core
+       cycles of the update's answer, every answer checked
+   * - every bounded run
+     - each kind of answer after a wait is timed per bank in an idle engine
+       at the run's end; loaded answers are held to that latency plus 2,660
+       core cycles, parked accesses to 2,688 after the previous answer of
+       their slot, and ``FIGURE waited_answer_cycles_max`` is printed. The
+       rate run adds banks in turn at one request in 2 to 5 fabric cycles
+       in eight passes over the clock phase (every resident lookup at most
+       24), and overflow_mix 800 requests to bank 2 alone at the full rate,
+       all answered
    * - protocol-model cases (inside spill)
      - P-1 to P-5 on slots 0x000 and 0x004 of bank 0, and the message
        model's evict-before-lookup case on 0x000 and 0x001, each with 0 to 4
@@ -1416,6 +1572,10 @@ cb8672e     the south spine's beat chains get two stages (A     setup on global 
 f349173     the assertions start after a reset held for 16      gatesim of l2p_overflow, seed 1: Assertion
             cycles                                              failed in g_bank[3].u_bank.u_answer_queue
 ==========  ==================================================  ==============================================
+
+Revisions 1.1, 1.2 and 1.3 changed the RTL again, each for a finding of the
+design review, and the README gives the commit at which each revision's RTL
+was frozen. Revision 1.3 changes the top only (`Answers after a wait`_).
 
 The outline is derived under `Outline`_ from the cell areas of the routed
 partitions. The layout figures of each level (utilization, timing, IR drop,

@@ -81,10 +81,10 @@ module l2p_engine
 
   // Crossing FIFOs
   logic                request_push;
-  logic [57:0]         request_push_word;
+  logic [58:0]         request_push_word;
   logic [INDEX_BITS:0] request_used;
   logic                request_pop;
-  logic [57:0]         request_word;
+  logic [58:0]         request_word;
   logic                request_nonempty;
   logic                response_push;
   logic [42:0]         response_push_word;
@@ -94,7 +94,7 @@ module l2p_engine
   logic                response_nonempty;
 
   l2p_async_fifo #(
-    .WIDTH      (58),
+    .WIDTH      (59),
     .INDEX_BITS (INDEX_BITS)
   ) u_request_fifo (
     .write_clk      (fab_clk),
@@ -131,6 +131,8 @@ module l2p_engine
   // Fabric side
   logic core_open;
   logic core_hold;
+  logic slot_request;
+  logic slot_soft;
 
   l2p_fabric_side #(
     .INDEX_BITS (INDEX_BITS)
@@ -143,6 +145,8 @@ module l2p_engine
     .fab_core_reset     (fab_core_reset),
     .core_open          (core_open),
     .core_hold          (core_hold),
+    .slot_soft          (slot_soft),
+    .slot_request       (slot_request),
     .req_valid          (req_valid),
     .req_ready          (req_ready),
     .req_opcode         (req_opcode),
@@ -173,6 +177,8 @@ module l2p_engine
   logic [3:0]  rq_credit;
   logic [3:0]  rq_hold;
   logic        rq_granted;
+  logic        request_sent;
+  logic        slot_token;
   logic        config_valid;
   logic [2:0]  config_opcode;
   logic [7:0]  config_address;
@@ -196,6 +202,8 @@ module l2p_engine
     .request_nonempty  (request_nonempty),
     .request_word      (request_word),
     .request_pop       (request_pop),
+    .request_sent      (request_sent),
+    .slot_token        (slot_token),
     .rq_valid          (rq_valid),
     .rq_opcode         (rq_opcode),
     .rq_line           (rq_line),
@@ -271,7 +279,10 @@ module l2p_engine
     .answer_tag     (answer_tag),
     .answer_data    (answer_data),
     .answer_taken   (answer_taken),
-    .issued         (request_pop),
+    .issued         (request_sent),
+    .token          (slot_token),
+    .slot_soft      (slot_soft),
+    .slot_request   (slot_request),
     .counted_fill   (counted_fill),
     .counted_slot   (counted_slot),
     .response_push  (response_push),

@@ -3,7 +3,11 @@
 // reset. An accepted request is written into the request FIFO in its own
 // cycle, and only its tag is registered, on its way into the tag table. After
 // a core reset the FIFO pair is flushed and we walk the tag table once,
-// answering RESET for every tag still set, while req_ready stays low.
+// answering RESET for every tag still set, while req_ready stays low. While
+// the response merge has responses waiting for a response port cycle, we
+// write a slot token into the request FIFO in each cycle that takes no
+// request, and for each token that it asks for by a toggle, we keep the
+// request port free for one cycle and write a token in it.
 module l2p_fabric_side
   import l2p_pkg::*;
 #(
@@ -17,6 +21,8 @@ module l2p_fabric_side
   input  logic         fab_core_reset,
   input  logic         core_open,
   input  logic         core_hold,
+  input  logic         slot_soft,
+  input  logic         slot_request,
 
   // request port
   input  logic         req_valid,
@@ -36,7 +42,7 @@ module l2p_fabric_side
 
   // request FIFO, write side
   output logic         request_push,
-  output logic [57:0]  request_word,
+  output logic [58:0]  request_word,
   input  logic [INDEX_BITS:0] request_used,
 
   // response FIFO, read side
@@ -73,6 +79,13 @@ module l2p_fabric_side
   logic         scan_advance;
   logic         output_clk;
   logic [INDEX_BITS+1:0] reserved;
+  logic         slot_synced;
+  logic         slot_seen;
+  logic         soft_synced;
+  logic         token_next;
+  logic         token_push;
+  logic         token_free;
+  logic         port_open;
 
   l2p_sync u_open_sync (
     .clk   (fab_clk),
@@ -87,6 +100,22 @@ module l2p_fabric_side
     .rst_n (1'b1),
     .d     (core_hold),
     .q     (hold_synced)
+  );
+
+  // A toggle of the merge's slot request asks for one slot token, and its
+  // soft level for tokens in free cycles
+  l2p_sync u_slot_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (slot_request),
+    .q     (slot_synced)
+  );
+
+  l2p_sync u_soft_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (slot_soft),
+    .q     (soft_synced)
   );
 
   // Tag register
@@ -115,18 +144,33 @@ module l2p_fabric_side
   // The FIFO entries take the request straight from the pins, which saves a
   // fabric cycle of lookup latency. A request accepted in the cycle the FIFO
   // pair stops is dropped, and since its tag is in the table, a core reset
-  // answers it with RESET.
-  assign request_push = accept && fab_run;
-  assign request_word = {req_opcode, req_slot, req_entry, req_addr, req_tag};
+  // answers it with RESET. A slot token is written only in a cycle that
+  // accepts no request; its bit 58 is set and the rest of its word is not
+  // read.
+  assign token_free   = soft_synced && !accept && !token_push && fab_run && open_synced && !answers_pending &&
+                        (request_used < (INDEX_BITS+1)'(DEPTH));
+  assign request_push = (accept || token_push || token_free) && fab_run;
+  assign request_word = {token_push || token_free, req_opcode, req_slot, req_entry, req_addr, req_tag};
 
-  // Ready for the next cycle
-  assign reserved = {1'b0, request_used} + (INDEX_BITS+2)'(request_push);
+  // Ready for the next cycle. A forced token is due once the synchronized
+  // request differs from the last one served, and a token written in a free
+  // cycle serves it too. It takes the next cycle, with req_ready low, even
+  // while the park-room hold stops the port.
+  assign reserved   = {1'b0, request_used} + (INDEX_BITS+2)'(request_push);
+  assign port_open  = fab_run && open_synced && !answers_pending && (reserved < (INDEX_BITS+2)'(DEPTH));
+  assign token_next = port_open && (slot_synced != slot_seen) && !token_push && !token_free;
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      req_ready <= 1'b0;
+      req_ready  <= 1'b0;
+      token_push <= 1'b0;
+      slot_seen  <= 1'b0;
     end else begin
-      req_ready <= fab_run && open_synced && !hold_synced && !answers_pending && (reserved < (INDEX_BITS+2)'(DEPTH));
+      req_ready  <= port_open && !hold_synced && !token_next;
+      token_push <= token_next;
+      if ((token_push || token_free) && (slot_synced != slot_seen)) begin
+        slot_seen <= !slot_seen;
+      end
     end
   end
 

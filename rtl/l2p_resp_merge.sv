@@ -4,15 +4,24 @@
 // we move one response, pipeline class first, while the FIFO holds fewer
 // than THRESHOLD entries as this side sees it. Configuration answers and
 // waited-class responses only fill response slots that the pipeline leaves
-// empty. We also count requests in flight and drop their responses after a
-// fabric reset.
+// empty. A slot token is a request port cycle in which the fabric side took
+// no request, marked in the request FIFO, so its slot is free here. While
+// responses wait, the fabric side writes tokens into cycles without a
+// request (slot_soft); once they have waited long (SLOT_FORCE, below) it
+// keeps the request port free for a cycle for each token that we ask for,
+// one at a time, until none waits. Counted-fill beats need no slot and pop in
+// any cycle in which no waited-class response is written. We also count
+// requests in flight and drop their responses after a fabric reset.
 module l2p_resp_merge
   import l2p_pkg::*;
 #(
   parameter int INDEX_BITS     = 4,
   parameter int THRESHOLD      = 12,
   parameter int IDLE_THRESHOLD = 2,
-  parameter int PIPE_LATENCY   = 14
+  parameter int PIPE_LATENCY   = 14,
+  parameter int SLOT_SOFT      = 8,
+  parameter int SLOT_FORCE     = 1024,
+  parameter int SLOT_CREDIT    = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,8 +47,14 @@ module l2p_resp_merge
   input  logic [31:0]  answer_data,
   output logic         answer_taken,
 
-  // requests sent on by steering
+  // requests sent on by steering, and slot tokens
   input  logic         issued,
+  input  logic         token,
+
+  // to the fabric side: tokens wanted in free cycles, and a toggle for each
+  // token for which the request port is kept free
+  output logic         slot_soft,
+  output logic         slot_request,
 
   // counted fills
   output logic         counted_fill,
@@ -84,6 +99,15 @@ module l2p_resp_merge
   logic [3:0]        waited_popped;
   logic              issued_seen;
   logic              answered;
+  logic [3:0]        answer_heads;
+  logic [3:0]        fill_heads;
+  logic [1:0]        fill_pick;
+  logic [1:0]        fill_pointer;
+  logic              take_fill;
+  logic              waiting;
+  logic [$clog2(SLOT_FORCE+1)-1:0] wait_count;
+  logic              starved;
+  logic              token_pending;
 
   // Lowest set bit. Bit 3 is the choice when bits 2 to 0 are clear, so it is
   // not read.
@@ -147,7 +171,9 @@ module l2p_resp_merge
     );
 
     // A waited-class beat with status RESET reports a counted fill
-    assign waited_fill[b] = (waited_head[b][42:40] == ST_RESET);
+    assign waited_fill[b]  = (waited_head[b][42:40] == ST_RESET);
+    assign answer_heads[b] = waited_valid[b] && !waited_fill[b];
+    assign fill_heads[b]   = waited_valid[b] && waited_fill[b];
 
     // Credits to the bank, the whole queue first, then one a pop
     always_ff @(posedge clk) begin
@@ -181,7 +207,7 @@ module l2p_resp_merge
     if (!rst_n) begin
       due <= '0;
     end else begin
-      due <= {due[PIPE_LATENCY-2:0], issued};
+      due <= {due[PIPE_LATENCY-2:0], issued || token};
     end
   end
 
@@ -191,22 +217,29 @@ module l2p_resp_merge
   // The FIFO write is qualified only by registers. write_allowed falls a
   // cycle after core_run, and a response written in that cycle is flushed
   // with the FIFO pair before the fabric side can read it.
+  // A write while the port is about to run dry takes a cycle that is free
+  // only if no request is due in the next two cycles: two responses written
+  // just ahead of a pipeline-class one could otherwise reach the fabric
+  // side at its fabric edge and push it back a cycle.
   assign real_go  = discard || write_allowed;
-  assign other_go = discard || (write_allowed && (slot_free || port_idle));
+  assign other_go = discard || (write_allowed && (slot_free ||
+                    (port_idle && !due[PIPE_LATENCY-2] && !due[PIPE_LATENCY-3])));
 
   assign pipe_any    = real_go && (|pipe_valid);
-  assign waited_any  = other_go && (|waited_valid);
+  assign waited_any  = other_go && (|answer_heads);
   assign pipe_pick   = round_robin(pipe_valid, pipe_pointer);
-  assign waited_pick = round_robin(waited_valid, waited_pointer);
+  assign waited_pick = round_robin(answer_heads, waited_pointer);
+  assign fill_pick   = round_robin(fill_heads, fill_pointer);
 
   assign take_pipe   = pipe_any;
   assign take_answer = !pipe_any && other_go && answer_valid;
   assign take_waited = !pipe_any && !take_answer && waited_any;
+  assign take_fill   = (discard || core_run) && !take_waited && (|fill_heads);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       pipe_pop[b]   = take_pipe && (pipe_pick == 2'(b));
-      waited_pop[b] = take_waited && (waited_pick == 2'(b));
+      waited_pop[b] = (take_waited && (waited_pick == 2'(b))) || (take_fill && (fill_pick == 2'(b)));
     end
   end
 
@@ -221,19 +254,19 @@ module l2p_resp_merge
   end
 
   assign answer_taken = take_answer;
-  assign real_popped  = take_answer || take_pipe || (take_waited && !waited_fill[waited_pick]);
+  assign real_popped  = take_answer || take_pipe || take_waited;
 
   // Counted fills reach the register a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counted_fill <= 1'b0;
     end else begin
-      counted_fill <= take_waited && waited_fill[waited_pick];
+      counted_fill <= take_fill;
     end
   end
 
   always_ff @(posedge clk) begin
-    counted_slot <= {waited_head[waited_pick][9:0], waited_pick};
+    counted_slot <= {waited_head[fill_pick][9:0], fill_pick};
   end
 
   assign response_push = real_popped && !discard;
@@ -243,12 +276,53 @@ module l2p_resp_merge
     if (!rst_n) begin
       pipe_pointer   <= '0;
       waited_pointer <= '0;
+      fill_pointer   <= '0;
     end else begin
       if (take_pipe) begin
         pipe_pointer <= pipe_pick + 1'b1;
       end
       if (take_waited) begin
         waited_pointer <= waited_pick + 1'b1;
+      end
+      if (take_fill) begin
+        fill_pointer <= fill_pick + 1'b1;
+      end
+    end
+  end
+
+  // Slot tokens
+  // wait_count rises in each cycle in which a response waits, the FIFO takes
+  // writes and none is written, and falls by SLOT_CREDIT with each
+  // waited-class response written. From SLOT_SOFT on, the fabric side
+  // fills its free request cycles with tokens. From SLOT_FORCE on we are
+  // starved until none waits, and ask for one forced token at a time, the
+  // next once steering has passed a token on. A token lost to a reset of the
+  // FIFO pair ends the wait for it at the discard or at the core reset.
+  assign waiting = answer_valid || (|answer_heads);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count    <= '0;
+      starved       <= 1'b0;
+      token_pending <= 1'b0;
+      slot_request  <= 1'b0;
+      slot_soft     <= 1'b0;
+    end else begin
+      if (!waiting || discard) begin
+        wait_count <= '0;
+      end else if (take_waited) begin
+        wait_count <= (wait_count > ($bits(wait_count))'(SLOT_CREDIT)) ?
+                      wait_count - ($bits(wait_count))'(SLOT_CREDIT) : '0;
+      end else if (write_allowed && !take_answer && (wait_count != ($bits(wait_count))'(SLOT_FORCE))) begin
+        wait_count <= wait_count + 1'b1;
+      end
+      slot_soft <= waiting && !discard && (wait_count >= ($bits(wait_count))'(SLOT_SOFT));
+      starved   <= waiting && !discard && (starved || (wait_count == ($bits(wait_count))'(SLOT_FORCE)));
+      if (starved && !token_pending && core_run && !discard) begin
+        slot_request  <= !slot_request;
+        token_pending <= 1'b1;
+      end else if (token || discard) begin
+        token_pending <= 1'b0;
       end
     end
   end

@@ -9,8 +9,10 @@ module l2p_steer
 
   // request FIFO, read side
   input  logic         request_nonempty,
-  input  logic [57:0]  request_word,
+  input  logic [58:0]  request_word,
   output logic         request_pop,
+  output logic         request_sent,
+  output logic         slot_token,
 
   // bank request links
   output logic [3:0]   rq_valid,
@@ -33,6 +35,7 @@ module l2p_steer
   input  logic         config_busy
 );
 
+  logic        token;
   logic [2:0]  opcode;
   logic [11:0] slot;
   logic [2:0]  entry;
@@ -46,13 +49,15 @@ module l2p_steer
   logic [3:0]  credit_ok;
   logic [3:0][3:0] credits;
 
-  assign {opcode, slot, entry, addr, tag} = request_word;
+  assign {token, opcode, slot, entry, addr, tag} = request_word;
   assign bank         = slot[1:0];
-  assign bank_request = (opcode == OP_LOOKUP) || (opcode == OP_UPDATE) || (opcode == OP_EVICT);
+  assign bank_request = !token && ((opcode == OP_LOOKUP) || (opcode == OP_UPDATE) || (opcode == OP_EVICT));
 
   // Head of line waits for its bank's credit or the configuration unit.
   // A request sent last cycle is taken from the count a cycle late, so the
-  // count's adder stays off the FIFO read path.
+  // count's adder stays off the FIFO read path. A slot token, which the
+  // fabric side writes in a cycle that it kept free of requests, goes on at
+  // once: it only marks that cycle for the response merge.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       credit_ok[b] = rq_valid[b] ? (credits[b] > 4'd1) : (credits[b] != 4'd0);
@@ -60,9 +65,11 @@ module l2p_steer
   end
 
   assign send = core_run && request_nonempty &&
-                (bank_request ? credit_ok[bank] : !config_busy);
+                (token || (bank_request ? credit_ok[bank] : !config_busy));
 
-  assign request_pop = send;
+  assign request_pop  = send;
+  assign request_sent = send && !token;
+  assign slot_token   = send && token;
 
   // Request link register
   l2p_clock_gate u_link_gate (
@@ -118,7 +125,7 @@ module l2p_steer
   end
 
   // Configuration packets and reserved opcodes
-  assign config_valid   = send && !bank_request;
+  assign config_valid   = send && !token && !bank_request;
   assign config_opcode  = opcode;
   assign config_address = slot[7:0];
   assign config_data    = addr;
