@@ -241,7 +241,7 @@ bench-lookup-seeds: $(BUILD)/bench/obj/bench
 # that fills the pending-update buffer, and the runs of answers after a wait. +expect_pub_depth makes each run check
 # that PARAMS reads the depth built. Fails on any failed run.
 BENCH_DEPTHS ?= 6 8
-BENCH_DEPTH_TESTS ?= rate workload overflow_mix ordering waited_stream parked_probe
+BENCH_DEPTH_TESTS ?= codec rate workload overflow_mix ordering
 
 define bench_depth
 $(BUILD)/bench_depth_$(1)/files.f: always

@@ -68,7 +68,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1 +more_seeds=17,25,26,29,31,35,46,48,49,112,149,191",
-      "+test=codec +seed=2",
+      "+test=codec +seed=2 +more_seeds=16,17,18,19,20,21",
       "+test=spill +seed=3",
       "+test=rate +seed=4",
       "+test=exhaust +seed=5",
@@ -78,9 +78,7 @@
       "+test=reset_sweep +seed=9",
       "+test=random +seed=10 +more_seeds=11",
       "+test=overflow_mix +seed=13",
-      "+test=ordering +seed=14",
-      "+test=waited_stream +seed=15",
-      "+test=parked_probe +seed=16 +more_seeds=17,18,19,20,21"
+      "+test=ordering +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1296,7 +1296,9 @@ the bench:
        addresses, read-only writes and opcodes 3, 6 and 7. Fills over an
        overflowed slot, compressed and plain, with FREE_BLOCKS after each.
        Pointer and malformed one-beat fills stored unmapped and counted in
-       FILL_STATUS, then looked up, updated and evicted
+       FILL_STATUS, then looked up, updated and evicted. Then waited_stream
+       and parked_probe (below), which the run of record carries because
+       sign-off allows twelve runs
    * - spill, seed 3
      - back-to-back updates of one slot that spill and refit in turn, with
        lookups among them. Update then lookup of one slot at every spacing
@@ -1369,7 +1371,7 @@ the bench:
        configuration requests included, with ``resp_ready`` and
        ``evict_ready`` dropped at random and six resets of random kind at
        random times (joint resets up to 9 ns apart)
-   * - waited_stream, seed 15
+   * - waited_stream, inside codec (seed 2)
      - in bank 0 a refitting update with a lookup of its slot behind it, a
        spilling update with the bank's spares used up, a lookup and an
        evict of an overflowed slot, each at the head of a stream of lookups
@@ -1379,7 +1381,7 @@ the bench:
        lookup within 2,688 of the update's answer, FILL_STATUS likewise, and
        ``fill_ready`` never held low for a waited credit. Also run at seeds 1
        to 200 by ``make bench-lookup-seeds``
-   * - parked_probe, seeds 16 to 21
+   * - parked_probe, inside codec (seeds 2 and 16 to 21)
      - a lookup parked behind a refitting update in bank 0 with two or three
        evicts of other bank-0 slots behind it, while two or three other
        banks take lookups, updates and spilling updates of overflowed slots

@@ -12,7 +12,7 @@ work in the runs of record:
 ==============  =========================================================
 run             added
 ==============  =========================================================
-waited_stream   (new, seed 15) in bank 0 a refitting update with a lookup
+waited_stream   (new) in bank 0 a refitting update with a lookup
                 of its slot behind it, a spilling update with the bank's
                 spares used up, a lookup and an evict of an overflowed
                 slot, each at the head of a stream of lookups of
@@ -20,7 +20,7 @@ waited_stream   (new, seed 15) in bank 0 a refitting update with a lookup
                 cycles, at 800 and at 533 M/s, and twelve counted fills
                 whose FILL_STATUS count and ``fill_ready`` are judged the
                 same way
-parked_probe    (new, seeds 16 to 21) a lookup parked behind a refitting
+parked_probe    (new) a lookup parked behind a refitting
                 update in bank 0 with two or three evicts behind it, while
                 two or three other banks take lookups, updates and
                 spilling updates of overflowed slots as fast as the port
@@ -33,8 +33,12 @@ overflow_mix    800 requests to bank 2 alone as fast as the port takes
                 them, every answer checked and all answered
 ==============  =========================================================
 
-On revision 1.2 the bench of record passes 13 of its 14 runs and
-waited_stream fails. The bounds were first set at 1,995 core cycles and
+The sign-off's design check allows at most 12 runs of record, so both new
+runs were then folded into the codec run of record (seed 2, the probe at
+seeds 2 and 16 to 21), and remain as ``+test=waited_stream`` and
+``+test=parked_probe`` for ``make bench-lookup-seeds`` and by hand. As
+separate runs, on revision 1.2 the bench passed 13 of 14 runs and
+waited_stream failed. The bounds were first set at 1,995 core cycles and
 then to the interface's derived 2,660 (parked 2,688), and the run fails the
 same way at both:
 

@@ -4679,6 +4679,9 @@ module l2p_tb;
     wait (started);
     if (test_name == "codec") begin
       test_codec();
+      test_waited_stream();
+      test_counted_fill_stream();
+      test_parked_probe();
       finish_run();
     end
   end
