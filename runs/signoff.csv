@@ -1,9 +1,11 @@
 name,figure,value
-l2p_bank,bench_overflow_mix_rate_mps,551.9
+l2p_bank,bench_fill_ready_low_cycles_max,0
+l2p_bank,bench_overflow_mix_rate_mps,551.5
 l2p_bank,bench_request_rate_mps,800
 l2p_bank,bench_resident_lookup_cycles_max,22
 l2p_bank,bench_spill_updates_per_cycle,0.125
 l2p_bank,bench_spill_updates_per_cycle_all_banks,0.055
+l2p_bank,bench_waited_answer_cycles_max,722
 l2p_bank,cell_area_um2,6459.7
 l2p_bank,core_area_um2,18920.5
 l2p_bank,die_area_um2,19001.2
@@ -11,16 +13,18 @@ l2p_bank,excepted_endpoints,0
 l2p_bank,exceptions,2
 l2p_bank,hold_slack_ns,0.010469
 l2p_bank,period_ns,0.937
-l2p_bank,power_mw,39.9996
+l2p_bank,power_mw,39.6518
 l2p_bank,setup_slack_ns,0.061376
 l2p_bank,synth_cells,35990
 l2p_bank,timed_endpoints,30768
 l2p_bank,wire_length_um,301160
-l2p_bank_eco,bench_overflow_mix_rate_mps,551.9
+l2p_bank_eco,bench_fill_ready_low_cycles_max,0
+l2p_bank_eco,bench_overflow_mix_rate_mps,551.5
 l2p_bank_eco,bench_request_rate_mps,800
 l2p_bank_eco,bench_resident_lookup_cycles_max,22
 l2p_bank_eco,bench_spill_updates_per_cycle,0.125
 l2p_bank_eco,bench_spill_updates_per_cycle_all_banks,0.055
+l2p_bank_eco,bench_waited_answer_cycles_max,722
 l2p_bank_eco,cell_area_um2,6489.92
 l2p_bank_eco,core_area_um2,18920.5
 l2p_bank_eco,die_area_um2,19001.2
@@ -28,51 +32,55 @@ l2p_bank_eco,excepted_endpoints,0
 l2p_bank_eco,exceptions,2
 l2p_bank_eco,hold_slack_ns,0.011266
 l2p_bank_eco,period_ns,0.937
-l2p_bank_eco,power_mw,40.0068
+l2p_bank_eco,power_mw,39.6579
 l2p_bank_eco,setup_slack_ns,0.061385
 l2p_bank_eco,synth_cells,35990
 l2p_bank_eco,timed_endpoints,30768
 l2p_bank_eco,wire_length_um,301621
-l2p_engine,bench_overflow_mix_rate_mps,551.9
+l2p_engine,bench_fill_ready_low_cycles_max,0
+l2p_engine,bench_overflow_mix_rate_mps,551.5
 l2p_engine,bench_request_rate_mps,800
 l2p_engine,bench_resident_lookup_cycles_max,22
 l2p_engine,bench_spill_updates_per_cycle,0.125
 l2p_engine,bench_spill_updates_per_cycle_all_banks,0.055
-l2p_engine,cell_area_um2,7251.52
+l2p_engine,bench_waited_answer_cycles_max,722
+l2p_engine,cell_area_um2,7411.86
 l2p_engine,core_area_um2,124712
 l2p_engine,die_area_um2,124992
-l2p_engine,excepted_endpoints,796
+l2p_engine,excepted_endpoints,808
 l2p_engine,exceptions,14
-l2p_engine,hold_slack_ns,0.007639
+l2p_engine,hold_slack_ns,0.007695
 l2p_engine,max_delays_ns,0.9
 l2p_engine,period_ns,0.937
-l2p_engine,power_mw,204.389
-l2p_engine,setup_slack_ns,0.075695
+l2p_engine,power_mw,202.986
+l2p_engine,setup_slack_ns,0.060652
 l2p_engine,strip_aspect_ratio,5.98616
-l2p_engine,synth_cells,22426
-l2p_engine,timed_endpoints,48320
-l2p_engine,wire_length_um,714102
-l2p_engine_eco,bench_overflow_mix_rate_mps,551.9
+l2p_engine,synth_cells,22712
+l2p_engine,timed_endpoints,48476
+l2p_engine,wire_length_um,730729
+l2p_engine_eco,bench_fill_ready_low_cycles_max,0
+l2p_engine_eco,bench_overflow_mix_rate_mps,551.5
 l2p_engine_eco,bench_request_rate_mps,800
 l2p_engine_eco,bench_resident_lookup_cycles_max,22
 l2p_engine_eco,bench_spill_updates_per_cycle,0.125
 l2p_engine_eco,bench_spill_updates_per_cycle_all_banks,0.055
-l2p_engine_eco,cell_area_um2,7278.73
-l2p_engine_eco,cells_added_pct,1.09286
-l2p_engine_eco,cells_moved_pct,0.00235023
+l2p_engine_eco,bench_waited_answer_cycles_max,722
+l2p_engine_eco,cell_area_um2,7438.51
+l2p_engine_eco,cells_added_pct,1.05256
+l2p_engine_eco,cells_moved_pct,0
 l2p_engine_eco,core_area_um2,124712
 l2p_engine_eco,die_area_um2,124992
-l2p_engine_eco,excepted_endpoints,796
+l2p_engine_eco,excepted_endpoints,808
 l2p_engine_eco,exceptions,14
-l2p_engine_eco,hold_slack_ns,0.009295
+l2p_engine_eco,hold_slack_ns,0.006923
 l2p_engine_eco,max_delays_ns,0.9
 l2p_engine_eco,period_ns,0.937
-l2p_engine_eco,power_mw,204.438
-l2p_engine_eco,setup_slack_ns,0.075301
+l2p_engine_eco,power_mw,203.027
+l2p_engine_eco,setup_slack_ns,0.06068
 l2p_engine_eco,strip_aspect_ratio,5.98616
-l2p_engine_eco,synth_cells,22426
-l2p_engine_eco,timed_endpoints,48320
-l2p_engine_eco,wire_length_um,714703
+l2p_engine_eco,synth_cells,22712
+l2p_engine_eco,timed_endpoints,48476
+l2p_engine_eco,wire_length_um,731316
 l2p_overflow,bench_cycles,9384
 l2p_overflow,cell_area_um2,3541.04
 l2p_overflow,core_area_um2,12549.2
