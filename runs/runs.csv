@@ -112,3 +112,11 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-24-release-1.2,96ffbe0,bank,ECO release sign-off (PASS),0.061,0,0.011,,0,6489.9
 2026-12-24-release-1.2,96ffbe0,overflow,ECO release sign-off (PASS),0.116,0,0.010,,0,3570.4
 2026-12-24-release-1.2,96ffbe0,top,ECO release sign-off (PASS),0.075,0,0.009,,0,7278.7
+2026-12-24-revision-1.3-top,4818740-,top,route (version B; stopped),-0.063,-4.553,0.020,,,
+2026-12-24-revision-1.3-top,4818740,top,final (version A),0.057,0,0.008,,,
+2026-12-25-release-1.3,44ecdef,bank,sign-off (PASS),0.061,0,0.010,,0,6459.7
+2026-12-25-release-1.3,44ecdef,overflow,sign-off (PASS),0.116,0,0.010,,0,3541.0
+2026-12-25-release-1.3,44ecdef,top,sign-off (PASS),0.061,0,0.008,,0,7411.9
+2026-12-25-release-1.3,44ecdef,bank,ECO sign-off (PASS),0.061,0,0.011,,0,6489.9
+2026-12-25-release-1.3,44ecdef,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
+2026-12-25-release-1.3,44ecdef,top,ECO sign-off (PASS),0.061,0,0.007,,0,7438.5
