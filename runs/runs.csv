@@ -120,3 +120,9 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-25-release-1.3,44ecdef,bank,ECO sign-off (PASS),0.061,0,0.011,,0,6489.9
 2026-12-25-release-1.3,44ecdef,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
 2026-12-25-release-1.3,44ecdef,top,ECO sign-off (PASS),0.061,0,0.007,,0,7438.5
+2026-12-25-release-1.3,44ecdef,bank,release sign-off (PASS),0.061,0,0.010,,0,6459.7
+2026-12-25-release-1.3,44ecdef,overflow,release sign-off (PASS),0.116,0,0.010,,0,3541.0
+2026-12-25-release-1.3,44ecdef,top,release sign-off (PASS),0.061,0,0.008,,0,7411.9
+2026-12-25-release-1.3,44ecdef,bank,ECO release sign-off (PASS),0.061,0,0.011,,0,6489.9
+2026-12-25-release-1.3,44ecdef,overflow,ECO release sign-off (PASS),0.116,0,0.010,,0,3570.4
+2026-12-25-release-1.3,44ecdef,top,ECO release sign-off (PASS),0.061,0,0.007,,0,7438.5
