@@ -938,9 +938,12 @@ interface after release 1.2 found these. Revision 1.3 changes the top only.
        1,024 counted cycles, and the token's own response cycle is free for
        the answer. The interface states the bound, 2,660 core cycles after
        the bank's answer for map traffic.
-     - waited_stream run: on revision 1.2 the refitting update is still
-       unanswered at the end of a stream of 3,470 core cycles, at 800 and
-       533 M/s; on revision 1.3 within its bound
+     - codec run of record, waited_stream phase, and ``make
+       bench-lookup-seeds`` at seeds 1 to 200: on revision 1.2 the
+       refitting update is still unanswered at the end of a stream of 3,470
+       core cycles, at 800 and 533 M/s; on revision 1.3 within 1,129. The
+       parked_probe phase (seeds 2 and 16 to 21): 18 to 23 cycles after the
+       update
    * - R15. A write through the port-idle path ignored the slots that were
        due, so two answers written just ahead of a pipeline response at a
        low rate could push it one fabric cycle later.
@@ -948,8 +951,9 @@ interface after release 1.2 found these. Revision 1.3 changes the top only.
      - A port-idle write now needs no request due in the next two cycles,
        derived in the design plan. Below the full rate the soft tokens serve
        instead.
-     - the low-rate sweep of the waited_stream run (resident lookups at one
-       request in 2 to 5 fabric cycles over the clock phase)
+     - the rate run's low-rate sweep (banks in turn at one request in 2 to
+       5 fabric cycles, eight clock phases): every resident lookup at 22 on
+       both revisions, so the case was not seen reached
    * - R16. A counted-fill report (a waited-class beat with status RESET)
        popped only where an answer could be written, so under R14's stream
        FILL_STATUS was not updated and the beat held its bank's waited
@@ -957,7 +961,9 @@ interface after release 1.2 found these. Revision 1.3 changes the top only.
      - moderate
      - Such beats pop in any cycle in which no waited-class answer is
        written, in a round robin of their own.
-     - waited_stream run, a one-beat pointer fill during the stream
+     - codec run of record, waited_stream phase: twelve pointer fills
+       during the streams; on revision 1.2 FILL_STATUS not updated and
+       ``fill_ready`` low 3,188 cycles, on revision 1.3 never low
    * - R17. The request port hold's "requests accepted before it falls
        still find room" holds only for traffic whose slots take the banks in
        turn, and the interface still gave 12 park places in one row.
@@ -965,5 +971,14 @@ interface after release 1.2 found these. Revision 1.3 changes the top only.
      - The interface qualifies the claim, says what other traffic sees (a
        request may wait in the bank for a place, nothing is lost), and gives
        9 places throughout.
-     - interface text, and a one-bank run at the full rate that checks
-       every answer
+     - interface text, and the overflow_mix run's 800 requests to bank 2
+       alone at the full rate, every answer checked (249.8 M/s taken)
+
+Revision 1.3's mutant sample of the top leaves 26 of 30 and 17 of 20 in
+control logic caught, with the bench of record that includes the runs above
+(``make ci``'s sign-off of lock, design, bench, coverage and mutants on
+968b99c). Survivors 5, 12, 21 and 26 are the mutations that release 1.2's
+sample left under the same numbers, with the reasons given there, and
+control survivors 94 and 107 are release 1.2's 93 and 106. Control survivor
+90 sets ``token_pending`` to 0 in the merge's reset, where it is already 0,
+so it equals the design.

@@ -34,9 +34,10 @@ after a wait"; design review, "Revision 1.3"). For integration:
   cycles can fill that bank's park queue of 9 places before the hold takes
   effect. A request then waits in the bank, holding up those behind it, and
   nothing is lost.
-* Outline, pins, supply straps, clocks, scan ports and the partitions'
-  databases are release 1.2's. Cells and the ECO counts are under
-  `Steppings`_, clock arrivals under `Clocks`_.
+* Outline, pins, supply straps, clock ports, scan ports and the
+  partitions' databases are release 1.2's. The top has 22,701 own
+  cells by sign-off's count (release 1.2: 22,415). The clock arrivals
+  (`Clocks`_) and the ECO counts (`Steppings`_) are revision 1.3's.
 
 Revision 1.2
 ------------
@@ -102,25 +103,27 @@ insertion delay below, measured from the clock pin to the block's registers.
 ========  ========  =======  =======  =======
 clock     stepping  SS       TT       FF
 ========  ========  =======  =======  =======
-core_clk  base      645 ps   500 ps   418 ps
-core_clk  ECO       645 ps   500 ps   418 ps
-fab_clk   base      154 ps   112 ps   90 ps
-fab_clk   ECO       154 ps   112 ps   90 ps
+core_clk  base      752 ps   587 ps   494 ps
+core_clk  ECO       752 ps   587 ps   494 ps
+fab_clk   base      159 ps   116 ps   92 ps
+fab_clk   ECO       159 ps   116 ps   92 ps
 ========  ========  =======  =======  =======
 
 These are the mean clock arrivals at the block's own registers that the
-top's sign-off reports, in both modes alike (run "release-1.2"; release
-1.1 had 713, 556 and 467 ps for core_clk and 159, 116 and 93 ps for
-fab_clk, release 1.0 763, 595 and 500 ps and 153, 111 and 89 ps). The clock
+top's sign-off reports, in both modes alike (run "release-1.3"; release
+1.2 had 645, 500 and 418 ps for core_clk and 154, 112 and 90 ps for
+fab_clk, release 1.1 713, 556 and 467 ps and 159, 116 and 93 ps, release
+1.0 763, 595 and 500 ps and 153, 111 and 89 ps). Revision 1.3's tree
+reaches the partitions' clock pins about 60 ps later than release 1.2's. The clock
 tree is frozen for the ECO, so the two steppings differ by under 1 ps. The
 core figure is 0.69 of a core period at SS: the trunk, built for M7 wires
 from BUFx12f and BUFx16f buffers up to 100 um apart, spans the strip, and
 each partition adds its own tree of about 220 ps (SS) behind its clock
 pin. The trunk is balanced so that the spine's
 stage registers and the partitions' port registers see one clock (design
-plan, "Clock plan"). Sign-off reports a clock skew of 140 ps at SS among
-the block's registers and a port skew of 13 ps (release 1.1: 109 ps and
-10 to 11 ps).
+plan, "Clock plan"). Sign-off reports a clock skew of 147 ps at SS among
+the block's registers and a port skew of 22 ps (release 1.2: 140 and 13
+ps).
 
 Port budgets
 ------------
@@ -245,14 +248,15 @@ time in all four bank placements.
 
 Each level may add at most 4% and move at most 2% of the placed cells of its
 routed base database. The counts below are those of the ECO stage's own
-report on the base databases of revision 1.2 (release 1.1's in brackets):
+report on the base databases of revision 1.3 (release 1.2's in brackets;
+the bank's and the store's are release 1.2's databases):
 
 ========  ================  ======================  =========  =============
 level     placed cells      added (cap)             resized    moved (cap)
 ========  ================  ======================  =========  =============
-bank      42,943 (46,010)   515 (1,717); (646)      4 (13)     0 (858); (10)
+bank      42,943            515 (1,717)             4          0 (858)
 overflow  18,951            468 (758)               163        49 (379)
-top       42,549 (43,239)   465 (1,701); (435)      6 (11)     1 (850); (0)
+top       43,418 (42,549)   457 (1,736); (465)      8 (6)      0 (868); (1)
 ========  ================  ======================  =========  =============
 
 Every added cell is a hold buffer or a buffer on a net over the 120 ps data

@@ -404,8 +404,10 @@ answered otherwise, so an answer that has waited long makes one: the engine
 then keeps ``req_ready`` low for single fabric cycles, at most one in six,
 until no answer waits. In traffic below the full rate the engine uses the
 fabric cycles that bring no request instead, and ``req_ready`` does not
-fall for it. In the sustained workload ``req_ready`` does not fall for it
-either (`Sustained rate and latency`_).
+fall for it. The sustained workload (`Sustained rate and latency`_) rarely
+lets an answer wait that long, and when it does ``req_ready`` falls for one
+cycle per answer; the bench's workload never triggers it at seeds 1 to
+200.
 
 With ``resp_ready`` and ``evict_ready`` held high, and while no bank waits
 for a park place as described under `Request port hold`_:

@@ -12,69 +12,151 @@ macros in all. Two steppings ship: the base layout, and a second stepping
 made by an ECO on each routed base database for a 10 ps hold uncertainty and
 120 ps data transitions.
 
-![Top level after routing (run release-1.2, layouts of 0cb3d74; the base that both steppings share): the hub at the west end, the four banks and the overflow store as blocks between the north and the south spine](doc/images/l2p_engine.png)
+![Top level after routing (run release-1.3, layouts of 968b99c; the base that both steppings share): the hub at the west end, the four banks and the overflow store as blocks between the north and the south spine](doc/images/l2p_engine.png)
 
 ## What is signed off
 
-Revision 1.2 (commit 96ffbe0) is revision 1.1 with the bank's park queue cut
-from 12 places to 9, which brings the bank to its utilization target of 48%
-(49.2% base, 49.4% after the ECO, 2 points allowed). Revision 1.1 had mended
-release 1.0's erratum, resident lookups over the interface's bound of 24
-core cycles in banks-in-turn traffic, at the cost of 10% more bank logic
-(51.9%). Both steppings of all three levels, `l2p_bank`, `l2p_overflow`
-and `l2p_engine` and their ECO configurations (`*_eco.toml`), gave
-**SIGNOFF PASS** in one clean `make signoff` and again from `signoff run
---release` on its build. Setup is met with more margin than in release 1.1
-at the bank and the top, the ECO stays within its caps and adds no flop and
-no clock-tree cell, and flat timing with all four bank placements, scan
-shift through every chain, the four-state reset and every target of the
-own targets check pass on both steppings. The pending list
-(`signoff/pending`) is empty. A probe after the release found one miss of
-the interface specification's own bounds, which the bench of record does
-not cover: a lookup parked behind an update of its slot, answered up to 30
-core cycles after the update (28 allowed) while other banks load the
-response merge (open list).
+Revision 1.3 (commit 44ecdef) is revision 1.2 with a change in the top only:
+every answer after a wait (an access of an overflowed slot, a spilling or
+refitting update, a parked access, an evict) now gets a response port cycle
+within a stated bound under any traffic that the request port takes. Up to
+release 1.2 a stream of requests that the bank pipeline answers could hold
+such answers back for as long as it lasted. The engine now writes slot
+tokens into request cycles that carry no request, and once an answer has
+waited long at the full rate it keeps `req_ready` low for single cycles to
+make room (interface specification, "Answers after a wait"; design plan,
+"Answers after a wait"). The bank and the overflow store are release 1.2's,
+and their databases of both steppings came out identical to release 1.2's.
+Both steppings of all three levels, `l2p_bank`, `l2p_overflow` and
+`l2p_engine` and their ECO configurations (`*_eco.toml`), gave **SIGNOFF
+PASS** in one clean `make signoff` and again from `signoff run --release` on
+its build. The ECO stays within its caps and adds no flop and no clock-tree
+cell, and flat timing with all four bank placements, scan shift through
+every chain, the four-state reset and every target of the own targets check
+pass on both steppings. The pending list (`signoff/pending`) is empty. The
+top's setup margin is smaller than release 1.2's (open list).
 
-Every figure below comes from the run **release-1.2**: `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` on a clean clone of commit 0cb3d74 with
-an empty build folder, whose figures were committed as 96ffbe0 (record
-`runs/2026-12-24-release-1.2.rst`, excerpts in `runs/signoff/`), unless a
+Every figure below comes from the run **release-1.3**: `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` on a clean clone of commit 968b99c with
+an empty build folder, whose figures were committed as 44ecdef (record
+`runs/2026-12-25-release-1.3.rst`, excerpts in `runs/signoff/`), unless a
 row names another run. The base and ECO columns are the first and second
 stepping; earlier releases' figures are in their records.
 
 | target (specification) | bank base | bank ECO | overflow base | overflow ECO | top base | top ECO |
 |---|---|---|---|---|---|---|
 | sign-off verdict of the record run | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| setup at SS, core 1.067 GHz, fabric 800 MHz, 5% OCV (worst of both) | +61.4 ps | +61.4 ps | +115.6 ps | +116.2 ps | +75.7 ps | +75.3 ps |
-| hold at SS / FF, 5 ps base, 10 ps ECO uncertainty | +26.9 / +10.5 ps | +35.5 / +11.3 ps | +24.5 / +10.2 ps | +31.7 / +10.1 ps | +26.4 / +7.6 ps | +31.1 / +9.3 ps |
+| setup at SS, core 1.067 GHz, fabric 800 MHz, 5% OCV (worst of both) | +61.4 ps | +61.4 ps | +115.6 ps | +116.2 ps | +60.7 ps | +60.7 ps |
+| hold at SS / FF, 5 ps base, 10 ps ECO uncertainty | +26.9 / +10.5 ps | +35.5 / +11.3 ps | +24.5 / +10.2 ps | +31.7 / +10.1 ps | +19.3 / +7.7 ps | +26.1 / +6.9 ps |
 | data transition, 160 ps base, 120 ps ECO (worst pin at SS) | 0 over, 125.0 ps | 0 over, 105.5 ps | 0 over, 132.6 ps | 0 over, 107.6 ps | 0 over | 0 over |
-| clock transition 80 ps (clock-pin slew) | 31.9 ps | 31.9 ps | 27.6 ps | 27.6 ps | 33.9 ps | 33.9 ps |
-| flat timing, four bank placements, register and port paths, both modes (`make checks`) |  |  |  |  | setup +54.3 ps SS; hold +8.0 ps FF (ports; registers +9.3); 0 pins over 160 ps | setup +54.3 ps SS; hold +9.4 ps FF; 0 pins over 120 ps |
-| core clock insertion at SS / FF (mean, own registers) | 216 / 125 ps | 216 / 125 ps | 220 / 126 ps | 220 / 126 ps | 645 / 418 ps | 645 / 418 ps |
+| clock transition 80 ps (clock-pin slew) | 31.9 ps | 31.9 ps | 27.6 ps | 27.6 ps | 32.2 ps | 32.2 ps |
+| flat timing, four bank placements, register and port paths, both modes (`make checks`) |  |  |  |  | setup +54.3 ps SS; hold +8.3 ps FF (registers; ports +16.1); 0 pins over 160 ps | setup +54.3 ps SS; hold +7.7 ps FF (registers; ports +15.5); 0 pins over 120 ps |
+| core clock insertion at SS / FF (mean, own registers) | 216 / 125 ps | 216 / 125 ps | 220 / 126 ps | 220 / 126 ps | 752 / 494 ps | 752 / 494 ps |
 | request rate at least 800 M/s (workload run) | 800.0 M/s | 800.0 M/s |  |  | 800.0 M/s | 800.0 M/s |
-| resident lookup at most 24 core cycles (worst of every bench run; workload at 13 seeds, overflow_mix, rate) | 23 | 23 |  |  | 23 | 23 |
-| overflow-heavy banks-in-turn mix, taken (not judged; `overflow_mix`) | 551.9 M/s | 551.9 M/s |  |  | 551.9 M/s | 551.9 M/s |
+| resident lookup at most 24 core cycles (worst of every bench run) | 22 | 22 |  |  | 22 | 22 |
+| answer after a wait within the interface's bounds (worst from acceptance: workload / waited_stream phase) | 722 / 2,154 | 722 / 2,154 |  |  | 722 / 2,154 | 722 / 2,154 |
+| overflow-heavy banks-in-turn mix, taken (not judged; `overflow_mix`) | 551.5 M/s | 551.5 M/s |  |  | 551.5 M/s | 551.5 M/s |
 | spilling updates a core cycle, rate run (interface rates a bank at 0.5 updates) | 0.125 alone, 0.055 all banks | 0.125, 0.055 |  |  | 0.125, 0.055 | 0.125, 0.055 |
 | utilization: bank 48%, overflow 52% (`make checks`, 2 points allowed) | 49.2% | 49.4% | 52.1% | 52.5% |  |  |
 | outline goals: die area (um2), strip aspect ratio 5.9 to 6.1 | 19,001 | 19,001 | 12,600 | 12,600 | 124,993, ratio 5.986 | 124,993, ratio 5.986 |
 | channels between partitions at most 12 um |  |  |  |  | 3.996 um, all four | 3.996 um, all four |
 | static IR drop per rail (share 1.0% per partition, 1.5% top) | 0.17% | 0.17% | 0.17% | 0.17% | 0.94% | 0.94% |
-| SLVT at most 32% of cells | 5.5% | 5.4% | 0.1% | 0.2% | 16.6% | 16.4% |
-| hold cells, under 6% of cell area base, 8% ECO | 1.10% | 1.54% | 3.73% | 4.41% | 2.05% | 2.40% |
-| ECO cells added (cap 4%) / resized / moved (cap 2%), from the ECO stage's report |  | 515 (1,717) / 4 / 0 (858) |  | 468 (758) / 163 / 49 (379) |  | 465 (1,701) / 6 / 1 (850) |
+| SLVT at most 32% of cells | 5.5% | 5.4% | 0.1% | 0.2% | 16.0% | 15.8% |
+| hold cells, under 6% of cell area base, 8% ECO | 1.10% | 1.54% | 3.73% | 4.41% | 2.99% | 3.32% |
+| ECO cells added (cap 4%) / resized / moved (cap 2%), from the ECO stage's report |  | 515 (1,717) / 4 / 0 (858) |  | 468 (758) / 163 / 49 (379) |  | 457 (1,736) / 8 / 0 (868) |
 | routing layers M1-M6, top M1-M7; router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | scan: eight core chains and one fabric chain, shift simulated (`make checks`) | 8 pass | 8 pass | 8 pass | 8 pass | 9 pass | 9 pass |
 | no control output unknown after reset, four-state (`make checks`) |  |  |  |  | RTL and netlist pass | RTL and netlist pass |
-| line / branch coverage at least 90% | 98.0 / 98.1% | 98.0 / 98.1% | 99.4 / 99.0% (the store's bench) | 99.4 / 99.0% | 98.8 / 98.6% | 98.8 / 98.6% |
-| mutants at least 85%, control at least 70% | 27/30 (one more proved equivalent), 19/20 | 27/30, 19/20 | 29/30, 20/20 (the store's bench) | 29/30, 20/20 | 26/30, 18/20 | 26/30, 18/20 |
-| cells by sign-off's count (locked 50,000 / 36,000 / 22,000) | 35,981 | 35,981 | 14,033 | 14,033 | 22,415 own | 22,415 own |
-| power on the workload at TT | 40.0 mW | 40.0 mW | 36.1 mW (the store's workload) | 36.1 mW | 204.4 mW (engine) | 204.4 mW (engine) |
+| line / branch coverage at least 90% | 98.0 / 98.3% | 98.0 / 98.3% | 99.4 / 99.0% (the store's bench) | 99.4 / 99.0% | 98.8 / 98.8% | 98.8 / 98.8% |
+| mutants at least 85%, control at least 70% | 28/30 (one more proved equivalent), 19/20 | 28/30, 19/20 | 29/30, 20/20 (the store's bench) | 29/30, 20/20 | 26/30, 17/20 | 26/30, 17/20 |
+| cells by sign-off's count (locked 50,000 / 36,000 / 22,000) | 35,981 | 35,981 | 14,033 | 14,033 | 22,701 own | 22,701 own |
+| power on the workload at TT | 39.7 mW | 39.7 mW | 36.1 mW (the store's workload) | 36.1 mW | 203.0 mW (engine) | 203.0 mW (engine) |
 
 Run names are records in `runs/` (`runs/DATE-NAME.rst`), and
 `runs/runs.csv` is the table of all runs. `runs/signoff/` holds an excerpt
 of each configuration's last sign-off report, written by
 `scripts/signoff_excerpt.py`, with the own checks' summary lines, and
 `runs/signoff.csv` the figures that sign-off recorded.
+
+## Release 1.3
+
+Release 1.3 is commit **44ecdef**, revision 1.3 of both steppings. `signoff
+run signoff/NAME.toml -j 14 --release` ran on each configuration after the
+clean sign-off above, on its build folder (record
+`runs/2026-12-25-release-1.3.rst`, excerpts in `runs/signoff/release/`):
+
+| configuration | release verdict |
+|---|---|
+| l2p_bank | SIGNOFF PASS, 29 passed |
+| l2p_overflow | SIGNOFF PASS, 29 passed |
+| l2p_engine | SIGNOFF PASS, 30 passed |
+| l2p_bank_eco | SIGNOFF PASS, 30 passed |
+| l2p_overflow_eco | SIGNOFF PASS, 30 passed |
+| l2p_engine_eco | SIGNOFF PASS, 31 passed |
+
+What changed since release 1.2, and why:
+
+- A reading of the response merge found that an answer after a wait had no
+  bound while the fabric sent requests that the pipeline answers (design
+  review, "Revision 1.3", R14 to R17). The merge wrote such answers only
+  into a cycle that another request answered otherwise had left free, or
+  while the response FIFO looked nearly dry, which at two requests in three
+  fabric cycles or more it never does. The bench now shows it: on revision
+  1.2's RTL the codec run of record (with the waited_stream phase) finds a
+  refitting update, an overflow lookup, an evict of an overflowed slot and
+  a spilling update still unanswered 3,470 core cycles after acceptance
+  behind a stream of lookups into the other banks, FILL_STATUS not updated
+  and `fill_ready` low for 3,188 cycles (run record "Answers after a wait:
+  bench before the RTL change").
+- 4818740 adds slot tokens: the fabric side writes a token into the
+  request FIFO in a cycle that takes no request, steering passes it on, and
+  the merge owns a free response cycle 14 core cycles later, exactly where
+  the missing request's response would have been, so no pipeline-class
+  response moves. Tokens fill cycles without a request while answers wait,
+  and once the merge's wait count reaches 1,024 the fabric side keeps
+  `req_ready` low for one cycle per token, one token at a time, at most one
+  cycle in six. Port-idle writes need no request due in the next two
+  cycles (R15), and counted-fill beats pop without a response cycle (R16).
+  The interface gives the bounds, derived in the design plan: 2,660 core
+  cycles from the bank's answer to the port during map traffic, 58 more for
+  each configuration packet, and 2,688 from the update's answer for a lookup
+  parked behind it. It qualifies the request port hold's claim for traffic
+  that does not take the banks in turn (R17).
+- On revision 1.3 behind the same streams the answers come within 1,129
+  core cycles at 800 M/s and 110 at 533 M/s, the parked lookup under the
+  probe's traffic 18 to 23 cycles after its update, `fill_ready` never
+  falls, and every resident lookup stays at 22 or less. `make
+  bench-lookup-seeds` (the workload and waited_stream at seeds 1 to 200,
+  the workload at 800.0 M/s in every seed) and `make bench-depths` pass.
+- A first version of the wait count, which also counted the cycles of
+  configuration answers, missed setup on the top's global routes by 63.2 ps
+  and was not kept (run record "Top layout of revision 1.3").
+- Cost against release 1.2, from the record runs: top 22,701 own cells (+286), cell
+  area 7,411.9 um2 (+160.3), setup +60.7 ps (-15.0), hold +19.3 ps at SS
+  (-7.1) and +7.7 ps at FF (+0.1); the ECO stepping +60.7 ps setup (-14.6)
+  and +6.9 ps FF hold (-2.4), with 457 cells added (465). The mean core
+  clock insertion of the top's registers is 752 ps at SS (645). Top power
+  on the workload 203.0 mW (204.4), the bank's 39.7 mW (40.0) on the
+  bench's longer workload run. Flat timing: setup +54.3 ps at SS (the
+  same), hold +8.3 ps at FF on registers and +16.1 ps on ports (+9.3 and
+  +8.0). The bank's and the store's databases of both steppings are
+  byte for byte release 1.2's.
+- The RTL is frozen again at **4818740** (revision 1.3); the commits after
+  it change the bench's runs of record, the documents and the recorded
+  figures. After the release, the interface's sentence on the sustained
+  workload was made exact: release 1.3's text says that `req_ready` never
+  falls for a slot token there, which the bench's workload shows at seeds 1
+  to 200 but no derivation guarantees for a longer stream.
+
+Erratum of releases 1.0 to 1.2: the interface specification ("Request port
+hold") said that a lookup parked behind an update of its slot that leaves
+the line compressed is answered within 28 core cycles of the update as long
+as its bank is sent nothing else but evicts of other slots. That holds only
+while the other banks' traffic leaves the merge free; under a stream of
+requests that the pipeline answers it had no bound at all. Revision 1.3
+states 2,688 core cycles whatever the other banks are sent, and 28 with the
+other banks idle. Release 1.2 also still gave 12 park places in one row of
+the meeting cases, where its queue has 9.
 
 ## Release 1.2
 
@@ -210,29 +292,35 @@ bench alone (`runs/2026-12-23-release.rst`).
 
 ## Open and not checked
 
-- Survivors of the mutant sample of revision 1.2, with the bars met (bank
-  27 of 30 and 19 of 20 control, top 26 of 30 and 18 of 20). After the
-  release the fill_race run gained a phase that catches bank 12 (the fill
-  queue's compare with a buffer entry stuck at 0), and the bank's sample
-  then catches 28 of 30 (`--only bench,coverage,mutants`, run record
-  "Mutant survivors after release 1.2"). Top 26 is equivalent by argument
-  and a shadow check, though sign-off's prover does not settle it, and the
-  top's control survivors 93 and 106 reach no port with traffic that keeps
-  to the interface (design review, "Revision 1.1" and "Release 1.2"). Bank
-  5, 9 and 92 (92 proved redundant, `make prove-stage3`), top 5, 12 and 21
-  and the store's 4 keep their reasons from release 1.0 (design review,
-  "Closure of the base design" and "Release 1.0"). Release 1.1's bank
-  survivor 19 (bit 0 of the block number written into a buffer entry) is
-  mutant 18 of revision 1.2's sample, and the random run catches it there.
-- A lookup parked behind a refitting update of its slot is answered up to
-  30 core cycles after the update when other banks load the response
-  merge with answers of overflowed slots, where the interface specification
-  ("Sustained rate and latency") gives 28 whatever other banks are sent. Bank 0 itself answers in 19 cycles; the merge queues the response
-  behind other banks' answers. A probe on a copy of release 1.2's RTL found
-  it (seeds 15 to 20: 30, 29, 30, 29, 27 and 23 cycles), and no run of the
-  bench of record makes that traffic. Either the interface's wording or
-  the merge's order must change (design review, "Release 1.2"); neither is
-  done.
+- The top's setup margin by sign-off is +60.7 ps at SS in the base, against
+  release 1.2's +75.7 ps, so revision 1.3 does not keep release 1.2's
+  margin there. The worst paths are now the fill port's inputs
+  (`fill_data` to `u_hub.u_fill_beats`), which carry hold buffers and whose
+  registers sit 120 ps earlier on the clock tree than the mean arrival that
+  the port budgets follow; register-to-register paths keep over 260 ps. The
+  tree builder reached the partitions' clock pins about 60 ps later than in
+  release 1.2, and the mean core clock arrival of the top's registers rose
+  from 645 to 752 ps at SS (doc/integration.rst, "Clocks"). No attempt was
+  made to win it back (run record "Top layout of revision 1.3").
+- The bound on an answer after a wait is wide: 2,660 core cycles, most of
+  it the 1,024 counted cycles that the merge waits before it keeps the
+  request port free, which the sustained workload must not reach (at most
+  467 in a probe copy of the merge over seeds 1 to 200). The interface puts
+  no lower limit on the workload's share of overflow requests, so a longer
+  stream than the bench's can still reach it now and then, at one request
+  cycle for each answer that waits. A lookup parked behind an update whose
+  answer also waited can take that time twice, once for each answer
+  (2,154 core cycles from acceptance in the waited_stream phase, within
+  the interface's bound from the update's answer).
+- Survivors of the mutant sample of revision 1.3, with the bars met (bank
+  28 of 30 and 19 of 20 control, top 26 of 30 and 17 of 20, store 29 of 30
+  and 20 of 20). The top's survivors 5, 12, 21 and 26 and control 94 and
+  107 are the mutations that release 1.2's sample left (94 and 107 there
+  numbered 93 and 106), with the reasons given for them, and control 90
+  sets a register to its own reset value (design review, "Revision 1.3").
+  Bank 5, 9 and 92 (92 proved redundant, `make prove-stage3`) and the
+  store's 4 keep their reasons from release 1.0 (design review, "Closure
+  of the base design" and "Release 1.0").
 - Spill rate: a stream of spilling updates runs at 0.125 a core cycle into
   one bank and 0.055 a bank with all four (release 1.1: 0.118 and 0.061),
   against the interface's one update every two cycles. The outbox's cap
@@ -243,14 +331,16 @@ bench alone (`runs/2026-12-23-release.rst`).
   interface states the rating for updates that fit and the queues shrink,
   or the cap and the credits grow: a later stepping's choice
   (doc/partitions.rst, "Spine"; design plan, "Credit counts").
-- The top's own logic has 22,415 cells by sign-off's count, 2% over the
-  locked 22,000; the size check allows 33,000 and passes. The design plan's
-  planned sizes are now the synthesized counts ("Cells by unit"), but the
-  comments of the locked limits still give the first estimates.
-- Hold margins at the top are +7.6 ps at FF in the base and +9.3 ps in the
-  ECO (10 ps uncertainty) by sign-off, and +8.0 ps (port paths; +9.3 on
-  registers) and +9.4 ps by flat timing (release 1.1: +8.4, +7.2, +9.2 and
-  +7.8 ps).
+- The top's own logic has 22,701 cells by sign-off's count, over the
+  locked 22,000 (release 1.2: 22,415); the size check allows 33,000 and
+  passes. Revision 1.3's slot tokens added about 290 synthesized cells. The
+  design plan's planned sizes are now the synthesized counts ("Cells by
+  unit"), but the comments of the locked limits still give the first
+  estimates.
+- Hold margins at the top are +7.7 ps at FF in the base and +6.9 ps in the
+  ECO (10 ps uncertainty) by sign-off, and +8.3 ps (registers; +16.1 on
+  ports) and +7.7 ps by flat timing (release 1.2: +7.6, +9.3, +9.3 and
+  +9.4 ps).
 - The three SPEF files of a level are one extraction under each corner's
   name, since the kit has one set of extraction rules.
 
@@ -273,10 +363,9 @@ checks on the top, synthesizes and places the bank partition, proves the
 placed bank netlist equal to its RTL, runs early sign-off on every level,
 holds the placed bank to the floorplan and scan targets
 (`scripts/check_floorplan.py`), runs the bank's stage 3 proof, the workload
-at seeds 1 to 200 (`make bench-lookup-seeds`) and the bounded runs at
-PUB_DEPTH 6 and 8 (`make bench-depths`). The placed bank stands at 47.6%
-there (target 48%). The landing run of `.ci/run` on 0cb3d74 passed in 23
-minutes. Other targets:
+and the waited_stream run at seeds 1 to 200 (`make bench-lookup-seeds`) and
+the bounded runs at PUB_DEPTH 6 and 8 (`make bench-depths`). The placed bank
+stands at 47.6% there (target 48%). The landing run of `.ci/run` on 968b99c passed in 61 minutes, run with a low priority beside the clean sign-off (23 minutes on 0cb3d74 alone). Other targets:
 
 | target | what it does |
 |---|---|
@@ -297,12 +386,12 @@ minutes. Other targets:
 | `make prove-stage3` | the bank's stage 3 proof (design review, "Release 1.0"), with the false property it must refuse |
 | `make link-rates` | the message rates that the engine's workload puts on the overflow store's links, against the store bench's workload |
 | `make spill-depth` | the bench's runs with smaller spill queues (`SPILL_DEPTH_CREDITS`), and the deepest occupancy reached |
-| `make bench-lookup-seeds` | the workload run at seeds 1 to 200 (`LOOKUP_SEEDS`), each alone; in CI, about 90 s |
-| `make bench-depths` | the rate, workload, overflow_mix and ordering runs with PUB_DEPTH 6 and 8; in CI, about 3 minutes |
+| `make bench-lookup-seeds` | the workload and waited_stream runs at seeds 1 to 200 (`LOOKUP_SEEDS`), each alone; in CI, 11 to 15 minutes |
+| `make bench-depths` | the codec (with waited_stream and parked_probe), rate, workload, overflow_mix and ordering runs with PUB_DEPTH 6 and 8; in CI, about 4 minutes |
 
 Thread counts are pinned: the layout stages' stamps hold `THREADS` (8 by
 default), and a run at another count lays the design out again, possibly
-differently. Release 1.2 was built at `THREADS=12`; the bank's layout at 8
+differently. Releases 1.2 and 1.3 were built at `THREADS=12`; the bank's layout at 8
 threads gave the same figures (run record "Bank utilization after release
 1.1").
 
