@@ -369,13 +369,15 @@ module l2p_bank
   logic [3:0]  rq_credit_count;
   logic [7:0]  request_occupied;
   logic [447:0] request_contents;
+  logic [RQ_CREDITS-1:0] request_mark_clear;
 
   assign request_in = {rq_opcode_q, rq_line_q, rq_entry_q, rq_addr_q, rq_tag_q, request_after_fill};
 
   l2p_bank_fifo #(
-    .WIDTH (56),
-    .DEPTH (RQ_CREDITS),
-    .GATED (1'b1)
+    .WIDTH     (56),
+    .DEPTH     (RQ_CREDITS),
+    .GATED     (1'b1),
+    .CLEAR_LOW (1'b1)
   ) u_request_queue (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
@@ -385,6 +387,7 @@ module l2p_bank
     .push_second (1'b0),
     .data_second ('0),
     .pop_count   ({1'b0, request_pop}),
+    .clear_low_bit (request_mark_clear),
     .head        (request_head),
     .next        (request_next),
     .count       (request_count),
@@ -442,6 +445,7 @@ module l2p_bank
     .push_second (1'b0),
     .data_second ('0),
     .pop_count   (fill_pop),
+    .clear_low_bit ('0),
     .head        (fill_head),
     .next        (fill_next),
     .count       (fill_count),
@@ -449,9 +453,23 @@ module l2p_bank
     .contents    (fill_contents)
   );
 
+  logic [FILL_CREDITS-1:0][9:0] fill_lines;
+
   for (genvar k = 0; k < FILL_CREDITS; k++) begin : g_fill_line
     assign fill_queued_line[k] = fill_contents[141*k + 130 +: 10];
+    assign fill_lines[k] = fill_queued_line[k];
   end
+
+  // A fill stays in the queue until it is finished
+  function automatic logic fill_of_line(input logic [9:0] line, input logic [FILL_CREDITS-1:0] occupied,
+                                        input logic [FILL_CREDITS-1:0][9:0] lines);
+    fill_of_line = 1'b0;
+    for (int k = 0; k < FILL_CREDITS; k++) begin
+      if (occupied[k] && lines[k] == line) begin
+        fill_of_line = 1'b1;
+      end
+    end
+  endfunction
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -471,6 +489,10 @@ module l2p_bank
   // queued, parked and buffered accesses of its slot that are older, and the
   // younger ones stay parked until it is done, so neither can starve the
   // other. A fill beat arriving in the same cycle counts as the older.
+  // Every copy of the mark is cleared once no fill of its line is queued,
+  // in the request queue, stage 0 to 3 and the park queue, so that a
+  // request marked by one fill never counts as younger than a later fill of
+  // its slot while unmarked requests behind it count as older.
   logic                  fill_waits;
   logic [PARK_DEPTH-1:0] fill_on_park;
   logic                  fill_clear;
@@ -490,6 +512,10 @@ module l2p_bank
   // which saves stage 0 a search of the fill queue. Parked accesses are
   // released by the exact search below.
   assign fill_waits = fill_count != '0;
+
+  for (genvar i = 0; i < RQ_CREDITS; i++) begin : g_request_mark
+    assign request_mark_clear[i] = !fill_of_line(request_contents[56*i + 44 +: 10], fill_occupied, fill_lines);
+  end
 
   always_comb begin
     for (int i = 0; i < PARK_DEPTH; i++) begin
@@ -558,6 +584,7 @@ module l2p_bank
   logic                 flight_park;
   logic                 waited_same;
   logic                 lock_same;
+  logic                 s0_after_fill;
   logic                 normal_access;
   logic                 s0_blocked;
   logic                 s0_bounce;
@@ -623,7 +650,8 @@ module l2p_bank
   endfunction
 
   assign flight_park = s0_source != SRC_PARK && (parks_ahead(s1, s0.line) || parks_ahead(s2, s0.line) || parks_ahead(s3, s0.line));
-  assign lock_same = (evict_busy && evict_line == s0.line) || (fill_busy && fill_line == s0.line) || (s0_source == SRC_REQUEST && s0.after_fill && fill_waits);
+  assign s0_after_fill = s0.after_fill && fill_of_line(s0.line, fill_occupied, fill_lines);
+  assign lock_same = (evict_busy && evict_line == s0.line) || (fill_busy && fill_line == s0.line) || (s0_source == SRC_REQUEST && s0_after_fill && fill_waits);
   assign normal_access = s0.kind == OPK_LOOKUP || s0.kind == OPK_EVICT || (s0.kind == OPK_UPDATE && !s0.has_entry);
 
   // A request never waits at stage 0 for a buffer entry, a message place or
@@ -749,6 +777,7 @@ module l2p_bank
     s1_next = s0;
     s1_next.valid = s0_proceed;
     s1_next.park_mark = s0_blocked;
+    s1_next.after_fill = s0_after_fill;
     s1_next.park_hold = s0_source == SRC_REQUEST || (s0_source == SRC_PARK && s0_behind);
     s1_next.msg_hold = s0_take_msg;
     if (s0_source == SRC_PARK) begin
@@ -1114,6 +1143,7 @@ module l2p_bank
 
   always_comb begin
     s3_next = s2;
+    s3_next.after_fill = s2.after_fill && fill_of_line(s2.line, fill_occupied, fill_lines);
     if (s2_reads) begin
       s3_next.line_kind = kind_s2;
       s3_next.block = block_s2;
@@ -1511,6 +1541,7 @@ module l2p_bank
     end else begin
       s1 <= s1_next;
       s2 <= redirect(s1, release_grant, release_index, hold_slot);
+      s2.after_fill <= s1.after_fill && fill_of_line(s1.line, fill_occupied, fill_lines);
       s3 <= s3_next;
       s4 <= s4_next;
       s5 <= s5_next;
@@ -1671,6 +1702,7 @@ module l2p_bank
     .push_second (msg_push_early),
     .data_second (msg_early),
     .pop_count   ({1'b0, msg_pop}),
+    .clear_low_bit ('0),
     .head        (msg_head_bits),
     .next        (msg_next_bits),
     .count       (msg_count),
@@ -1714,6 +1746,7 @@ module l2p_bank
     .push_second (answer_push_early),
     .data_second (answer_early),
     .pop_count   ({1'b0, answer_pop}),
+    .clear_low_bit ('0),
     .head        (answer_head),
     .next        (answer_next),
     .count       (answer_count),
@@ -1924,6 +1957,7 @@ module l2p_bank
     .push_second (1'b0),
     .data_second ('0),
     .pop_count   ({1'b0, late_pop}),
+    .clear_low_bit ('0),
     .head        (late_head_bits),
     .next        (late_next_bits),
     .count       (late_count),
@@ -1944,6 +1978,7 @@ module l2p_bank
     .push_second (1'b0),
     .data_second ('0),
     .pop_count   ({1'b0, waited_pop}),
+    .clear_low_bit ('0),
     .head        (waited_head_bits),
     .next        (waited_next_bits),
     .count       (waited_count),
@@ -2005,6 +2040,7 @@ module l2p_bank
     .push_second (1'b0),
     .data_second ('0),
     .pop_count   ({1'b0, waited_return}),
+    .clear_low_bit ('0),
     .head        (credit_order_head),
     .next        (credit_order_next),
     .count       (credit_order_count),
@@ -2230,6 +2266,9 @@ module l2p_bank
     end else begin
       for (int i = 0; i < PARK_DEPTH; i++) begin
         pq_older[i] <= older_next[i];
+        if (!fill_on_park[i]) begin
+          pq_after_fill[i] <= 1'b0;
+        end
       end
       if (park_remove) begin
         pq_valid[s0_park_index] <= 1'b0;
@@ -2241,7 +2280,7 @@ module l2p_bank
       end
       if (insert_early) begin
         pq_valid[early_index] <= 1'b1;
-        pq_after_fill[early_index] <= s3.after_fill;
+        pq_after_fill[early_index] <= s3.after_fill && fill_of_line(s3.line, fill_occupied, fill_lines);
         pq_state[early_index] <= s3.park_mark || s3_park_again ? PQ_BEHIND : PQ_WAIT;
       end
       if (answer_to_park && (in_kind_q != IN_BLOCK_DATA || in_last_q)) begin

@@ -2,7 +2,8 @@
 module l2p_bank_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter bit GATED = 1'b0
+  parameter bit GATED = 1'b0,
+  parameter bit CLEAR_LOW = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -14,6 +15,7 @@ module l2p_bank_fifo #(
   input  logic [WIDTH-1:0]           data_second,
 
   input  logic [1:0]                 pop_count,
+  input  logic [DEPTH-1:0]           clear_low_bit,
   output logic [WIDTH-1:0]           head,
   output logic [WIDTH-1:0]           next,
   output logic [$clog2(DEPTH+1)-1:0] count,
@@ -84,9 +86,37 @@ module l2p_bank_fifo #(
       end
     end
 
-    assign storage[i] = data;
-    assign contents[WIDTH*i +: WIDTH] = data;
-    assign occupied[i] = 32'(POINTER_BITS'(i) - read_pointer) < 32'(count);
+    // The distance from the read pointer wraps only in a variable of its own
+    // width. A size cast would take the difference at the cast's width.
+    logic [POINTER_BITS-1:0] distance;
+
+    assign distance = POINTER_BITS'(i) - read_pointer;
+    // Bit 0 of an entry can be cleared while it is held, so it lives in a
+    // flop of its own outside the gated storage
+    if (CLEAR_LOW) begin : g_clear_low
+      logic low_bit;
+
+      always_ff @(posedge clk) begin
+        if (take_first || take_second) begin
+          low_bit <= take_first ? data_first[0] : data_second[0];
+        end else if (clear_low_bit[i]) begin
+          low_bit <= 1'b0;
+        end
+      end
+
+      assign storage[i] = {data[WIDTH-1:1], low_bit};
+    end else begin : g_whole
+      assign storage[i] = data;
+    end
+
+    assign contents[WIDTH*i +: WIDTH] = storage[i];
+    assign occupied[i] = {1'b0, distance} < count;
+  end
+
+  if (!CLEAR_LOW) begin : g_no_clear
+    logic [DEPTH-1:0] unused_clear;
+
+    assign unused_clear = clear_low_bit;
   end
 
   if (!GATED) begin : g_no_gate
