@@ -179,6 +179,7 @@ module l2p_engine
   logic        rq_granted;
   logic        request_sent;
   logic        slot_token;
+  logic        slot_answer;
   logic        config_valid;
   logic [2:0]  config_opcode;
   logic [7:0]  config_address;
@@ -204,6 +205,7 @@ module l2p_engine
     .request_pop       (request_pop),
     .request_sent      (request_sent),
     .slot_token        (slot_token),
+    .slot_answer       (slot_answer),
     .rq_valid          (rq_valid),
     .rq_opcode         (rq_opcode),
     .rq_line           (rq_line),
@@ -281,6 +283,7 @@ module l2p_engine
     .answer_taken   (answer_taken),
     .issued         (request_sent),
     .token          (slot_token),
+    .token_answer   (slot_answer),
     .slot_soft      (slot_soft),
     .slot_request   (slot_request),
     .counted_fill   (counted_fill),

@@ -7,7 +7,8 @@
 // the response merge has responses waiting for a response port cycle, we
 // write a slot token into the request FIFO in each cycle that takes no
 // request, and for each token that it asks for by a toggle, we keep the
-// request port free for one cycle and write a token in it.
+// request port free for one cycle and write a token in it. The token that
+// answers a toggle is marked, so the merge counts the same tokens as we do.
 module l2p_fabric_side
   import l2p_pkg::*;
 #(
@@ -85,6 +86,8 @@ module l2p_fabric_side
   logic         token_next;
   logic         token_push;
   logic         token_free;
+  logic         token_write;
+  logic         slot_owed;
   logic         port_open;
 
   l2p_sync u_open_sync (
@@ -145,12 +148,15 @@ module l2p_fabric_side
   // fabric cycle of lookup latency. A request accepted in the cycle the FIFO
   // pair stops is dropped, and since its tag is in the table, a core reset
   // answers it with RESET. A slot token is written only in a cycle that
-  // accepts no request; its bit 58 is set and the rest of its word is not
-  // read.
+  // accepts no request. Its bit 58 is set, bit 57 marks the token that
+  // answers an owed toggle, and the rest of its word is not read.
   assign token_free   = soft_synced && !accept && !token_push && fab_run && open_synced && !answers_pending &&
                         (request_used < (INDEX_BITS+1)'(DEPTH));
-  assign request_push = (accept || token_push || token_free) && fab_run;
-  assign request_word = {token_push || token_free, req_opcode, req_slot, req_entry, req_addr, req_tag};
+  assign token_write  = token_push || token_free;
+  assign slot_owed    = slot_synced != slot_seen;
+  assign request_push = (accept || token_write) && fab_run;
+  assign request_word = {token_write, token_write ? slot_owed : req_opcode[2], req_opcode[1:0], req_slot, req_entry,
+                         req_addr, req_tag};
 
   // Ready for the next cycle. A forced token is due once the synchronized
   // request differs from the last one served, and a token written in a free
@@ -158,8 +164,12 @@ module l2p_fabric_side
   // while the park-room hold stops the port.
   assign reserved   = {1'b0, request_used} + (INDEX_BITS+2)'(request_push);
   assign port_open  = fab_run && open_synced && !answers_pending && (reserved < (INDEX_BITS+2)'(DEPTH));
-  assign token_next = port_open && (slot_synced != slot_seen) && !token_push && !token_free;
+  assign token_next = port_open && slot_owed && !token_push && !token_free;
 
+  // While the FIFO pair is stopped we follow the request without a token.
+  // Every stop comes with a reset of the merge or its discard, which drops
+  // the request on that side too, and the merge toggles again only once the
+  // pair runs.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       req_ready  <= 1'b0;
@@ -168,7 +178,9 @@ module l2p_fabric_side
     end else begin
       req_ready  <= port_open && !hold_synced && !token_next;
       token_push <= token_next;
-      if ((token_push || token_free) && (slot_synced != slot_seen)) begin
+      if (!fab_run) begin
+        slot_seen <= slot_synced;
+      end else if (token_write && slot_owed) begin
         slot_seen <= !slot_seen;
       end
     end

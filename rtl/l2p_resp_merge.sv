@@ -9,7 +9,9 @@
 // responses wait, the fabric side writes tokens into cycles without a
 // request (slot_soft); once they have waited long (SLOT_FORCE, below) it
 // keeps the request port free for a cycle for each token that we ask for,
-// one at a time, until none waits. Counted-fill beats need no slot and pop in
+// one at a time, until none waits. The token that answers our request comes
+// marked, and we ask for the next only once its response slot has passed
+// here and a response still waits. Counted-fill beats need no slot and pop in
 // any cycle in which no waited-class response is written. We also count
 // requests in flight and drop their responses after a fabric reset.
 module l2p_resp_merge
@@ -50,6 +52,7 @@ module l2p_resp_merge
   // requests sent on by steering, and slot tokens
   input  logic         issued,
   input  logic         token,
+  input  logic         token_answer,
 
   // to the fabric side: tokens wanted in free cycles, and a toggle for each
   // token for which the request port is kept free
@@ -108,6 +111,7 @@ module l2p_resp_merge
   logic [$clog2(SLOT_FORCE+1)-1:0] wait_count;
   logic              starved;
   logic              token_pending;
+  logic [$clog2(PIPE_LATENCY+1)-1:0] answer_due;
 
   // Lowest set bit. Bit 3 is the choice when bits 2 to 0 are clear, so it is
   // not read.
@@ -295,9 +299,12 @@ module l2p_resp_merge
   // writes and none is written, and falls by SLOT_CREDIT with each
   // waited-class response written. From SLOT_SOFT on, the fabric side
   // fills its free request cycles with tokens. From SLOT_FORCE on we are
-  // starved until none waits, and ask for one forced token at a time, the
-  // next once steering has passed a token on. A token lost to a reset of the
-  // FIFO pair ends the wait for it at the discard or at the core reset.
+  // starved until none waits, and ask for one forced token at a time.
+  // Only the token that the fabric side marks as the answer ends a request,
+  // in the cycle in which its response slot reaches slot_free (answer_due
+  // at 1), so the next toggle sees whether a response still waits after that
+  // slot was used. A token lost to a reset of the FIFO pair ends the wait
+  // for it at the discard or at the core reset.
   assign waiting = answer_valid || (|answer_heads);
 
   always_ff @(posedge clk) begin
@@ -318,12 +325,24 @@ module l2p_resp_merge
       end
       slot_soft <= waiting && !discard && (wait_count >= ($bits(wait_count))'(SLOT_SOFT));
       starved   <= waiting && !discard && (starved || (wait_count == ($bits(wait_count))'(SLOT_FORCE)));
-      if (starved && !token_pending && core_run && !discard) begin
+      if (starved && waiting && !token_pending && core_run && !discard) begin
         slot_request  <= !slot_request;
         token_pending <= 1'b1;
-      end else if (token || discard) begin
+      end else if (discard || (answer_due == ($bits(answer_due))'(1))) begin
         token_pending <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_due <= '0;
+    end else if (discard) begin
+      answer_due <= '0;
+    end else if (token_answer && token_pending) begin
+      answer_due <= ($bits(answer_due))'(PIPE_LATENCY);
+    end else if (answer_due != '0) begin
+      answer_due <= answer_due - 1'b1;
     end
   end
 

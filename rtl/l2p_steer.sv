@@ -13,6 +13,7 @@ module l2p_steer
   output logic         request_pop,
   output logic         request_sent,
   output logic         slot_token,
+  output logic         slot_answer,
 
   // bank request links
   output logic [3:0]   rq_valid,
@@ -57,7 +58,8 @@ module l2p_steer
   // A request sent last cycle is taken from the count a cycle late, so the
   // count's adder stays off the FIFO read path. A slot token, which the
   // fabric side writes in a cycle that it kept free of requests, goes on at
-  // once: it only marks that cycle for the response merge.
+  // once: it only marks that cycle for the response merge. A token that
+  // answers the merge's slot request carries bit 57 (the opcode's top bit).
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       credit_ok[b] = rq_valid[b] ? (credits[b] > 4'd1) : (credits[b] != 4'd0);
@@ -70,6 +72,7 @@ module l2p_steer
   assign request_pop  = send;
   assign request_sent = send && !token;
   assign slot_token   = send && token;
+  assign slot_answer  = send && token && opcode[2];
 
   // Request link register
   l2p_clock_gate u_link_gate (
