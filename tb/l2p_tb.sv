@@ -230,6 +230,8 @@ module l2p_tb;
   } request_t;
 
   typedef int tag_list_t[$];
+  typedef logic [127:0] line_list_t[$];
+  typedef realtime time_list_t[$];
 
   typedef struct {
     logic [2:0]  status;
@@ -246,8 +248,8 @@ module l2p_tb;
   evict_expect_list_t evict_expected [int];
   evict_seq_list_t evict_observed [int];
   outcome_t   outcomes [$];
-  logic [127:0] float_line [int];
-  tag_list_t  float_tags [int];
+  line_list_t float_lines [int];
+  time_list_t float_deadlines [int];
   int         floated_fills = 0;
   int         overtaking_fills = 0;
   int         watched_cycles [$];
@@ -289,6 +291,7 @@ module l2p_tb;
   realtime evict_ready_low_at = 0.0;
   realtime last_reset_at = 0.0;
   int fill_beat_count = 0;
+  int bank_fill_beats [4] = '{0, 0, 0, 0};
   int update_outstanding = 0;
   realtime update_latency = 0.0;
   int evict_seqs_seen = 0;
@@ -451,13 +454,13 @@ module l2p_tb;
   endfunction
 
   // Slot state once a one-beat fill of a compressed line has reached it
-  function automatic slot_t filled_state(input slot_t s, input logic [127:0] line);
+  function automatic slot_t filled_state(input slot_t s, input logic [127:0] line, input logic [1:0] left = 2'd0);
     slot_t next;
     next.kind = COMPRESSED;
     next.line = line;
     next.pa = decode(line);
     next.pending_count = s.pending_count;
-    next.floated = 1'b0;
+    next.floated = left;
     return next;
   endfunction
 
@@ -725,13 +728,23 @@ module l2p_tb;
     slot = r.item.slot;
     before_fill = 1'b0;
     answer_from_block = 1'b0;
+    if (live) settle_float(slot);
     prior = live ? map_state[slot] : old_state[slot];
 
-    // A fill racing this request may come before it
-    floating = live && float_line.exists(slot);
+    // Fills racing this request may come before it, in fill order
+    floating = live && float_lines.exists(slot);
     if (floating) begin
       slot_list_t reached;
-      foreach (prior[i]) if (prior[i].floated) reached.push_back(filled_state(prior[i], float_line[slot]));
+      int count;
+      count = float_lines[slot].size();
+      foreach (prior[i]) begin
+        slot_t s;
+        s = prior[i];
+        for (int k = count - int'(prior[i].floated); k < count; k++) begin
+          s = filled_state(s, float_lines[slot][k], 2'(count - 1 - k));
+          reached.push_back(s);
+        end
+      end
       foreach (reached[i]) prior.push_back(reached[i]);
     end
     expectation.alts = 0;
@@ -746,7 +759,7 @@ module l2p_tb;
         if (r.item.expect_status >= 0 && outcomes[k].status != r.item.expect_status) agrees = 1'b0;
         if (expected == "") expected = $sformatf("%s %08h", status_name(outcomes[k].status), outcomes[k].data);
         if (agrees) begin
-          if (prior[i].floated) before_fill = 1'b1;
+          if (prior[i].floated != 0) before_fill = 1'b1;
           if (prior[i].kind == POINTER) answer_from_block = 1'b1;
           next_states.push_back(outcomes[k].next);
           if (outcomes[k].evicts && expectation.alts < 4) begin
@@ -782,19 +795,30 @@ module l2p_tb;
     end
   endtask
 
-  // Once every request that a racing fill may follow is answered, the fill has been applied
+  // A racing fill has been applied once its fill interval has passed and every
+  // request accepted before the interval's end is answered
   task automatic settle_float(input int slot);
-    slot_list_t list;
-    if (!float_line.exists(slot)) return;
-    foreach (float_tags[slot][i]) begin
-      if (slot_order.exists(slot)) foreach (slot_order[slot][j]) if (slot_order[slot][j] == float_tags[slot][i]) return;
+    while (float_lines.exists(slot)) begin
+      slot_list_t list;
+      int count;
+      if ($realtime < float_deadlines[slot][0]) return;
+      if (slot_order.exists(slot)) begin
+        foreach (slot_order[slot][j]) begin
+          if (pending.exists(slot_order[slot][j]) && pending[slot_order[slot][j]].accepted < float_deadlines[slot][0]) return;
+        end
+      end
+      count = float_lines[slot].size();
+      list = map_state[slot];
+      foreach (list[i]) if (int'(list[i].floated) == count) list[i] = filled_state(list[i], float_lines[slot][0], 2'(count - 1));
+      if (slot_blocks_max(map_state[slot]) == 1 && slot_blocks_min(list) == 0) free_times.push_back($realtime);
+      void'(float_lines[slot].pop_front());
+      void'(float_deadlines[slot].pop_front());
+      if (count == 1) begin
+        float_lines.delete(slot);
+        float_deadlines.delete(slot);
+      end
+      set_slot(slot, list);
     end
-    list = map_state[slot];
-    foreach (list[i]) if (list[i].floated) list[i] = filled_state(list[i], float_line[slot]);
-    if (slot_blocks_max(map_state[slot]) == 1 && slot_blocks_min(list) == 0) free_times.push_back($realtime);
-    float_line.delete(slot);
-    float_tags.delete(slot);
-    set_slot(slot, list);
   endtask
 
   task automatic remove_order(input request_t r);
@@ -1016,19 +1040,32 @@ module l2p_tb;
     bit counted;
     bit maybe;
     if (slot == trace_slot) $display("%0.3f ns: slot %0d filled, plain %0d, %032h %032h", $realtime, slot, plain, data0, data1);
+    settle_float(slot);
 
-    // A fill sent while requests of its slot are unanswered may be applied before or
-    // after each of them (request, then fill), and every later request sees it
-    if (race && slot_order.exists(slot) && slot_order[slot].size() > 0) begin
+    // A racing fill may be applied before or after each request of its slot
+    // that is unanswered or accepted within the fill interval (request, then
+    // fill, and fill, then request), and every later request sees it. Up to
+    // three such fills of a slot float at once, applied in fill order.
+    if (race) begin
+      logic [127:0] line;
+      logic fits;
+      bit waiting;
+      line = plain ? encode({data1, data0}, fits) : data0;
+      if (!plain) fits = classify(data0) == COMPRESSED;
+      waiting = slot_order.exists(slot) && slot_order[slot].size() > 0;
       checks++;
-      if (plain || classify(data0) != COMPRESSED || float_line.exists(slot)) begin
-        fail($sformatf("racing fill of slot %0d is not a single compressed line", slot));
+      if (!fits || (float_lines.exists(slot) && float_lines[slot].size() >= 3)) begin
+        if (waiting) fail($sformatf("racing fill of slot %0d does not give a compressed line, or a fourth floats", slot));
       end else begin
         next_states = map_state[slot];
-        foreach (next_states[i]) next_states[i].floated = 1'b1;
-        float_line[slot] = data0;
-        float_tags[slot] = slot_order[slot];
-        floated_fills++;
+        foreach (next_states[i]) next_states[i].floated++;
+        if (!float_lines.exists(slot)) begin
+          float_lines[slot] = {};
+          float_deadlines[slot] = {};
+        end
+        float_lines[slot].push_back(line);
+        float_deadlines[slot].push_back($realtime + FILL_INTERVAL);
+        if (waiting) floated_fills++;
         if (slot_blocks_max(map_state[slot]) == 1) free_times.push_back($realtime);
         fill_times.push_back($realtime);
         set_slot(slot, next_states);
@@ -1379,6 +1416,7 @@ module l2p_tb;
     if (initialized && fill_valid && fill_ready === 1'b1) begin
       fill_accepted = 1'b1;
       fill_beat_count++;
+      bank_fill_beats[fill_slot[1:0]]++;
       if (core_in_reset) fail("fill beat accepted during core reset");
       if (fill_plain && !fill_last) fill_head_epoch = core_rst_n ? core_epoch : core_epoch - 1;
       if (fill_last) begin
@@ -1457,6 +1495,7 @@ module l2p_tb;
       foreach (pending[t]) old_state[pending[t].item.slot] = map_state[pending[t].item.slot];
       slot_order.delete();
       wipe_map();
+      bank_fill_beats = '{0, 0, 0, 0};
       if (fill_active) fill_abort = 1'b1;
       evict_half = 1'b0;
     end
@@ -1498,8 +1537,8 @@ module l2p_tb;
     evict_expected.delete();
     evict_observed.delete();
     fill_done_at.delete();
-    float_line.delete();
-    float_tags.delete();
+    float_lines.delete();
+    float_deadlines.delete();
   endtask
 
   // Ports open again within 1,100 core cycles of the release
@@ -4646,6 +4685,414 @@ module l2p_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Fills meeting requests of their slot
+
+  // Every request answered within a bound. A request still unanswered is
+  // reported and the engine reset, because a hung bank would stop the rest
+  // of the run.
+  task automatic expect_answers(input int cycles, input string what);
+    realtime start;
+    start = $realtime;
+    while (send_queue.size() > 0 || req_valid || fill_queue.size() > 0 || fill_active || outstanding_live() > 0) begin
+      @(posedge core_clk);
+      if ($realtime - start > cycles * core_period) begin
+        string tags;
+        tags = "";
+        foreach (pending[t]) tags = {tags, $sformatf(" %0d (slot %03h opcode %0d)", t, pending[t].item.slot, pending[t].item.opcode)};
+        if (tags == "") tags = " none, fills left unsent";
+        fail_shown($sformatf("%s: unanswered %0d core cycles on: tags%s", what, cycles, tags));
+        core_reset(20.0);
+        wait_idle();
+        return;
+      end
+    end
+  endtask
+
+  function automatic item_t racing_item(input logic [2:0] opcode, input int slot, input int entry, input logic [31:0] addr,
+                                        input int gap, input int tag);
+    item_t item;
+    item = make_item(opcode, slot, entry, addr);
+    item.gap = gap;
+    item.force_tag = tag;
+    item.race = 1'b1;
+    item.race_status = 3'd6;
+    return item;
+  endfunction
+
+  task automatic fill_block_racing(input int slot, input block_t pa);
+    fill_item_t item;
+    item.slot = slot[11:0];
+    item.plain = 1'b1;
+    item.data0 = pa[3:0];
+    item.data1 = pa[7:4];
+    item.gap = 0;
+    item.race = 1'b1;
+    fill_queue.push_back(item);
+  endtask
+
+  // Fill A of a compressed slot, requests of the slot, then fill B of the
+  // slot a few core cycles after A. Both fills race the requests, which may
+  // each see the slot before or after each fill, in fill order, and lookups
+  // after the fill interval must see B.
+  task automatic two_fills_case(input int slot, input logic [127:0] first, input logic [127:0] second,
+                                input item_t between [$], input int fill_gap, input string what);
+    fill_item_t item;
+    realtime started;
+    fill_line(slot, line_of(tight(random_base())));
+    settle_fills();
+    started = $realtime;
+    fill_line_racing(slot, first);
+    item.slot = slot[11:0];
+    item.plain = 1'b0;
+    item.data0 = second;
+    item.data1 = second;
+    item.gap = fill_gap;
+    item.race = 1'b1;
+    fill_queue.push_back(item);
+    while (!(fill_done_at.exists(slot) && fill_done_at[slot] > started)) @(negedge fab_clk);
+    foreach (between[i]) send_queue.push_back(between[i]);
+    expect_answers(5000, what);
+    #(FILL_INTERVAL + 5.0);
+    send(LOOKUP, slot, 3);
+    send(LOOKUP, slot, 7);
+    wait_idle();
+  endtask
+
+  // Slot 0x4B7 as reported, then random slots, requests and spacing
+  task automatic test_two_fills();
+    item_t between [$];
+    begin_phase("two fills of one slot");
+    renew_watchdog();
+    between = {racing_item(UPDATE, 12'h4B7, 6, 32'h4BD4_D04E, 0, 99), racing_item(LOOKUP, 12'h4B7, 7, 0, 3, 49),
+               racing_item(LOOKUP, 12'h4B7, 3, 0, 5, 177)};
+    two_fills_case(12'h4B7, 128'hE4E8C8D3_918924_000000000006C6EAFC, 128'h614F532F_4228E3_0000000000003DB27E, between, 16,
+                   "two fills of slot 4b7");
+    for (int n = 0; n < 10; n++) begin
+      int slot;
+      block_t pa;
+      slot = slot_of($urandom_range(0, 3), 850 + n);
+      pa = tight(random_base());
+      between = {};
+      for (int i = $urandom_range(1, 4); i > 0; i--) begin
+        int choice;
+        choice = $urandom_range(0, 2);
+        if (choice == 0) between.push_back(racing_item(UPDATE, slot, $urandom_range(0, 7), pa[0] + $urandom_range(0, 200),
+                                                       $urandom_range(0, 6), -1));
+        else if (choice == 1) between.push_back(racing_item(UPDATE, slot, $urandom_range(0, 7), $urandom(),
+                                                            $urandom_range(0, 6), -1));
+        else between.push_back(racing_item(LOOKUP, slot, $urandom_range(0, 7), 0, $urandom_range(0, 6), -1));
+      end
+      two_fills_case(slot, line_of(pa), line_of(tight(random_base())), between, $urandom_range(4, 30),
+                     $sformatf("two fills of slot %03h, random case %0d", slot, n));
+    end
+    end_phase();
+  endtask
+
+  // A plain fill of slot X queued behind a plain fill of another slot that
+  // needs a block, so that the bank's fill queue holds both across its wrap,
+  // a lookup of X accepted with its first beat and an update of X just after
+  // it, while updates of four other slots of the bank run. The bank's fill beats since the core reset are padded
+  // with one-beat fills of other slots, so that the one-beat fill of early
+  // takes place align of the queue. The lookup is marked as younger than
+  // the fill only if it reaches the bank in the cycle of a fill beat, so the
+  // fill is sent shift ns from the lookup's spacing, to try both clocks'
+  // phases.
+  task automatic wrap_case(input int bank, input int pads, input int align, input int early, input int queued,
+                           input int target, input int updated [4], input int entries [4], input logic [31:0] addrs [4],
+                           input int gaps [6], input int lookup_entry, input int update_entry, input logic [31:0] update_addr,
+                           input int tags [6], input realtime shift, input string what);
+    int count;
+    int probes [6];
+    realtime started;
+    item_t item;
+    send(EVICT, target);
+    wait_idle();
+    count = 4 + pads + ((align - bank_fill_beats[bank] - 4 - pads) % 4 + 4) % 4;
+    for (int i = 0; i < count; i++) fill_line(i < 4 ? updated[i] : slot_of(bank, 36 + i), line_of(tight(random_base())));
+    settle_fills();
+
+    // One-beat fill of early, then the updates, the lookup and the update of target
+    started = $realtime;
+    fill_line_racing(early, line_of(tight(random_base())));
+    while (!(fill_done_at.exists(early) && fill_done_at[early] > started)) @(negedge fab_clk);
+    for (int i = 0; i < 6; i++) begin
+      probes[i] = probe_next++;
+      if (i < 4) item = make_item(UPDATE, updated[i], entries[i], addrs[i]);
+      else if (i == 4) item = racing_item(LOOKUP, target, lookup_entry, 0, 0, -1);
+      else item = racing_item(UPDATE, target, update_entry, update_addr, 0, -1);
+      item.gap = gaps[i];
+      item.force_tag = tags[i];
+      item.probe = probes[i];
+      send_queue.push_back(item);
+    end
+
+    // Plain fill of queued just after the second update, of target with the lookup
+    while (!probe_accepted.exists(probes[1])) @(negedge fab_clk);
+    fill_block(queued, wide(random_base()));
+    while (!probe_accepted.exists(probes[3])) @(negedge fab_clk);
+    #(gaps[4] * FAB_PERIOD + shift);
+    fill_block_racing(target, sequential(random_base()));
+    expect_answers(5000, what);
+    #(FILL_INTERVAL + 5.0);
+    send(LOOKUP, target, 1);
+    send(LOOKUP, queued, 2);
+    wait_idle();
+  endtask
+
+  // Bank 1 as reported, then random banks, slots, places and spacing
+  task automatic test_fill_queue_wrap();
+    begin_phase("fill queue wrap");
+    for (int k = 0; k < 16; k++) begin
+      renew_watchdog();
+      wrap_case(1, 17, 1, 12'h039, 12'h079, 12'h085, '{12'h0FD, 12'h0CD, 12'h15D, 12'h035}, '{3, 4, 1, 0},
+                '{32'h3AE2_0133, 32'hDEFB_C21F, 32'h04AE_B28B, 32'h1AA6_73F3}, '{0, 5, 3, 2, 5, 0}, 1, 0, 32'hBCA3_6FD4,
+                '{81, 54, 161, 211, 128, 216}, -2.0 + 0.25 * k, $sformatf("fill queue wrap in bank 1, fill shifted %0.2f ns", -2.0 + 0.25 * k));
+    end
+    for (int n = 0; n < 8; n++) begin
+      int bank;
+      int lines [$];
+      int updated [4];
+      int entries [4];
+      logic [31:0] addrs [4];
+      int gaps [6];
+      int tags [6];
+      renew_watchdog();
+      lines = {};
+      bank = $urandom_range(0, 3);
+      while (lines.size() < 7) begin
+        int line;
+        bit seen;
+        line = $urandom_range(860, 899);
+        seen = 1'b0;
+        foreach (lines[i]) if (lines[i] == line) seen = 1'b1;
+        if (!seen) lines.push_back(line);
+      end
+      for (int i = 0; i < 4; i++) begin
+        updated[i] = slot_of(bank, lines[3 + i]);
+        entries[i] = $urandom_range(0, 7);
+        addrs[i] = $urandom();
+      end
+      for (int i = 0; i < 6; i++) begin
+        gaps[i] = $urandom_range(0, 6);
+        tags[i] = -1;
+      end
+      gaps[4] = $urandom_range(2, 6);
+      gaps[5] = $urandom_range(0, 1);
+      wrap_case(bank, 0, $urandom_range(0, 3), slot_of(bank, lines[0]), slot_of(bank, lines[1]), slot_of(bank, lines[2]),
+                updated, entries, addrs, gaps, $urandom_range(0, 7), $urandom_range(0, 7), $urandom(), tags,
+                0.25 * $urandom_range(0, 16) - 2.0, $sformatf("fill queue wrap in bank %0d, random case %0d", bank, n));
+    end
+    end_phase();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Update rate into one slot, and request cycles taken for answers after a wait
+
+  // Accepted requests a microsecond while the queued requests go, counted
+  // once the request FIFO has filled (req_ready fell and rose again) and up
+  // to the last acceptance. Transfers are counted at the posedge, so we look
+  // at the count between the edges.
+  task automatic stream_rate(output int window, output real rate);
+    int first;
+    int seen;
+    realtime opened;
+    realtime last;
+    while (req_ready !== 1'b0 && (send_queue.size() > 0 || req_valid)) @(negedge fab_clk);
+    while (req_ready !== 1'b1) @(negedge fab_clk);
+    @(negedge fab_clk);
+    first = accepted_total;
+    seen = first;
+    opened = $realtime - FAB_PERIOD / 2;
+    last = opened;
+    while (send_queue.size() > 0 || req_valid) begin
+      @(negedge fab_clk);
+      if (accepted_total != seen) begin
+        seen = accepted_total;
+        last = $realtime - FAB_PERIOD / 2;
+      end
+    end
+    window = seen - first;
+    rate = last > opened ? real'(window) * 1000.0 / (last - opened) : 0.0;
+  endtask
+
+  // Updates of one compressed slot, entries in turn or at random, with PAs of
+  // base plus 0 to 3 so that the line stays compressed, queued at once and
+  // offered every fabric cycle. A bank takes an update every two core cycles
+  // whatever their slots, 533 M/s at the rated core clock.
+  task automatic one_slot_stream(input int slot, input int count, input bit random_entries, output real rate);
+    int window;
+    real rated;
+    block_t pa;
+    string what;
+    what = random_entries ? $sformatf("updates of slot %03h at random entries", slot) : $sformatf("updates of slot %03h", slot);
+    pa = sequential(random_base());
+    shadow[slot] = pa;
+    fill_line(slot, line_of(pa));
+    settle_fills();
+    for (int n = 0; n < count; n++) begin
+      int entry;
+      entry = random_entries ? $urandom_range(0, 7) : n % 8;
+      send_expect(UPDATE, slot, entry, pa[0] + (random_entries ? $urandom_range(0, 3) : n % 4), OK);
+    end
+    stream_rate(window, rate);
+    rated = 1000.0 / (2.0 * core_period);
+    $display("%s: %0d accepted at %0.1f M/s, rated %0.1f M/s", what, window, rate, rated);
+    checks++;
+    if (window < count / 2) fail_shown($sformatf("%s: only %0d in the window", what, window));
+    if (rate < 0.99 * rated) fail_shown($sformatf("%s accepted at %0.1f M/s, below the rated %0.1f M/s", what, rate, rated));
+    wait_idle();
+  endtask
+
+  task automatic test_one_slot_updates();
+    real rate;
+    begin_phase("updates of one slot");
+
+    // At the rate of revision 1.3 the stream takes about 52 us
+    watchdog_deadline = $realtime + 2.0 * watchdog_limit;
+    one_slot_stream(slot_of(2, 950), 3000, 1'b0, rate);
+    $display("FIGURE one_slot_update_rate_mps %0.1f", rate);
+    renew_watchdog();
+    one_slot_stream(slot_of(1, 951), 1000, 1'b1, rate);
+    end_phase();
+  endtask
+
+  // Request port cycles with a request presented and req_ready low, and the
+  // fewest fabric cycles from one such cycle to the next
+  bit hold_watch = 1'b0;
+  int hold_cycles = 0;
+  int hold_long = 0;
+  int hold_close = 0;
+  int hold_gap_min = 0;
+  longint hold_last = -1;
+  longint fab_cycle = 0;
+  string hold_text = "";
+
+  always @(posedge fab_clk) begin : hold_monitor
+    fab_cycle++;
+    if (hold_watch && req_valid && req_ready === 1'b0) begin
+      if (hold_last >= 0 && fab_cycle - hold_last == 1) hold_long++;
+      else if (hold_last >= 0 && fab_cycle - hold_last < 6) hold_close++;
+      if (hold_last >= 0 && (hold_gap_min == 0 || fab_cycle - hold_last < hold_gap_min)) hold_gap_min = int'(fab_cycle - hold_last);
+      if (hold_cycles < 12) hold_text = {hold_text, $sformatf(" %0.3f", $realtime)};
+      hold_cycles++;
+      hold_last = fab_cycle;
+    end
+  end
+
+  task automatic hold_reset();
+    hold_cycles = 0;
+    hold_long = 0;
+    hold_close = 0;
+    hold_gap_min = 0;
+    hold_last = -1;
+    hold_text = "";
+  endtask
+
+  // Lookups at 800 M/s with the slots taking the banks in turn, 64 compressed
+  // lines a bank, and a lookup of an overflowed slot at every every-th request
+  // (or at random spacing around it). Each answer after a wait may take one
+  // request port cycle at most.
+  task automatic forced_token_stream(input int cycles, input int every, input bit random_spacing, output real per_answer);
+    int overflow_before;
+    int answers;
+    int next_overflow;
+    int accepted_before;
+    realtime started;
+    real rate;
+    string what;
+    what = random_spacing ? $sformatf("lookups at 800 M/s, one in %0d on average overflowed", every)
+                          : $sformatf("lookups at 800 M/s, one in %0d overflowed", every);
+    overflow_before = status_seen[OK_OVERFLOW];
+    accepted_before = accepted_total;
+    next_overflow = every / 2;
+    for (int n = 0; n < cycles; n++) begin
+      int bank;
+      bank = n % 4;
+      if (n == next_overflow) begin
+        send(LOOKUP, slot_of(bank, 944 + $urandom_range(0, 3)), $urandom_range(0, 7));
+        next_overflow += random_spacing ? $urandom_range(every / 2, every * 3 / 2) : every;
+      end else begin
+        send(LOOKUP, slot_of(bank, 960 + $urandom_range(0, 63)), $urandom_range(0, 7));
+      end
+    end
+    hold_reset();
+    while (!req_valid) @(negedge fab_clk);
+    started = $realtime;
+    hold_watch = 1'b1;
+    while (send_queue.size() > 0 || req_valid) @(negedge fab_clk);
+    hold_watch = 1'b0;
+    rate = real'(accepted_total - accepted_before) * 1000.0 / ($realtime - started);
+    wait_idle();
+    answers = status_seen[OK_OVERFLOW] - overflow_before;
+    per_answer = answers > 0 ? real'(hold_cycles) / real'(answers) : 0.0;
+    $display("%s: %0d answers after a wait, req_ready low in %0d cycles (%0.2f an answer, %0d longer than one cycle, %0d closer than six), %0.2f M/s",
+             what, answers, hold_cycles, per_answer, hold_long, hold_close, rate);
+    checks++;
+    if (hold_cycles > answers || hold_long > 0 || hold_close > 0) begin
+      fail_shown($sformatf("%s: req_ready low in %0d cycles with a request presented for %0d answers after a wait, %0d longer than one cycle, %0d closer than six, first at%s",
+                           what, hold_cycles, answers, hold_long, hold_close, hold_text));
+    end
+  endtask
+
+  // Twelve overflow lookups among the first twelve requests, three a bank,
+  // then lookups of compressed lines at 800 M/s. After 730 fabric cycles one
+  // cycle in 70 at random brings no request. req_ready may fall for single
+  // cycles at most one in six.
+  task automatic forced_token_burst(input int cycles, output int gap_min);
+    for (int n = 0; n < cycles; n++) begin
+      int bank;
+      item_t item;
+      bank = n % 4;
+      if (n < 12) item = make_item(LOOKUP, slot_of(bank, 944 + n / 4), $urandom_range(0, 7), 0);
+      else item = make_item(LOOKUP, slot_of(bank, 960 + $urandom_range(0, 63)), $urandom_range(0, 7), 0);
+      if (n >= 730 && $urandom_range(0, 69) == 0) item.gap = 1;
+      send_queue.push_back(item);
+    end
+    hold_reset();
+    while (!req_valid) @(negedge fab_clk);
+    hold_watch = 1'b1;
+    while (send_queue.size() > 0 || req_valid) @(negedge fab_clk);
+    hold_watch = 1'b0;
+    wait_idle();
+    gap_min = hold_gap_min;
+    $display("twelve overflow lookups ahead of lookups at 800 M/s: req_ready low in %0d cycles, %0d longer than one cycle, %0d closer than six, fewest %0d cycles apart",
+             hold_cycles, hold_long, hold_close, hold_gap_min);
+    checks++;
+    if (hold_long > 0 || hold_close > 0) begin
+      fail_shown($sformatf("twelve overflow lookups ahead of lookups at 800 M/s: req_ready low with a request presented %0d times closer than six fabric cycles and %0d times longer than one, low at%s",
+                           hold_close, hold_long, hold_text));
+    end
+  endtask
+
+  task automatic test_forced_tokens();
+    real per_answer;
+    int gap_min;
+    int fewest;
+    begin_phase("forced slot tokens");
+    renew_watchdog();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int line = 960; line < 1024; line++) map_tight(slot_of(bank, line));
+      for (int line = 944; line < 948; line++) map_wide(slot_of(bank, line));
+    end
+    settle_fills();
+    #1100.0;
+    forced_token_stream(16000, 1000, 1'b0, per_answer);
+    $display("FIGURE forced_token_cycles_per_answer %0.2f", per_answer);
+    renew_watchdog();
+    #1100.0;
+    forced_token_stream(8000, 1000, 1'b1, per_answer);
+    fewest = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      renew_watchdog();
+      #1100.0;
+      forced_token_burst(3000, gap_min);
+      if (gap_min > 0 && (fewest == 0 || gap_min < fewest)) fewest = gap_min;
+    end
+    $display("FIGURE forced_token_gap_min_cycles %0d", fewest);
+    end_phase();
+  endtask
+
+  // ---------------------------------------------------------------------
 
   // Each test runs in its own process once the engine is up
   bit started = 1'b0;
@@ -4653,7 +5100,7 @@ module l2p_tb;
   function automatic bit known_test(input string name);
     case (name)
       "workload", "codec", "spill", "models", "rate", "exhaust", "fill_race", "core_reset", "fab_reset", "reset_sweep", "random",
-      "overflow_mix", "ordering", "waited_stream", "parked_probe":
+      "overflow_mix", "ordering", "waited_stream", "parked_probe", "one_slot_updates":
         return 1'b1;
       default: return 1'b0;
     endcase
@@ -4709,6 +5156,16 @@ module l2p_tb;
       test_rate();
       test_spill_rate();
       test_low_rate();
+      test_one_slot_updates();
+      test_forced_tokens();
+      finish_run();
+    end
+  end
+
+  initial begin : run_one_slot_updates
+    wait (started);
+    if (test_name == "one_slot_updates") begin
+      test_one_slot_updates();
       finish_run();
     end
   end
@@ -4726,6 +5183,8 @@ module l2p_tb;
     wait (started);
     if (test_name == "fill_race") begin
       test_fill_race();
+      test_two_fills();
+      test_fill_queue_wrap();
       finish_run();
     end
   end

@@ -37,15 +37,15 @@ package l2p_tb_pkg;
   typedef logic [7:0][31:0] block_t;
 
   // One possible state of a slot. pending_count marks a counted fill that
-  // is only known once the candidates of the slot agree. floated marks a
-  // state that a fill racing the slot's outstanding requests has not yet
+  // is only known once the candidates of the slot agree. floated counts the
+  // fills racing the slot's outstanding requests that a state has not yet
   // reached (request, then fill: free order unless answered first).
   typedef struct packed {
     logic [1:0]   kind;
     logic [127:0] line;
     block_t       pa;
     logic         pending_count;
-    logic         floated;
+    logic [1:0]   floated;
   } slot_t;
 
   function automatic int width_of(input logic [2:0] code);
@@ -145,7 +145,7 @@ package l2p_tb_pkg;
     s.line = UNMAPPED_LINE;
     s.pa = '0;
     s.pending_count = 1'b0;
-    s.floated = 1'b0;
+    s.floated = 2'd0;
     return s;
   endfunction
 
@@ -157,7 +157,7 @@ package l2p_tb_pkg;
     s.pa = pa;
     s.kind = fits ? COMPRESSED : POINTER;
     s.pending_count = 1'b0;
-    s.floated = 1'b0;
+    s.floated = 2'd0;
     return s;
   endfunction
 
