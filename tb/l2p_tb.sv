@@ -728,7 +728,7 @@ module l2p_tb;
     slot = r.item.slot;
     before_fill = 1'b0;
     answer_from_block = 1'b0;
-    if (live) settle_float(slot);
+    if (live) settle_float(slot, r.accepted);
     prior = live ? map_state[slot] : old_state[slot];
 
     // Fills racing this request may come before it, in fill order
@@ -796,12 +796,13 @@ module l2p_tb;
   endtask
 
   // A racing fill has been applied once its fill interval has passed and every
-  // request accepted before the interval's end is answered
-  task automatic settle_float(input int slot);
+  // request accepted before the interval's end is answered, the one being
+  // answered (accepted at answering) included
+  task automatic settle_float(input int slot, input realtime answering = -1.0);
     while (float_lines.exists(slot)) begin
       slot_list_t list;
       int count;
-      if ($realtime < float_deadlines[slot][0]) return;
+      if ($realtime < float_deadlines[slot][0] || (answering >= 0.0 && answering < float_deadlines[slot][0])) return;
       if (slot_order.exists(slot)) begin
         foreach (slot_order[slot][j]) begin
           if (pending.exists(slot_order[slot][j]) && pending[slot_order[slot][j]].accepted < float_deadlines[slot][0]) return;
