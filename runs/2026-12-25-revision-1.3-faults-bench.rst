@@ -61,9 +61,74 @@ A racing fill may be plain if its PAs fit in a line.
 Results on revision 1.3
 -----------------------
 
-RESULTS
+All twelve runs of record were run with the bench built at PUB_DEPTH 4 as
+sign-off builds it (``make build/bench/obj/bench``, then each run by hand).
+Ten pass. fill_race and rate fail, on the new phases alone, and
+``+test=one_slot_updates`` fails on its own. The new phases fail as
+reported:
+
+==========================  ==============================================================
+phase, revision 1.3         failing lines (fill_race seed 6, rate seed 4)
+==========================  ==============================================================
+two fills of one slot       ``two fills of slot 4b7: unanswered 5000 core cycles on: tags
+                            49 (slot 4b7 opcode 0) 177 (slot 4b7 opcode 0)``, tag 99
+                            answered; random cases 0 and 1 of ten hang the same way
+fill queue wrap             ``fill queue wrap in bank 1, fill shifted -1.75 ns: unanswered
+                            5000 core cycles on: tags 128 (slot 085 opcode 0) 216 (slot
+                            085 opcode 1)``; the other 15 shifts and the eight random
+                            cases are answered
+updates of one slot         ``updates of slot eda accepted at 58.2 M/s, below the rated
+                            533.6 M/s``, and 58.8 M/s at random entries
+forced slot tokens          ``req_ready low in 45 cycles with a request presented for 16
+                            answers after a wait`` (797.76 M/s), 15 cycles for 8 answers
+                            at random spacing; after the twelve overflow lookups low at
+                            153,443.561, 153,446.061 and 153,451.061 ns among others,
+                            10 lows closer than six cycles, fewest 2 apart (the second
+                            pass keeps six apart)
+==========================  ==============================================================
+
+======================================  ============  ============  ==========
+figure                                  PUB_DEPTH 4   PUB_DEPTH 8   should be
+======================================  ============  ============  ==========
+``one_slot_update_rate_mps``            58.2          D8_RATE       533
+``forced_token_cycles_per_answer``      2.81          D8_TOKENS     1 or less
+``forced_token_gap_min_cycles``         2             D8_GAP        6 or more
+======================================  ============  ============  ==========
+
+The reported trace of item 1 is followed closely. In the fill_race run fill
+A of 0x4B7 is taken at 56,558.457 ns, tag 99 2.4 ns later (0.26 ns in the
+report), tags 49 and 177 5.0 and 12.5 ns after tag 99, and fill B 15.93 ns
+(17 core cycles) after A. Tag 99 is answered OK_OVERFLOW 35 ns after fill A
+(32.8 ns in the report), and tags 49 and 177 are answered RESET only by the
+core reset that ends the case.
+
+In the fill queue wrap case, a probe of bank 1's fill queue in a scratch
+copy of the bench (outside the repository) showed read pointer 2 with four
+beats held, the block-needing fill of 0x079 in places 2 and 3 and the fill
+of 0x085 in places 0 and 1, as in the report. The lookup is marked as
+younger than the fill only if it reaches the bank in the cycle of a fill
+beat, which is why the case sweeps the fill's time: at this seed's clock
+phase one shift of the sixteen hits that cycle.
+
+The runs of record took 33.3 s together, one after another, fill_race 4.0 s
+and rate 6.3 s of it. A first version of the scoreboard change settled a
+racing fill before judging the request being answered, and the ordering run
+then failed 18 checks on evicts accepted before a racing fill. Now the
+request being answered also holds the fill open when it was accepted within
+the fill interval, and ordering passes as before.
 
 Unchecked
 ---------
 
-UNCHECKED
+The repaired RTL was not run here. As a check that items 1 and 2 pass once
+repaired, the two minimal repairs of the review (the occupancy difference
+taken in the pointer width, and each park entry's after-fill mark kept only
+while a fill of its line is queued or running) were applied to a scratch
+copy outside the repository. REPAIRED_RESULT Items 3 and 4 have no such
+repair and were only seen to fail.
+
+The fill queue wrap case hangs revision 1.3 at one fill shift of sixteen at
+the fill_race run's seed, and none of its random cases did. Another seed
+moves the fabric clock's phase and may need another shift. ``make
+bench-depths`` (PUB_DEPTH 6 and 8) and ``make bench-lookup-seeds`` were not
+run, and sign-off was not run.
