@@ -90,9 +90,9 @@ forced slot tokens          ``req_ready low in 45 cycles with a request presente
 ======================================  ============  ============  ==========
 figure                                  PUB_DEPTH 4   PUB_DEPTH 8   should be
 ======================================  ============  ============  ==========
-``one_slot_update_rate_mps``            58.2          D8_RATE       533
-``forced_token_cycles_per_answer``      2.81          D8_TOKENS     1 or less
-``forced_token_gap_min_cycles``         2             D8_GAP        6 or more
+``one_slot_update_rate_mps``            58.2          58.2       533
+``forced_token_cycles_per_answer``      2.81          2.81     1 or less
+``forced_token_gap_min_cycles``         2             3        6 or more
 ======================================  ============  ============  ==========
 
 The reported trace of item 1 is followed closely. In the fill_race run fill
@@ -110,6 +110,14 @@ younger than the fill only if it reaches the bank in the cycle of a fill
 beat, which is why the case sweeps the fill's time: at this seed's clock
 phase one shift of the sixteen hits that cycle.
 
+At PUB_DEPTH 8 (``make build/bench_depth_8/obj/bench``, fill_race, rate and
+one_slot_updates by hand with ``+expect_pub_depth=8``) every new phase fails
+too, but item 1's reported slot 0x4B7 is answered there. Only random case 5
+of ten hangs (``two fills of slot d5e, random case 5: unanswered 5000 core
+cycles on: tags 204 205 206``). The wrap case hangs at shifts -1.50 and 0.00
+ns. The rate run fails on the same lines as at depth 4, the twelve overflow
+lookups with one low cycle three cycles after another.
+
 The runs of record took 33.3 s together, one after another, fill_race 4.0 s
 and rate 6.3 s of it. A first version of the scoreboard change settled a
 racing fill before judging the request being answered, and the ordering run
@@ -124,7 +132,14 @@ The repaired RTL was not run here. As a check that items 1 and 2 pass once
 repaired, the two minimal repairs of the review (the occupancy difference
 taken in the pointer width, and each park entry's after-fill mark kept only
 while a fill of its line is queued or running) were applied to a scratch
-copy outside the repository. REPAIRED_RESULT Items 3 and 4 have no such
+copy outside the repository. By a slip in the build order, that copy was
+built with an earlier state of the bench, before the wrap case's sweep of
+the fill time (one fill time only) and before the last scoreboard
+correction. With it, fill_race passed on the repaired copy, the directed
+and random cases of both items included, and the probe showed the wrap
+there too. Its ordering run failed on the scoreboard fault that the last
+correction removes (the same 18 lines as on revision 1.3 with that bench).
+The final bench was not run on the repaired copy. Items 3 and 4 have no such
 repair and were only seen to fail.
 
 The fill queue wrap case hangs revision 1.3 at one fill shift of sixteen at
