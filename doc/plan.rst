@@ -765,9 +765,17 @@ waited-class answer is written, falls by ``SLOT_CREDIT`` = 64 with each
 waited-class answer written, and is cleared when none waits. ``slot_soft``
 is high from a count of ``SLOT_SOFT`` = 8. At ``SLOT_FORCE`` = 1,024 the merge
 becomes starved, stays so until nothing waits, and asks for one forced token
-at a time, the next one once steering has passed a token on. The credit
-keeps a stream of answers that are each written after a short wait from
-adding up to a long one, and a single long gap still triggers.
+at a time. The fabric side marks the token that answers a toggle (bit 57 of
+the token word), whether it wrote it as a forced or a soft token, and moves
+its own record of the toggles served with it, so both sides count the same
+tokens. Steering passes the mark on, and the merge ends its request only
+when the marked token's cycle reaches it, 14 cycles after steering. It
+toggles again only if an answer still waits after that cycle, so one forced
+token is in flight at a time, and each forced cycle either carries an
+answer or passes empty because its answer took an earlier free cycle. An
+answer after a wait therefore costs the request port at most one cycle. The
+credit keeps a stream of answers that are each written after a short wait
+from adding up to a long one, and a single long gap still triggers.
 
 The port-idle path stays for an idle engine, but a write through it must not
 push back a pipeline-class response. An answer written at core cycle c is
@@ -797,25 +805,29 @@ plus 64 for each of at most 15 answers written ahead of A
 (three ahead in its bank's queue and one from each other
 bank before each of A's bank's turns), and those 15 writes
 starved register and first toggle                           2
-15 further tokens for the answers ahead of A, each at most  600
-10 cycles after the last, plus 30 while it waits in the
-request FIFO behind up to 15 requests that steering sends
-one per two cycles
+15 further tokens for the answers ahead of A, each at most  810
+10 cycles after the last token reached the merge, plus 30
+while it waits in the request FIFO behind up to 15
+requests that steering sends one per two cycles, plus 14
+from steering to the merge
 last toggle to the token's write into the request FIFO      6
 (5 ns: two synchronizer stages, phase, the token register,
 the write)
 token's write to its cycle at the response port, as a       53
 resident lookup's 17 fabric cycles plus the 30 cycles in
 the request FIFO (49.4 ns)
-total                                                       2,660
+total                                                       2,870
 ==========================================================  ==============
 
 A token's round trip, from one toggle to the next, is two synchronizer
 stages and a fabric cycle of phase, the token register and the write
-(5 ns), the write pointer's synchronizer and steering's read (2.81 ns), and
-two core registers (1.87 ns), 9.7 ns or 10 core cycles. It is at least 7.5
-ns, six fabric cycles, so forced tokens take at most one request port cycle
-in six, and only while an answer has waited past ``SLOT_FORCE``.
+(5 ns), the write pointer's synchronizer and steering's read (2.81 ns), the
+14 cycles from steering to the merge (13.1 ns) and two core registers (1.87
+ns), 22.8 ns or 25 core cycles with an empty request FIFO. It is at least
+7.5 ns, six fabric cycles, even without the 14 cycles, so forced tokens take
+at most one request port cycle in six, and only while an answer has waited
+past ``SLOT_FORCE``. The bench saw them 16 fabric cycles apart at the
+closest.
 
 Configuration packets add to the bound. A configuration answer is written
 ahead of waited-class answers and leaves the count as it is in its cycle.
@@ -824,8 +836,8 @@ valid two cycles after that at the earliest, so such writes come at most one
 in three cycles. Each packet also brings its own free cycle, and holds
 steering until the answer ahead of it is taken, which its own cycle ensures
 within 17 cycles. One packet therefore costs A at most its write cycle, 17
-cycles of steering and one token's round trip of 40 for a cycle that its
-answer took early, 58 core cycles in all. For a lookup parked behind an
+cycles of steering and one token's round trip of 54 for a cycle that its
+answer took early, 72 core cycles in all. For a lookup parked behind an
 update of its slot, the interface adds the 28 cycles that its bank takes
 after the update's answer when the merge is free, which the fill_race run
 checks.
@@ -841,6 +853,18 @@ written. A probe copy of the merge, not kept, printed at most 467 against
 requests, and they come at random, so a longer stream than the bench's 4,000
 requests can still reach 1,024 now and then. Each time it costs one request
 port cycle for each answer that waits.
+
+Which traffic pays for forced tokens follows from the count. At the full
+rate an answer after a wait finds a free cycle only where a later request
+is answered after a wait too, so an answer waits past 1,024 counted cycles
+where the next such request comes more than about 1,000 requests later
+(1,024 core cycles are 768 fabric cycles). A stream at 800 M/s with one
+overflow lookup in 1,000 requests thus loses one request cycle for each, 15
+cycles for 15 answers in the bench (799.25 M/s), and with one in 250 none.
+Below the full rate every cycle without a request carries a soft token,
+so an answer waits that long only where such cycles come less often than
+one in 64 counted cycles for each answer waiting, since each answer written
+takes 64 from the count.
 
 The count first also rose in the cycles of configuration answers, which
 makes the bound simpler. That netlist missed setup on the top's global

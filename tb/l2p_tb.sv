@@ -13,7 +13,7 @@ module l2p_tb;
 
   // Answers after a wait: core cycles beyond the same request's latency in an
   // idle engine, and for a parked lookup after its update's answer
-  localparam int WAIT_BOUND = 2660;
+  localparam int WAIT_BOUND = 2870;
   localparam int PARKED_BOUND = PARKED_LIMIT + WAIT_BOUND;
 
   realtime core_period = CORE_NOMINAL;
