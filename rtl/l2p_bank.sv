@@ -1232,6 +1232,7 @@ module l2p_bank
   logic [2:0]   beat_index;
   logic         entry_write;
   logic [255:0] entry_write_pas;
+  logic [255:0] new_pas4;
 
   assign forward_load = s3.valid && (s3.forward || (s3.kind == OPK_FILL && s3.plain));
 
@@ -1312,7 +1313,6 @@ module l2p_bank
   // Stage 4: merge, replace and select
 
   logic [255:0] pas4;
-  logic [255:0] new_pas4;
   logic         source_overflow;
   logic [8:0]   source_block;
   logic [2:0]   s4_status;
