@@ -8,36 +8,50 @@ once, but chip integration sees a single routed block with one abstract, one
 timing model per corner, one GDS and one netlist. The port behaviour is given
 in the interface specification.
 
+Revision 1.4
+------------
+
+Revision 1.4 mends faults of revision 1.3 in the bank and the top (design
+review, "Revision 1.4"). For integration:
+
+* Two fills of one slot with requests of the slot between them, and fills
+  that reach a bank while its fill queue wraps, no longer hang the slot's
+  requests or let a request pass a fill that it must follow. Nothing
+  changes at the ports.
+* A bank takes an update every two core cycles whatever their slots, so a
+  stream of updates of one slot is accepted at 533 M/s like any stream of
+  updates into one bank.
+* ``req_ready`` falls for at most one fabric cycle for each answer after a
+  wait, and only for an answer that found no free response cycle for 1,024
+  counted core cycles: at the full rate, where requests that need the
+  overflow store come more than about 1,000 requests apart. Such cycles
+  come at least six fabric cycles apart (interface specification, "Answers
+  after a wait").
+* Bounds with ``resp_ready`` and ``evict_ready`` high: an answer after a
+  wait is taken within 2,870 core cycles of its bank's answer during map
+  traffic (72 more for each configuration packet), and a lookup parked
+  behind an update of its slot within 2,898 core cycles of the update's
+  answer, whatever the other banks are sent.
+* ``scan_en`` is timed in scan_shift mode as an input with the scan ports'
+  4 ns budget against each clock (`Port budgets`_), in both steppings and in
+  the hand-off constraints.
+* Outline, pins, supply straps, clock ports and scan ports are release
+  1.3's, as is the overflow store's database. The bank and the top were
+  laid out again, and the ECO ran again on them.
+
 Revision 1.3
 ------------
 
 Revision 1.3 changes the top only, so that every answer after a wait (an
 access of an overflowed slot, a spilling or refitting update, a parked
 access, an evict) reaches the response port within a bound under any
-traffic that the request port takes (interface specification, "Answers
-after a wait"; design review, "Revision 1.3"). For integration:
-
-* ``req_ready`` can now also fall for single fabric cycles: once an answer
-  after a wait has waited long while every request cycle brings a request,
-  the engine keeps one request cycle free for it, at most one cycle in six
-  and only until no answer waits. Below the full rate it uses cycles that
-  bring no request and ``req_ready`` does not fall for it. The sustained
-  workload never triggers it in the bench (800.0 M/s at seeds 1 to 200).
-* Bounds with ``resp_ready`` and ``evict_ready`` high: an answer after a
-  wait is taken within 2,660 core cycles of its bank's answer during map
-  traffic (58 more for each configuration packet), and a lookup parked
-  behind an update of its slot within 2,688 core cycles of the update's
-  answer, whatever the other banks are sent. The 28 cycles that releases
-  1.0 to 1.2 gave for the parked lookup hold only with the other banks
-  idle; that is their erratum.
-* Traffic that sends more than two requests of one bank in ten fabric
-  cycles can fill that bank's park queue of 9 places before the hold takes
-  effect. A request then waits in the bank, holding up those behind it, and
-  nothing is lost.
-* Outline, pins, supply straps, clock ports, scan ports and the
-  partitions' databases are release 1.2's. The top has 22,701 own
-  cells by sign-off's count (release 1.2: 22,415). The clock arrivals
-  (`Clocks`_) and the ECO counts (`Steppings`_) are revision 1.3's.
+traffic that the request port takes. ``req_ready`` can since then fall for
+single fabric cycles, as revision 1.4 states above. The 28 cycles that
+releases 1.0 to 1.2 gave for a lookup parked behind an update of its slot
+hold only with the other banks idle; that is their erratum. Traffic that
+sends more than two requests of one bank in ten fabric cycles can fill that
+bank's park queue of 9 places before the hold takes effect. A request then
+waits in the bank, holding up those behind it, and nothing is lost.
 
 Revision 1.2
 ------------

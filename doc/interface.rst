@@ -75,6 +75,9 @@ engine then stops taking requests once its buffers are full (see
 ``req_ready`` also falls while any bank is short of room for accesses that
 wait on the overflow store or on a busy slot (see `Request port hold`_). It
 rises again once the bank has caught up, with no request lost or reordered.
+``req_ready`` also falls while a configuration packet or reserved opcode
+waits for the answer of the one before it, which takes at most 17 core
+cycles for each packet.
 
 ``fill_ready`` can also fall in normal operation, for instance while the
 fill buffer of any one bank is full.
@@ -303,7 +306,9 @@ address  name         access  reset value   fields
 =======  ===========  ======  ============  =================================================
 0x00     ID           RO      0x4C325001    31:0 engine identifier
 0x01     FILL_STATUS  RW      0x00000000    31:16 count of counted fills, saturating at 65,535.
-                                            15:12 zero. 11:0 slot of the last counted fill.
+                                            15:12 zero. 11:0 slot of the fill counted last.
+                                            Fills of different banks may be counted in
+                                            another order than the fill port's.
                                             A CFG_WRITE of any value clears it
 0x02     FREE_BLOCKS  RO      0x00000200    9:0 blocks free in the allocator, spares held by
                                             banks excluded. 31:10 zero
@@ -328,19 +333,33 @@ response with its tag. Responses of different slots may come in any order.
 Responses of one slot come in the order its requests were accepted, and each
 request sees the effect of every earlier request of its slot, including the
 status of a lookup (OK or OK_OVERFLOW) after an update that compressed or
-spilled the line. Configuration packets are executed in acceptance order
-among themselves. Their order against map requests is free.
+spilled the line. Configuration packets are executed and answered in
+acceptance order among themselves. Their order against map requests is free.
+Reserved opcodes belong to no slot.
 
 Sustained rate and latency
 --------------------------
 
 The engine accepts one request every fabric cycle (800 M/s) for as long as
 ``resp_ready`` and ``evict_ready`` are held high, the slots are drawn at
-random and evenly over the four banks, at most one request in eight needs the
-overflow store (a request of an overflowed slot, or an update that spills),
-and fill and evict traffic stays below one beat in four core cycles. A bank
-on its own takes a lookup every core cycle or an update every two core
-cycles, so a stream of updates into one bank is accepted at 533 M/s.
+random, independently or taking the banks in turn, at most one request in
+eight needs the overflow store (a request of an overflowed slot, or an
+update that spills), and fill and evict traffic stays below one beat in four
+core cycles. The one exception is an answer after a wait that finds no free
+response cycle for a long time, which can take one request cycle of its own
+(`Answers after a wait`_). At the full rate that happens where requests that
+need the overflow store come more than about 1,000 requests apart, and then
+costs one request cycle for each of them.
+
+A bank on its own takes a lookup every core cycle or an update every two core
+cycles, of one slot or of many, so a stream of updates into one bank is
+accepted at 533 M/s where the updates fit their lines. An update that spills
+sends its line to the overflow store, and the bank's link to the store sets
+the pace: a stream of spilling updates of different slots of one bank, each
+line holding tightly packed PAs and each update moving one entry far out of
+their range (the bench's rate run), is accepted at 0.125 a core cycle (133
+M/s), and the same stream into all four banks at 0.055 a core cycle a bank.
+No rate is given for other streams of spilling updates.
 
 A resident lookup is a lookup answered OK or UNMAPPED for which every earlier
 request of its slot had been answered at the response port before it was
@@ -352,9 +371,10 @@ accepted. Its latency is counted from the ``fab_clk`` edge at which
 * for a resident lookup accepted while the engine is otherwise idle, and
 * for every resident lookup in traffic of any rate up to one request per
   fabric cycle whose slots take the banks in turn (slot bits 1:0 count up by
-  one from each request to the next), of any mix of lookups and updates,
-  spilling and refitting ones included, with fill and evict traffic below one
-  beat in four core cycles. The sustained workload is traffic of this kind.
+  one from each request to the next), of any mix of lookups, updates and
+  evicts, spilling and refitting ones included, with fill and evict traffic
+  below one beat in four core cycles. The sustained workload is traffic of
+  this kind.
 
 At one request per fabric cycle the response port has no cycle to spare, so
 a response that reaches the port later than its turn holds later responses
@@ -373,7 +393,8 @@ Request port hold
 ~~~~~~~~~~~~~~~~~
 
 A bank keeps accesses that wait on the overflow store, on an evict or fill
-of their slot, or on an earlier access of their slot in a park queue of 9
+of their slot, or on an earlier access of their slot that waits itself in a
+park queue of 9
 entries. Updates and evicts that find the bank's pending-update buffer or
 message places in use wait there too, so an accepted request never holds up
 the bank's other slots. While any bank has fewer than three entries free,
@@ -389,7 +410,9 @@ an evict held by ``evict_ready``, is therefore taken more slowly than 800
 M/s. The sustained workload does not raise the hold.
 
 A lookup accepted within the fill interval (below) after a fill of its slot
-waits for that fill and is not resident.
+waits for that fill and is not resident. A lookup that is still unanswered
+when a fill of its slot is accepted may wait for that fill, and is then not
+resident.
 
 Answers after a wait
 ~~~~~~~~~~~~~~~~~~~~
@@ -398,23 +421,28 @@ An answer after a wait is the response to an access of an overflowed slot,
 an update that spills or refits, an access parked behind an earlier access,
 evict or fill of its slot, or an evict. Configuration answers and the
 FILL_STATUS count of a counted fill travel the same way. Such an answer
-takes a response port cycle that no response of the pipeline needs. At one
-request per fabric cycle there is such a cycle only where a request was
-answered otherwise, so an answer that has waited long makes one: the engine
-then keeps ``req_ready`` low for single fabric cycles, at most one in six,
-until no answer waits. In traffic below the full rate the engine uses the
-fabric cycles that bring no request instead, and ``req_ready`` does not
-fall for it. The sustained workload (`Sustained rate and latency`_) rarely
-lets an answer wait that long, and when it does ``req_ready`` falls for one
-cycle per answer; the bench's workload never triggers it at seeds 1 to
-200.
+takes a response port cycle that no response of the pipeline needs. Every
+fabric cycle that brings no request gives one, and so does every request
+that is itself answered after a wait, at its own turn. An answer that finds
+none for 1,024 core cycles in which it could have been written, less 64 for
+each answer after a wait written meanwhile, makes one: the engine keeps
+``req_ready`` low for one fabric cycle for it, and then for each further
+answer that still waits, one at a time and at most one cycle in six, until
+no answer waits. Each answer after a wait therefore costs the request port
+at most one cycle. At the full rate that happens where the next request
+answered after a wait comes more than about 1,000 requests later (a stream
+with one lookup of an overflowed slot in 1,000 requests loses one request
+cycle for each), and below it only where cycles without a request come less
+often than one in 64 core cycles for each answer waiting. The sustained
+workload (`Sustained rate and latency`_) rarely lets an answer wait that
+long, and the bench's workload never does at seeds 1 to 200.
 
 With ``resp_ready`` and ``evict_ready`` held high, and while no bank waits
 for a park place as described under `Request port hold`_:
 
 * Once its bank has given an answer after a wait, it is taken at the
-  response port within 2,660 core cycles, whatever lookups, updates and
-  evicts the request port takes meanwhile, and 58 core cycles later for
+  response port within 2,870 core cycles, whatever lookups, updates and
+  evicts the request port takes meanwhile, and 72 core cycles later for
   each configuration packet that it takes. An answer after a wait that
   waits only on the overflow store or on an evict, and the FILL_STATUS
   count of a counted fill, therefore come at most that much later than in
@@ -424,7 +452,7 @@ for a park place as described under `Request port hold`_:
   each link of such a chain can add as much.
 * A lookup accepted while an update of its slot is still unanswered waits
   for that update. If the update leaves the line compressed, the lookup is
-  answered at most 2,688 core cycles after the update, counted between the
+  answered at most 2,898 core cycles after the update, counted between the
   two ``fab_clk`` edges at which their responses are taken, as long as its
   bank is sent nothing meanwhile but evicts of other slots, whatever the
   other banks are sent. With the other banks idle, it is answered within
@@ -528,6 +556,9 @@ carry the reset along the strip to the far partition. With 0.9 ns of input
 delay, both stay under 14 ns, so 20 ns leaves margin for a stage added in
 timing closure.
 
+Either clock may run below its rated frequency with the same function.
+Lengths and bounds given in ns hold at the rated frequencies.
+
 A reset takes effect in its own domain within 3 cycles of that domain's
 clock after the pin is asserted, and a transfer in those cycles counts as one
 made before the reset. No port takes a transfer while the logic behind it is
@@ -563,8 +594,11 @@ the canonical unmapped line, the banks in parallel, taking at most 1,024 core
 cycles after the release.
 
 At the fabric port, ``req_ready`` falls within 4 fabric cycles of the
-assertion. A response that is being presented when the reset is seen is held
-with its payload until ``resp_ready`` takes it, and counts as answered.
+assertion. The response port sees the reset within six fabric cycles of the
+assertion, and a response first presented before then is a normal answer.
+A request accepted after the assertion is answered RESET. A response that
+is being presented when the reset is seen is held with its payload until
+``resp_ready`` takes it, and counts as answered.
 Everything behind it in the response path is flushed. The engine then
 answers every other outstanding tag once with RESET and data 0. No request
 accepted before ``req_ready`` fell is executed after the reset. A request

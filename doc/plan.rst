@@ -86,9 +86,15 @@ A new entry is addresses-pending until stage 2 shows its line compressed, or
 until its block has arrived from the overflow store. A re-issued access or
 fill that matches an unclassified entry waits at stage 0, at most two
 cycles, because the earliest next access is one cycle behind and
-classification is registered at the end of stage 2; a new request parks
-behind it instead (revision 1.1). So a matching access is always at least
-three cycles behind its entry's update.
+classification is registered at the end of stage 2. A new request does not
+wait: it forwards from the entry provisionally (revision 1.4). The entry's
+class reaches it a cycle after the update's stage 2, at its own stage 1 or
+2. Where the update parks (a pointer line, or a provisional update whose own
+source parks, which gives up its entry there) the request takes the park
+mark and parks at stage 3. Where the update freed its entry (an unmapped or
+malformed line) the request uses the line it read itself. Later requests of
+the slot match its youngest entry, so they share the fate of the chain
+ahead, and one slot's updates go at one every two cycles like any others.
 
 An update of an unmapped or malformed line writes nothing and frees its
 entry at stage 2, as soon as the class is known. An access that waited on
@@ -97,8 +103,12 @@ from the SRAM itself. The update is still answered at stage 7 (UNMAPPED or
 ERROR).
 
 A matching access takes the entry's PAs at its stage 3 and the entry's
-storage state at its stage 4. Being at least three cycles behind, it finds
-the update's fit check registered by then. This settles two cases:
+storage state at its stage 4. Three or more cycles behind, it finds the
+update's fit check registered by then. A provisional forwarder is one or two
+cycles behind, so a lookup one cycle behind takes the PAs at stage 4 as they
+go into the entry, and every provisional forwarder takes the storage state
+from its update's outcome at stage 6, at its own stage 4 or 5. This settles
+two cases:
 
 * A later update of a slot takes the storage state that decides its
   ALLOC_WRITE, WRITE or FREE only after the older update's fit check is
@@ -298,7 +308,12 @@ fill buffer, in progress, or arriving in the same cycle, and a request of
 such a slot is marked younger and parks behind the fill. The order between
 the ports is therefore decided when the beat reaches the bank's input
 register, and not when the fill gets through stage 0, so the stage-0
-priority above does not change it.
+priority above does not change it. The mark travels with the request
+through the request queue, stages 0 to 3 and the park queue, and every copy
+is cleared in a cycle in which no fill of its slot is queued, so a mark
+always refers to a fill still to be applied. Otherwise a second fill of
+the slot would count unmarked requests behind a marked one as older and
+wait for them while they wait for it.
 
 In the usual case a beat is in the eastbound head register one cycle after
 it is accepted and in the input register of bank 3 two cycles later. In the
@@ -543,9 +558,9 @@ wait there for a resource of the bank:
 wait at stage 0                        new request in release 1.1
 =====================================  ======================================================
 write cycle, writer spacing            at most one cycle, the pad cycle of the fixed latency
-unclassified entry of its slot         none: the access parks behind the update, which is at
-                                       most two cycles ahead of it (in banks-in-turn traffic
-                                       only a re-issued update can be)
+unclassified entry of its slot         none: the access forwards from the entry
+                                       provisionally, and parks at stage 3 only where the
+                                       update parks
 free buffer entry (updates)            none: the update parks and is re-issued when an entry
                                        is free
 message place (updates, evicts)        none: the access parks and is re-issued when a place
@@ -1341,8 +1356,15 @@ the bench:
        alone, printed as ``FIGURE spill_updates_per_cycle``, and 160 into
        all four banks in turn, printed per bank as ``FIGURE
        spill_updates_per_cycle_all_banks``, neither above one update every
-       two cycles. FREE_BLOCKS at the end. Result: 0.121 and 0.064, against
-       the rated 0.5 of a bank on its own
+       two cycles. FREE_BLOCKS at the end. Then 3,000 updates of one slot at
+       the full rate, entries in turn and at random, which must be accepted
+       at the bank's 533 M/s (``FIGURE one_slot_update_rate_mps``, also run
+       alone as ``+test=one_slot_updates``), and streams at 800 M/s with one
+       lookup of an overflowed slot in 1,000 or at random spacing, and with
+       12 such lookups followed by rare idle cycles: ``req_ready`` may fall at
+       most once for each answer after a wait and never twice within six
+       fabric cycles (``FIGURE forced_token_cycles_per_answer`` and
+       ``forced_token_gap_min_cycles``)
    * - exhaust, seed 5
      - 600 plain fills that do not fit, so the last ones find no block and
        are stored unmapped and counted. A spilling update then answers FULL
@@ -1369,7 +1391,13 @@ the bench:
        updated slot, sent back to back. The evicts leave stage 0 two cycles
        apart, so the lookup waits in the request queue behind them while
        the fill waits for its slot, and it must be answered within the same
-       28 cycles (10 measured, with at least 8 lookups that waited)
+       28 cycles (10 measured, with at least 8 lookups that waited). Then
+       two fills of one slot 17 core cycles apart with an update and two
+       lookups of the slot between them, as a directed case and at random,
+       and fills of bank 1 that wrap its fill queue, with updates and a
+       lookup of the filled slot swept over 16 arrival times against the
+       fill's beat. Every request must be answered within 5,000 core cycles
+       and see each fill wholly or not at all
    * - core_reset, seeds 7 and 12
      - a core reset of 20 ns, then of 20 to 50 ns, in mid-traffic with fills,
        evicts and configuration requests, with requests and fills presented
@@ -1401,20 +1429,20 @@ the bench:
        evict of an overflowed slot, each at the head of a stream of lookups
        of compressed slots of banks 1 to 3 lasting 2,600 fabric cycles, at
        800 and at 533 M/s, with counted fills during the streams. Each
-       answer within its idle latency plus 2,660 core cycles, the parked
-       lookup within 2,688 of the update's answer, FILL_STATUS likewise, and
+       answer within its idle latency plus 2,870 core cycles, the parked
+       lookup within 2,898 of the update's answer, FILL_STATUS likewise, and
        ``fill_ready`` never held low for a waited credit. Also run at seeds 1
        to 200 by ``make bench-lookup-seeds``
    * - parked_probe, inside codec (seeds 2 and 16 to 21)
      - a lookup parked behind a refitting update in bank 0 with two or three
        evicts of other bank-0 slots behind it, while two or three other
        banks take lookups, updates and spilling updates of overflowed slots
-       as fast as the request port allows. The lookup within 2,688 core
+       as fast as the request port allows. The lookup within 2,898 core
        cycles of the update's answer, every answer checked
    * - every bounded run
      - each kind of answer after a wait is timed per bank in an idle engine
-       at the run's end; loaded answers are held to that latency plus 2,660
-       core cycles, parked accesses to 2,688 after the previous answer of
+       at the run's end; loaded answers are held to that latency plus 2,870
+       core cycles, parked accesses to 2,898 after the previous answer of
        their slot, and ``FIGURE waited_answer_cycles_max`` is printed. The
        rate run adds banks in turn at one request in 2 to 5 fabric cycles
        in eight passes over the clock phase (every resident lookup at most
