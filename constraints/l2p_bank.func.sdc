@@ -20,7 +20,7 @@ set_max_transition 160 [current_design]
 set_max_transition -clock_path 80 [all_clocks]
 
 # Scan off
-# scan_en is held low here and high in scan_shift, so each of its values is timed in one mode.
+# scan_en must be low in functional operation, and its paths are timed in scan_shift.
 set_case_analysis 0 [get_ports scan_en]
 
 # Loads

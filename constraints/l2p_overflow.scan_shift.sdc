@@ -20,19 +20,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_max_transition 160 [current_design]
 set_max_transition -clock_path 80 [all_clocks]
 
-# Scan on
-# scan_en is held high here and low in func, so each of its values is timed in one mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # Loads
 set_load 10 [all_outputs]
 
 # Port budgets
 # In shift the top gives every port 4 ns of the 10 ns cycle outside, as the
 # tester does at the chip's pins, and the partition keeps the same share.
+# scan_en is timed here like the other inputs, so its paths to the scan flops
+# and the clock gates' test enables are checked in this mode only.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set inputs [get_ports {core_rst_n in_valid in_bank* in_kind* in_line* in_block* in_entry* in_last in_data* scan_in*}]
+set inputs [get_ports {core_rst_n scan_en in_valid in_bank* in_kind* in_line* in_block* in_entry* in_last in_data* scan_in*}]
 set outputs [get_ports {in_credit* out_valid out_bank* out_kind* out_line* out_block* out_last out_data* free_blocks* scan_out*}]
 set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs
