@@ -30,7 +30,14 @@ rtl.top := $(call design_field,design.json,files)
 rtl.bank := $(call design_field,designs/l2p_bank.json,files)
 rtl.overflow := $(call design_field,designs/l2p_overflow.json,files)
 sdc = constraints/$(module.$(1)).func.sdc $(drive.$(1))
-layout_sdc = $(call sdc,$(1)) constraints/layout_scan.sdc
+# The overflow store keeps release 1.3's layout, whose stages read the older
+# scan constraints that left scan_en's hold unrepaired. It meets the shift
+# check on scan_en as it is, and moves to layout_scan_enable.sdc when it is
+# next laid out.
+layout_scan.bank := constraints/layout_scan_enable.sdc
+layout_scan.overflow := constraints/layout_scan.sdc
+layout_scan.top := constraints/layout_scan_enable.sdc
+layout_sdc = $(call sdc,$(1)) $(layout_scan.$(1))
 
 # Libraries
 # Slow corner, three thresholds. The first one named also gives the flops, so

@@ -3,7 +3,7 @@
 # Settings
 ECO_LEVELS := bank overflow top
 eco_sdc = constraints/$(module.$(1)).eco.func.sdc $(drive.$(1))
-eco_layout_sdc = $(call eco_sdc,$(1)) constraints/layout_scan.sdc
+eco_layout_sdc = $(call eco_sdc,$(1)) $(layout_scan.$(1))
 eco_script.bank := flow/partition/eco.tcl
 eco_script.overflow := flow/partition/eco.tcl
 eco_script.top := flow/top/eco.tcl
