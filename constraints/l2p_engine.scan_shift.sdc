@@ -49,8 +49,8 @@ set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks fab_clk] -through [get_nets scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_nets scan_en] -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
 
 # Functional ports
 # The tester holds them with the same 4 ns as the scan ports.
