@@ -155,12 +155,15 @@ fill_*, evict_ready                      core_clk  375 ps
 evict_*, fill_ready                      core_clk            420 ps
 scan_in[0:7], scan_out[0:7] (func mode)  core_clk  375 ps    420 ps
 scan_in[8], scan_out[8] (func mode)      fab_clk   560 ps    500 ps
+scan_en (scan_shift mode)                both      4 ns
 every port (scan_shift mode)             either    4 ns      4 ns
 =======================================  ========  ========  ========
 
 The budgets assume a BUFx4_ASAP7_75t_R driver on each input and a 10 fF
 load on each output. In scan_shift mode both clocks run at 100 MHz from the
-tester. The resets are bounded only by a 900 ps maximum delay to their first
+tester. ``scan_en`` reaches flops of both domains, so its 4 ns input budget
+holds against each clock, with a minimum input delay of 0 like the other
+ports. The resets are bounded only by a 900 ps maximum delay to their first
 synchronizer stage, with no hold check.
 
 Resets
@@ -184,6 +187,15 @@ and both clocks run at 100 MHz, and in functional operation ``scan_en`` must
 be low. Every scan flop is ASAP7's SDFH, which has only an inverted output,
 so a chain can invert. The chain lengths and inversions of the delivered
 netlist are printed by the project's scan shift check.
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of
+every clock gate through a buffer tree in each level. The scan_shift
+constraints time it as an input with the budget in `Port budgets`_, in
+each level and both steppings, so DFT may change it up to 4 ns after the
+clock edge that the budget counts from. The func constraints hold it at 0,
+and the timing models are written from them, so the models carry no arcs
+for ``scan_en``. The scan_shift SDC of the hand-off is the place where its
+timing is given.
 
 Power
 -----
