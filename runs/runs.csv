@@ -126,3 +126,8 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-25-release-1.3,44ecdef,bank,ECO release sign-off (PASS),0.061,0,0.011,,0,6489.9
 2026-12-25-release-1.3,44ecdef,overflow,ECO release sign-off (PASS),0.116,0,0.010,,0,3570.4
 2026-12-25-release-1.3,44ecdef,top,ECO release sign-off (PASS),0.061,0,0.007,,0,7438.5
+2026-12-25-scan-enable-timing,141c030,overflow,sign-off timing group (8 passed),0.116,0,0.010,,,
+2026-12-25-scan-enable-timing,141c030,overflow,ECO sign-off timing group (8 passed),0.116,0,0.010,,,
+2026-12-25-scan-enable-timing,141c030,bank,sign-off timing group (8 passed),0.062,0,0.010,,,
+2026-12-25-scan-enable-timing,141c030,bank,ECO sign-off timing group (8 passed),0.062,0,0.011,,,
+2026-12-25-scan-enable-timing,141c030,top,sign-off timing group (constrained failed),0.031,0,0.009,,,
