@@ -73,7 +73,9 @@ overflow       release 1.3's layout (synthesis to GDS, views and ECO) built with
 bank           ``make gds-bank views-bank THREADS=4``, with the new layout file,
                and its ECO by ``make eco-bank eco-gds-bank THREADS=4``
 top            ``make gds-top THREADS=4``, with the new layout file, the bank
-               above and the store's views held as built (make ``-o``)
+               above and the store's views held as built (make ``-o``), and
+               its ECO by ``make eco-top eco-gds-top THREADS=4`` on the ECO
+               views of the bank and the store
 =============  ==================================================================
 
 The store's database is the layout of record: its ECO counts are the
@@ -95,6 +97,8 @@ bank, base             +5,253.5 / +173.4       +5,483.3 / +115.4       +5,608.1 
 bank, ECO              +5,253.6 / +168.9       +5,484.8 / +112.1       +5,606.8 / +79.8
 top core_clk, base     +5,117.8 / +78.4        +5,327.9 / +47.9        +5,432.2 / +33.1
 top fab_clk, base      +5,118.6 / +246.5       +5,375.5 / +174.0       +5,516.3 / +134.9
+top core_clk, ECO      +5,117.8 / +73.4        +5,328.3 / +43.3        +5,433.4 / +29.3
+top fab_clk, ECO       +5,118.6 / +241.5       +5,375.6 / +169.0       +5,516.3 / +129.9
 =====================  ======================  ======================  ======================
 
 Every scan flop and clock gate of each level is reached: the store 6,209
@@ -139,7 +143,10 @@ clock the top cannot pass both this check and slack. Its slack, clocks,
 exceptions, sdc, electrical, corners and parasitics items pass. Its func
 setup slack is +30.5 ps (release 1.3: +60.7 ps), at ``fill_valid`` to
 ``u_hub.u_fill_beats.count[0]``, the same fill port input family that set
-the release's figure.
+the release's figure. The top's ECO run fails the same item and passes the
+rest, with setup +30.5 ps and hold +4.5 ps at FF on a request FIFO word
+(release 1.3: +60.7 and +6.9). Its ECO added 407 cells (cap 1,723), resized
+7 and moved 1 (cap 861) of 43,084.
 
 The lower top margin does not come from the new layout file. A second top
 at 4 threads with ``layout_scan.sdc`` (``make BUILD=build/baseline

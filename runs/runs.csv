@@ -131,3 +131,4 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-25-scan-enable-timing,141c030,bank,sign-off timing group (8 passed),0.062,0,0.010,,,
 2026-12-25-scan-enable-timing,141c030,bank,ECO sign-off timing group (8 passed),0.062,0,0.011,,,
 2026-12-25-scan-enable-timing,141c030,top,sign-off timing group (constrained failed),0.031,0,0.009,,,
+2026-12-25-scan-enable-timing,141c030,top,ECO sign-off timing group (constrained failed),0.031,0,0.005,,,
