@@ -42,15 +42,18 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 # Scan enable
 # scan_en reaches the scan flops and clock gates of both domains, so it takes
 # the scan ports' budget against each clock. Each domain's flops are timed by
-# the delay of their own clock. The pairings of one clock's delay with the
-# other domain's flops are cut, since the two tester clocks are not aligned
-# and the crossing bound of 900 ps would otherwise apply to them.
+# the delay of their own clock. The two tester clocks are not aligned, so the
+# pairings of one clock's delay with the other domain's flops get one shift
+# cycle after the budget as a bound in place of the 900 ps crossing bound,
+# and no hold check.
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
 
 # Functional ports
 # The tester holds them with the same 4 ns as the scan ports.
