@@ -936,7 +936,7 @@ interface after release 1.2 found these. Revision 1.3 changes the top only.
        writes a token into the request FIFO in a cycle without a request, or
        keeps ``req_ready`` low for one cycle when the merge has waited past
        1,024 counted cycles, and the token's own response cycle is free for
-       the answer. The interface states the bound, 2,660 core cycles after
+       the answer. The interface states the bound, now 2,870 core cycles after
        the bank's answer for map traffic.
      - codec run of record, waited_stream phase, and ``make
        bench-lookup-seeds`` at seeds 1 to 200: on revision 1.2 the
@@ -982,3 +982,77 @@ sample left under the same numbers, with the reasons given there, and
 control survivors 94 and 107 are release 1.2's 93 and 106. Control survivor
 90 sets ``token_pending`` to 0 in the merge's reset, where it is already 0,
 so it equals the design.
+
+Revision 1.4
+------------
+
+A reading of revision 1.3 against the interface found these, each shown at
+the ports with legal traffic. Revision 1.4 changes the bank and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18. A second fill of a slot hung the requests of the slot that came
+       between the two fills. A request marked younger than the first fill
+       kept its mark after that fill, and the second fill then counted an
+       unmarked request behind it as older and waited for it, while that
+       request waited for the marked one and the marked one for the fill.
+     - serious
+     - Every copy of the after-fill mark (request queue, stages 0 to 3, park
+       queue) is cleared in a cycle in which no fill of its slot is queued
+       (design plan, "Fills and the fill interval").
+     - fill_race run of record, phase of two fills of one slot (the
+       directed case and ten random ones): on revision 1.3 tags 49 and 177
+       unanswered after 5,000 core cycles; on revision 1.4 answered
+   * - R19. ``l2p_bank_fifo`` took the distance of a place from the read
+       pointer inside a 32-bit size cast, which widens the subtraction, so
+       places before the read pointer read as empty once the contents
+       wrapped. The bank's searches of its fill and request queues then
+       missed queued fills and requests: a request could pass a fill it must
+       follow, and a fill and two requests could wait for each other.
+     - serious
+     - The distance is a variable of the pointer's width. No other size cast
+       of a narrow difference is in the RTL.
+     - fill_race run of record, fill queue wrap phase (bank 1's fill queue
+       holding beats across its last place, 16 arrival times and 8 random
+       cases): on revision 1.3 tags 128 and 216 unanswered; on revision 1.4
+       answered
+   * - R20. Updates of one slot in a row were taken at 58 M/s. A request
+       that matched an unclassified entry of its slot parked, and an update
+       two cycles behind the previous one of its slot always did, so the
+       slot's updates went through the park queue one at a time.
+     - moderate
+     - Such a request forwards from the entry provisionally and parks at
+       stage 3 only where the update parks (design plan, "Pending-update
+       buffer").
+     - rate run of record, one-slot phase, and ``+test=one_slot_updates``:
+       58.2 M/s on revision 1.3, 533 M/s required
+   * - R21. Forced slot tokens cost about three request cycles for each
+       answer after a wait, and two could be in flight. The merge ended its
+       request when steering passed any token on, 14 cycles before that
+       token's free cycle reached it, and a soft token written just before
+       the fabric side saw a toggle ended the request on one side only.
+     - moderate
+     - The fabric side marks the token that answers a toggle, the merge
+       ends its request only when that token's cycle reaches it, and asks
+       again only while an answer still waits. Bounds grow to 2,870 and
+       2,898 core cycles.
+     - rate run of record, forced-token phase: 45 request cycles for 16
+       answers and tokens 2 fabric cycles apart on revision 1.3; at most
+       one cycle an answer and none closer than six required
+   * - R22. ``scan_en`` was held constant by case analysis in both sign-off
+       modes, so its paths to the scan flops and clock gates had no setup
+       or hold check, though the design plan says it is timed as an input in
+       scan_shift.
+     - moderate
+     - scan_shift times it as an input with the scan ports' 4 ns budget
+       against each clock at every level and in both steppings, and the
+       layout's repair sees its hold. The hand-off constraints and the
+       integration notes carry the budget.
+     - sign-off timing in scan_shift (run record "Scan enable timed in
+       scan_shift")

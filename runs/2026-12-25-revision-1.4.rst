@@ -1,0 +1,99 @@
+Revision 1.4: fills of one slot, the fill queue's wrap, one slot's updates and forced tokens
+==========================================================================================
+
+Revision 1.4 mends five faults of revision 1.3 (design review, "Revision
+1.4", R18 to R22). The bench cases that show the first four failing on
+revision 1.3 are in the run record "Faults of revision 1.3: bench cases
+before the repair"; this record has the repairs and their runs.
+
+Causes and fixes
+----------------
+
+R18, two fills of one slot. A request that reaches its bank while a fill of
+its slot is queued is marked younger and parks behind the fill, and the fill
+waits only for unmarked accesses of its slot. The mark was cleared only by a
+late park insert, so it outlived its fill. With a second fill of the slot,
+the marked request waited for that fill, the fill waited for an unmarked
+request behind it, and that one waited for the older marked request. Every
+copy of the mark (request queue, stages 0 to 3, park queue) is now cleared
+in a cycle in which no fill of its slot is queued (38a9142). The request
+queue keeps the mark in a flop of its own per place, outside the gated
+storage, so that it can be cleared (``l2p_bank_fifo`` parameter
+``CLEAR_LOW``).
+
+R19, the fill queue's wrap. ``occupied[i]`` compared ``32'(POINTER_BITS'(i)
+- read_pointer)`` with the count. A size cast evaluates its operand at the
+cast's width, so the difference did not wrap, and with the read pointer at 2
+places 0 and 1 read as empty. The distance is now a variable of the
+pointer's width (38a9142). No other size cast of a narrow difference is in
+the RTL (a search of every ``N'(`` with a subtraction inside).
+
+R20, one slot's updates. A new request that matched an unclassified entry
+parked, so an update two cycles behind the previous update of its slot
+always parked. It now forwards from the entry provisionally (8ce2682,
+8c3aef1). The entry's class reaches it a cycle after the update's stage 2;
+it parks at stage 3 where the update parks (a pointer line, or a
+provisional update whose source parks, which gives up its entry), and uses
+its own SRAM read where the update freed the entry. A lookup one cycle
+behind takes the PAs from stage 4, and every provisional forwarder takes
+the storage state from its update's stage 6 outcome. New assertions hold a
+provisional forward that stays to a classified, resolved entry at stage 3,
+keep it off the holding registers and settle it before stage 6.
+
+R21, forced tokens. The merge ended its token request when steering passed
+any token on, 14 cycles before the token's free cycle reached it, and a
+soft token written just before the fabric side saw a toggle ended the
+request in the merge but not at the fabric side. The fabric side now marks
+the token that answers a toggle (bit 57 of the token word), steering passes
+the mark on (``slot_answer``), and the merge ends its request only when the
+marked token's cycle reaches it, asking again only while an answer waits
+(29f893c). The round trip grows by the 14 cycles, so the bound on an answer
+after a wait grows from 2,660 to 2,870 core cycles, 72 for each
+configuration packet, and the parked lookup's from 2,688 to 2,898
+(8e52a86, design plan "Answers after a wait").
+
+R22, scan_en. The sign-off SDCs of every level now time ``scan_en`` in
+scan_shift as an input, 4 ns maximum and 0 minimum against each clock's
+mean arrival. The top bounds the pairings with the other domain's flops by
+the shift cycle, with no hold check (540b084), since sign-off's constrained
+check counts a false path as no bound. The bank and the top are laid out
+with ``constraints/layout_scan_enable.sdc``, whose repair sees sign-off's
+hold check on ``scan_en``; the overflow store keeps its layout constraints,
+so its layout is unchanged. Run record "Scan enable timed in scan_shift".
+
+Bench
+-----
+
+The bench of record at PUB_DEPTH 4 on 59dacc6 (the merged RTL, with
+WAIT_BOUND at 2,870): 12 of 12 runs pass. ``make bench-lookup-seeds`` at
+seeds 1 to 60 passes (120 runs, every resident lookup at 22, answers after
+a wait at most 2,156 cycles from acceptance in waited_stream).
+``make prove-stage3`` proves its three properties and refutes the false one.
+
+==========================================  ==================  ==================
+case (run of record)                        revision 1.3        revision 1.4
+==========================================  ==================  ==================
+two fills of slot 0x4B7 (fill_race)         tags 49, 177 never  all answered
+                                            answered
+fill queue wrap in bank 1 (fill_race)       tags 128, 216 never all answered
+                                            answered
+one slot's updates, entries in turn (rate)  58.2 M/s            533.7 M/s
+one slot's updates, random entries (rate)   58.8 M/s            533.9 M/s
+request cycles per answer after a wait,     45 for 16 (2.81)    15 for 16 (0.94)
+one overflow lookup in 1,000 (rate)
+closest forced tokens (rate)                2 fabric cycles     16 fabric cycles
+resident lookup, worst of every run         22                  22
+workload rate, seeds of record              800.0 M/s           800.0 M/s
+spilling updates a core cycle, one bank /   0.125 / 0.055       0.125 / 0.055
+all four (rate)
+==========================================  ==================  ==================
+
+Not run or open
+---------------
+
+The Murphi pipeline model (``make model``, not in CI) still has a request
+that matches an unclassified entry wait at stage 0, so it does not cover
+provisional forwarding. The bench's one-slot phase checks every answer of
+one slot's stream against the model; a slot whose updates spill while later
+updates forward provisionally is covered only by the bench's random and
+workload runs.
