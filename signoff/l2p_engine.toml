@@ -60,8 +60,8 @@ lib = { slow = "build/overflow/views/l2p_overflow_slow.lib", typical = "build/ov
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
-modes = ["func"]
-reason = "both resets assert asynchronously at the pins and reach only two-stage synchronizers in each domain"
+modes = ["func", "scan_shift"]
+reason = "both resets assert asynchronously at the pins and reach only two-stage synchronizers in each domain, in shift as in functional operation"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -72,7 +72,7 @@ reason = "Gray pointers of the request and response FIFOs, each read through a t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_ctrl.fab_request", "u_reset_ctrl.command", "u_reset_ctrl.answer", "u_resp_merge.core_open", "u_steer.hold", "u_resp_merge.slot_request", "u_resp_merge.slot_soft"]
-reason = "reset handshake between the domains and the core side's open flag, each a level held until the other side answers; the banks' park-room hold, a level that only stops the request port, whose margin covers the synchronizer's three fabric cycles; and the merge's slot-token toggle and soft level, a toggle that changes again only after the token it asked for has reached steering, and a level that only lets the fabric side write tokens into cycles without a request"
+reason = "reset handshake between the domains and the core side's open flag, each a level held until the other side answers; the banks' park-room hold, a level that only stops the request port, whose margin covers the synchronizer's three fabric cycles; and the merge's slot-token toggle and soft level, a toggle that changes again only after the marked token that answers it has had its response cycle at the merge, and a level that only lets the fabric side write tokens into cycles without a request"
 
 [[crossing]]
 scheme = "qualified"
