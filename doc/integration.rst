@@ -32,9 +32,10 @@ review, "Revision 1.4"). For integration:
   traffic (72 more for each configuration packet), and a lookup parked
   behind an update of its slot within 2,898 core cycles of the update's
   answer, whatever the other banks are sent.
-* ``scan_en`` is timed in scan_shift mode as an input with the scan ports'
-  4 ns budget against each clock (`Port budgets`_), in both steppings and in
-  the hand-off constraints.
+* Inside the bank and the overflow store, ``scan_en`` is timed in
+  scan_shift mode as an input with the scan ports' 4 ns budget, in both
+  steppings. The top, and so the hand-off constraints, still hold it by
+  case analysis (`Scan`_).
 * Outline, pins, supply straps, clock ports and scan ports are release
   1.3's, as is the overflow store's database. The bank and the top were
   laid out again, and the ECO ran again on them.
@@ -169,15 +170,12 @@ fill_*, evict_ready                      core_clk  375 ps
 evict_*, fill_ready                      core_clk            420 ps
 scan_in[0:7], scan_out[0:7] (func mode)  core_clk  375 ps    420 ps
 scan_in[8], scan_out[8] (func mode)      fab_clk   560 ps    500 ps
-scan_en (scan_shift mode)                both      4 ns
 every port (scan_shift mode)             either    4 ns      4 ns
 =======================================  ========  ========  ========
 
 The budgets assume a BUFx4_ASAP7_75t_R driver on each input and a 10 fF
 load on each output. In scan_shift mode both clocks run at 100 MHz from the
-tester. ``scan_en`` reaches flops of both domains, so its 4 ns input budget
-holds against each clock, with a minimum input delay of 0 like the other
-ports. The resets are bounded only by a 900 ps maximum delay to their first
+tester. The resets are bounded only by a 900 ps maximum delay to their first
 synchronizer stage, with no hold check.
 
 Resets
@@ -203,13 +201,14 @@ so a chain can invert. The chain lengths and inversions of the delivered
 netlist are printed by the project's scan shift check.
 
 ``scan_en`` drives the SE pin of every scan flop and the test enable of
-every clock gate through a buffer tree in each level. The scan_shift
-constraints time it as an input with the budget in `Port budgets`_, in
-each level and both steppings, so DFT may change it up to 4 ns after the
-clock edge that the budget counts from. The func constraints hold it at 0,
-and the timing models are written from them, so the models carry no arcs
-for ``scan_en``. The scan_shift SDC of the hand-off is the place where its
-timing is given.
+every clock gate through a buffer tree in each level. The partitions'
+scan_shift constraints time it as an input with 4 ns against the core
+clock, but the top's hold it at 1, and the func constraints at 0, so
+neither the hand-off constraints nor the timing models give a ``scan_en``
+budget. At the top it reaches flops of both tester clocks, which are not
+aligned in shift, and its budget against either clock would pair with the
+other clock's flops. DFT must therefore settle ``scan_en`` with both shift
+clocks stopped, before the first shift edge and after the last.
 
 Power
 -----

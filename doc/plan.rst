@@ -344,7 +344,10 @@ fab_clk   fab_clk   800 MHz, period 1.25 ns,       request and response ports, F
 ========  ========  =============================  ========================================
 
 The modes are ``func`` and ``scan_shift``. In scan_shift both clock ports run
-at 100 MHz from the tester and scan_en is timed as an input.
+at 100 MHz from the tester. The partitions time scan_en there as an input
+with the scan ports' 4 ns. The top holds it at 1, since its budget against
+either of the two unaligned tester clocks would pair with the other clock's
+flops, which sign-off may neither cut nor bound beyond 900 ps.
 
 Port budgets are counted from the mean clock arrival at the port registers.
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded with 10

@@ -52,14 +52,23 @@ after a wait grows from 2,660 to 2,870 core cycles, 72 for each
 configuration packet, and the parked lookup's from 2,688 to 2,898
 (8e52a86, design plan "Answers after a wait").
 
-R22, scan_en. The sign-off SDCs of every level now time ``scan_en`` in
-scan_shift as an input, 4 ns maximum and 0 minimum against each clock's
-mean arrival. The top bounds the pairings with the other domain's flops by
-the shift cycle, with no hold check (540b084), since sign-off's constrained
-check counts a false path as no bound. The bank and the top are laid out
-with ``constraints/layout_scan_enable.sdc``, whose repair sees sign-off's
-hold check on ``scan_en``; the overflow store keeps its layout constraints,
-so its layout is unchanged. Run record "Scan enable timed in scan_shift".
+R22, scan_en. The bank's and the overflow store's sign-off SDCs now time
+``scan_en`` in scan_shift as an input, 4 ns maximum and 0 minimum against
+the core clock's mean arrival, in both steppings (a919015). The bank and
+the top are laid out with ``constraints/layout_scan_enable.sdc``, whose
+repair sees that hold check; the overflow store keeps its layout
+constraints, so its layout is unchanged. Run record "Scan enable timed in
+scan_shift". The top was tried the same way, with a budget against each
+clock, and failed sign-off in each form tried: with the pairings of one
+clock's budget and the other clock's flops cut, the constrained check
+counted 11,561 endpoints without a bound (141c030, in the build of that
+record); with them bounded by the 10 ns shift cycle (540b084, 864b3fc), the
+record run failed the sdc check, ``limits/scan_shift: set_max_delay: 10 (at
+most 0.9)``, and before that the crossings check on the reset synchronizers,
+unlisted for scan_shift. The top's scan_shift constraints are release
+1.3's again (d58eeb1), so ``scan_en`` is still not timed at the top and in
+the hand-off. Ways out for a later revision are a tester clock that both
+shift clocks are declared aligned to, or a limit for scan ports in shift.
 
 Bench
 -----

@@ -302,16 +302,17 @@ bench alone (`runs/2026-12-23-release.rst`).
   release 1.2, and the mean core clock arrival of the top's registers rose
   from 645 to 752 ps at SS (doc/integration.rst, "Clocks"). No attempt was
   made to win it back (run record "Top layout of revision 1.3").
-- The bound on an answer after a wait is wide: 2,660 core cycles, most of
+- The bound on an answer after a wait is wide: 2,870 core cycles, most of
   it the 1,024 counted cycles that the merge waits before it keeps the
   request port free, which the sustained workload must not reach (at most
-  467 in a probe copy of the merge over seeds 1 to 200). The interface puts
-  no lower limit on the workload's share of overflow requests, so a longer
-  stream than the bench's can still reach it now and then, at one request
-  cycle for each answer that waits. A lookup parked behind an update whose
-  answer also waited can take that time twice, once for each answer
-  (2,154 core cycles from acceptance in the waited_stream phase, within
-  the interface's bound from the update's answer).
+  467 in a probe copy of the merge over seeds 1 to 200, on revision 1.3).
+  Where requests that need the overflow store come more than about 1,000
+  requests apart at the full rate, each of their answers costs one request
+  cycle (15 cycles for 16 answers in the rate run, 799.25 M/s). A lookup
+  parked behind an update whose answer also waited can take that time
+  twice, once for each answer (2,156 core cycles from acceptance in the
+  waited_stream phase, within the interface's bound from the update's
+  answer).
 - Survivors of the mutant sample of revision 1.3, with the bars met (bank
   28 of 30 and 19 of 20 control, top 26 of 30 and 17 of 20, store 29 of 30
   and 20 of 20). The top's survivors 5, 12, 21 and 26 and control 94 and
@@ -321,10 +322,15 @@ bench alone (`runs/2026-12-23-release.rst`).
   Bank 5, 9 and 92 (92 proved redundant, `make prove-stage3`) and the
   store's 4 keep their reasons from release 1.0 (design review, "Closure
   of the base design" and "Release 1.0").
-- Spill rate: a stream of spilling updates runs at 0.125 a core cycle into
-  one bank and 0.055 a bank with all four (release 1.1: 0.118 and 0.061),
-  against the interface's one update every two cycles. The outbox's cap
-  of two owed beats limits it. On revision 1.1 the spill queues held at
+- Spill rate: the rate run's stream of spilling updates (different slots,
+  lines of tightly packed PAs, each update moving one entry far out of
+  their range) runs at 0.125 a core cycle into one bank and 0.055 a bank
+  with all four (release 1.1: 0.118 and 0.061), against one update every
+  two cycles for updates that fit. The interface states the rate for that
+  stream alone, since other streams of spilling updates can be taken more
+  slowly: a stream whose lines hold two wide deltas was reported at 0.115
+  to 0.121 a core cycle into one bank on revision 1.3, and the bench does
+  not run it. The outbox's cap of two owed beats limits the rate. On revision 1.1 the spill queues held at
   most 3 beats in the bench and 4 in `make spill-depth`, and every run
   passed with 6-beat queues, which would save 1,232 of the queues' 5,008
   flops; `make spill-depth` was not run on revision 1.2. Either the
