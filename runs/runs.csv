@@ -132,3 +132,11 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-25-scan-enable-timing,141c030,bank,ECO sign-off timing group (8 passed),0.062,0,0.011,,,
 2026-12-25-scan-enable-timing,141c030,top,sign-off timing group (constrained failed),0.031,0,0.009,,,
 2026-12-25-scan-enable-timing,141c030,top,ECO sign-off timing group (constrained failed),0.031,0,0.005,,,
+2026-12-25-revision-1.4,540b084,bank,sign-off (PASS),0.057,0,0.011,,0,6665.5
+2026-12-25-revision-1.4,540b084,overflow,sign-off (PASS),0.116,0,0.010,,0,3541.0
+2026-12-25-revision-1.4,cef700a,top,sign-off (PASS),0.055,0,0.007,,0,7540.9
+2026-12-25-revision-1.4,cef700a,bank,ECO sign-off (PASS),0.058,0,0.011,,0,6706.0
+2026-12-25-revision-1.4,cef700a,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
+2026-12-25-revision-1.4,cef700a,top,ECO sign-off (PASS),0.050,0,0.004,,0,7567.0
+2026-12-25-revision-1.4,540b084,top,sign-off (FAIL: crossings),,,,,,
+2026-12-25-revision-1.4,864b3fc,top,sign-off (FAIL: sdc),,,,,,
