@@ -18,9 +18,9 @@ review, "Revision 1.4"). For integration:
   that reach a bank while its fill queue wraps, no longer hang the slot's
   requests or let a request pass a fill that it must follow. Nothing
   changes at the ports.
-* A bank takes an update every two core cycles whatever their slots, so a
-  stream of updates of one slot is accepted at 533 M/s like any stream of
-  updates into one bank.
+* Updates of one slot in a row are still taken at about 58 M/s, against
+  533 M/s for updates of different slots of one bank (interface
+  specification, "Sustained rate and latency").
 * ``req_ready`` falls for at most one fabric cycle for each answer after a
   wait, and only for an answer that found no free response cycle for 1,024
   counted core cycles: at the full rate, where requests that need the
@@ -118,27 +118,24 @@ insertion delay below, measured from the clock pin to the block's registers.
 ========  ========  =======  =======  =======
 clock     stepping  SS       TT       FF
 ========  ========  =======  =======  =======
-core_clk  base      752 ps   587 ps   494 ps
-core_clk  ECO       752 ps   587 ps   494 ps
-fab_clk   base      159 ps   116 ps   92 ps
-fab_clk   ECO       159 ps   116 ps   92 ps
+core_clk  base      755 ps   585 ps   489 ps
+core_clk  ECO       755 ps   585 ps   489 ps
+fab_clk   base      155 ps   112 ps   90 ps
+fab_clk   ECO       155 ps   112 ps   90 ps
 ========  ========  =======  =======  =======
 
-These are the mean clock arrivals at the block's own registers that the
-top's sign-off reports, in both modes alike (run "release-1.3"; release
-1.2 had 645, 500 and 418 ps for core_clk and 154, 112 and 90 ps for
-fab_clk, release 1.1 713, 556 and 467 ps and 159, 116 and 93 ps, release
-1.0 763, 595 and 500 ps and 153, 111 and 89 ps). Revision 1.3's tree
-reaches the partitions' clock pins about 60 ps later than release 1.2's. The clock
-tree is frozen for the ECO, so the two steppings differ by under 1 ps. The
+These are the mean clock arrivals at the block's port registers that the
+top's sign-off reports, in both modes alike (run "revision-1.4"; release
+1.3 had 752, 587 and 494 ps for core_clk and 159, 116 and 92 ps for
+fab_clk, release 1.2 645, 500 and 418 ps and 154, 112 and 90 ps). The
+clock tree is frozen for the ECO. The
 core figure is 0.69 of a core period at SS: the trunk, built for M7 wires
 from BUFx12f and BUFx16f buffers up to 100 um apart, spans the strip, and
 each partition adds its own tree of about 220 ps (SS) behind its clock
 pin. The trunk is balanced so that the spine's
 stage registers and the partitions' port registers see one clock (design
-plan, "Clock plan"). Sign-off reports a clock skew of 147 ps at SS among
-the block's registers and a port skew of 22 ps (release 1.2: 140 and 13
-ps).
+plan, "Clock plan"). Sign-off reports a port skew of 31 ps at SS for the
+core clock and 8 ps for the fabric clock.
 
 Port budgets
 ------------

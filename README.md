@@ -12,71 +12,134 @@ macros in all. Two steppings ship: the base layout, and a second stepping
 made by an ECO on each routed base database for a 10 ps hold uncertainty and
 120 ps data transitions.
 
-![Top level after routing (run release-1.3, layouts of 968b99c; the base that both steppings share): the hub at the west end, the four banks and the overflow store as blocks between the north and the south spine](doc/images/l2p_engine.png)
+![Top level after routing (run revision-1.4, the record run's layouts of 540b084; the base that both steppings share): the hub at the west end, the four banks and the overflow store as blocks between the north and the south spine](doc/images/l2p_engine.png)
 
 ## What is signed off
 
-Revision 1.3 (commit 44ecdef) is revision 1.2 with a change in the top only:
-every answer after a wait (an access of an overflowed slot, a spilling or
-refitting update, a parked access, an evict) now gets a response port cycle
-within a stated bound under any traffic that the request port takes. Up to
-release 1.2 a stream of requests that the bank pipeline answers could hold
-such answers back for as long as it lasted. The engine now writes slot
-tokens into request cycles that carry no request, and once an answer has
-waited long at the full rate it keeps `req_ready` low for single cycles to
-make room (interface specification, "Answers after a wait"; design plan,
-"Answers after a wait"). The bank and the overflow store are release 1.2's,
-and their databases of both steppings came out identical to release 1.2's.
-Both steppings of all three levels, `l2p_bank`, `l2p_overflow` and
-`l2p_engine` and their ECO configurations (`*_eco.toml`), gave **SIGNOFF
-PASS** in one clean `make signoff` and again from `signoff run --release` on
-its build. The ECO stays within its caps and adds no flop and no clock-tree
-cell, and flat timing with all four bank placements, scan shift through
-every chain, the four-state reset and every target of the own targets check
-pass on both steppings. The pending list (`signoff/pending`) is empty. The
-top's setup margin is smaller than release 1.2's (open list).
+Revision 1.4 mends faults of revision 1.3 (design review, "Revision 1.4",
+R18 to R22). In the bank, an after-fill mark no longer outlives its fill,
+so a second fill of a slot cannot hang the requests between the two fills,
+and the bank's FIFOs no longer read places as empty once their contents
+wrap, so no search misses a queued fill or request. In the top, both sides
+of the clock crossing count the same slot tokens, so an answer after a
+wait costs the request port at most one cycle (15 cycles for 16 answers
+in the rate run, was 45). Inside the bank and the overflow store,
+`scan_en` is now timed in scan_shift as an input.
 
-Every figure below comes from the run **release-1.3**: `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` on a clean clone of commit 968b99c with
-an empty build folder, whose figures were committed as 44ecdef (record
-`runs/2026-12-25-release-1.3.rst`, excerpts in `runs/signoff/`), unless a
-row names another run. The base and ECO columns are the first and second
-stepping; earlier releases' figures are in their records.
+**The head of main is not signed off.** The record run below signed off
+revision 1.4 with a third bank repair, provisional forwarding from an
+unclassified buffer entry (R20), which takes one slot's updates at 533.7
+M/s instead of 58.2. That bank missed its utilization target (48.5%
+placed, where CI's floorplan check holds 48%, and 50.7% final against 48
++/- 2), so the repair was taken out again after the run. The bank's RTL
+at the head is the record run's without it (8e52a86's), and neither the
+bank nor the top has been laid out and signed off again in that form
+(open list, first item).
+
+The record run: a clean clone of 540b084 with an empty build folder ran
+`make signoff-builds THREADS=12` (16:38 to 16:51 on 2026-12-25), which laid
+out every level of both steppings, then `make signoff THREADS=12
+SIGNOFF_FLAGS=--record`. The bank and the overflow store passed there. The
+top failed, first on its crossings check (reset synchronizers unlisted for
+scan_shift) and then, on 864b3fc, on its sdc check (a 10 ns bound on
+`scan_en` over the 0.9 ns limit), so the top's scan_shift constraints went
+back to release 1.3's (d58eeb1). With the clone at cef700a and no build
+stage run again, `signoff run signoff/l2p_engine.toml -j 6 --record` and
+`make signoff-eco-bank signoff-eco-overflow signoff-eco-top checks-eco
+THREADS=12 SIGNOFF_FLAGS=--record`, and `make checks CHECK_STAGE=final`
+gave the figures below (record `runs/2026-12-25-revision-1.4.rst`,
+excerpts in `runs/signoff/`). All six configurations gave **SIGNOFF
+PASS**; the project's own checks failed on the bank's utilization in both
+steppings, on 6 port paths (-5.1 ps) of flat timing in the base and on
+one pin's transition (slow corner) in the ECO. It was not run with
+`--release`, so release 1.3 stays the last release.
 
 | target (specification) | bank base | bank ECO | overflow base | overflow ECO | top base | top ECO |
 |---|---|---|---|---|---|---|
 | sign-off verdict of the record run | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| setup at SS, core 1.067 GHz, fabric 800 MHz, 5% OCV (worst of both) | +61.4 ps | +61.4 ps | +115.6 ps | +116.2 ps | +60.7 ps | +60.7 ps |
-| hold at SS / FF, 5 ps base, 10 ps ECO uncertainty | +26.9 / +10.5 ps | +35.5 / +11.3 ps | +24.5 / +10.2 ps | +31.7 / +10.1 ps | +19.3 / +7.7 ps | +26.1 / +6.9 ps |
-| data transition, 160 ps base, 120 ps ECO (worst pin at SS) | 0 over, 125.0 ps | 0 over, 105.5 ps | 0 over, 132.6 ps | 0 over, 107.6 ps | 0 over | 0 over |
-| clock transition 80 ps (clock-pin slew) | 31.9 ps | 31.9 ps | 27.6 ps | 27.6 ps | 32.2 ps | 32.2 ps |
-| flat timing, four bank placements, register and port paths, both modes (`make checks`) |  |  |  |  | setup +54.3 ps SS; hold +8.3 ps FF (registers; ports +16.1); 0 pins over 160 ps | setup +54.3 ps SS; hold +7.7 ps FF (registers; ports +15.5); 0 pins over 120 ps |
-| core clock insertion at SS / FF (mean, own registers) | 216 / 125 ps | 216 / 125 ps | 220 / 126 ps | 220 / 126 ps | 752 / 494 ps | 752 / 494 ps |
+| setup at SS, core 1.067 GHz, fabric 800 MHz, 5% OCV (worst of both) | +57.3 ps | +57.6 ps | +115.6 ps | +116.2 ps | +55.5 ps | +50.3 ps |
+| hold at SS / FF, 5 ps base, 10 ps ECO uncertainty | +25.8 / +10.6 ps | +36.0 / +10.8 ps | +24.5 / +10.2 ps | +31.7 / +10.1 ps | +25.6 / +6.7 ps | +22.2 / +4.4 ps |
+| scan_en in scan_shift, setup at SS (4 ns budget) | +5,280 ps | +5,280 ps | timed (run record "Scan enable timed in scan_shift") | timed | not timed (held at 1) | not timed |
+| flat timing, four bank placements, register and port paths, both modes (`make checks`) |  |  |  |  | FAIL: setup +51.2 ps registers, -5.1 ps on 6 ports at SS; hold +7.7 ps FF | FAIL: 1 pin over 120 ps at SS; setup +45.4 / +38.8 ps, hold +5.1 ps FF |
+| core clock arrival at the top's port registers, SS / FF (mean) |  |  |  |  | 755 / 489 ps | 755 / 489 ps |
 | request rate at least 800 M/s (workload run) | 800.0 M/s | 800.0 M/s |  |  | 800.0 M/s | 800.0 M/s |
 | resident lookup at most 24 core cycles (worst of every bench run) | 22 | 22 |  |  | 22 | 22 |
-| answer after a wait within the interface's bounds (worst from acceptance: workload / waited_stream phase) | 722 / 2,154 | 722 / 2,154 |  |  | 722 / 2,154 | 722 / 2,154 |
-| overflow-heavy banks-in-turn mix, taken (not judged; `overflow_mix`) | 551.5 M/s | 551.5 M/s |  |  | 551.5 M/s | 551.5 M/s |
-| spilling updates a core cycle, rate run (interface rates a bank at 0.5 updates) | 0.125 alone, 0.055 all banks | 0.125, 0.055 |  |  | 0.125, 0.055 | 0.125, 0.055 |
-| utilization: bank 48%, overflow 52% (`make checks`, 2 points allowed) | 49.2% | 49.4% | 52.1% | 52.5% |  |  |
+| one slot's updates, 533 M/s rated (rate run of the record design; 58.2 M/s at the head, open) | 533.7 M/s | 533.7 M/s |  |  | 533.7 M/s | 533.7 M/s |
+| request cycles per answer after a wait, at most one (rate run) | 0.94 | 0.94 |  |  | 0.94 | 0.94 |
+| spilling updates a core cycle, the rate run's stream (interface, "Sustained rate and latency") | 0.125 alone, 0.055 all banks | 0.125, 0.055 |  |  | 0.125, 0.055 | 0.125, 0.055 |
+| utilization: bank 48%, overflow 52% (`make checks`, 2 points allowed) | **50.7%, FAIL** | **51.0%, FAIL** | 52.1% | 52.5% |  |  |
 | outline goals: die area (um2), strip aspect ratio 5.9 to 6.1 | 19,001 | 19,001 | 12,600 | 12,600 | 124,993, ratio 5.986 | 124,993, ratio 5.986 |
-| channels between partitions at most 12 um |  |  |  |  | 3.996 um, all four | 3.996 um, all four |
 | static IR drop per rail (share 1.0% per partition, 1.5% top) | 0.17% | 0.17% | 0.17% | 0.17% | 0.94% | 0.94% |
-| SLVT at most 32% of cells | 5.5% | 5.4% | 0.1% | 0.2% | 16.0% | 15.8% |
-| hold cells, under 6% of cell area base, 8% ECO | 1.10% | 1.54% | 3.73% | 4.41% | 2.99% | 3.32% |
-| ECO cells added (cap 4%) / resized / moved (cap 2%), from the ECO stage's report |  | 515 (1,717) / 4 / 0 (858) |  | 468 (758) / 163 / 49 (379) |  | 457 (1,736) / 8 / 0 (868) |
-| routing layers M1-M6, top M1-M7; router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| hold cells, under 6% of cell area base, 8% ECO | 1.67% | 2.25% | 3.73% | 4.41% | 4.92% | 5.23% |
+| ECO cells added (cap 4%) / resized / moved (cap 2%), from the ECO stage's report |  | 687 (1,800) / 45 / 26 (900) |  | 468 (758) / 163 / 49 (379) |  | 443 (1,822) / 12 / 5 (911) |
+| routing layers M1-M6, top M1-M7; DRC, LVS | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass |
 | scan: eight core chains and one fabric chain, shift simulated (`make checks`) | 8 pass | 8 pass | 8 pass | 8 pass | 9 pass | 9 pass |
-| no control output unknown after reset, four-state (`make checks`) |  |  |  |  | RTL and netlist pass | RTL and netlist pass |
-| line / branch coverage at least 90% | 98.0 / 98.3% | 98.0 / 98.3% | 99.4 / 99.0% (the store's bench) | 99.4 / 99.0% | 98.8 / 98.8% | 98.8 / 98.8% |
-| mutants at least 85%, control at least 70% | 28/30 (one more proved equivalent), 19/20 | 28/30, 19/20 | 29/30, 20/20 (the store's bench) | 29/30, 20/20 | 26/30, 17/20 | 26/30, 17/20 |
-| cells by sign-off's count (locked 50,000 / 36,000 / 22,000) | 35,981 | 35,981 | 14,033 | 14,033 | 22,701 own | 22,701 own |
-| power on the workload at TT | 39.7 mW | 39.7 mW | 36.1 mW (the store's workload) | 36.1 mW | 203.0 mW (engine) | 203.0 mW (engine) |
+| line / branch coverage at least 90% | 98.1 / 98.2% | 98.1 / 98.2% | 99.4 / 99.0% (the store's bench) | 99.4 / 99.0% | 98.9 / 98.7% | 98.9 / 98.7% |
+| mutants at least 85%, control at least 70% | 27/30 (one more proved equivalent), 19/20 | 27/30, 19/20 | 29/30, 20/20 (the store's bench) | 29/30, 20/20 | 26/30, 18/20 | 26/30, 18/20 |
+| cells by sign-off's count (locked 50,000 / 36,000 / 22,000) | 36,731 | 36,731 | 14,033 | 14,033 | 22,374 own | 22,374 own |
+| power on the workload at TT | 39.8 mW | 39.8 mW | 36.1 mW (the store's workload) | 36.1 mW | 203.0 mW (engine) | 203.1 mW (engine) |
 
 Run names are records in `runs/` (`runs/DATE-NAME.rst`), and
 `runs/runs.csv` is the table of all runs. `runs/signoff/` holds an excerpt
 of each configuration's last sign-off report, written by
 `scripts/signoff_excerpt.py`, with the own checks' summary lines, and
 `runs/signoff.csv` the figures that sign-off recorded.
+
+## Revision 1.4
+
+The record run's design is the RTL of 59dacc6 with the constraints of
+d58eeb1; the head of main is that design without provisional forwarding
+(R20). Neither was run with `signoff run --release`.
+
+What changed since release 1.3, and why:
+
+- R18 and R19 (bank, 38a9142). A request that reaches its bank while a
+  fill of its slot is queued is marked younger and parks behind the fill.
+  The mark outlived its fill, and with a second fill of the slot the
+  requests between the fills waited for each other and the fill for ever.
+  Every copy of the mark is now cleared once no fill of its slot is queued.
+  `l2p_bank_fifo` took the distance of a place from the read pointer in a
+  32-bit size cast, which does not wrap, so a wrapped fill or request
+  queue hid its first places from the bank's searches. The fill_race run of
+  record now has both cases, which hang on revision 1.3 (run record "Faults
+  of revision 1.3: bench cases before the repair") and pass on revision 1.4.
+- R20 (bank, 8ce2682, taken out again after the record run). A request
+  that matches an unclassified buffer entry parks, so one slot's updates
+  go through the park queue one at a time (58.2 M/s). Forwarding from the
+  entry provisionally, parking at stage 3 only where the update itself
+  parks, took them at 533.7 M/s and passed the bench and sign-off, but
+  added 71 um2 to the placed bank and took it over its utilization target.
+  `+test=one_slot_updates` stays as a listed miss outside the runs of
+  record.
+- R21 (top, 29f893c). Forced slot tokens cost about three request cycles
+  for each answer after a wait, because the merge asked again before the
+  previous token's free cycle had reached it. The fabric side now marks the
+  token that answers a toggle and the merge waits for that token's cycle.
+  The rate run of record allows at most one request cycle an answer (15
+  for 16 measured) and no two within six fabric cycles (16 apart at the
+  closest). The bounds on an answer after a wait grow to 2,870 core cycles
+  (72 a configuration packet) and 2,898 for a parked lookup.
+- R22 (constraints, a919015 to d58eeb1). `scan_en` is timed in scan_shift
+  as an input inside the bank and the overflow store, and the layout's
+  repair sees its hold. At the top both forms tried failed sign-off, so the
+  top and the hand-off still hold it by case analysis (open list).
+- The interface specification, design plan and integration notes state
+  the repaired behaviour, and the interface was made exact where a reading
+  found it vague or false (the cost of answers after a wait, the spill
+  rate's traffic, waits of the request port hold, lookups that meet a later
+  fill, FILL_STATUS, the core reset at the response port, slower clocks,
+  configuration packets).
+- A Murphi pipeline model with the provisional forwards passed `make
+  model` (21.4 million states) and was set back with the RTL.
+- No ECO script, patch or metal change was written for a particular
+  layout: the second stepping is the scripted ECO stage, run again on the
+  new base.
+- Cost against release 1.3, from the record runs: bank 36,731 cells by
+  sign-off's count (35,981), setup +57.3 ps (+61.4), utilization 50.7%
+  (49.2%); top 22,374 own cells (22,701), setup +55.5 ps (+60.7), hold
+  +6.7 ps at FF (+7.7), ECO +50.3 ps and +4.4 ps (+60.7 and +6.9). Without
+  R20 the placed bank is 48.0% in CI's floorplan check, against 48.5%
+  with it and 47.6% for release 1.3.
 
 ## Release 1.3
 
@@ -292,16 +355,34 @@ bench alone (`runs/2026-12-23-release.rst`).
 
 ## Open and not checked
 
-- The top's setup margin by sign-off is +60.7 ps at SS in the base, against
-  release 1.2's +75.7 ps, so revision 1.3 does not keep release 1.2's
-  margin there. The worst paths are now the fill port's inputs
-  (`fill_data` to `u_hub.u_fill_beats`), which carry hold buffers and whose
-  registers sit 120 ps earlier on the clock tree than the mean arrival that
-  the port budgets follow; register-to-register paths keep over 260 ps. The
-  tree builder reached the partitions' clock pins about 60 ps later than in
-  release 1.2, and the mean core clock arrival of the top's registers rose
-  from 645 to 752 ps at SS (doc/integration.rst, "Clocks"). No attempt was
-  made to win it back (run record "Top layout of revision 1.3").
+- The head of main is not signed off. Its bank is the record run's
+  without provisional forwarding (R20), so the bank and the top must be
+  laid out and signed off again. Its placed bank stands at 48.0% in CI's
+  floorplan check (6,381 um2 of cells over 13,303 um2), at the target's
+  edge, so the final layout may again miss 48 +/- 2 as the record run's
+  did (50.7% base, 51.0% ECO, with 1,432 and 2,077 hold delay cells).
+- R20 is open: one slot's updates in a row are taken at 58.2 M/s against
+  the bank's 533 M/s (`+test=one_slot_updates`, a listed miss outside the
+  runs of record; interface, "Sustained rate and latency"). The
+  provisional forward that met the rate cost 71 um2 of placed cells, which
+  the bank's outline does not hold at 48%; a cheaper form must take its
+  place. One attempt was made.
+- `scan_en` is not timed at the top or in the hand-off constraints (R22,
+  partly open). Timed against each of the two unaligned tester clocks, its
+  pairings with the other clock's flops failed sign-off either way: cut,
+  the constrained check; bounded by 10 ns, the sdc check's 0.9 ns limit.
+  Two forms were tried. The partitions time it (+5,280 ps setup at SS in
+  the bank).
+- Own checks of the record run that failed: flat timing of the base at SS
+  (6 port paths, worst -5.1 ps, `u_resp_merge` to `scan_out[7]` in func
+  mode, through four hold buffers that repair put in for the 0 ps minimum
+  output delay), one pin over the ECO's 120 ps transition limit in flat
+  timing at SS, and the bank's utilization (above). Sign-off, with the
+  partitions' abstracts, passes the same paths (top +55.5 ps).
+- The top's setup margin by sign-off is +55.5 ps at SS in the base and
+  +50.3 ps in the ECO, against release 1.2's +75.7 ps. The worst paths are
+  the fill port's inputs and, flat, the output ports, which carry hold
+  buffers. No attempt was made to win it back.
 - The bound on an answer after a wait is wide: 2,870 core cycles, most of
   it the 1,024 counted cycles that the merge waits before it keeps the
   request port free, which the sustained workload must not reach (at most
@@ -313,15 +394,26 @@ bench alone (`runs/2026-12-23-release.rst`).
   twice, once for each answer (2,156 core cycles from acceptance in the
   waited_stream phase, within the interface's bound from the update's
   answer).
-- Survivors of the mutant sample of revision 1.3, with the bars met (bank
-  28 of 30 and 19 of 20 control, top 26 of 30 and 17 of 20, store 29 of 30
-  and 20 of 20). The top's survivors 5, 12, 21 and 26 and control 94 and
-  107 are the mutations that release 1.2's sample left (94 and 107 there
-  numbered 93 and 106), with the reasons given for them, and control 90
-  sets a register to its own reset value (design review, "Revision 1.3").
-  Bank 5, 9 and 92 (92 proved redundant, `make prove-stage3`) and the
-  store's 4 keep their reasons from release 1.0 (design review, "Closure
-  of the base design" and "Release 1.0").
+- A weakness of the record run's provisional forwarding, found by reading
+  the bank: an update that matches an older buffer entry of its slot takes
+  that entry's youngest mark, and if the update then parks provisionally
+  and gives up its own entry, the older entry stays valid but is matched
+  by nothing. Later accesses of the slot still park behind the parked
+  update (`park_same`, `waited_same`), so no stale line is read, but the
+  protection rests on those two rules. A cheaper form of R20 must not
+  repeat it.
+- The bench of record takes 33 s of the 40 s that sign-off's bench check
+  allows, so a further run must come with a shorter one.
+- Survivors of the record run's mutant sample, with the bars met (bank 27
+  of 30 and 19 of 20 control, top 26 of 30 and 18 of 20, store 29 of 30 and
+  20 of 20). Bank survivor 2 is new and has no better test yet: it turns
+  the distance of the fill queue's place 0 from the read pointer into that
+  of place 1, and no bench run reaches a search that the wrong flag
+  changes. The top's survivors 5, 12, 21 and 26 and control 94 and 107 are
+  release 1.3's, with the reasons given for them. Bank 5, 9 and control 91
+  (release 1.3's 92, proved redundant, `make prove-stage3`) and the store's
+  4 keep their reasons from release 1.0 (design review, "Closure of the
+  base design" and "Release 1.0").
 - Spill rate: the rate run's stream of spilling updates (different slots,
   lines of tightly packed PAs, each update moving one entry far out of
   their range) runs at 0.125 a core cycle into one bank and 0.055 a bank
@@ -337,16 +429,15 @@ bench alone (`runs/2026-12-23-release.rst`).
   interface states the rating for updates that fit and the queues shrink,
   or the cap and the credits grow: a later stepping's choice
   (doc/partitions.rst, "Spine"; design plan, "Credit counts").
-- The top's own logic has 22,701 cells by sign-off's count, over the
-  locked 22,000 (release 1.2: 22,415); the size check allows 33,000 and
-  passes. Revision 1.3's slot tokens added about 290 synthesized cells. The
+- The top's own logic has 22,374 cells by sign-off's count in the record
+  run, over the locked 22,000 (release 1.3: 22,701); the size check allows
+  33,000 and passes. The
   design plan's planned sizes are now the synthesized counts ("Cells by
   unit"), but the comments of the locked limits still give the first
   estimates.
-- Hold margins at the top are +7.7 ps at FF in the base and +6.9 ps in the
-  ECO (10 ps uncertainty) by sign-off, and +8.3 ps (registers; +16.1 on
-  ports) and +7.7 ps by flat timing (release 1.2: +7.6, +9.3, +9.3 and
-  +9.4 ps).
+- Hold margins at the top are +6.7 ps at FF in the base and +4.4 ps in the
+  ECO (10 ps uncertainty) by sign-off, and +7.7 ps and +5.1 ps on
+  registers by flat timing (release 1.3: +7.7, +6.9, +8.3 and +7.7 ps).
 - The three SPEF files of a level are one extraction under each corner's
   name, since the kit has one set of extraction rules.
 
@@ -410,7 +501,7 @@ and the step each runs. All commands that name a tool live in `tools/`.
 
 | bank | overflow store |
 |---|---|
-| ![Bank partition after routing (run release-1.2, layouts of 0cb3d74): four SRAMs in pairs at the west and east edges, the datapath between them](doc/images/l2p_bank.png) | ![Overflow partition after routing (run release-1.2; the same layout as releases 1.0 and 1.1)](doc/images/l2p_overflow.png) |
+| ![Bank partition after routing (run revision-1.4, the record run's layout of 540b084, with provisional forwarding): four SRAMs in pairs at the west and east edges, the datapath between them](doc/images/l2p_bank.png) | ![Overflow partition after routing (run release-1.2; the same layout as releases 1.0 and 1.1)](doc/images/l2p_overflow.png) |
 
 The pictures are drawn by `make pictures` (`scripts/layout_picture.py`) from
 each level's final DEF.
