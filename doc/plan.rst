@@ -873,8 +873,8 @@ rate an answer after a wait finds a free cycle only where a later request
 is answered after a wait too, so an answer waits past 1,024 counted cycles
 where the next such request comes more than about 1,000 requests later
 (1,024 core cycles are 768 fabric cycles). A stream at 800 M/s with one
-overflow lookup in 1,000 requests thus loses one request cycle for each, 15
-cycles for 15 answers in the bench (799.25 M/s), and with one in 250 none.
+overflow lookup in 1,000 requests thus loses at most one request cycle for
+each, 15 cycles for 16 answers in the rate run (799.25 M/s).
 Below the full rate every cycle without a request carries a soft token,
 so an answer waits that long only where such cycles come less often than
 one in 64 counted cycles for each answer waiting, since each answer written
