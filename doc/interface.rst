@@ -434,11 +434,11 @@ answer that still waits, one at a time and at most one cycle in six, until
 no answer waits. Each answer after a wait therefore costs the request port
 at most one cycle. At the full rate that happens where the next request
 answered after a wait comes more than about 1,000 requests later (a stream
-with one lookup of an overflowed slot in 1,000 requests loses one request
-cycle for each), and below it only where cycles without a request come less
-often than one in 64 core cycles for each answer waiting. The sustained
-workload (`Sustained rate and latency`_) rarely lets an answer wait that
-long, and the bench's workload never does at seeds 1 to 200.
+with one lookup of an overflowed slot in 1,000 requests loses up to one
+request cycle for each), and below it only where cycles without a request
+come less often than one in 64 core cycles for each answer waiting. The
+sustained workload (`Sustained rate and latency`_) rarely lets an answer
+wait that long, and the bench's workload never does at seeds 1 to 200.
 
 With ``resp_ready`` and ``evict_ready`` held high, and while no bank waits
 for a park place as described under `Request port hold`_:
