@@ -462,7 +462,11 @@ holds the placed bank to the floorplan and scan targets
 (`scripts/check_floorplan.py`), runs the bank's stage 3 proof, the workload
 and the waited_stream run at seeds 1 to 200 (`make bench-lookup-seeds`) and
 the bounded runs at PUB_DEPTH 6 and 8 (`make bench-depths`). The placed bank
-stands at 47.6% there (target 48%). The landing run of `.ci/run` on 968b99c passed in 61 minutes, run with a low priority beside the clean sign-off (23 minutes on 0cb3d74 alone). Other targets:
+stands at 48.0% there (target 48%). A run of `.ci/run` with an empty HOME on 4887b61 (revision 1.4's head)
+passed every target up to `make bench-lookup-seeds` (the top's mutants
+26 of 30, the placed bank at 48.0%, 200 seeds in 626 s), and its
+`bench-depths` was still building when this was written; the same
+`make bench-depths` passed in the working build on this RTL. Other targets:
 
 | target | what it does |
 |---|---|
