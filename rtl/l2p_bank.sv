@@ -140,6 +140,7 @@ module l2p_bank
     logic        has_entry;
     logic [2:0]  entry_index;
     logic        forward;
+    logic        provisional;
     logic        source_hold;
     logic [2:0]  source_index;
     logic        promised;
@@ -656,8 +657,9 @@ module l2p_bank
 
   // A request never waits at stage 0 for a buffer entry, a message place or
   // an unclassified entry of its slot. An update or evict that finds no
-  // entry or place parks, as does any request behind an unclassified entry,
-  // and a lookup goes on without a message place.
+  // entry or place parks, and a lookup goes on without a message place. A
+  // request behind an unclassified entry forwards from it provisionally and
+  // learns at stage 1 or 2 whether it must park after all.
   assign msg_ok = 32'(msg_committed) < MSG_DEPTH;
   assign s0_short = s0_source == SRC_REQUEST && (s0.kind == OPK_UPDATE || s0.kind == OPK_EVICT) && (!msg_ok || (s0.kind == OPK_UPDATE && !free_entry_ok));
 
@@ -665,7 +667,7 @@ module l2p_bank
     s0_blocked = 1'b0;
     s0_bounce = 1'b0;
     if (normal_access) begin
-      s0_blocked = park_same || flight_park || waited_same || lock_same || hit_parks || s0_short || (s0_source == SRC_REQUEST && hit_pending);
+      s0_blocked = park_same || flight_park || waited_same || lock_same || hit_parks || s0_short;
       if (s0.kind == OPK_EVICT && ((|slot_any) || evict_busy || evict_credits < 3'd2)) begin
         s0_blocked = 1'b1;
       end
@@ -786,6 +788,7 @@ module l2p_bank
     end
     if (normal_access && !s0_blocked && (s0.kind == OPK_LOOKUP || s0.kind == OPK_UPDATE)) begin
       s1_next.forward = hit;
+      s1_next.provisional = hit_pending;
       s1_next.source_hold = 1'b0;
       s1_next.source_index = hit_index;
     end
@@ -1109,11 +1112,47 @@ module l2p_bank
   end
 
   // ------------------------------------------------------------------
+  // Provisional forwards
+
+  // An entry's class comes out at stage 2 of its update and reaches the
+  // provisional forwarders of the entry a cycle later, at their stage 1 or 2.
+  // Where the update parks (a pointer line, or a provisional update whose own
+  // source parks), they park too. Where the entry was freed, the line that
+  // they read at stage 0 is still current, so they use it instead.
+  logic [PUB_DEPTH-1:0] entry_parked;
+  logic [PUB_DEPTH-1:0] entry_gone;
+  logic                 s1_source_parked;
+  logic                 s1_source_gone;
+  op_t                  s2_next;
+
+  assign s1_source_parked = s1.valid && s1.provisional && entry_parked[ENTRY_BITS'(s1.source_index)];
+  assign s1_source_gone = s1.valid && s1.provisional && entry_gone[ENTRY_BITS'(s1.source_index)];
+
+  always_comb begin
+    s2_next = s1;
+    s2_next.after_fill = s1.after_fill && fill_of_line(s1.line, fill_occupied, fill_lines);
+    if (s1_source_parked) begin
+      s2_next.park_mark = 1'b1;
+      s2_next.provisional = 1'b0;
+    end
+    if (s1_source_gone) begin
+      s2_next.forward = 1'b0;
+      s2_next.provisional = 1'b0;
+    end
+    s2_next = redirect(s2_next, release_grant, release_index, hold_slot);
+  end
+
+  // ------------------------------------------------------------------
   // Stage 2: line class
 
   logic [1:0]   kind_s2;
   logic [8:0]   block_s2;
   logic [255:0] unpacked_s4;
+  logic         s2_source_parked;
+  logic         s2_source_gone;
+  logic         s2_parks;
+  logic         s2_forward;
+  logic         s2_entry_drop;
   logic         s2_reads;
   logic         s2_pointer;
   logic         s2_entry_free;
@@ -1135,22 +1174,37 @@ module l2p_bank
   // The class only reaches the buffer entry and the evict beat here. All
   // that it decides for the park queue and the messages is done at stage 3
   // from registers, because the class is known late in the cycle.
-  assign s2_reads = s2.valid && !s2.park_mark && !s2.forward && (s2.kind == OPK_LOOKUP || s2.kind == OPK_UPDATE || s2.kind == OPK_EVICT || s2.kind == OPK_FILL);
+  assign s2_source_parked = s2.valid && s2.provisional && entry_parked[ENTRY_BITS'(s2.source_index)];
+  assign s2_source_gone = s2.valid && s2.provisional && entry_gone[ENTRY_BITS'(s2.source_index)];
+  assign s2_parks = s2.valid && (s2.park_mark || s2_source_parked);
+  assign s2_forward = s2.forward && !s2_source_gone;
+  assign s2_reads = s2.valid && !s2_parks && !s2_forward && (s2.kind == OPK_LOOKUP || s2.kind == OPK_UPDATE || s2.kind == OPK_EVICT || s2.kind == OPK_FILL);
   assign s2_pointer = s2_reads && kind_s2 == LINE_POINTER;
   assign s2_entry_free = s2_reads && s2.kind == OPK_UPDATE && (kind_s2 == LINE_UNMAPPED || kind_s2 == LINE_MALFORMED);
   assign s2_evict_op = s2.valid && !s2.park_mark && s2.kind == OPK_EVICT;
   assign s2_evict_beat = s2_evict_op && kind_s2 != LINE_POINTER;
 
+  // A provisional update that parks gives up its entry here
+  assign s2_entry_drop = s2_parks && s2.kind == OPK_UPDATE && s2.has_entry;
+
   always_comb begin
     s3_next = s2;
     s3_next.after_fill = s2.after_fill && fill_of_line(s2.line, fill_occupied, fill_lines);
+    if (s2_source_parked) begin
+      s3_next.park_mark = 1'b1;
+      s3_next.provisional = 1'b0;
+    end
+    if (s2_source_gone) begin
+      s3_next.forward = 1'b0;
+      s3_next.provisional = 1'b0;
+    end
     if (s2_reads) begin
       s3_next.line_kind = kind_s2;
       s3_next.block = block_s2;
-    end else if (s2.forward) begin
+    end else if (s2_forward) begin
       s3_next.line_kind = LINE_COMPRESSED;
     end
-    if (s2_entry_free) begin
+    if (s2_entry_free || s2_entry_drop) begin
       s3_next.has_entry = 1'b0;
     end
     s3_next = redirect(s3_next, release_grant, release_index, hold_slot);
@@ -1209,8 +1263,16 @@ module l2p_bank
   logic [2:0]   beat_index;
   logic         entry_write;
   logic [255:0] entry_write_pas;
+  logic [255:0] new_pas4;
 
   assign forward_load = s3.valid && (s3.forward || (s3.kind == OPK_FILL && s3.plain));
+
+  // A lookup one cycle behind the update that it forwards from takes the
+  // update's PAs on their way into the entry, which is written only at the
+  // end of this cycle
+  logic forward_chase;
+
+  assign forward_chase = s3.provisional && entry_write && s3.source_index == s4.entry_index;
 
   l2p_clock_gate u_gate_forward (
     .clk       (core_clk),
@@ -1223,6 +1285,8 @@ module l2p_bank
   always_ff @(posedge forward_clk) begin
     if (s3.kind == OPK_FILL) begin
       forward_s4 <= {fill_next_data, fill_head_data};
+    end else if (forward_chase) begin
+      forward_s4 <= new_pas4;
     end else begin
       forward_s4 <= forward_pas;
     end
@@ -1253,10 +1317,33 @@ module l2p_bank
   );
 
   // ------------------------------------------------------------------
+  // Provisional forwards settled
+
+  // A provisional forwarder is one or two cycles behind its update, so it
+  // reads the entry's storage state at stage 4 before the update has set it.
+  // It takes the state instead from the update's outcome at stage 6, at its
+  // own stage 4 or 5.
+  logic       entry_settled;
+  logic       entry_settled_overflow;
+  logic [8:0] entry_settled_block;
+
+  function automatic op_t settle(input op_t op);
+    settle = op;
+    if (op.valid && op.provisional && entry_settled && op.source_index == s6.entry_index) begin
+      settle.provisional = 1'b0;
+      if (op.kind == OPK_UPDATE) begin
+        settle.overflow = entry_settled_overflow;
+        settle.block = entry_settled_block;
+      end else begin
+        settle.status = entry_settled_overflow ? ST_OK_OVERFLOW : ST_OK;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
   // Stage 4: merge, replace and select
 
   logic [255:0] pas4;
-  logic [255:0] new_pas4;
   logic         source_overflow;
   logic [8:0]   source_block;
   logic [2:0]   s4_status;
@@ -1344,7 +1431,13 @@ module l2p_bank
       s5_next.status = s4_status;
       s5_next.addr = s4_data;
     end
+    s5_next = settle(s5_next);
   end
+
+  // Stage 5 only passes the provisional forwards on
+  op_t s6_next;
+
+  assign s6_next = settle(s5);
 
   // ------------------------------------------------------------------
   // Stage 6: outcome
@@ -1525,8 +1618,25 @@ module l2p_bank
     end
   end
 
+  assign entry_settled = d6_entry && !d6_entry_wait;
+  assign entry_settled_overflow = d6_entry_overflow;
+  assign entry_settled_block = d6_entry_block;
+
   // ------------------------------------------------------------------
   // Pipeline registers
+
+  // Class of each entry for its provisional forwarders
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      entry_parked <= '0;
+      entry_gone <= '0;
+    end else begin
+      for (int i = 0; i < PUB_DEPTH; i++) begin
+        entry_parked[i] <= s2.kind == OPK_UPDATE && s2.has_entry && s2.entry_index == 3'(i) && (s2_entry_drop || s2_pointer);
+        entry_gone[i] <= s2.has_entry && s2.entry_index == 3'(i) && s2_entry_free;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -1540,12 +1650,11 @@ module l2p_bank
       d7 <= '0;
     end else begin
       s1 <= s1_next;
-      s2 <= redirect(s1, release_grant, release_index, hold_slot);
-      s2.after_fill <= s1.after_fill && fill_of_line(s1.line, fill_occupied, fill_lines);
+      s2 <= s2_next;
       s3 <= s3_next;
       s4 <= s4_next;
       s5 <= s5_next;
-      s6 <= s5;
+      s6 <= s6_next;
       s7 <= s6;
       d7 <= d6;
     end
@@ -2192,7 +2301,7 @@ module l2p_bank
         end
 
         // stage 2 class
-        if (s2.valid && !s2.park_mark && s2.kind == OPK_UPDATE && s2.has_entry && s2.entry_index == 3'(i)) begin
+        if (!s2_parks && s2.valid && s2.kind == OPK_UPDATE && s2.has_entry && s2.entry_index == 3'(i)) begin
           if (s2_entry_free) begin
             be_valid[i] <= 1'b0;
           end else if (s2_pointer) begin
@@ -2202,6 +2311,9 @@ module l2p_bank
           end else begin
             be_state[i] <= BE_READY;
           end
+        end
+        if (s2_entry_drop && s2.entry_index == 3'(i)) begin
+          be_valid[i] <= 1'b0;
         end
 
         // stage 6 outcome
@@ -2388,11 +2500,11 @@ module l2p_bank
   end
 
   // ------------------------------------------------------------------
-  // Spare promises released when an update parks for its block
+  // Spare promises released when an update parks at stage 3
 
   always_comb begin
     spare_release = s6_release;
-    if (s3_park_wait && s3.kind == OPK_UPDATE && s3.promised) begin
+    if ((s3_park_wait || (s3.valid && s3.park_mark)) && s3.kind == OPK_UPDATE && s3.promised) begin
       spare_release[ENTRY_BITS'(s3.spare_slot)] = 1'b1;
     end
     spare_take = s6_take;
@@ -2509,6 +2621,13 @@ module l2p_bank
       assert (!(waited_return && credit_order_count == '0));
       assert (!(update_start && !free_entry_ok));
       assert (!(s3_pointer && s3.kind != OPK_FILL && s3.kind != OPK_LOOKUP && !s3.msg_hold));
+
+      // A provisional forward that stays finds its entry classified and
+      // resolved at stage 3, and has settled before stage 6
+      assert (!(s3.valid && s3.provisional && !s3.park_mark) || (be_valid[ENTRY_BITS'(s3.source_index)] && be_state[ENTRY_BITS'(s3.source_index)] == BE_READY && !be_unresolved[ENTRY_BITS'(s3.source_index)]));
+      assert (!(s3.valid && s3.provisional && s3.source_hold));
+      assert (!(s6.valid && s6.provisional));
+      assert (!(s1.valid && s1.provisional && s1.kind != OPK_LOOKUP && s1.kind != OPK_UPDATE));
     end
   end
 

@@ -5157,6 +5157,7 @@ module l2p_tb;
       test_rate();
       test_spill_rate();
       test_low_rate();
+      test_one_slot_updates();
       test_forced_tokens();
       finish_run();
     end

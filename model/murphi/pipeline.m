@@ -65,6 +65,9 @@ type
     pub       : pub_t;
     matched   : boolean;
     match_id  : id_t;
+    provisional : boolean;
+    park_mark : boolean;
+    settled   : boolean;
     line      : line_t;
     pas       : pas_t;
     old_pas   : pas_t;
@@ -266,6 +269,24 @@ begin
   return (op.seq + SEQS - next_answer[op.slot]) % SEQS;
 end;
 
+-- a request as it came from the link
+procedure request_of(from : op_t; var op : op_t);
+begin
+  clear_op(op);
+  op.valid := true;
+  op.kind := from.kind;
+  op.slot := from.slot;
+  op.entry := from.entry;
+  if from.kind = UPDATE then op.value := from.value; end;
+  op.seq := from.seq;
+  op.decided := false;
+  op.provisional := false;
+  op.park_mark := false;
+  op.settled := false;
+  op.full := false;
+  op.wait := NOT_PARKED;
+end;
+
 -- the park queue keeps each slot in acceptance order
 procedure to_park(var op : op_t; wait : wait_t);
 var at : 0 .. PARK;
@@ -393,10 +414,46 @@ begin
   clear_entry(pub[op.pub]);
 end;
 
+-- a lookup answers once no access of its slot is ahead of it, which is the
+-- order of the bank's answers at stage 7
+procedure answer_lookup(i : stage_t);
+var x : entry_state_t;
+begin
+  if !stage[i].valid | stage[i].kind != LOOKUP | stage[i].provisional then
+    return;
+  end;
+  for j : stage_t do
+    if j > i & stage[j].valid & stage[j].slot = stage[i].slot then
+      return;
+    end;
+  end;
+  if stage[i].matched & !stage[i].settled then
+    x := matched_entry(stage[i].match_id);
+    if x.fit = FIT_UNKNOWN then error "lookup status read before the older fit result"; end;
+  end;
+  if stage[i].wait = READY then
+    respond(stage[i], false, stage[i].answer);
+  else
+    respond(stage[i], false, stage[i].pas[stage[i].entry]);
+  end;
+  clear_op(stage[i]);
+end;
+
+-- an entry that parks at stage 2 marks its provisional forwarders, which are
+-- one or two cycles behind, so they park too
+procedure mark_forwarders(id : id_t);
+begin
+  for i : 0 .. 1 do
+    if stage[i].valid & stage[i].provisional & stage[i].match_id = id then
+      stage[i].park_mark := true;
+    end;
+  end;
+end;
+
 -- an access in stages 1 and 2 that may still leave for the park queue
 function may_park(i : stage_t) : boolean;
 begin
-  return stage[i].valid & !stage[i].matched & !stage[i].pas_ready;
+  return stage[i].valid & ((!stage[i].matched & !stage[i].pas_ready) | stage[i].provisional);
 end;
 
 function park_reserved() : 0 .. PARK + 2;
@@ -423,7 +480,8 @@ begin
     if pub[y].waiting then
       return 3;
     end;
-    if !pub[y].classified then
+    -- only a re-issued access waits for the class, a new request forwards provisionally
+    if !pub[y].classified & reissue then
       return 1;
     end;
   end;
@@ -474,10 +532,18 @@ begin
   end;
   y := youngest(op.slot);
   op.matched := y < PUB_DEPTH;
+  op.provisional := false;
+  op.park_mark := false;
+  op.settled := false;
   if op.matched then
     op.match_id := pub[y].id;
+    op.provisional := !pub[y].classified;
   end;
-  op.line := sram[op.slot];
+  -- a matched access never uses its own read, so it is dropped from the state
+  undefine op.line;
+  if !op.matched then
+    op.line := sram[op.slot];
+  end;
   op.pas_ready := false;
   if op.kind = UPDATE then
     p := free_pub();
@@ -653,8 +719,12 @@ ruleset request : 0 .. 2; s : slot_t; e : entry_t; v : value_t; fits : boolean d
     end;
 
     -- stage 6 fit check, storage state from the matched entry
-    if stage[6].valid & !stage[6].decided then
-      if stage[6].matched then
+    if stage[6].valid & stage[6].provisional then
+      error "provisional forward not settled by stage 6";
+    end;
+    answer_lookup(6);
+    if stage[6].valid & stage[6].kind = UPDATE & !stage[6].decided then
+      if stage[6].matched & !stage[6].settled then
         x := matched_entry(stage[6].match_id);
         if x.fit = FIT_UNKNOWN then error "storage state read before the older fit result"; end;
         stage[6].storage := x.storage;
@@ -668,6 +738,20 @@ ruleset request : 0 .. 2; s : slot_t; e : entry_t; v : value_t; fits : boolean d
       end;
     end;
 
+    -- provisional forwarders at stages 4 and 5 take the outcome
+    if stage[6].valid & stage[6].kind = UPDATE then
+      for i : 4 .. 5 do
+        if stage[i].valid & stage[i].provisional & stage[i].match_id = pub[stage[6].pub].id then
+          if stage[i].kind = UPDATE then
+            stage[i].storage := pub[stage[6].pub].storage;
+          end;
+          stage[i].provisional := false;
+          stage[i].settled := true;
+        end;
+      end;
+    end;
+    answer_lookup(5);
+
     -- stage 4 replace the entry, or answer a lookup
     if stage[4].valid then
       if stage[4].kind = UPDATE then
@@ -678,25 +762,30 @@ ruleset request : 0 .. 2; s : slot_t; e : entry_t; v : value_t; fits : boolean d
           pub[stage[4].pub].pas_known := true;
         end;
       else
-        if stage[4].matched then
-          x := matched_entry(stage[4].match_id);
-          if x.fit = FIT_UNKNOWN then error "lookup status read before the older fit result"; end;
-        end;
-        if stage[4].wait = READY then
-          respond(stage[4], false, stage[4].answer);
-        else
-          respond(stage[4], false, stage[4].pas[stage[4].entry]);
-        end;
-        clear_op(stage[4]);
+        answer_lookup(4);
       end;
     end;
 
     -- stage 3 forwarded addresses
     if stage[3].valid & stage[3].matched & !stage[3].pas_ready then
       x := matched_entry(stage[3].match_id);
+      if stage[3].provisional & (!x.classified | x.waiting | x.unresolved) then
+        error "provisional forward stays on an unclassified entry";
+      end;
       if !x.pas_known then error "addresses read before the older update replaced them"; end;
       stage[3].pas := x.pas;
       stage[3].pas_ready := true;
+    end;
+
+    -- stage 2 provisional forwarder whose update parked, an update gives up its entry
+    if stage[2].valid & stage[2].park_mark then
+      if stage[2].kind = UPDATE then
+        mark_forwarders(pub[stage[2].pub].id);
+        clear_entry(pub[stage[2].pub]);
+      end;
+      request_of(stage[2], op);
+      to_park(op, BEHIND);
+      clear_op(stage[2]);
     end;
 
     -- stage 2 line class
@@ -713,6 +802,7 @@ ruleset request : 0 .. 2; s : slot_t; e : entry_t; v : value_t; fits : boolean d
           m.kind := MSG_READ_BLOCK;
           send(m);
           pub[stage[2].pub].waiting := true;
+          mark_forwarders(pub[stage[2].pub].id);
           to_park(stage[2], WAIT_BLOCK);
         end;
         clear_op(stage[2]);
@@ -734,8 +824,9 @@ ruleset request : 0 .. 2; s : slot_t; e : entry_t; v : value_t; fits : boolean d
       stage[7 - i] := stage[6 - i];
     end;
     clear_op(stage[0]);
-    if stage[5].valid & stage[5].kind = LOOKUP then
-      error "lookup past stage 4";
+    if (stage[5].valid & stage[5].kind = LOOKUP & !(stage[6].valid & stage[6].slot = stage[5].slot) &
+        !(stage[7].valid & stage[7].slot = stage[5].slot)) | (stage[7].valid & stage[7].kind = LOOKUP) then
+      error "lookup answered late";
     end;
 
     -- stage 0: a re-issued access first, then the request at the link head
@@ -784,6 +875,9 @@ ruleset request : 0 .. 2; s : slot_t; e : entry_t; v : value_t; fits : boolean d
       if request = 2 then op.value := v; end;
       op.seq := next_seq[s];
       op.decided := false;
+      op.provisional := false;
+      op.park_mark := false;
+      op.settled := false;
       op.full := false;
       op.wait := NOT_PARKED;
       next_seq[s] := (next_seq[s] + 1) % SEQS;
