@@ -622,6 +622,12 @@ module l2p_bank
   assign hit_parks = |(slot_hit & entry_parks);
   assign hit_pending = |(slot_hit & entry_pending);
 
+  // The update of an unclassified entry is at stage 1 or 2. One at stage 2
+  // has written the entry by the time its forwarder reads it at stage 3.
+  logic hit_just_started;
+
+  assign hit_just_started = s1.valid && s1.kind == OPK_UPDATE && s1.has_entry && s1.entry_index == hit_index;
+
   // A re-issued access waits only for parked accesses of its slot that are
   // older than itself. An older one still on its way back into the queue
   // holds a waited-table entry, so waited_same covers it.
@@ -658,8 +664,9 @@ module l2p_bank
   // A request never waits at stage 0 for a buffer entry, a message place or
   // an unclassified entry of its slot. An update or evict that finds no
   // entry or place parks, and a lookup goes on without a message place. A
-  // request behind an unclassified entry forwards from it provisionally and
-  // learns at stage 1 or 2 whether it must park after all.
+  // request two cycles behind the update of an unclassified entry forwards
+  // from it provisionally and learns at stage 1 whether it must park after
+  // all. One a cycle behind parks.
   assign msg_ok = 32'(msg_committed) < MSG_DEPTH;
   assign s0_short = s0_source == SRC_REQUEST && (s0.kind == OPK_UPDATE || s0.kind == OPK_EVICT) && (!msg_ok || (s0.kind == OPK_UPDATE && !free_entry_ok));
 
@@ -667,7 +674,8 @@ module l2p_bank
     s0_blocked = 1'b0;
     s0_bounce = 1'b0;
     if (normal_access) begin
-      s0_blocked = park_same || flight_park || waited_same || lock_same || hit_parks || s0_short;
+      s0_blocked = park_same || flight_park || waited_same || lock_same || hit_parks || s0_short ||
+                   (s0_source == SRC_REQUEST && hit_pending && hit_just_started);
       if (s0.kind == OPK_EVICT && ((|slot_any) || evict_busy || evict_credits < 3'd2)) begin
         s0_blocked = 1'b1;
       end
@@ -1115,7 +1123,7 @@ module l2p_bank
   // Provisional forwards
 
   // An entry's class comes out at stage 2 of its update and reaches the
-  // provisional forwarders of the entry a cycle later, at their stage 1 or 2.
+  // provisional forwarders of the entry a cycle later, at their stage 1.
   // Where the update parks (a pointer line, or a provisional update whose own
   // source parks), they park too. Where the entry was freed, the line that
   // they read at stage 0 is still current, so they use it instead.
@@ -1267,13 +1275,6 @@ module l2p_bank
 
   assign forward_load = s3.valid && (s3.forward || (s3.kind == OPK_FILL && s3.plain));
 
-  // A lookup one cycle behind the update that it forwards from takes the
-  // update's PAs on their way into the entry, which is written only at the
-  // end of this cycle
-  logic forward_chase;
-
-  assign forward_chase = s3.provisional && entry_write && s3.source_index == s4.entry_index;
-
   l2p_clock_gate u_gate_forward (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
@@ -1285,8 +1286,6 @@ module l2p_bank
   always_ff @(posedge forward_clk) begin
     if (s3.kind == OPK_FILL) begin
       forward_s4 <= {fill_next_data, fill_head_data};
-    end else if (forward_chase) begin
-      forward_s4 <= new_pas4;
     end else begin
       forward_s4 <= forward_pas;
     end
@@ -1319,10 +1318,9 @@ module l2p_bank
   // ------------------------------------------------------------------
   // Provisional forwards settled
 
-  // A provisional forwarder is one or two cycles behind its update, so it
-  // reads the entry's storage state at stage 4 before the update has set it.
-  // It takes the state instead from the update's outcome at stage 6, at its
-  // own stage 4 or 5.
+  // A provisional forwarder is two cycles behind its update, so it reads the
+  // entry's storage state at stage 4 before the update has set it. It takes
+  // the state instead from the update's outcome at stage 6.
   logic       entry_settled;
   logic       entry_settled_overflow;
   logic [8:0] entry_settled_block;
@@ -1433,11 +1431,6 @@ module l2p_bank
     end
     s5_next = settle(s5_next);
   end
-
-  // Stage 5 only passes the provisional forwards on
-  op_t s6_next;
-
-  assign s6_next = settle(s5);
 
   // ------------------------------------------------------------------
   // Stage 6: outcome
@@ -1654,7 +1647,7 @@ module l2p_bank
       s3 <= s3_next;
       s4 <= s4_next;
       s5 <= s5_next;
-      s6 <= s6_next;
+      s6 <= s5;
       s7 <= s6;
       d7 <= d6;
     end
@@ -2316,6 +2309,12 @@ module l2p_bank
           be_valid[i] <= 1'b0;
         end
 
+        // A provisional update that parks hands the youngest mark back to
+        // the entry that it forwarded from
+        if (s2_entry_drop && s2.forward && !s2.source_hold && s2.source_index == 3'(i) && be_valid[i]) begin
+          be_young[i] <= 1'b1;
+        end
+
         // stage 6 outcome
         if (d6_entry && s6.entry_index == 3'(i)) begin
           if (d6_entry_wait) begin
@@ -2626,6 +2625,7 @@ module l2p_bank
       // resolved at stage 3, and has settled before stage 6
       assert (!(s3.valid && s3.provisional && !s3.park_mark) || (be_valid[ENTRY_BITS'(s3.source_index)] && be_state[ENTRY_BITS'(s3.source_index)] == BE_READY && !be_unresolved[ENTRY_BITS'(s3.source_index)]));
       assert (!(s3.valid && s3.provisional && s3.source_hold));
+      assert (!(s5.valid && s5.provisional));
       assert (!(s6.valid && s6.provisional));
       assert (!(s1.valid && s1.provisional && s1.kind != OPK_LOOKUP && s1.kind != OPK_UPDATE));
     end
