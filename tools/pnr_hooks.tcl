@@ -15,3 +15,14 @@ proc tree_limits {slew skew} {
 proc late_net_rules {} {
   set_opt_config -wide_late_nets 2
 }
+
+# Area recovery
+# Timed placement and setup repair give slack beyond their aim back as area.
+# The setting is kept in the database, so an ECO turns it off.
+proc enable_area_recovery {} {
+  set_opt_config -spend_slack 1
+}
+
+proc disable_area_recovery {} {
+  set_opt_config -spend_slack 0
+}

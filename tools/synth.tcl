@@ -51,7 +51,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -stages $out/stages
+# Effort
+# A level given an effort in the make include is mapped at it, the others at
+# the default.
+set effort {}
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 
 # Reports
 report_results > $out/results.txt

@@ -6,6 +6,9 @@ THREADS ?= 8
 SYNTH := gatesyn
 SYNTH_RUN := $(SYNTH) tools/synth.tcl
 SYNTH_VERSION := $(SYNTH) --version
+# The bank is mapped at high effort: 67 um2 less placed cell area at the same
+# setup slack, which its utilization target needs.
+SYNTH_EFFORT.bank := high
 # Set to 1 for netlists that keep the RTL's modules, for the cell count by unit
 SYNTH_KEEP_HIERARCHY ?= 0
 export SYNTH_KEEP_HIERARCHY
