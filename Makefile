@@ -80,6 +80,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.stamp
 	SYNTH_RTL='$(rtl.$(1))' SYNTH_SDC='$(call sdc,$(1))' \
 	SYNTH_PARAMETERS='$(parameters.$(1))' SYNTH_BLACKBOXES='$(blackboxes.$(1))' \
 	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT.$(1))' \
 	$(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	@cat $(BUILD)/$(1)/synth/vt.txt
 

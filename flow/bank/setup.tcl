@@ -36,6 +36,12 @@ set chain_count 8
 # Placement
 set placement_density 0.82
 
+# Area recovery
+# Timed placement and every repair up to routing give slack beyond their aim
+# back as area, so that the bank's cells stay within its outline at the
+# utilization target.
+set area_recovery 1
+
 # Routing
 # Setup slack that repair on global routes aims for. At 10 ps a bank with a
 # park queue of 10 places finished at +26.4 ps in the final stage's report,

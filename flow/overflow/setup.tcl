@@ -39,6 +39,9 @@ set chain_count 8
 # Placement
 set placement_density 0.7
 
+# Area recovery
+set area_recovery 0
+
 # Routing
 # Setup slack that repair on global routes aims for
 set route_setup_margin 10

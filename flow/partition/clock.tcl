@@ -1,6 +1,9 @@
 source flow/lib.tcl
 source flow/$::env(LEVEL)/setup.tcl
 open_corner_stage 0
+if {$area_recovery} {
+  enable_area_recovery
+}
 remove_dead_drivers
 
 # SRAM clocks off the net

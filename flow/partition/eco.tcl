@@ -1,6 +1,7 @@
 source flow/lib.tcl
 source flow/$::env(LEVEL)/setup.tcl
 open_corner_stage 1
+disable_area_recovery
 foreach corner $corner_names {
   read_spef -corner $corner $::env(BASE_SPEF)
 }

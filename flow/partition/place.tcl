@@ -1,6 +1,9 @@
 source flow/lib.tcl
 source flow/$::env(LEVEL)/setup.tcl
 open_stage
+if {$area_recovery} {
+  enable_area_recovery
+}
 
 # First placement
 global_placement -timing_driven -density $placement_density

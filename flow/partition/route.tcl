@@ -1,6 +1,9 @@
 source flow/lib.tcl
 source flow/$::env(LEVEL)/setup.tcl
 open_corner_stage 1
+if {$area_recovery} {
+  enable_area_recovery
+}
 
 # Pins clear of the straps
 clear_pins_of_straps M5 0.1
