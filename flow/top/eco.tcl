@@ -49,10 +49,12 @@ remove_fillers
 global_route -start_incremental
 
 # Transitions
-# Repair aims 10% under the 120 ps limit, since the new wires are only
-# estimated until they are routed and extracted. Clock nets are left out by
-# repair itself.
-repair_design -slew_margin 10
+# Repair aims 20% under the 120 ps limit, since the new wires are only
+# estimated until they are routed and extracted. At 10% one pin of a buffer
+# chain on the top's own nets came to 129 ps in flat timing of the routed
+# ECO. Clock nets are left out by repair itself.
+set slew_margin 20
+repair_design -slew_margin $slew_margin
 
 # Hold
 # The top's own ends are padded to 4 ps, as in the overflow store.
@@ -66,7 +68,7 @@ repair_hold $hold_margin
 set slew_misses [sta::max_slew_violation_count]
 puts "pins over their transition limit after hold repair: $slew_misses"
 if {$slew_misses > 0} {
-  repair_design -slew_margin 10
+  repair_design -slew_margin $slew_margin
   repair_hold $hold_margin
 }
 
