@@ -1027,13 +1027,13 @@ the ports with legal traffic. Revision 1.4 changes the bank and the top.
        two cycles behind the previous one of its slot always did, so the
        slot's updates went through the park queue one at a time.
      - moderate
-     - Open. A provisional forward from the entry, which parks at stage 3
-       only where the update parks, took one slot's updates at 533.7 M/s
-       and passed the bench and sign-off, but added 71 um2 to the placed
-       bank (48.5% against the 48% target, 50.7% on the final layout), so
-       it was taken out again. A cheaper form is needed.
-     - ``+test=one_slot_updates``, outside the runs of record: 58.2 M/s,
-       533 M/s required (a listed miss)
+     - A request two cycles behind the update forwards from the entry
+       provisionally and parks at stage 3 only where the update parks; one
+       a cycle behind parks (design plan, "Pending-update buffer"). A
+       provisional update that parks hands the youngest mark back to the
+       entry that it forwarded from.
+     - rate run of record, one-slot phase, and ``+test=one_slot_updates``:
+       58.2 M/s on revision 1.3, 533 M/s required
    * - R21. Forced slot tokens cost about three request cycles for each
        answer after a wait, and two could be in flight. The merge ended its
        request when steering passed any token on, 14 cycles before that

@@ -352,11 +352,8 @@ need the overflow store come more than about 1,000 requests apart, and then
 costs one request cycle for each of them.
 
 A bank on its own takes a lookup every core cycle or an update every two core
-cycles, so a stream of updates of different slots into one bank is accepted
-at 533 M/s where the updates fit their lines. Updates of one slot in a row
-are taken more slowly, at about 58 M/s, because an update that follows the
-previous update of its slot within two core cycles waits for that update to
-be answered. An update that spills
+cycles, of one slot or of many, so a stream of updates into one bank is
+accepted at 533 M/s where the updates fit their lines. An update that spills
 sends its line to the overflow store, and the bank's link to the store sets
 the pace: a stream of spilling updates of different slots of one bank, each
 line holding tightly packed PAs and each update moving one entry far out of
@@ -397,7 +394,7 @@ Request port hold
 
 A bank keeps accesses that wait on the overflow store, on an evict or fill
 of their slot, on an earlier access of their slot that waits itself, or on
-an update of their slot at most two core cycles ahead, in a park queue of 9
+an update of their slot one core cycle ahead, in a park queue of 9
 entries. Updates and evicts that find the bank's pending-update buffer or
 message places in use wait there too, so an accepted request never holds up
 the bank's other slots. While any bank has fewer than three entries free,

@@ -86,14 +86,20 @@ A new entry is addresses-pending until stage 2 shows its line compressed, or
 until its block has arrived from the overflow store. A re-issued access or
 fill that matches an unclassified entry waits at stage 0, at most two
 cycles, because the earliest next access is one cycle behind and
-classification is registered at the end of stage 2; a new request parks
-behind it instead. So a matching access is always at least three cycles
-behind its entry's update. Updates of one slot in a row therefore go
-through the park queue one at a time, at about 58 M/s. A provisional
-forward from the unclassified entry, which parks only where the update
-parks, takes them at 533 M/s, but it added 71 um2 to the placed bank and
-took it over its utilization target, so it is not in the design (design
-review, "Revision 1.4", R20).
+classification is registered at the end of stage 2. A new request two
+cycles behind the entry's update does not wait: it forwards from the entry
+provisionally (revision 1.4). The entry's class reaches it a cycle after the
+update's stage 2, at its own stage 1. Where the update parks (a pointer
+line, or a provisional update whose own source parks, which gives up its
+entry there and hands the youngest mark back to the entry that it forwarded
+from) the request takes the park mark and parks at stage 3. Where the update
+freed its entry (an unmapped or malformed line) the request uses the line it
+read itself. Later requests of the slot match its youngest entry, so they
+share the fate of the chain ahead. Updates leave stage 0 at least two cycles
+apart, so one slot's updates go at one every two cycles like any others. A
+new request only one cycle behind the update (a lookup) parks behind it, since
+the entry's PAs are written only at the end of the update's stage 4, after
+that lookup's stage 3.
 
 An update of an unmapped or malformed line writes nothing and frees its
 entry at stage 2, as soon as the class is known. An access that waited on
@@ -102,8 +108,10 @@ from the SRAM itself. The update is still answered at stage 7 (UNMAPPED or
 ERROR).
 
 A matching access takes the entry's PAs at its stage 3 and the entry's
-storage state at its stage 4. Being at least three cycles behind, it finds
-the update's fit check registered by then. This settles two cases:
+storage state at its stage 4. Three or more cycles behind, it finds the
+update's fit check registered by then. A provisional forwarder is two cycles
+behind, so it takes the storage state from its update's outcome at stage 6,
+at its own stage 4. This settles two cases:
 
 * A later update of a slot takes the storage state that decides its
   ALLOC_WRITE, WRITE or FREE only after the older update's fit check is
@@ -401,9 +409,8 @@ slots are spread, or 0.19 requests per core cycle. A bank can issue a lookup
 every core cycle (1,067 M/s) or an update every two (533 M/s). A lookup uses
 one SRAM cycle and an update two, so even an all-update stream leaves the
 bank at 38% of its port, and the spare cycles absorb fills, re-issued parked
-accesses and write-cycle conflicts. A single bank fed only updates of
-different slots sets the pace at 533 M/s; updates of one slot in a row go
-at about 58 M/s (`Pending-update buffer`_).
+accesses and write-cycle conflicts. A single bank fed only updates sets the
+pace at 533 M/s.
 
 Pending-update buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,9 +564,10 @@ wait there for a resource of the bank:
 wait at stage 0                        new request in release 1.1
 =====================================  ======================================================
 write cycle, writer spacing            at most one cycle, the pad cycle of the fixed latency
-unclassified entry of its slot         none: the access parks behind the update, which is at
-                                       most two cycles ahead of it (in banks-in-turn traffic
-                                       only a re-issued update can be)
+unclassified entry of its slot         none: two cycles behind the update the access
+                                       forwards from the entry provisionally, and parks at
+                                       stage 3 only where the update parks; one cycle
+                                       behind it parks
 free buffer entry (updates)            none: the update parks and is re-issued when an entry
                                        is free
 message place (updates, evicts)        none: the access parks and is re-issued when a place
@@ -1355,7 +1363,10 @@ the bench:
        alone, printed as ``FIGURE spill_updates_per_cycle``, and 160 into
        all four banks in turn, printed per bank as ``FIGURE
        spill_updates_per_cycle_all_banks``, neither above one update every
-       two cycles. FREE_BLOCKS at the end. Then streams at 800 M/s with one
+       two cycles. FREE_BLOCKS at the end. Then 3,000 updates of one slot at
+       the full rate, entries in turn and at random, which must be accepted
+       at the bank's 533 M/s (``FIGURE one_slot_update_rate_mps``, also run
+       alone as ``+test=one_slot_updates``), and streams at 800 M/s with one
        lookup of an overflowed slot in 1,000 or at random spacing, and with
        12 such lookups followed by rare idle cycles: ``req_ready`` may fall at
        most once for each answer after a wait and never twice within six
