@@ -1431,7 +1431,11 @@ module l2p_tb;
       end
     end
 
-    if (initialized && evict_valid === 1'b1 && evict_ready) begin
+    // A beat taken once the core reset is asserted belongs to an evict that
+    // the reset cuts, which the map manager treats as lost
+    if (initialized && evict_valid === 1'b1 && evict_ready && !core_rst_n) begin
+      evict_beat_count++;
+    end else if (initialized && evict_valid === 1'b1 && evict_ready) begin
       evict_seq_t seq;
       int slot;
       slot = evict_slot;
