@@ -2622,12 +2622,23 @@ module l2p_bank
       assert (!(s3_pointer && s3.kind != OPK_FILL && s3.kind != OPK_LOOKUP && !s3.msg_hold));
 
       // A provisional forward that stays finds its entry classified and
-      // resolved at stage 3, and has settled before stage 6
+      // resolved at stage 3, and has settled before stage 5
       assert (!(s3.valid && s3.provisional && !s3.park_mark) || (be_valid[ENTRY_BITS'(s3.source_index)] && be_state[ENTRY_BITS'(s3.source_index)] == BE_READY && !be_unresolved[ENTRY_BITS'(s3.source_index)]));
       assert (!(s3.valid && s3.provisional && s3.source_hold));
       assert (!(s5.valid && s5.provisional));
       assert (!(s6.valid && s6.provisional));
       assert (!(s1.valid && s1.provisional && s1.kind != OPK_LOOKUP && s1.kind != OPK_UPDATE));
+    end
+  end
+
+  // At most one entry of a slot holds the youngest mark
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && reset_seen) begin
+      for (int i = 0; i < PUB_DEPTH; i++) begin
+        for (int j = i + 1; j < PUB_DEPTH; j++) begin
+          assert (!(be_valid[i] && be_valid[j] && be_young[i] && be_young[j] && be_line[i] == be_line[j]));
+        end
+      end
     end
   end
 
