@@ -50,6 +50,7 @@ type
     promised   : boolean;
     promise    : block_t;
     unresolved : boolean;
+    young      : boolean;
   end;
 
   kind_t : enum { LOOKUP, UPDATE };
@@ -157,24 +158,17 @@ begin
   end;
 end;
 
--- youngest entry of a slot, buffer first
+-- The bank matches the entry of a slot that holds the youngest mark. The mark
+-- moves at stage 0 and comes back at stage 2 when a provisional update parks,
+-- so it can differ from the youngest entry by age.
 function youngest(s : slot_t) : 0 .. PUB_DEPTH;
-var best : 0 .. PUB_DEPTH;
-var age : 0 .. IDS;
-var a : 0 .. IDS;
 begin
-  best := PUB_DEPTH;
-  age := IDS;
   for i : pub_t do
-    if pub[i].valid & pub[i].slot = s then
-      a := (next_id + IDS - pub[i].id) % IDS;
-      if a < age then
-        age := a;
-        best := i;
-      end;
+    if pub[i].valid & pub[i].slot = s & pub[i].young then
+      return i;
     end;
   end;
-  return best;
+  return PUB_DEPTH;
 end;
 
 -- a matched entry is found by id, in the buffer or in a holding register
@@ -403,6 +397,7 @@ begin
 
   holding[1] := holding[0];
   holding[0] := pub[op.pub];
+  holding[0].young := false;
   if op.full then
     -- the slot keeps its old value and storage for later readers
     holding[0].pas := op.old_pas;
@@ -440,13 +435,11 @@ begin
 end;
 
 -- an entry that parks at stage 2 marks its provisional forwarders, which are
--- one or two cycles behind, so they park too
+-- two cycles behind, so they park too
 procedure mark_forwarders(id : id_t);
 begin
-  for i : 0 .. 1 do
-    if stage[i].valid & stage[i].provisional & stage[i].match_id = id then
-      stage[i].park_mark := true;
-    end;
+  if stage[0].valid & stage[0].provisional & stage[0].match_id = id then
+    stage[0].park_mark := true;
   end;
 end;
 
@@ -496,6 +489,13 @@ begin
       return 1;
     end;
   end;
+  -- a new request a cycle behind the update of an unclassified entry parks,
+  -- one two cycles behind forwards provisionally
+  if y < PUB_DEPTH then
+    if !pub[y].classified & stage[1].valid & stage[1].kind = UPDATE & stage[1].pub = y then
+      return 2;
+    end;
+  end;
   return 0;
 end;
 
@@ -539,6 +539,9 @@ begin
     op.match_id := pub[y].id;
     op.provisional := !pub[y].classified;
   end;
+  if op.provisional then
+    assert stage[2].valid & stage[2].kind = UPDATE & stage[2].pub = y "provisional forward not two cycles behind its update";
+  end;
   -- a matched access never uses its own read, so it is dropped from the state
   undefine op.line;
   if !op.matched then
@@ -549,6 +552,10 @@ begin
     p := free_pub();
     op.pub := p;
     k := unpromised_spare();
+    if op.matched then
+      pub[y].young := false;
+    end;
+    pub[p].young := true;
     pub[p].valid := true;
     pub[p].slot := op.slot;
     pub[p].id := next_id;
@@ -738,19 +745,31 @@ ruleset request : 0 .. 2; s : slot_t; e : entry_t; v : value_t; fits : boolean d
       end;
     end;
 
-    -- provisional forwarders at stages 4 and 5 take the outcome
-    if stage[6].valid & stage[6].kind = UPDATE then
-      for i : 4 .. 5 do
-        if stage[i].valid & stage[i].provisional & stage[i].match_id = pub[stage[6].pub].id then
-          if stage[i].kind = UPDATE then
-            stage[i].storage := pub[stage[6].pub].storage;
-          end;
-          stage[i].provisional := false;
-          stage[i].settled := true;
-        end;
+    -- provisional forwarder at stage 4 takes the outcome
+    if stage[5].valid & stage[5].provisional then
+      error "provisional forward not settled by stage 5";
+    end;
+    if stage[6].valid & stage[6].kind = UPDATE & stage[4].valid & stage[4].provisional &
+       stage[4].match_id = pub[stage[6].pub].id then
+      if stage[4].kind = UPDATE then
+        stage[4].storage := pub[stage[6].pub].storage;
       end;
+      stage[4].provisional := false;
+      stage[4].settled := true;
     end;
     answer_lookup(5);
+
+    -- stage 3 forwarded addresses, read before stage 4 writes its entry at
+    -- the end of the cycle
+    if stage[3].valid & stage[3].matched & !stage[3].pas_ready then
+      x := matched_entry(stage[3].match_id);
+      if stage[3].provisional & (!x.classified | x.waiting | x.unresolved) then
+        error "provisional forward stays on an unclassified entry";
+      end;
+      if !x.pas_known then error "addresses read before the older update replaced them"; end;
+      stage[3].pas := x.pas;
+      stage[3].pas_ready := true;
+    end;
 
     -- stage 4 replace the entry, or answer a lookup
     if stage[4].valid then
@@ -766,22 +785,16 @@ ruleset request : 0 .. 2; s : slot_t; e : entry_t; v : value_t; fits : boolean d
       end;
     end;
 
-    -- stage 3 forwarded addresses
-    if stage[3].valid & stage[3].matched & !stage[3].pas_ready then
-      x := matched_entry(stage[3].match_id);
-      if stage[3].provisional & (!x.classified | x.waiting | x.unresolved) then
-        error "provisional forward stays on an unclassified entry";
-      end;
-      if !x.pas_known then error "addresses read before the older update replaced them"; end;
-      stage[3].pas := x.pas;
-      stage[3].pas_ready := true;
-    end;
-
-    -- stage 2 provisional forwarder whose update parked, an update gives up its entry
+    -- stage 2 provisional forwarder whose update parked, an update gives up its
+    -- entry and hands the youngest mark back to the entry that it forwarded from
     if stage[2].valid & stage[2].park_mark then
       if stage[2].kind = UPDATE then
         mark_forwarders(pub[stage[2].pub].id);
         clear_entry(pub[stage[2].pub]);
+        y := find_pub(stage[2].match_id);
+        if y < PUB_DEPTH then
+          pub[y].young := true;
+        end;
       end;
       request_of(stage[2], op);
       to_park(op, BEHIND);
@@ -1015,6 +1028,14 @@ ruleset a : boolean; b : boolean do
     initialize(a, b);
   end;
 endruleset;
+
+-- every valid entry of a slot is reached by later accesses through the
+-- youngest mark
+invariant "a slot with buffer entries has a young one"
+  forall s : slot_t do
+    (exists i : pub_t do pub[i].valid & pub[i].slot = s endexists) ->
+    (exists i : pub_t do pub[i].valid & pub[i].slot = s & pub[i].young endexists)
+  endforall;
 
 invariant "every block has at most one holder"
   forall k : block_t do holders(k) <= 1 endforall;
