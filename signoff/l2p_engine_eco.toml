@@ -60,8 +60,8 @@ lib = { slow = "build/overflow/eco_views/l2p_overflow_slow.lib", typical = "buil
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
-modes = ["func"]
-reason = "both resets assert asynchronously at the pins and reach only two-stage synchronizers in each domain"
+modes = ["func", "scan_shift"]
+reason = "both resets assert asynchronously at the pins and reach only two-stage synchronizers in each domain, in shift as in functional operation"
 
 [[crossing]]
 scheme = "synchroniser"
