@@ -1052,12 +1052,11 @@ the ports with legal traffic. Revision 1.4 changes the bank and the top.
        or hold check, though the design plan says it is timed as an input in
        scan_shift.
      - moderate
-     - Partly. The bank's and the overflow store's scan_shift time it as an
-       input with the scan ports' 4 ns budget in both steppings, and the
-       layout's repair sees its hold. The top still holds it at 1: timed
-       against each of the two unaligned tester clocks, its pairings with
-       the other clock's flops fail sign-off either way (a cut fails the
-       constrained check, a 10 ns bound the sdc check's 0.9 ns limit).
-       Open for the top and the hand-off.
-     - sign-off of the partitions in scan_shift (run record "Scan enable
-       timed in scan_shift"); the record run's top failures on 864b3fc
+     - Every level's scan_shift times it as an input with the scan ports'
+       4 ns budget against the core clock, in both steppings, and the
+       layout's repair sees its hold. At the top both clock ports take one
+       tester clock in phase, so its paths to the fabric clock's flops are
+       timed at the tester's period, and only register paths between the
+       domains keep the crossing bound.
+     - sign-off in scan_shift of every level (run records "Scan enable
+       timed in scan_shift" and "Revision 1.4, second layout")

@@ -18,9 +18,9 @@ review, "Revision 1.4"). For integration:
   that reach a bank while its fill queue wraps, no longer hang the slot's
   requests or let a request pass a fill that it must follow. Nothing
   changes at the ports.
-* Updates of one slot in a row are still taken at about 58 M/s, against
-  533 M/s for updates of different slots of one bank (interface
-  specification, "Sustained rate and latency").
+* A bank takes an update every two core cycles whatever their slots, so a
+  stream of updates of one slot is accepted at 533 M/s like any stream of
+  updates into one bank.
 * ``req_ready`` falls for at most one fabric cycle for each answer after a
   wait, and only for an answer that found no free response cycle for 1,024
   counted core cycles: at the full rate, where requests that need the
@@ -32,10 +32,10 @@ review, "Revision 1.4"). For integration:
   traffic (72 more for each configuration packet), and a lookup parked
   behind an update of its slot within 2,898 core cycles of the update's
   answer, whatever the other banks are sent.
-* Inside the bank and the overflow store, ``scan_en`` is timed in
-  scan_shift mode as an input with the scan ports' 4 ns budget, in both
-  steppings. The top, and so the hand-off constraints, still hold it by
-  case analysis (`Scan`_).
+* ``scan_en`` is timed in scan_shift mode as an input with the scan ports'
+  4 ns budget against the core clock, at every level and in both steppings,
+  and the hand-off constraints carry it. This needs both clock ports driven
+  in phase from one tester clock in shift (`Scan`_).
 * Outline, pins, supply straps, clock ports and scan ports are release
   1.3's, as is the overflow store's database. The bank and the top were
   laid out again, and the ECO ran again on them.
@@ -167,12 +167,13 @@ fill_*, evict_ready                      core_clk  375 ps
 evict_*, fill_ready                      core_clk            420 ps
 scan_in[0:7], scan_out[0:7] (func mode)  core_clk  375 ps    420 ps
 scan_in[8], scan_out[8] (func mode)      fab_clk   560 ps    500 ps
-every port (scan_shift mode)             either    4 ns      4 ns
+scan_en (scan_shift mode)                core_clk  4 ns
+every other port (scan_shift mode)       either    4 ns      4 ns
 =======================================  ========  ========  ========
 
 The budgets assume a BUFx4_ASAP7_75t_R driver on each input and a 10 fF
-load on each output. In scan_shift mode both clocks run at 100 MHz from the
-tester. The resets are bounded only by a 900 ps maximum delay to their first
+load on each output. In scan_shift mode both clocks run at 100 MHz from one
+tester clock, in phase. The resets are bounded only by a 900 ps maximum delay to their first
 synchronizer stage, with no hold check.
 
 Resets
@@ -198,14 +199,12 @@ so a chain can invert. The chain lengths and inversions of the delivered
 netlist are printed by the project's scan shift check.
 
 ``scan_en`` drives the SE pin of every scan flop and the test enable of
-every clock gate through a buffer tree in each level. The partitions'
-scan_shift constraints time it as an input with 4 ns against the core
-clock, but the top's hold it at 1, and the func constraints at 0, so
-neither the hand-off constraints nor the timing models give a ``scan_en``
-budget. At the top it reaches flops of both tester clocks, which are not
-aligned in shift, and its budget against either clock would pair with the
-other clock's flops. DFT must therefore settle ``scan_en`` with both shift
-clocks stopped, before the first shift edge and after the last.
+every clock gate through a buffer tree in each level. The scan_shift
+constraints of every level time it as an input with 4 ns against the core
+clock, and the func constraints hold it at 0. At the top it reaches the
+flops of both clocks. DFT must therefore drive both clock ports in phase
+from one tester clock in shift, and take ``scan_en`` with the 4 ns budget
+against that clock.
 
 Power
 -----

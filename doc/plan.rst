@@ -347,10 +347,11 @@ fab_clk   fab_clk   800 MHz, period 1.25 ns,       request and response ports, F
 ========  ========  =============================  ========================================
 
 The modes are ``func`` and ``scan_shift``. In scan_shift both clock ports run
-at 100 MHz from the tester. The partitions time scan_en there as an input
-with the scan ports' 4 ns. The top holds it at 1, since its budget against
-either of the two unaligned tester clocks would pair with the other clock's
-flops, which sign-off may neither cut nor bound beyond 900 ps.
+at 100 MHz from one tester clock, in phase. Every level times scan_en there
+as an input with the scan ports' 4 ns against the core clock. At the top it
+reaches the fabric clock's flops too, which are then timed at the tester's
+period, since the two clock ports take the same edge. Only register paths
+between the domains keep the 900 ps crossing bound in shift.
 
 Port budgets are counted from the mean clock arrival at the port registers.
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded with 10
