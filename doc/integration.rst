@@ -118,24 +118,26 @@ insertion delay below, measured from the clock pin to the block's registers.
 ========  ========  =======  =======  =======
 clock     stepping  SS       TT       FF
 ========  ========  =======  =======  =======
-core_clk  base      755 ps   585 ps   489 ps
-core_clk  ECO       755 ps   585 ps   489 ps
-fab_clk   base      155 ps   112 ps   90 ps
-fab_clk   ECO       155 ps   112 ps   90 ps
+core_clk  base      670 ps   512 ps   423 ps
+core_clk  ECO       670 ps   512 ps   423 ps
+fab_clk   base      162 ps   118 ps   95 ps
+fab_clk   ECO       162 ps   118 ps   95 ps
 ========  ========  =======  =======  =======
 
 These are the mean clock arrivals at the block's port registers that the
-top's sign-off reports, in both modes alike (run "revision-1.4"; release
-1.3 had 752, 587 and 494 ps for core_clk and 159, 116 and 92 ps for
-fab_clk, release 1.2 645, 500 and 418 ps and 154, 112 and 90 ps). The
-clock tree is frozen for the ECO. The
-core figure is 0.69 of a core period at SS: the trunk, built for M7 wires
+top's sign-off reports, in both modes alike (run "revision-1.4-layout2";
+the first layout of revision 1.4 had 755, 585 and 489 ps for core_clk and
+155, 112 and 90 ps for fab_clk, release 1.3 752, 587 and 494 ps and 159,
+116 and 92 ps). The clock tree is frozen for the ECO. The
+core figure is 0.72 of a core period at SS: the trunk, built for M7 wires
 from BUFx12f and BUFx16f buffers up to 100 um apart, spans the strip, and
 each partition adds its own tree of about 220 ps (SS) behind its clock
 pin. The trunk is balanced so that the spine's
 stage registers and the partitions' port registers see one clock (design
-plan, "Clock plan"). Sign-off reports a port skew of 31 ps at SS for the
-core clock and 8 ps for the fabric clock.
+plan, "Clock plan"). Sign-off reports a port skew of 22 ps at SS for the
+core clock and 9 ps for the fabric clock in func mode. In scan_shift every
+register that ``scan_en`` reaches counts as a port register, and the core
+clock's spread there is 88 ps at SS.
 
 Port budgets
 ------------
@@ -151,13 +153,12 @@ may take before the next edge, setup included.
 
 The reference is chosen by the sign-off command for each clock, mode and
 corner, and the flat timing check reads the same choice from the top's
-sign-off constraints. In the runs of record it was a register of the west
-spine stage for the 608 core-clock port constraints and a request FIFO or
-response register of the hub for the 214 fabric-clock ones, and the
-command reported a port skew of 10 to 11 ps for them. The chip should
-therefore take the table's insertion delay of the matching corner as the
-block's clock latency on every port path, the same for both steppings,
-and may budget that port skew as clock uncertainty on top of its own.
+sign-off constraints. In the record run it was a register of the spine
+for the 608 core-clock port constraints and a request FIFO register of the
+hub for the 214 fabric-clock ones. The chip should therefore take the
+table's insertion delay of the matching corner as the block's clock latency
+on every port path, the same for both steppings, and may budget the func
+port skew above as clock uncertainty on top of its own.
 
 =======================================  ========  ========  ========
 ports                                    clock     input     output

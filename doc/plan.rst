@@ -1171,7 +1171,8 @@ units, so ``make cell-breakdown`` synthesizes each level once more into
 and prints the tables with ``scripts/cell_breakdown.py``. Logic is still
 optimized across module borders, and the cell usage of these netlists
 equals that of the flow's netlists cell type for cell type, so each table
-adds up to its level's sign-off figure. The tables here are from 1c6b3e7.
+adds up to its level's sign-off figure (checked at 1c6b3e7, before the
+bank was synthesized at high effort). The tables here are from 1c6b3e7.
 
 A row is one unit instantiated in the level's top module, or all instances
 of a generate loop (``[*]``). A unit given with ``--unit`` is taken out of its

@@ -140,3 +140,18 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-25-revision-1.4,cef700a,top,ECO sign-off (PASS),0.050,0,0.004,,0,7567.0
 2026-12-25-revision-1.4,540b084,top,sign-off (FAIL: crossings),,,,,,
 2026-12-25-revision-1.4,864b3fc,top,sign-off (FAIL: sdc),,,,,,
+2026-12-25-revision-1.4-layout2,138870d,bank,place,0.051,0,,,,6451.7
+2026-12-25-revision-1.4-layout2,138870d+,bank,place (high synthesis effort),0.067,0,,,,6384.9
+2026-12-25-revision-1.4-layout2,138870d+,bank,final (high effort; flow's report),0.056,0,0.010,,,6658
+2026-12-25-revision-1.4-layout2,138870d+,bank,place (high effort and area recovery),0.027,0,,,,6360
+2026-12-25-revision-1.4-layout2,138870d+,bank,final (high effort and area recovery; flow's report),0.054,0,0.009,,,6559
+2026-12-25-revision-1.4-layout2,5cbc979+,bank,place (two-cycle forward; high effort),0.047,0,,,,6328
+2026-12-25-revision-1.4-layout2,fc30203,bank,place,0.031,0,,,,6297
+2026-12-25-revision-1.4-layout2,fc30203,bank,final (flow's report),0.051,0,0.010,,,6512
+2026-12-25-revision-1.4-layout2,fc30203+,bank,place (31c353c's bank RTL without forwards),0.030,0,,,,6304
+2026-12-25-revision-1.4-layout2,5dd597b,bank,sign-off (PASS),0.061,0,0.008,,0,6428.3
+2026-12-25-revision-1.4-layout2,5dd597b,overflow,sign-off (PASS),0.116,0,0.010,,0,3541.0
+2026-12-25-revision-1.4-layout2,5dd597b,top,sign-off (PASS),0.038,0,0.009,,0,7289.9
+2026-12-25-revision-1.4-layout2,5dd597b,bank,ECO sign-off (PASS),0.061,0,0.010,,0,6469.6
+2026-12-25-revision-1.4-layout2,5dd597b,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
+2026-12-25-revision-1.4-layout2,5dd597b,top,ECO sign-off (PASS),0.027,0,0.006,,0,7309.3

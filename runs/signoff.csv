@@ -9,18 +9,18 @@ l2p_bank,bench_resident_lookup_cycles_max,22
 l2p_bank,bench_spill_updates_per_cycle,0.125
 l2p_bank,bench_spill_updates_per_cycle_all_banks,0.055
 l2p_bank,bench_waited_answer_cycles_max,722
-l2p_bank,cell_area_um2,6665.48
+l2p_bank,cell_area_um2,6428.31
 l2p_bank,core_area_um2,18920.5
 l2p_bank,die_area_um2,19001.2
 l2p_bank,excepted_endpoints,0
 l2p_bank,exceptions,1
-l2p_bank,hold_slack_ns,0.010632
+l2p_bank,hold_slack_ns,0.008174
 l2p_bank,period_ns,0.937
-l2p_bank,power_mw,39.7539
-l2p_bank,setup_slack_ns,0.057284
-l2p_bank,synth_cells,36740
-l2p_bank,timed_endpoints,38189
-l2p_bank,wire_length_um,314188
+l2p_bank,power_mw,39.6134
+l2p_bank,setup_slack_ns,0.061306
+l2p_bank,synth_cells,35284
+l2p_bank,timed_endpoints,38144
+l2p_bank,wire_length_um,306461
 l2p_bank_eco,bench_fill_ready_low_cycles_max,0
 l2p_bank_eco,bench_forced_token_cycles_per_answer,0.94
 l2p_bank_eco,bench_forced_token_gap_min_cycles,16
@@ -31,18 +31,18 @@ l2p_bank_eco,bench_resident_lookup_cycles_max,22
 l2p_bank_eco,bench_spill_updates_per_cycle,0.125
 l2p_bank_eco,bench_spill_updates_per_cycle_all_banks,0.055
 l2p_bank_eco,bench_waited_answer_cycles_max,722
-l2p_bank_eco,cell_area_um2,6706
+l2p_bank_eco,cell_area_um2,6469.58
 l2p_bank_eco,core_area_um2,18920.5
 l2p_bank_eco,die_area_um2,19001.2
 l2p_bank_eco,excepted_endpoints,0
 l2p_bank_eco,exceptions,1
-l2p_bank_eco,hold_slack_ns,0.010764
+l2p_bank_eco,hold_slack_ns,0.010044
 l2p_bank_eco,period_ns,0.937
-l2p_bank_eco,power_mw,39.7643
-l2p_bank_eco,setup_slack_ns,0.057619
-l2p_bank_eco,synth_cells,36740
-l2p_bank_eco,timed_endpoints,38189
-l2p_bank_eco,wire_length_um,314848
+l2p_bank_eco,power_mw,39.6228
+l2p_bank_eco,setup_slack_ns,0.061274
+l2p_bank_eco,synth_cells,35284
+l2p_bank_eco,timed_endpoints,38144
+l2p_bank_eco,wire_length_um,307079
 l2p_engine,bench_fill_ready_low_cycles_max,0
 l2p_engine,bench_forced_token_cycles_per_answer,0.94
 l2p_engine,bench_forced_token_gap_min_cycles,16
@@ -53,20 +53,20 @@ l2p_engine,bench_resident_lookup_cycles_max,22
 l2p_engine,bench_spill_updates_per_cycle,0.125
 l2p_engine,bench_spill_updates_per_cycle_all_banks,0.055
 l2p_engine,bench_waited_answer_cycles_max,722
-l2p_engine,cell_area_um2,7540.89
+l2p_engine,cell_area_um2,7289.94
 l2p_engine,core_area_um2,124712
 l2p_engine,die_area_um2,124992
 l2p_engine,excepted_endpoints,820
-l2p_engine,exceptions,14
-l2p_engine,hold_slack_ns,0.006746
+l2p_engine,exceptions,13
+l2p_engine,hold_slack_ns,0.009042
 l2p_engine,max_delays_ns,0.9
 l2p_engine,period_ns,0.937
-l2p_engine,power_mw,203.025
-l2p_engine,setup_slack_ns,0.055485
+l2p_engine,power_mw,202.523
+l2p_engine,setup_slack_ns,0.037818
 l2p_engine,strip_aspect_ratio,5.98616
 l2p_engine,synth_cells,22385
-l2p_engine,timed_endpoints,48492
-l2p_engine,wire_length_um,726083
+l2p_engine,timed_endpoints,60059
+l2p_engine,wire_length_um,719711
 l2p_engine_eco,bench_fill_ready_low_cycles_max,0
 l2p_engine_eco,bench_forced_token_cycles_per_answer,0.94
 l2p_engine_eco,bench_forced_token_gap_min_cycles,16
@@ -77,22 +77,22 @@ l2p_engine_eco,bench_resident_lookup_cycles_max,22
 l2p_engine_eco,bench_spill_updates_per_cycle,0.125
 l2p_engine_eco,bench_spill_updates_per_cycle_all_banks,0.055
 l2p_engine_eco,bench_waited_answer_cycles_max,722
-l2p_engine_eco,cell_area_um2,7567.02
-l2p_engine_eco,cells_added_pct,0.972472
-l2p_engine_eco,cells_moved_pct,0.010976
+l2p_engine_eco,cell_area_um2,7309.3
+l2p_engine_eco,cells_added_pct,0.77878
+l2p_engine_eco,cells_moved_pct,0.00232472
 l2p_engine_eco,core_area_um2,124712
 l2p_engine_eco,die_area_um2,124992
 l2p_engine_eco,excepted_endpoints,820
-l2p_engine_eco,exceptions,14
-l2p_engine_eco,hold_slack_ns,0.004423
+l2p_engine_eco,exceptions,13
+l2p_engine_eco,hold_slack_ns,0.005603
 l2p_engine_eco,max_delays_ns,0.9
 l2p_engine_eco,period_ns,0.937
-l2p_engine_eco,power_mw,203.085
-l2p_engine_eco,setup_slack_ns,0.050281
+l2p_engine_eco,power_mw,202.577
+l2p_engine_eco,setup_slack_ns,0.02667
 l2p_engine_eco,strip_aspect_ratio,5.98616
 l2p_engine_eco,synth_cells,22385
-l2p_engine_eco,timed_endpoints,48492
-l2p_engine_eco,wire_length_um,726609
+l2p_engine_eco,timed_endpoints,60059
+l2p_engine_eco,wire_length_um,720036
 l2p_overflow,bench_cycles,9384
 l2p_overflow,cell_area_um2,3541.04
 l2p_overflow,core_area_um2,12549.2
