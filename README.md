@@ -12,7 +12,7 @@ macros in all. Two steppings ship: the base layout, and a second stepping
 made by an ECO on each routed base database for a 10 ps hold uncertainty and
 120 ps data transitions.
 
-![Top level after routing (run revision-1.4, the record run's layouts of 540b084; the base that both steppings share): the hub at the west end, the four banks and the overflow store as blocks between the north and the south spine](doc/images/l2p_engine.png)
+![Top level after routing (run revision-1.4-layout2, the record run's layouts of 5dd597b; the base that both steppings share): the hub at the west end, the four banks and the overflow store as blocks between the north and the south spine](doc/images/l2p_engine.png)
 
 ## What is signed off
 
@@ -20,64 +20,50 @@ Revision 1.4 mends faults of revision 1.3 (design review, "Revision 1.4",
 R18 to R22). In the bank, an after-fill mark no longer outlives its fill,
 so a second fill of a slot cannot hang the requests between the two fills,
 and the bank's FIFOs no longer read places as empty once their contents
-wrap, so no search misses a queued fill or request. In the top, both sides
-of the clock crossing count the same slot tokens, so an answer after a
-wait costs the request port at most one cycle (15 cycles for 16 answers
-in the rate run, was 45). Inside the bank and the overflow store,
-`scan_en` is now timed in scan_shift as an input.
+wrap, so no search misses a queued fill or request. A request two cycles
+behind the update of an unclassified buffer entry of its slot forwards
+from it provisionally, so one slot's updates are taken at 533.7 M/s (58.2
+on revision 1.3). In the top, both sides of the clock crossing count the
+same slot tokens, so an answer after a wait costs the request port at most
+one cycle (15 cycles for 16 answers in the rate run, was 45). `scan_en` is
+timed in scan_shift as an input at every level.
 
-**The head of main is not signed off.** The record run below signed off
-revision 1.4 with a third bank repair, provisional forwarding from an
-unclassified buffer entry (R20), which takes one slot's updates at 533.7
-M/s instead of 58.2. That bank missed its utilization target (48.5%
-placed, where CI's floorplan check holds 48%, and 50.7% final against 48
-+/- 2), so the repair was taken out again after the run. The bank's RTL
-at the head is the record run's without it (8e52a86's), and neither the
-bank nor the top has been laid out and signed off again in that form
-(open list, first item).
-
-The record run: a clean clone of 540b084 with an empty build folder ran
-`make signoff-builds THREADS=12` (16:38 to 16:51 on 2026-12-25), which laid
+The record run: a clean clone of **5dd597b** with an empty build folder ran
+`make signoff-builds THREADS=12` (22:08 to 22:16 on 2026-12-25), which laid
 out every level of both steppings, then `make signoff THREADS=12
-SIGNOFF_FLAGS=--record`. The bank and the overflow store passed there. The
-top failed, first on its crossings check (reset synchronizers unlisted for
-scan_shift) and then, on 864b3fc, on its sdc check (a 10 ns bound on
-`scan_en` over the 0.9 ns limit), so the top's scan_shift constraints went
-back to release 1.3's (d58eeb1). With the clone at cef700a and no build
-stage run again, `signoff run signoff/l2p_engine.toml -j 6 --record` and
-`make signoff-eco-bank signoff-eco-overflow signoff-eco-top checks-eco
-THREADS=12 SIGNOFF_FLAGS=--record`, and `make checks CHECK_STAGE=final`
-gave the figures below (record `runs/2026-12-25-revision-1.4.rst`,
-excerpts in `runs/signoff/`). All six configurations gave **SIGNOFF
-PASS**; the project's own checks failed on the bank's utilization in both
-steppings, on 6 port paths (-5.1 ps) of flat timing in the base and on
-one pin's transition (slow corner) in the ECO. It was not run with
-`--release`, so release 1.3 stays the last release.
+SIGNOFF_FLAGS=--record`, which ran the six sign-offs and the project's own
+checks of both steppings (record `runs/2026-12-25-revision-1.4-layout2.rst`,
+excerpts in `runs/signoff/`). All six configurations gave **SIGNOFF PASS**,
+and the project's own checks (targets,
+flat timing, scan shift of every chain, four-state reset) passed in both
+steppings. It was not run with `--release`, so release 1.3 stays the
+last release. The commits after 5dd597b change only documents, recorded
+figures and the tools README.
 
 | target (specification) | bank base | bank ECO | overflow base | overflow ECO | top base | top ECO |
 |---|---|---|---|---|---|---|
 | sign-off verdict of the record run | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| setup at SS, core 1.067 GHz, fabric 800 MHz, 5% OCV (worst of both) | +57.3 ps | +57.6 ps | +115.6 ps | +116.2 ps | +55.5 ps | +50.3 ps |
-| hold at SS / FF, 5 ps base, 10 ps ECO uncertainty | +25.8 / +10.6 ps | +36.0 / +10.8 ps | +24.5 / +10.2 ps | +31.7 / +10.1 ps | +25.6 / +6.7 ps | +22.2 / +4.4 ps |
-| scan_en in scan_shift, setup at SS (4 ns budget) | +5,280 ps | +5,280 ps | timed (run record "Scan enable timed in scan_shift") | timed | not timed (held at 1) | not timed |
-| flat timing, four bank placements, register and port paths, both modes (`make checks`) |  |  |  |  | FAIL: setup +51.2 ps registers, -5.1 ps on 6 ports at SS; hold +7.7 ps FF | FAIL: 1 pin over 120 ps at SS; setup +45.4 / +38.8 ps, hold +5.1 ps FF |
-| core clock arrival at the top's port registers, SS / FF (mean) |  |  |  |  | 755 / 489 ps | 755 / 489 ps |
+| setup at SS, core 1.067 GHz, fabric 800 MHz, 5% OCV (worst of both) | +61.3 ps | +61.3 ps | +115.6 ps | +116.2 ps | +37.8 ps | +26.7 ps |
+| hold at SS / FF, 5 ps base, 10 ps ECO uncertainty | +22.5 / +8.2 ps | +34.1 / +10.0 ps | +24.5 / +10.2 ps | +31.7 / +10.1 ps | +25.5 / +9.0 ps | +24.2 / +5.6 ps |
+| scan_en in scan_shift, setup at SS (4 ns budget) | +5,325.8 ps | +5,325.9 ps | +5,181.6 ps | +5,182.6 ps | +4,719.3 ps | +4,719.2 ps |
+| flat timing, four bank placements, register and port paths, both modes (`make checks`) |  |  |  |  | PASS: setup +18.6 / +41.5 ps at SS, hold +9.5 ps FF | PASS: setup +15.0 / +41.6 ps, hold +6.0 ps FF, no pin over 120 ps |
+| core clock arrival at the top's port registers, SS / FF (mean) |  |  |  |  | 670 / 423 ps | 670 / 423 ps |
 | request rate at least 800 M/s (workload run) | 800.0 M/s | 800.0 M/s |  |  | 800.0 M/s | 800.0 M/s |
 | resident lookup at most 24 core cycles (worst of every bench run) | 22 | 22 |  |  | 22 | 22 |
-| one slot's updates, 533 M/s rated (rate run of the record design; 58.2 M/s at the head, open) | 533.7 M/s | 533.7 M/s |  |  | 533.7 M/s | 533.7 M/s |
+| one slot's updates, 533 M/s rated (rate run) | 533.7 M/s | 533.7 M/s |  |  | 533.7 M/s | 533.7 M/s |
 | request cycles per answer after a wait, at most one (rate run) | 0.94 | 0.94 |  |  | 0.94 | 0.94 |
 | spilling updates a core cycle, the rate run's stream (interface, "Sustained rate and latency") | 0.125 alone, 0.055 all banks | 0.125, 0.055 |  |  | 0.125, 0.055 | 0.125, 0.055 |
-| utilization: bank 48%, overflow 52% (`make checks`, 2 points allowed) | **50.7%, FAIL** | **51.0%, FAIL** | 52.1% | 52.5% |  |  |
+| utilization: bank 48%, overflow 52% (`make checks`, 2 points allowed) | 49.0% | 49.3% | 52.1% | 52.5% |  |  |
 | outline goals: die area (um2), strip aspect ratio 5.9 to 6.1 | 19,001 | 19,001 | 12,600 | 12,600 | 124,993, ratio 5.986 | 124,993, ratio 5.986 |
 | static IR drop per rail (share 1.0% per partition, 1.5% top) | 0.17% | 0.17% | 0.17% | 0.17% | 0.94% | 0.94% |
-| hold cells, under 6% of cell area base, 8% ECO | 1.67% | 2.25% | 3.73% | 4.41% | 4.92% | 5.23% |
-| ECO cells added (cap 4%) / resized / moved (cap 2%), from the ECO stage's report |  | 687 (1,800) / 45 / 26 (900) |  | 468 (758) / 163 / 49 (379) |  | 443 (1,822) / 12 / 5 (911) |
+| hold cells, under 6% of cell area base, 8% ECO | 0.97% | 1.59% | 3.73% | 4.41% | 2.83% | 3.05% |
+| ECO cells added (cap 4%) / resized / moved (cap 2%), from the ECO stage's report |  | 702 (1,704) / 30 / 11 (852) |  | 468 (758) / 163 / 49 (379) |  | 335 (1,720) / 41 / 1 (860) |
 | routing layers M1-M6, top M1-M7; DRC, LVS | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass |
 | scan: eight core chains and one fabric chain, shift simulated (`make checks`) | 8 pass | 8 pass | 8 pass | 8 pass | 9 pass | 9 pass |
-| line / branch coverage at least 90% | 98.1 / 98.2% | 98.1 / 98.2% | 99.4 / 99.0% (the store's bench) | 99.4 / 99.0% | 98.9 / 98.7% | 98.9 / 98.7% |
-| mutants at least 85%, control at least 70% | 27/30 (one more proved equivalent), 19/20 | 27/30, 19/20 | 29/30, 20/20 (the store's bench) | 29/30, 20/20 | 26/30, 18/20 | 26/30, 18/20 |
-| cells by sign-off's count (locked 50,000 / 36,000 / 22,000) | 36,731 | 36,731 | 14,033 | 14,033 | 22,374 own | 22,374 own |
-| power on the workload at TT | 39.8 mW | 39.8 mW | 36.1 mW (the store's workload) | 36.1 mW | 203.0 mW (engine) | 203.1 mW (engine) |
+| line / branch coverage at least 90% | 97.7 / 97.8% | 97.7 / 97.8% | 99.4 / 99.0% (the store's bench) | 99.4 / 99.0% | 98.6 / 98.5% | 98.6 / 98.5% |
+| mutants at least 85%, control at least 70% | 27/30 (one more proved equivalent), 18/20 | 27/30, 18/20 | 29/30, 20/20 (the store's bench) | 29/30, 20/20 | 26/30, 18/20 | 26/30, 18/20 |
+| cells by sign-off's count (locked 50,000 / 36,000 / 22,000) | 35,275 | 35,275 | 14,033 | 14,033 | 22,374 own | 22,374 own |
+| power on the workload at TT | 39.6 mW | 39.6 mW | 36.1 mW (the store's workload) | 36.1 mW | 202.5 mW (engine) | 202.6 mW (engine) |
 
 Run names are records in `runs/` (`runs/DATE-NAME.rst`), and
 `runs/runs.csv` is the table of all runs. `runs/signoff/` holds an excerpt
@@ -87,9 +73,8 @@ of each configuration's last sign-off report, written by
 
 ## Revision 1.4
 
-The record run's design is the RTL of 59dacc6 with the constraints of
-d58eeb1; the head of main is that design without provisional forwarding
-(R20). Neither was run with `signoff run --release`.
+The design of record is 5dd597b (RTL frozen at ae3e84d). It was not run
+with `signoff run --release`.
 
 What changed since release 1.3, and why:
 
@@ -103,14 +88,21 @@ What changed since release 1.3, and why:
   queue hid its first places from the bank's searches. The fill_race run of
   record now has both cases, which hang on revision 1.3 (run record "Faults
   of revision 1.3: bench cases before the repair") and pass on revision 1.4.
-- R20 (bank, 8ce2682, taken out again after the record run). A request
-  that matches an unclassified buffer entry parks, so one slot's updates
-  go through the park queue one at a time (58.2 M/s). Forwarding from the
-  entry provisionally, parking at stage 3 only where the update itself
-  parks, took them at 533.7 M/s and passed the bench and sign-off, but
-  added 71 um2 to the placed bank and took it over its utilization target.
-  `+test=one_slot_updates` stays as a listed miss outside the runs of
-  record.
+- R20 (bank, 5cbc979). A request that matched an unclassified buffer entry
+  parked, so one slot's updates went through the park queue one at a time
+  (58.2 M/s). A request two cycles behind the entry's update now forwards
+  from it provisionally and parks at stage 3 only where the update parks,
+  and a request one cycle behind (a lookup) parks as before. A provisional
+  update that parks hands the youngest mark back to the entry it forwarded
+  from. The rate run of record checks one slot's stream at 533 M/s. A first
+  form that also forwarded one cycle behind (8ce2682) met the rate but took
+  the bank over its utilization target, and was replaced (run record
+  "Revision 1.4, second layout").
+- Bank area (821e92b, fc30203). The bank is synthesized at high effort, and
+  its placement and repairs up to routing give slack beyond their aim back
+  as area. With the two-cycle forward the bank places at 47.3% and
+  finishes at 49.0% (the first record run: 48.5% and 50.7%). The overflow
+  store keeps its settings and its layout.
 - R21 (top, 29f893c). Forced slot tokens cost about three request cycles
   for each answer after a wait, because the merge asked again before the
   previous token's free cycle had reached it. The fabric side now marks the
@@ -119,27 +111,36 @@ What changed since release 1.3, and why:
   for 16 measured) and no two within six fabric cycles (16 apart at the
   closest). The bounds on an answer after a wait grow to 2,870 core cycles
   (72 a configuration packet) and 2,898 for a parked lookup.
-- R22 (constraints, a919015 to d58eeb1). `scan_en` is timed in scan_shift
-  as an input inside the bank and the overflow store, and the layout's
-  repair sees its hold. At the top both forms tried failed sign-off, so the
-  top and the hand-off still hold it by case analysis (open list).
+- R22 (constraints, a919015 to 6a19d90). `scan_en` is timed in scan_shift
+  as an input with the scan ports' 4 ns against the core clock at every
+  level and in both steppings, and the hand-off constraints carry it. At
+  the top the two clock ports take one tester clock in phase in shift, so
+  paths from ports reach either domain at the tester's period, and only
+  register paths between the domains keep the 900 ps crossing bound. The
+  integration notes ask DFT for that clocking. Two earlier forms, against
+  each clock with the cross pairings cut or bounded, failed sign-off.
+- The top's ECO aims transition repair 20% under the 120 ps limit (64e2ab2),
+  since one pin of the first record run came to 129 ps in flat timing.
+- The bench counts evict beats taken once the core reset is asserted as
+  lost, as the interface allows (c29d2ed). The random run of record failed
+  on such a beat with the new RTL's timing.
 - The interface specification, design plan and integration notes state
   the repaired behaviour, and the interface was made exact where a reading
   found it vague or false (the cost of answers after a wait, the spill
   rate's traffic, waits of the request port hold, lookups that meet a later
   fill, FILL_STATUS, the core reset at the response port, slower clocks,
   configuration packets).
-- A Murphi pipeline model with the provisional forwards passed `make
-  model` (21.4 million states) and was set back with the RTL.
+- The Murphi pipeline model has the two-cycle forward and the youngest
+  mark with its hand-back, and passed `make model` (21.0 million states);
+  without the hand-back it fails its new invariant.
 - No ECO script, patch or metal change was written for a particular
   layout: the second stepping is the scripted ECO stage, run again on the
   new base.
-- Cost against release 1.3, from the record runs: bank 36,731 cells by
-  sign-off's count (35,981), setup +57.3 ps (+61.4), utilization 50.7%
-  (49.2%); top 22,374 own cells (22,701), setup +55.5 ps (+60.7), hold
-  +6.7 ps at FF (+7.7), ECO +50.3 ps and +4.4 ps (+60.7 and +6.9). Without
-  R20 the placed bank is 48.0% in CI's floorplan check, against 48.5%
-  with it and 47.6% for release 1.3.
+- Cost against release 1.3, from the record runs: bank 35,275 cells by
+  sign-off's count (35,981), setup +61.3 ps (+61.4), utilization 49.0%
+  (49.2%); top 22,374 own cells (22,701), setup +37.8 ps (+60.7), hold
+  +9.0 ps at FF (+7.7), ECO +26.7 ps and +5.6 ps (+60.7 and +6.9). Top
+  power on the workload 202.5 mW (203.0), the bank's 39.6 mW (39.7).
 
 ## Release 1.3
 
@@ -355,34 +356,19 @@ bench alone (`runs/2026-12-23-release.rst`).
 
 ## Open and not checked
 
-- The head of main is not signed off. Its bank is the record run's
-  without provisional forwarding (R20), so the bank and the top must be
-  laid out and signed off again. Its placed bank stands at 48.0% in CI's
-  floorplan check (6,381 um2 of cells over 13,303 um2), at the target's
-  edge, so the final layout may again miss 48 +/- 2 as the record run's
-  did (50.7% base, 51.0% ECO, with 1,432 and 2,077 hold delay cells).
-- R20 is open: one slot's updates in a row are taken at 58.2 M/s against
-  the bank's 533 M/s (`+test=one_slot_updates`, a listed miss outside the
-  runs of record; interface, "Sustained rate and latency"). The
-  provisional forward that met the rate cost 71 um2 of placed cells, which
-  the bank's outline does not hold at 48%; a cheaper form must take its
-  place. One attempt was made.
-- `scan_en` is not timed at the top or in the hand-off constraints (R22,
-  partly open). Timed against each of the two unaligned tester clocks, its
-  pairings with the other clock's flops failed sign-off either way: cut,
-  the constrained check; bounded by 10 ns, the sdc check's 0.9 ns limit.
-  Two forms were tried. The partitions time it (+5,280 ps setup at SS in
-  the bank).
-- Own checks of the record run that failed: flat timing of the base at SS
-  (6 port paths, worst -5.1 ps, `u_resp_merge` to `scan_out[7]` in func
-  mode, through four hold buffers that repair put in for the 0 ps minimum
-  output delay), one pin over the ECO's 120 ps transition limit in flat
-  timing at SS, and the bank's utilization (above). Sign-off, with the
-  partitions' abstracts, passes the same paths (top +55.5 ps).
-- The top's setup margin by sign-off is +55.5 ps at SS in the base and
-  +50.3 ps in the ECO, against release 1.2's +75.7 ps. The worst paths are
-  the fill port's inputs and, flat, the output ports, which carry hold
-  buffers. No attempt was made to win it back.
+- The top's setup margin by sign-off is +37.8 ps at SS in the base and
+  +26.7 ps in the ECO, against +55.5 and +50.3 ps in the first record run
+  of revision 1.4 and +60.7 ps in release 1.3. The base's worst path is a
+  fill port input (`fill_valid` to the hub's fill buffer), the ECO's a
+  spine register into a bank's `in_data`. Flat timing of registers at SS
+  is +18.6 ps in the base and +15.0 ps in the ECO (first record run +51.2
+  and +45.4). The cause was not looked for, and no attempt was made to win
+  the margin back.
+- The bank's final utilization is 49.0% (49.3% in the ECO) against the
+  48% target, within the 2 points that the own check allows but not at
+  the target. The outline is locked, so only fewer cells can bring it
+  down; the hold cells and the clock tree are already small (0.97% and
+  about 75 um2).
 - The bound on an answer after a wait is wide: 2,870 core cycles, most of
   it the 1,024 counted cycles that the merge waits before it keeps the
   request port free, which the sustained workload must not reach (at most
@@ -391,29 +377,32 @@ bench alone (`runs/2026-12-23-release.rst`).
   requests apart at the full rate, each of their answers costs one request
   cycle (15 cycles for 16 answers in the rate run, 799.25 M/s). A lookup
   parked behind an update whose answer also waited can take that time
-  twice, once for each answer (2,156 core cycles from acceptance in the
+  twice, once for each answer (2,154 core cycles from acceptance in the
   waited_stream phase, within the interface's bound from the update's
   answer).
-- A weakness of the record run's provisional forwarding, found by reading
-  the bank: an update that matches an older buffer entry of its slot takes
-  that entry's youngest mark, and if the update then parks provisionally
-  and gives up its own entry, the older entry stays valid but is matched
-  by nothing. Later accesses of the slot still park behind the parked
-  update (`park_same`, `waited_same`), so no stale line is read, but the
-  protection rests on those two rules. A cheaper form of R20 must not
-  repeat it.
-- The bench of record takes 33 s of the 40 s that sign-off's bench check
-  allows, so a further run must come with a shorter one.
+- A lookup one core cycle behind an update of its slot parks behind it
+  (the provisional forward serves only requests two cycles behind). Its
+  answer keeps the parked lookup's bound. The bench's worst resident
+  lookup is still 22 core cycles.
+- Stage 2's checks of a provisional forwarder (`s2_source_parked`,
+  `s2_source_gone` in `l2p_bank`) are left from the first form of R20 and
+  can no longer fire, since a forwarder two cycles behind learns its
+  entry's class at stage 1. Their two branches (lines 1201 and 1205) are
+  among the bank's uncovered lines and branches, and control mutant 94 is
+  in them, which no test can catch. They stay in the signed-off RTL.
+- The bench of record takes 26.7 s (top) of the 40 s that sign-off's bench
+  check allows.
 - Survivors of the record run's mutant sample, with the bars met (bank 27
-  of 30 and 19 of 20 control, top 26 of 30 and 18 of 20, store 29 of 30 and
-  20 of 20). Bank survivor 2 is new and has no better test yet: it turns
-  the distance of the fill queue's place 0 from the read pointer into that
-  of place 1, and no bench run reaches a search that the wrong flag
-  changes. The top's survivors 5, 12, 21 and 26 and control 94 and 107 are
-  release 1.3's, with the reasons given for them. Bank 5, 9 and control 91
-  (release 1.3's 92, proved redundant, `make prove-stage3`) and the store's
-  4 keep their reasons from release 1.0 (design review, "Closure of the
-  base design" and "Release 1.0").
+  of 30 and 18 of 20 control, top 26 of 30 and 18 of 20, store 29 of 30 and
+  20 of 20). Bank survivor 2 has no better test yet: it turns the distance
+  of the fill queue's place 0 from the read pointer into that of place 1,
+  and no bench run reaches a search that the wrong flag changes. Bank
+  control 94 is in the unreachable stage-2 checks above. The top's
+  survivors 5, 12, 21 and 26 and control 94 and 107 are release 1.3's,
+  with the reasons given for them. Bank 5, 9 and control 91 (release 1.3's
+  92, proved redundant, `make prove-stage3`) and the store's 4 keep their
+  reasons from release 1.0 (design review, "Closure of the base design" and
+  "Release 1.0").
 - Spill rate: the rate run's stream of spilling updates (different slots,
   lines of tightly packed PAs, each update moving one entry far out of
   their range) runs at 0.125 a core cycle into one bank and 0.055 a bank
@@ -435,9 +424,11 @@ bench alone (`runs/2026-12-23-release.rst`).
   design plan's planned sizes are now the synthesized counts ("Cells by
   unit"), but the comments of the locked limits still give the first
   estimates.
-- Hold margins at the top are +6.7 ps at FF in the base and +4.4 ps in the
-  ECO (10 ps uncertainty) by sign-off, and +7.7 ps and +5.1 ps on
+- Hold margins at the top are +9.0 ps at FF in the base and +5.6 ps in the
+  ECO (10 ps uncertainty) by sign-off, and +9.5 ps and +6.0 ps on
   registers by flat timing (release 1.3: +7.7, +6.9, +8.3 and +7.7 ps).
+  The bank alone holds +8.2 ps at FF in the base, against +10.6 ps in the
+  first record run, since area recovery leaves it fewer hold cells.
 - The three SPEF files of a level are one extraction under each corner's
   name, since the kit has one set of extraction rules.
 
@@ -462,11 +453,9 @@ holds the placed bank to the floorplan and scan targets
 (`scripts/check_floorplan.py`), runs the bank's stage 3 proof, the workload
 and the waited_stream run at seeds 1 to 200 (`make bench-lookup-seeds`) and
 the bounded runs at PUB_DEPTH 6 and 8 (`make bench-depths`). The placed bank
-stands at 48.0% there (target 48%). A run of `.ci/run` with an empty HOME on 4887b61 (revision 1.4's head)
-passed every target up to `make bench-lookup-seeds` (the top's mutants
-26 of 30, the placed bank at 48.0%, 200 seeds in 626 s), and its
-`bench-depths` was still building when this was written; the same
-`make bench-depths` passed in the working build on this RTL. Other targets:
+stands at 47.3% there (target 48%). A run of `.ci/run` with an empty HOME in a clean
+clone of 5dd597b passed (62 minutes; the top's mutants 26 of 30, the placed
+bank at 47.3%, 200 seeds in 649 s). Other targets:
 
 | target | what it does |
 |---|---|
@@ -492,7 +481,7 @@ passed every target up to `make bench-lookup-seeds` (the top's mutants
 
 Thread counts are pinned: the layout stages' stamps hold `THREADS` (8 by
 default), and a run at another count lays the design out again, possibly
-differently. Releases 1.2 and 1.3 were built at `THREADS=12`; the bank's layout at 8
+differently. Releases 1.2 and 1.3 and the record runs of revision 1.4 were built at `THREADS=12`; the bank's layout at 8
 threads gave the same figures (run record "Bank utilization after release
 1.1").
 
@@ -505,7 +494,7 @@ and the step each runs. All commands that name a tool live in `tools/`.
 
 | bank | overflow store |
 |---|---|
-| ![Bank partition after routing (run revision-1.4, the record run's layout of 540b084, with provisional forwarding): four SRAMs in pairs at the west and east edges, the datapath between them](doc/images/l2p_bank.png) | ![Overflow partition after routing (run release-1.2; the same layout as releases 1.0 and 1.1)](doc/images/l2p_overflow.png) |
+| ![Bank partition after routing (run revision-1.4-layout2, the record run's layout of 5dd597b): four SRAMs in pairs at the west and east edges, the datapath between them](doc/images/l2p_bank.png) | ![Overflow partition after routing (run revision-1.4-layout2; the same layout as releases 1.0 to 1.3)](doc/images/l2p_overflow.png) |
 
 The pictures are drawn by `make pictures` (`scripts/layout_picture.py`) from
 each level's final DEF.
