@@ -241,6 +241,32 @@ bench-lookup-seeds: $(BUILD)/bench/obj/bench
 	done; done; echo "$(words $(LOOKUP_SEEDS)) seeds of $(LOOKUP_TESTS) in $$((SECONDS - start)) s"; \
 	if [ -n "$$failed" ]; then echo "runs that failed:$$failed"; exit 1; fi
 
+# Spill rate over long streams
+# The rate run with +spill_updates=$(SPILL_UPDATES) at each seed of
+# SPILL_SEEDS: streams of spilling updates into bank 0 alone and into all
+# four banks, each counted between the first and the last tenth of its
+# acceptances (interface, "Sustained rate and latency"). Prints each run's
+# two rates and their range, and fails if any run fails. About 4 s a seed.
+SPILL_SEEDS ?= 1 2 3 4 5 6
+SPILL_UPDATES ?= 400
+
+.PHONY: spill-rate
+spill-rate: $(BUILD)/bench/obj/bench
+	@failed=""; rates=""; start=$$SECONDS; for seed in $(strip $(SPILL_SEEDS)); do \
+	  log=$(BUILD)/bench/spill_rate_$(SPILL_UPDATES)_$$seed.log; \
+	  $(BUILD)/bench/obj/bench +test=rate +seed=$$seed +spill_updates=$(SPILL_UPDATES) +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  verdict=$$(grep -v '^- ' $$log | tail -1); \
+	  alone=$$(sed -n 's/^FIGURE spill_updates_per_cycle \([0-9.]*\)$$/\1/p' $$log); \
+	  shared=$$(sed -n 's/^FIGURE spill_updates_per_cycle_all_banks \([0-9.]*\)$$/\1/p' $$log); \
+	  echo "seed $$seed: $$verdict, bank 0 alone $${alone:-none}, all four banks $${shared:-none} a bank"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log || [ -z "$$alone" ] || [ -z "$$shared" ]; then failed="$$failed $$seed"; \
+	  else rates="$$rates $$alone:$$shared"; fi; \
+	done; echo "streams of $(SPILL_UPDATES) spilling updates, $(words $(SPILL_SEEDS)) seeds in $$((SECONDS - start)) s"; \
+	if [ -n "$$rates" ]; then echo $$rates | tr ' ' '\n' | awk -F: 'NR == 1 {a = b = $$1; c = d = $$2} \
+	  {if ($$1 < a) a = $$1; if ($$1 > b) b = $$1; if ($$2 < c) c = $$2; if ($$2 > d) d = $$2} \
+	  END {printf "bank 0 alone %s to %s a core cycle, all four banks %s to %s a bank\n", a, b, c, d}'; fi; \
+	if [ -n "$$failed" ]; then echo "runs that failed, by seed:$$failed"; exit 1; fi
+
 # Other buffer depths
 # The bench built with PUB_DEPTH 6 and 8 (copies of the package, as the bench
 # may not override parameters), each in its own folder, and run with the runs
@@ -353,7 +379,7 @@ signoff: signoff-builds
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 
 .PHONY: ci ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan
-ci: ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan prove-stage3 bench-lookup-seeds bench-depths
+ci: ci-bench ci-bank ci-early-bank ci-early-rest ci-floorplan prove-stage3 bench-lookup-seeds bench-depths spill-rate
 
 ci-bench:
 	signoff run signoff/l2p_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff

@@ -2815,22 +2815,74 @@ module l2p_tb;
     spill_rate_phase = 0;
   endtask
 
+  // Refitting updates of the slots of a stream, which free their blocks
+  task automatic refit_stream(input int banks, input int first_line, input int total);
+    for (int n = 0; n < total; n++) begin
+      int slot;
+      slot = slot_of(n % banks, first_line + n / banks);
+      shadow[slot][1] = fit_value(shadow[slot]);
+      spilled[slot] = 1'b0;
+      send_expect(UPDATE, slot, 1, shadow[slot][1], OK);
+    end
+    wait_idle();
+  endtask
+
   // Bank 0 alone on lines 64 to 231, then all four banks on lines 232 to 287,
-  // against the rated one update every two core cycles of a bank on its own
+  // against the rated one update every two core cycles of a bank on its own.
+  // +spill_updates=N (at most 460) makes each stream N updates long and
+  // counts the core cycles between the first and the last tenth of its
+  // acceptances, so that the bank's spare blocks taken at the start count
+  // no more: bank 0 alone on lines 556 on, then N updates into all four
+  // banks on lines 64 on, each stream's slots refitted after it, so that
+  // both fit in the store.
   task automatic test_spill_rate();
     int cycles;
+    int total;
+    int tenth;
     real alone;
     real shared;
-    spill_stream(1, 64, 32, 128, 8, 1, cycles);
-    alone = 128.0 / real'(cycles);
+    total = 0;
+    void'($value$plusargs("spill_updates=%d", total));
+    if (total != 0 && (total < 40 || total > 460)) begin
+      fail($sformatf("+spill_updates=%0d: a long stream takes 40 to 460 updates", total));
+      return;
+    end
+    if (total == 0) begin
+      spill_stream(1, 64, 32, 128, 8, 1, cycles);
+      alone = 128.0 / real'(cycles);
+    end else begin
+      tenth = total / 10;
+      renew_watchdog();
+      spill_stream(1, 556, tenth, total - 2 * tenth, tenth, 1, cycles);
+      alone = real'(total - 2 * tenth) / real'(cycles);
+    end
     $display("FIGURE spill_updates_per_cycle %0.3f", alone);
-    $display("spill rate, bank 0 alone: 128 spilling updates accepted in %0d core cycles, %0.3f a cycle, rated 0.500",
-             cycles, alone);
-    spill_stream(4, 232, 32, 160, 32, 3, cycles);
-    shared = 40.0 / real'(cycles);
+    if (total == 0)
+      $display("spill rate, bank 0 alone: 128 spilling updates accepted in %0d core cycles, %0.3f a cycle, rated 0.500",
+               cycles, alone);
+    else begin
+      $display("spill rate, bank 0 alone, stream of %0d: %0d spilling updates accepted in %0d core cycles, %0.3f a cycle, rated 0.500",
+               total, total - 2 * tenth, cycles, alone);
+      refit_stream(1, 556, total);
+      renew_watchdog();
+    end
+    if (total == 0) begin
+      spill_stream(4, 232, 32, 160, 32, 3, cycles);
+      shared = 40.0 / real'(cycles);
+    end else begin
+      spill_stream(4, 64, tenth, total - 2 * tenth, tenth, 3, cycles);
+      shared = real'(total - 2 * tenth) / 4.0 / real'(cycles);
+    end
     $display("FIGURE spill_updates_per_cycle_all_banks %0.3f", shared);
-    $display("spill rate, all four banks: 160 spilling updates accepted in %0d core cycles, %0.3f a cycle per bank",
-             cycles, shared);
+    if (total == 0)
+      $display("spill rate, all four banks: 160 spilling updates accepted in %0d core cycles, %0.3f a cycle per bank",
+               cycles, shared);
+    else begin
+      $display("spill rate, all four banks, stream of %0d: %0d spilling updates accepted in %0d core cycles, %0.3f a cycle per bank",
+               total, total - 2 * tenth, cycles, shared);
+      refit_stream(4, 64, total);
+      renew_watchdog();
+    end
     checks++;
     if (alone > 0.51 || shared > 0.51) fail($sformatf("a bank took %0.3f spilling updates a core cycle, more than one every two",
                                                      alone > shared ? alone : shared));

@@ -452,7 +452,8 @@ placed bank netlist equal to its RTL, runs early sign-off on every level,
 holds the placed bank to the floorplan and scan targets
 (`scripts/check_floorplan.py`), runs the bank's stage 3 proof, the workload
 and the waited_stream run at seeds 1 to 200 (`make bench-lookup-seeds`) and
-the bounded runs at PUB_DEPTH 6 and 8 (`make bench-depths`). The placed bank
+the bounded runs at PUB_DEPTH 6 and 8 (`make bench-depths`) and the long
+streams of spilling updates (`make spill-rate`). The placed bank
 stands at 47.3% there (target 48%). A run of `.ci/run` with an empty HOME in a clean
 clone of 5dd597b passed (62 minutes; the top's mutants 26 of 30, the placed
 bank at 47.3%, 200 seeds in 649 s). Other targets:
@@ -477,6 +478,7 @@ bank at 47.3%, 200 seeds in 649 s). Other targets:
 | `make link-rates` | the message rates that the engine's workload puts on the overflow store's links, against the store bench's workload |
 | `make spill-depth` | the bench's runs with smaller spill queues (`SPILL_DEPTH_CREDITS`), and the deepest occupancy reached |
 | `make bench-lookup-seeds` | the workload and waited_stream runs at seeds 1 to 200 (`LOOKUP_SEEDS`), each alone; in CI, 11 to 15 minutes |
+| `make spill-rate` | the rate run with streams of 400 spilling updates (`SPILL_UPDATES`, 40 to 460) at seeds 1 to 6 (`SPILL_SEEDS`), rated from the first to the last tenth of each stream's acceptances; fails if a run fails; in CI, under a minute |
 | `make bench-depths` | the codec (with waited_stream and parked_probe), rate, workload, overflow_mix and ordering runs with PUB_DEPTH 6 and 8; in CI, about 4 minutes |
 
 Thread counts are pinned: the layout stages' stamps hold `THREADS` (8 by
