@@ -270,20 +270,21 @@ time in all four bank placements.
 
 Each level may add at most 4% and move at most 2% of the placed cells of its
 routed base database. The counts below are those of the ECO stage's own
-report on the base databases of revision 1.3 (release 1.2's in brackets;
-the bank's and the store's are release 1.2's databases):
+report on the delivered base databases of revision 1.4 (run
+"revision-1.4-layout2"):
 
-========  ================  ======================  =========  =============
-level     placed cells      added (cap)             resized    moved (cap)
-========  ================  ======================  =========  =============
-bank      42,943            515 (1,717)             4          0 (858)
-overflow  18,951            468 (758)               163        49 (379)
-top       43,418 (42,549)   457 (1,736); (465)      8 (6)      0 (868); (1)
-========  ================  ======================  =========  =============
+========  ============  ===========  =======  ==========
+level     placed cells  added (cap)  resized  moved (cap)
+========  ============  ===========  =======  ==========
+bank      42,615        702 (1,704)  30       11 (852)
+overflow  18,951        468 (758)    163      49 (379)
+top       43,016        335 (1,720)  41       1 (860)
+========  ============  ===========  =======  ==========
 
-Every added cell is a hold buffer or a buffer on a net over the 120 ps data
-transition; no flop and no clock-tree cell is added or resized. The
-sign-off configurations of the second stepping count the same figures
+Every added cell is a hold buffer or a buffer that the transition repair
+put on a net over its aim (the 120 ps data transition, less 10% in the
+partitions and 20% at the top); no flop and no clock-tree cell is added or
+resized. The sign-off configurations of the second stepping count the same figures
 against the frozen base database.
 
 Hand-off files

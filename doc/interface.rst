@@ -355,11 +355,18 @@ A bank on its own takes a lookup every core cycle or an update every two core
 cycles, of one slot or of many, so a stream of updates into one bank is
 accepted at 533 M/s where the updates fit their lines. An update that spills
 sends its line to the overflow store, and the bank's link to the store sets
-the pace: a stream of spilling updates of different slots of one bank, each
-line holding tightly packed PAs and each update moving one entry far out of
-their range (the bench's rate run), is accepted at 0.125 a core cycle (133
-M/s), and the same stream into all four banks at 0.055 a core cycle a bank.
-No rate is given for other streams of spilling updates.
+the pace. The stream for which a rate is given is the one that the bench's
+rate run makes: updates of different slots, each slot filled with a line
+whose payload is full (five 8-bit and two 16-bit deltas), and each update
+widening one of its 8-bit deltas to 16 bits, so that every update spills.
+At the delivered PUB_DEPTH of 4, 400 such updates into one bank are accepted
+at 0.115 to 0.117 a core cycle (123 to 125 M/s), and 400 into the four
+banks in turn at 0.055 to 0.058 a core cycle a bank, both counted from the
+first to the last tenth of the acceptances, once the banks' spare blocks no
+longer count (``make spill-rate``, six seeds). The start of a stream runs
+faster: the rate run's own window, the 128 updates into one bank after the
+first 32, gives 0.125. No rate is given for other streams of spilling
+updates.
 
 A resident lookup is a lookup answered OK or UNMAPPED for which every earlier
 request of its slot had been answered at the response port before it was

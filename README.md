@@ -38,7 +38,9 @@ and the project's own checks (targets,
 flat timing, scan shift of every chain, four-state reset) passed in both
 steppings. It was not run with `--release`, so release 1.3 stays the
 last release. The commits after 5dd597b change only documents, recorded
-figures and the tools README.
+figures, the tools README, and the bench and CI by an option of the rate
+run for long streams of spilling updates (`make spill-rate`, 20fd87b),
+which leaves the runs of record as they were.
 
 | target (specification) | bank base | bank ECO | overflow base | overflow ECO | top base | top ECO |
 |---|---|---|---|---|---|---|
@@ -52,7 +54,7 @@ figures and the tools README.
 | resident lookup at most 24 core cycles (worst of every bench run) | 22 | 22 |  |  | 22 | 22 |
 | one slot's updates, 533 M/s rated (rate run) | 533.7 M/s | 533.7 M/s |  |  | 533.7 M/s | 533.7 M/s |
 | request cycles per answer after a wait, at most one (rate run) | 0.94 | 0.94 |  |  | 0.94 | 0.94 |
-| spilling updates a core cycle, the rate run's stream (interface, "Sustained rate and latency") | 0.125 alone, 0.055 all banks | 0.125, 0.055 |  |  | 0.125, 0.055 | 0.125, 0.055 |
+| spilling updates a core cycle, streams of 400 at PUB_DEPTH 4, from the first to the last tenth (interface, "Sustained rate and latency"; `make spill-rate` at 20fd87b, the RTL of 5dd597b, seeds 1 to 6) | 0.115 to 0.117 alone, 0.055 to 0.058 a bank with all four |  |  |  | 0.115 to 0.117, 0.055 to 0.058 |  |
 | utilization: bank 48%, overflow 52% (`make checks`, 2 points allowed) | 49.0% | 49.3% | 52.1% | 52.5% |  |  |
 | outline goals: die area (um2), strip aspect ratio 5.9 to 6.1 | 19,001 | 19,001 | 12,600 | 12,600 | 124,993, ratio 5.986 | 124,993, ratio 5.986 |
 | static IR drop per rail (share 1.0% per partition, 1.5% top) | 0.17% | 0.17% | 0.17% | 0.17% | 0.94% | 0.94% |
@@ -264,9 +266,9 @@ What changed since release 1.1, and why:
   (+23.5), fast hold +7.6 ps (-0.8), core clock insertion 645 ps at SS (713
   before). Power on the workload: bank 40.0 mW (-0.4), top 204.4 mW
   (-2.4). The bounded overflow_mix is taken at 551.9 M/s (558.9), with
-  its worst resident lookup at 23 core cycles (22), and spilling updates
-  run at 0.125 a core cycle into one bank and 0.055 a bank with all four
-  (0.118 and 0.061).
+  its worst resident lookup at 23 core cycles (22), and the rate run's
+  spill windows gave 0.125 spilling updates a core cycle into one bank and
+  0.055 a bank with all four (0.118 and 0.061).
 - The RTL is frozen again at **024492f** (revision 1.2); the commits after
   it change the layout scripts, the CI floorplan check, the documents and
   the recorded figures, and after the release the bench (a last phase of
@@ -404,17 +406,19 @@ bench alone (`runs/2026-12-23-release.rst`).
   reasons from release 1.0 (design review, "Closure of the base design" and
   "Release 1.0").
 - Spill rate: the rate run's stream of spilling updates (different slots,
-  lines of tightly packed PAs, each update moving one entry far out of
-  their range) runs at 0.125 a core cycle into one bank and 0.055 a bank
-  with all four (release 1.1: 0.118 and 0.061), against one update every
-  two cycles for updates that fit. The interface states the rate for that
-  stream alone, since other streams of spilling updates can be taken more
-  slowly: a stream whose lines hold two wide deltas was reported at 0.115
-  to 0.121 a core cycle into one bank on revision 1.3, and the bench does
-  not run it. The outbox's cap of two owed beats limits the rate. On revision 1.1 the spill queues held at
-  most 3 beats in the bench and 4 in `make spill-depth`, and every run
-  passed with 6-beat queues, which would save 1,232 of the queues' 5,008
-  flops; `make spill-depth` was not run on revision 1.2. Either the
+  each line's payload full, each update widening one 8-bit delta to 16
+  bits) keeps 0.115 to 0.117 a core cycle into one bank and 0.055 to 0.058
+  a bank with all four, over streams of 400 rated from the first to the
+  last tenth of their acceptances (`make spill-rate` at 20fd87b, seeds 1 to
+  6), against one update every two cycles for updates that fit. The rate
+  run's own window, 128 updates after the first 32, gives 0.125 and 0.055.
+  The interface states the rate for that stream alone, since other streams
+  of spilling updates may be taken more slowly; the bench does not run
+  them. The outbox's cap of two owed beats limits the rate. On revision 1.1
+  the spill queues held at most 3 beats in the bench and 4 in `make
+  spill-depth`, and every run passed with 6-beat queues, which would save
+  1,232 of the queues' 5,008 flops; `make spill-depth` was not run on
+  revision 1.2. Either the
   interface states the rating for updates that fit and the queues shrink,
   or the cap and the credits grow: a later stepping's choice
   (doc/partitions.rst, "Spine"; design plan, "Credit counts").
