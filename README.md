@@ -360,11 +360,19 @@ bench alone (`runs/2026-12-23-release.rst`).
 
 - The top's setup margin by sign-off is +37.8 ps at SS in the base and
   +26.7 ps in the ECO, against +55.5 and +50.3 ps in the first record run
-  of revision 1.4 and +60.7 ps in release 1.3. The base's worst path is a
-  fill port input (`fill_valid` to the hub's fill buffer), the ECO's a
-  spine register into a bank's `in_data`. Flat timing of registers at SS
-  is +18.6 ps in the base and +15.0 ps in the ECO (first record run +51.2
-  and +45.4). The cause was not looked for, and no attempt was made to win
+  of revision 1.4 and +60.7 ps in release 1.3. Flat timing of registers at
+  SS is +18.6 ps in the base and +15.0 ps in the ECO (first record run
+  +51.2 and +45.4). The record run's paths show where the margin goes (run
+  record "Top setup margin of revision 1.4"): the base's worst core paths
+  end at the hub's fill registers and pass hold buffers that the top's
+  layout put there. `fill_valid` to the fill buffer's `empty` (+37.8 ps)
+  passes a 75 ps HB3xp67 on the port's net, whose hold at FF is +50 ps;
+  the buffer's read index to `east_data[47]` (+38.2 ps) passes three
+  (170 ps at SS), put there for the short paths from the buffer's words,
+  which the hub's east clock gate captures 80 ps late at FF; they leave
+  +70 ps of hold at FF. The ECO's worst path is a spine register into
+  bank 2's `in_data` across the strip, through eleven buffers, one of
+  them added by the ECO's transition repair. No attempt was made to win
   the margin back.
 - The bank's final utilization is 49.0% (49.3% in the ECO) against the
   48% target, within the 2 points that the own check allows but not at
