@@ -54,3 +54,28 @@ against the one update every two core cycles of updates that fit.
 bench refuses a stream that the store cannot hold, and the target reports
 the failed run. Not run: the long streams at PUB_DEPTH 6 and 8, and streams
 of other kinds.
+
+Spill queue depth
+-----------------
+
+``make spill-depth THREADS=8`` at 1b0a329 (RTL of 5dd597b) ran every run of
+record and, through ``SPILL_DEPTH_MORE``, the exhaust run at seeds 15 and
+29 and the rate run with ``+spill_updates=400`` (seed 1) and 460 (seed 2),
+first with the store's 8 spill credits as delivered and then with
+``SPILL_DEPTH_CREDITS=6`` (queues of 6 beats, in a copy of the package).
+Every run ends BENCH PASS in both.
+
+==============================  ==============================  ==============================
+figure                          8 credits (delivered)           6 credits
+==============================  ==============================  ==============================
+deepest spill queue, any run    4 (fill_race, bank 1); 3 in     3 in every run
+                                every other run
+rate run's window, seed 4       0.125 / 0.055                   0.116 / 0.054
+long stream of 400, seed 1      0.115 / 0.055                   0.115 / 0.055
+long stream of 460, seed 2      0.117 / 0.055                   0.118 / 0.054
+==============================  ==============================  ==============================
+
+Rates are one bank alone / a bank with all four, a core cycle. With 6
+credits the rate run's window falls to what the long streams keep, and the
+long streams keep the same rate: in these runs the store's credits beyond
+six speed only the start of a stream.

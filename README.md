@@ -422,14 +422,15 @@ bench alone (`runs/2026-12-23-release.rst`).
   run's own window, 128 updates after the first 32, gives 0.125 and 0.055.
   The interface states the rate for that stream alone, since other streams
   of spilling updates may be taken more slowly; the bench does not run
-  them. The outbox's cap of two owed beats limits the rate. On revision 1.1
-  the spill queues held at most 3 beats in the bench and 4 in `make
-  spill-depth`, and every run passed with 6-beat queues, which would save
-  1,232 of the queues' 5,008 flops; `make spill-depth` was not run on
-  revision 1.2. Either the
-  interface states the rating for updates that fit and the queues shrink,
-  or the cap and the credits grow: a later stepping's choice
-  (doc/partitions.rst, "Spine"; design plan, "Credit counts").
+  them. The outbox's cap of two owed beats limits the rate. In `make
+  spill-depth` at 1b0a329 (run record "Spill rate over long streams") the
+  spill queues held at most 4 of their 8 beats (3 in every run but
+  fill_race), and with 6-beat queues every run passed and the long streams
+  kept the same rate (0.115 and 0.118 alone); only the rate run's window
+  fell, to 0.116. 6-beat queues would save 1,232 of the queues' 5,008
+  flops. Either the interface states the rating for updates that fit and
+  the queues shrink, or the cap and the credits grow: a later stepping's
+  choice (partition links, "Spine"; design plan, "Credit counts").
 - The top's own logic has 22,374 cells by sign-off's count in the record
   run, over the locked 22,000 (release 1.3: 22,701); the size check allows
   33,000 and passes. The
@@ -479,7 +480,7 @@ bank at 47.3%, 200 seeds in 649 s). Other targets:
 | `make gds-bank` | GDS of a level from its final database |
 | `make views-bank` | abstract and one timing view per corner, each in a session of its own |
 | `make eco` | the second-stepping ECO: the partitions, their new views, then the top (`make eco-bank`, `eco-overflow`, `eco-top` singly) |
-| `make handoff` | the hand-off views of both steppings in `build/handoff/base` and `build/handoff/eco` (doc/integration.rst) |
+| `make handoff` | the hand-off views of both steppings in `build/handoff/base` and `build/handoff/eco` (integration notes, "Hand-off files") |
 | `make bench` | every testbench run in the two-state simulator |
 | `make model` | the two protocol models (outside CI, about six minutes) |
 | `make checks CHECK_STAGE=final` | the project's own checks of the base: targets, flat timing, scan shift, four-state reset (`CHECK_STAGE=eco` for the second stepping) |
