@@ -37,7 +37,7 @@ corners and modes, scan shift through 8, 8 and 9 chains and the four-state
 reset, on RTL and netlist (``runs/signoff/flat_timing.txt``,
 ``runs/signoff/scan_and_reset.txt``). Excerpts of the record run's reports
 are in ``runs/signoff/``, of the release runs' in
-``runs/signoff/release/``.
+``runs/signoff/release/`` (at 7f6fadc).
 
 The bank's and the overflow store's final and ECO DEFs and final databases
 of this build are byte for byte those of release 1.2's record build, and

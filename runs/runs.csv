@@ -155,3 +155,9 @@ run,commit,level,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC coun
 2026-12-25-revision-1.4-layout2,5dd597b,bank,ECO sign-off (PASS),0.061,0,0.010,,0,6469.6
 2026-12-25-revision-1.4-layout2,5dd597b,overflow,ECO sign-off (PASS),0.116,0,0.010,,0,3570.4
 2026-12-25-revision-1.4-layout2,5dd597b,top,ECO sign-off (PASS),0.027,0,0.006,,0,7309.3
+2026-12-26-release-1.4,37ce85c,bank,release sign-off (PASS),0.061,0,0.008,,0,6428.3
+2026-12-26-release-1.4,37ce85c,overflow,release sign-off (PASS),0.116,0,0.010,,0,3541.0
+2026-12-26-release-1.4,37ce85c,top,release sign-off (PASS),0.038,0,0.009,,0,7289.9
+2026-12-26-release-1.4,37ce85c,bank,ECO release sign-off (PASS),0.061,0,0.010,,0,6469.6
+2026-12-26-release-1.4,37ce85c,overflow,ECO release sign-off (PASS),0.116,0,0.010,,0,3570.4
+2026-12-26-release-1.4,37ce85c,top,ECO release sign-off (PASS),0.027,0,0.006,,0,7309.3

@@ -36,11 +36,20 @@ checks of both steppings (record `runs/2026-12-25-revision-1.4-layout2.rst`,
 excerpts in `runs/signoff/`). All six configurations gave **SIGNOFF PASS**,
 and the project's own checks (targets,
 flat timing, scan shift of every chain, four-state reset) passed in both
-steppings. It was not run with `--release`, so release 1.3 stays the
-last release. The commits after 5dd597b change only documents, recorded
-figures, the tools README, and the bench and CI by an option of the rate
-run for long streams of spilling updates (`make spill-rate`, 20fd87b),
-which leaves the runs of record as they were.
+steppings.
+
+Release 1.4 is commit **37ce85c**. The commits from 5dd597b to it change
+only documents, recorded figures, the tools README, and the bench and CI by
+an option of the rate run for long streams of spilling updates (`make
+spill-rate`, 20fd87b), which leaves the runs of record as they were. In the
+record run's build folder, `signoff run signoff/NAME.toml -j 6 --release`
+gave **SIGNOFF PASS** on all six configurations (29, 29, 30, 30, 30 and 31
+checks passed), each report's figures equal to the record run's (record
+`runs/2026-12-26-release-1.4.rst`, excerpts in `runs/signoff/release/`).
+`make handoff THREADS=12` then built both steppings' hand-off folders there
+(36 files in each manifest, the abstract check passing on every level).
+The commits after 37ce85c change only documents, run records and a script
+that reads a sign-off run's paths.
 
 | target (specification) | bank base | bank ECO | overflow base | overflow ECO | top base | top ECO |
 |---|---|---|---|---|---|---|
@@ -73,10 +82,11 @@ of each configuration's last sign-off report, written by
 `scripts/signoff_excerpt.py`, with the own checks' summary lines, and
 `runs/signoff.csv` the figures that sign-off recorded.
 
-## Revision 1.4
+## Release 1.4
 
-The design of record is 5dd597b (RTL frozen at ae3e84d). It was not run
-with `signoff run --release`.
+Release 1.4 is commit **37ce85c**, revision 1.4 of both steppings. The
+design of record is 5dd597b (RTL frozen at ae3e84d), and the release runs
+are described above.
 
 What changed since release 1.3, and why:
 
@@ -149,7 +159,7 @@ What changed since release 1.3, and why:
 Release 1.3 is commit **44ecdef**, revision 1.3 of both steppings. `signoff
 run signoff/NAME.toml -j 14 --release` ran on each configuration after the
 clean sign-off above, on its build folder (record
-`runs/2026-12-25-release-1.3.rst`, excerpts in `runs/signoff/release/`):
+`runs/2026-12-25-release-1.3.rst`, excerpts in `runs/signoff/release/` at 7f6fadc):
 
 | configuration | release verdict |
 |---|---|
@@ -229,7 +239,7 @@ the meeting cases, where its queue has 9.
 Release 1.2 is commit **96ffbe0**, revision 1.2 of both steppings. `signoff
 run signoff/NAME.toml -j 14 --release` ran on each configuration after the
 clean sign-off above, on its build folder (record
-`runs/2026-12-24-release-1.2.rst`, excerpts in `runs/signoff/release/`):
+`runs/2026-12-24-release-1.2.rst`, excerpts in `runs/signoff/release/` at 9cf7119):
 
 | configuration | release verdict |
 |---|---|
@@ -374,6 +384,17 @@ bench alone (`runs/2026-12-23-release.rst`).
   bank 2's `in_data` across the strip, through eleven buffers, one of
   them added by the ECO's transition repair. No attempt was made to win
   the margin back.
+- The top's timing-view sessions of `make handoff` print a worst hold of
+  -2.3 ps (base) and -7.2 ps (ECO) at the typical corner. The ECO's is on
+  the evict outputs against their 0 ps minimum budget (the base's path was
+  not printed). Those sessions count the
+  budget from the register that the layout tool takes for the mean
+  arrival (`u_spine.rq_credit_mid[3]`, 511 ps at TT where the mean is 479
+  ps), while sign-off chooses its own reference and passes hold at TT by
+  +14.3 ps (base) and +12.1 ps (ECO). Counted from the mean arrival, as
+  the integration notes state the budgets, the worst such output keeps
+  about +11 ps. The slow and fast sessions print no hold miss. Not looked
+  into further (run record "Release 1.4").
 - The bank's final utilization is 49.0% (49.3% in the ECO) against the
   48% target, within the 2 points that the own check allows but not at
   the target. The outline is locked, so only fewer cells can bring it
