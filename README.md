@@ -421,8 +421,11 @@ bench alone (`runs/2026-12-23-release.rst`).
   entry's class at stage 1. Their two branches (lines 1201 and 1205) are
   among the bank's uncovered lines and branches, and control mutant 94 is
   in them, which no test can catch. They stay in the signed-off RTL.
-- The bench of record takes 26.7 s (top) of the 40 s that sign-off's bench
-  check allows.
+- The bench of record takes 26.7 s (top) in the record run and 25.2 s in
+  the release run, of the 40 s that sign-off's bench check asks for. In
+  the CI run on 908e7f7 the check noted 44 s in all (a note, not a
+  failure; the bench is the one of 20fd87b), so the margin depends on the
+  machine's load.
 - Survivors of the record run's mutant sample, with the bars met (bank 27
   of 30 and 18 of 20 control, top 26 of 30 and 18 of 20, store 29 of 30 and
   20 of 20). Bank survivor 2 has no better test yet: it turns the distance
@@ -488,9 +491,10 @@ holds the placed bank to the floorplan and scan targets
 and the waited_stream run at seeds 1 to 200 (`make bench-lookup-seeds`) and
 the bounded runs at PUB_DEPTH 6 and 8 (`make bench-depths`) and the long
 streams of spilling updates (`make spill-rate`). The placed bank
-stands at 47.3% there (target 48%). A run of `.ci/run` with an empty HOME in a clean
-clone of 5dd597b passed (62 minutes; the top's mutants 26 of 30, the placed
-bank at 47.3%, 200 seeds in 649 s). Other targets:
+stands at 47.3% there (target 48%). A run of `.ci/run` with an empty HOME
+in a clean clone of 908e7f7 passed (59 minutes; the top's mutants 26 of
+30, the placed bank at 47.3%, 200 seeds in 591 s, the long spill streams
+in 17 s). Other targets:
 
 | target | what it does |
 |---|---|
