@@ -360,12 +360,11 @@ rate run makes: updates of different slots, each slot filled with a line
 whose payload is full (five 8-bit and two 16-bit deltas), and each update
 widening one of its 8-bit deltas to 16 bits, so that every update spills.
 At the delivered PUB_DEPTH of 4, 400 such updates into one bank are accepted
-at 0.115 to 0.117 a core cycle (123 to 125 M/s), and 400 into the four
-banks in turn at 0.055 to 0.058 a core cycle a bank, both counted from the
-first to the last tenth of the acceptances (``make spill-rate``, six
-seeds). The start of a stream runs faster: the rate run's own window, the
-128 updates into one bank after the first 32, gives 0.125. No rate is given
-for other streams of spilling updates.
+at 0.11 a core cycle or more (117 M/s), and 400 into the four banks in turn
+at 0.053 a core cycle a bank or more, both counted from the first to the
+last tenth of the acceptances (the lowest of ``make spill-rate`` at seeds 1
+to 100: 0.1149 and 0.0544). No rate is given for other streams of
+spilling updates.
 
 A resident lookup is a lookup answered OK or UNMAPPED for which every earlier
 request of its slot had been answered at the response port before it was

@@ -63,7 +63,7 @@ that reads a sign-off run's paths.
 | resident lookup at most 24 core cycles (worst of every bench run) | 22 | 22 |  |  | 22 | 22 |
 | one slot's updates, 533 M/s rated (rate run) | 533.7 M/s | 533.7 M/s |  |  | 533.7 M/s | 533.7 M/s |
 | request cycles per answer after a wait, at most one (rate run) | 0.94 | 0.94 |  |  | 0.94 | 0.94 |
-| spilling updates a core cycle, streams of 400 at PUB_DEPTH 4, from the first to the last tenth (interface, "Sustained rate and latency"; `make spill-rate` at 20fd87b, the RTL of 5dd597b, seeds 1 to 6) | 0.115 to 0.117 alone, 0.055 to 0.058 a bank with all four |  |  |  | 0.115 to 0.117, 0.055 to 0.058 |  |
+| spilling updates a core cycle, streams of 400 at PUB_DEPTH 4, from the first to the last tenth: 0.11 or more alone, 0.053 or more a bank with all four (interface, "Sustained rate and latency"; `make spill-rate` at edbc78a, the bench of 20fd87b and the RTL of 5dd597b, seeds 1 to 100) | 0.1149 to 0.1194 alone, 0.0544 to 0.0591 a bank with all four |  |  |  | 0.1149 to 0.1194, 0.0544 to 0.0591 |  |
 | utilization: bank 48%, overflow 52% (`make checks`, 2 points allowed) | 49.0% | 49.3% | 52.1% | 52.5% |  |  |
 | outline goals: die area (um2), strip aspect ratio 5.9 to 6.1 | 19,001 | 19,001 | 12,600 | 12,600 | 124,993, ratio 5.986 | 124,993, ratio 5.986 |
 | static IR drop per rail (share 1.0% per partition, 1.5% top) | 0.17% | 0.17% | 0.17% | 0.17% | 0.94% | 0.94% |
@@ -439,19 +439,20 @@ bench alone (`runs/2026-12-23-release.rst`).
   "Release 1.0").
 - Spill rate: the rate run's stream of spilling updates (different slots,
   each line's payload full, each update widening one 8-bit delta to 16
-  bits) keeps 0.115 to 0.117 a core cycle into one bank and 0.055 to 0.058
-  a bank with all four, over streams of 400 rated from the first to the
-  last tenth of their acceptances (`make spill-rate` at 20fd87b, seeds 1 to
-  6), against one update every two cycles for updates that fit. The rate
-  run's own window, 128 updates after the first 32, gives 0.125 and 0.055.
+  bits) is rated at 0.11 a core cycle or more into one bank and 0.053 or
+  more a bank with all four, over streams of 400 rated from the first to
+  the last tenth of their acceptances, against one update every two cycles
+  for updates that fit. `make spill-rate` at edbc78a, seeds 1 to 100, gave
+  0.1149 to 0.1194 and 0.0544 to 0.0591 (run record "Spill rate over a
+  hundred starts").
   The interface states the rate for that stream alone, since other streams
   of spilling updates may be taken more slowly; the bench does not run
   them. The outbox's cap of two owed beats limits the rate. In `make
   spill-depth` at 1b0a329 (run record "Spill rate over long streams") the
   spill queues held at most 4 of their 8 beats (3 in every run but
-  fill_race), and with 6-beat queues every run passed and the long streams
-  kept the same rate (0.115 and 0.118 alone); only the rate run's window
-  fell, to 0.116. 6-beat queues would save 1,232 of the queues' 5,008
+  fill_race), and with 6-beat queues every run passed; the two long
+  streams run there (seeds 1 and 2) gave 0.115 and 0.118 alone, and the
+  rate run's window at seed 4 gave 0.116 (0.125 with 8 beats). 6-beat queues would save 1,232 of the queues' 5,008
   flops. Either the interface states the rating for updates that fit and
   the queues shrink, or the cap and the credits grow: a later stepping's
   choice (partition links, "Spine"; design plan, "Credit counts").
