@@ -424,8 +424,8 @@ bench alone (`runs/2026-12-23-release.rst`).
 - The bench of record takes 26.7 s (top) in the record run and 25.2 s in
   the release run, of the 40 s that sign-off's bench check asks for. In
   the CI run on 908e7f7 the check noted 44 s in all (a note, not a
-  failure; the bench is the one of 20fd87b), so the margin depends on the
-  machine's load.
+  failure; the bench is the one of 20fd87b), and in the CI run on ddf8bde
+  it printed no such note, so the margin depends on the machine's load.
 - Survivors of the record run's mutant sample, with the bars met (bank 27
   of 30 and 18 of 20 control, top 26 of 30 and 18 of 20, store 29 of 30 and
   20 of 20). Bank survivor 2 has no better test yet: it turns the distance
@@ -493,9 +493,9 @@ and the waited_stream run at seeds 1 to 200 (`make bench-lookup-seeds`) and
 the bounded runs at PUB_DEPTH 6 and 8 (`make bench-depths`) and the long
 streams of spilling updates (`make spill-rate`). The placed bank
 stands at 47.3% there (target 48%). A run of `.ci/run` with an empty HOME
-in a clean clone of 908e7f7 passed (59 minutes; the top's mutants 26 of
-30, the placed bank at 47.3%, 200 seeds in 591 s, the long spill streams
-in 17 s). Other targets:
+in a clean clone of ddf8bde passed (68 minutes; the top's mutants 26 of
+30, the placed bank at 47.3%, 200 seeds in 663 s, the long spill streams
+in 25 s). Other targets:
 
 | target | what it does |
 |---|---|
